@@ -1,0 +1,603 @@
+Cliffrose-MDE specification
+===========================
+
+Cliffrose-MDE chooses the coding mode of every 16x16 luma macroblock for an
+SVAC surveillance encoder. For each macroblock it evaluates skip, quarter-pel
+inter predictions around two candidate vectors from the integer motion
+estimator, and the five 8x8 luma intra modes. Each is costed as its SATD plus
+a lambda-weighted bit estimate, and one decision goes south to the transform
+and entropy stage. The chosen prediction is reconstructed so that the next
+block's intra neighbors are exact. The block is hardened flat in ASAP7 at
+1.06 GHz (943 ps), with about 50,000 standard cells and five SRAM macros, in a
+4:1 outline between the motion estimator on the north edge and the transform
+stage on the south edge.
+
+Ports, beats, the register ring and the outcome of colliding requests are in
+the Cliffrose-MDE interface document. This document gives the function, the
+schedule and the physical plan. The Python reference model in ``model/``
+follows it exactly, and every decision of the RTL must equal the model's.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - ``mde_in``
+     - Skid buffers of the two north interfaces, patch row packing, writes
+       into the patch banks and the original store, tag pairing.
+   * - ``mde_ctrl``
+     - Macroblock sequencer, round schedule, job dispatch, the two stall
+       terms, frame start and table activation.
+   * - ``mde_refbuf``
+     - The two patch banks (``u_ref0``, ``u_ref1``), the round row sequence,
+       the patch row broadcast register and a second read register for the
+       final reconstruction.
+   * - ``mde_origbuf``
+     - The original pixel store (``u_orig``) with its access slots, and the
+       original pixel broadcast register.
+   * - ``mde_lane``
+     - One of ``LANES`` identical lanes. Window buffer, quarter-pel
+       interpolator, 8x8 intra predictor, difference, 4x4 Hadamard SATD and
+       the four quadrant sums.
+   * - ``mde_intra``
+     - Row-above store (``u_rowabove``), neighbor store (``u_nbr``), the
+       neighbor set of the current 8x8 block and its broadcast to the lanes.
+   * - ``mde_recon``
+     - Prediction of the chosen mode, forward 8x8 transform, quantization,
+       dequantization, inverse transform and clipping, with its own
+       interpolator for the final reconstruction of inter macroblocks.
+   * - ``mde_cost``
+     - Bit estimates, costs, partition minima, pruning and the macroblock
+       decision.
+   * - ``mde_out``
+     - Decision FIFO and the ``dec_*`` interface.
+   * - ``mde_ring``
+     - Register ring on ``ring_clk`` and the handshake into ``core_clk``.
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``mde_sram_64x256``, ``mde_sram_128x64``, ``mde_sram_256x128``,
+``mde_sram_256x64``, ``mde_clock_gate``, ``mde_sync`` and ``mde_reset_sync``.
+
+Normal operation
+----------------
+
+The motion estimator sends each macroblock as a burst of patch beats and a
+burst of macroblock beats, with the same tag on both. Patches arrive ahead of
+use, so a macroblock can be costed while the next one is written. When both
+bursts of a macroblock are stored and the previous macroblock's rounds have
+been issued, the sequencer copies the header and the active table into the
+macroblock's context and issues its rounds. All lanes run in lockstep rounds.
+In a round every lane evaluates one job over the same original pixels, so the
+original pixels and the patch rows are broadcast. Each job returns four
+quadrant SATD sums to ``mde_cost``, which keeps the best vector of every
+partition, the skip cost and the intra costs, and decides the macroblock
+after its last round. The decision is pushed into the output FIFO as two
+beats, and ``mde_recon`` reconstructs what the next macroblocks need.
+
+Geometry and vectors
+--------------------
+
+A macroblock at column ``mb_x`` and row ``mb_y`` covers picture rows
+``16*mb_y`` to ``16*mb_y+15``. Inside it, pixel (``y``, ``x``) has ``y`` and
+``x`` from 0 to 15, and 8x8 block ``k`` has its origin at (``8*(k/2)``,
+``8*(k%2)``). Candidate ``p`` has the full-pel vector (``cand_p_x``,
+``cand_p_y``), and its patch holds the reference pixels from 4 rows above and
+4 columns left of the displaced macroblock, so macroblock pixel (``y``, ``x``)
+at displacement zero is patch pixel (``y+4``, ``x+4``).
+
+Vectors are in quarter-pel units. A prediction from patch ``p`` with offset
+``(dx, dy)`` has the vector (``4*cand_p_x + dx``, ``4*cand_p_y + dy``).
+
+Interpolation
+-------------
+
+For macroblock pixel (``y``, ``x``) and offset (``dx``, ``dy``):
+
+- ``X = 4*(x+4) + dx`` and ``Y = 4*(y+4) + dy``
+- ``ix = X >> 2``, ``fx = X & 3``, ``iy = Y >> 2``, ``fy = Y & 3``
+- for each row ``r`` from ``iy-1`` to ``iy+2``:
+  ``h[r] = F[fx][0]*P[r][ix-1] + F[fx][1]*P[r][ix] + F[fx][2]*P[r][ix+1] +
+  F[fx][3]*P[r][ix+2]``
+- ``v = F[fy][0]*h[iy-1] + F[fy][1]*h[iy] + F[fy][2]*h[iy+1] +
+  F[fy][3]*h[iy+2]``
+- the prediction is ``clip((v + 32) >> 6)`` into 0 to 255, with an
+  arithmetic shift.
+
+``P`` is the patch, and the filter taps are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fraction
+     - ``F[f]``
+   * - 0
+     - 0, 8, 0, 0
+   * - 1
+     - -1, 7, 3, -1
+   * - 2
+     - -1, 5, 5, -1
+   * - 3
+     - -1, 3, 7, -1
+
+``h`` fits in 13 signed bits and ``v`` in 17. The taps are applied at every
+fraction, including 0, so an offset is inside the patch when every tap
+position lies in rows and columns 0 to 23. For every pixel of a 16x16 block
+that holds when ``dx`` and ``dy`` both lie in -12 to 11.
+
+The SVAC standard (GB/T 25724, Technical specifications for surveillance
+video and audio coding) defines its own luma interpolation in its inter
+prediction clause. Its text was not available here, so the taps above are
+the project's definition and could not be checked against it.
+
+Inter jobs
+----------
+
+Each candidate is refined in two steps. The first step evaluates the full-pel
+position and its eight half-pel neighbors, as offsets in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - (dx, dy)
+     - (0, 0)
+     - (-2, -2)
+     - (0, -2)
+     - (2, -2)
+     - (-2, 0)
+     - (2, 0)
+     - (-2, 2)
+     - (0, 2)
+     - (2, 2)
+
+The second step evaluates the eight quarter-pel neighbors of the candidate's
+best first-step offset ``(bx, by)`` for the 16x16 partition, in the order
+``(bx-1, by-1)``, ``(bx, by-1)``, ``(bx+1, by-1)``, ``(bx-1, by)``, ``(bx+1,
+by)``, ``(bx-1, by+1)``, ``(bx, by+1)``, ``(bx+1, by+1)``. The best first-step
+offset is the one with the lowest 16x16 cost (as defined under costs below),
+and the earlier job wins a tie.
+
+The job order of a macroblock, which decides every tie below, is: candidate
+0 first step, candidate 1 first step, candidate 0 second step, candidate 1
+second step, each in the order above. Skip and the intra jobs stand apart.
+
+A foreground macroblock (``roi`` 1 to 3) evaluates both candidates in both
+steps. A background macroblock (``roi`` 0) evaluates only the first step of
+candidate 0.
+
+SATD
+----
+
+For a 4x4 block of differences ``D = original - prediction``, the SATD is the
+sum of the absolute values of ``H * D * H``, with the unscaled 4-point
+Hadamard matrix::
+
+    H = [ 1  1  1  1 ]
+        [ 1 -1  1 -1 ]
+        [ 1  1 -1 -1 ]
+        [ 1 -1 -1  1 ]
+
+A 4x4 SATD fits in 16 bits. An inter job sums the SATD of the four 4x4 blocks
+of each 8x8 quadrant into four quadrant sums ``Q0`` to ``Q3`` (18 bits each).
+An intra job returns one sum over its 8x8 block. Partition SATDs are formed
+from the quadrant sums:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Parts
+   * - 16x16
+     - ``Q0+Q1+Q2+Q3``
+   * - 16x8
+     - top ``Q0+Q1``, bottom ``Q2+Q3``
+   * - 8x16
+     - left ``Q0+Q2``, right ``Q1+Q3``
+   * - 8x8
+     - ``Q0``, ``Q1``, ``Q2``, ``Q3``
+
+Costs and bit estimates
+-----------------------
+
+Every cost is ``SATD + ((lambda * bits) >> 4)``, with ``lambda`` the table's
+entry for the macroblock's ROI class. Costs are 20-bit unsigned values, and
+a sum that exceeds 1,048,575 saturates there. The all-ones value also marks
+a mode that was not evaluated, and such a mode is never chosen.
+
+The length of a signed Exp-Golomb code gives the vector bits. For a
+component difference ``v``, ``code = 2*|v| - 1`` when ``v > 0`` and
+``2*|v|`` otherwise, and ``se(v) = 2*floor(log2(code + 1)) + 1``. The vector
+bits of ``mv`` are ``se(mv_x - pred_x) + se(mv_y - pred_y)``, where ``pred``
+is the macroblock's predicted vector.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cost
+     - Formula
+   * - Partition part (best over all inter jobs)
+     - part SATD + ``(lambda * vector bits) >> 4``
+   * - 16x16
+     - part cost + ``(lambda * 3) >> 4``
+   * - 16x8 and 8x16
+     - sum of the two part costs + ``(lambda * 5) >> 4``
+   * - 8x8
+     - sum of the four part costs + ``(lambda * 7) >> 4``
+   * - Inter
+     - lowest of the four, ties to the order 16x16, 16x8, 8x16, 8x8
+   * - Skip
+     - 16x16 SATD at the skip vector + ``(lambda * 1) >> 4``
+   * - Intra block
+     - 8x8 SATD + ``(lambda * mode bits) >> 4``, best over the available
+       modes, ties to the lower mode number
+   * - Intra
+     - sum of the four block costs + ``(lambda * 5) >> 4``
+
+For each partition part ``mde_cost`` keeps the lowest part cost and its
+vector, and an earlier job wins a tie. The mode bits are 1 when the mode
+equals the predicted mode and 4 otherwise. The predicted mode is the lower of
+the modes of the blocks to the left and above, and it is 2 (DC) when either
+of those blocks is unavailable or not intra.
+
+The macroblock takes the lowest of the skip, inter and intra costs, with ties
+to the order skip, inter, intra.
+
+The bit estimates are the project's own. They are not the standard's rate
+terms.
+
+Predicted vector and skip
+-------------------------
+
+The predicted vector is the component-wise median of three neighbor vectors:
+
+- A: block 1 of the left macroblock
+- B: block 2 of the macroblock above
+- C: block 2 of the macroblock above and to the right, or, when that one is
+  unavailable, block 3 of the macroblock above and to the left
+
+An unavailable neighbor, or one that is intra, gives the vector (0, 0). A
+skip macroblock's blocks all carry its skip vector.
+
+The skip vector is the predicted vector. Skip is evaluated in the patch of
+candidate ``p`` when ``d = skip - 4*cand_p`` has both components in -12 to 11,
+so that the prediction with its filter taps lies inside the patch. A
+background macroblock tries candidate 0 only. A foreground macroblock tries
+candidate 0 and then candidate 1. Otherwise skip is not evaluated and its
+cost is all ones. A skip job takes a free slot in the last first-step round
+of its candidate, so it can be issued only after the left macroblock has been
+decided.
+
+Intra prediction
+----------------
+
+An 8x8 block is predicted from 16 pixels above it ``A[0]`` to ``A[15]`` (8
+above and 8 above and to the right), 8 pixels to its left ``L[0]`` to
+``L[7]``, and the above-left pixel ``Q``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Name
+     - Needs
+     - ``pred[y][x]``
+   * - 0
+     - Vertical
+     - above
+     - ``A[x]``
+   * - 1
+     - Horizontal
+     - left
+     - ``L[y]``
+   * - 2
+     - DC
+     - nothing
+     - ``(sum A[0..7] + sum L + 8) >> 4`` with both, ``(sum A[0..7] + 4) >>
+       3`` or ``(sum L + 4) >> 3`` with one, 128 with neither
+   * - 3
+     - Down left
+     - above
+     - ``(A[x+y] + 2*A[x+y+1] + A[m] + 2) >> 2`` with ``m`` the lower of
+       ``x+y+2`` and 15
+   * - 4
+     - Down right
+     - above, left and above-left
+     - ``(A[x-y-2] + 2*A[x-y-1] + A[x-y] + 2) >> 2`` for ``x > y``,
+       ``(L[y-x-2] + 2*L[y-x-1] + L[y-x] + 2) >> 2`` for ``x < y``,
+       ``(A[0] + 2*Q + L[0] + 2) >> 2`` for ``x = y``, where ``A[-1]`` and
+       ``L[-1]`` stand for ``Q``
+
+A mode whose neighbors are not available is not evaluated. Availability
+follows the picture and the coding order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Above
+     - Left
+     - Above right
+     - Above left
+   * - 0
+     - macroblock above
+     - macroblock to the left
+     - macroblock above, pixels 8 to 15
+     - macroblock above and to the left, its pixel 15
+   * - 1
+     - macroblock above
+     - block 0
+     - macroblock above and to the right
+     - macroblock above, pixel 7
+   * - 2
+     - block 0
+     - macroblock to the left
+     - block 1
+     - macroblock to the left, row 7
+   * - 3
+     - block 1
+     - block 2
+     - never
+     - block 0, pixel (7, 7)
+
+A macroblock above exists when ``mb_y > 0``, one to the left when ``mb_x >
+0``, one above and to the right when ``mb_y > 0`` and ``mb_x`` is below
+``width_minus_1``, and one above and to the left when both ``mb_x`` and
+``mb_y`` are above 0. After a core reset none of them exists until the next
+``frame_start``. When above is available and above right is not, ``A[8]`` to
+``A[15]`` repeat ``A[7]``.
+
+The five modes and their formulas follow the 8x8 luma intra prediction of
+the AVS family, from which SVAC is derived. The text of the standard's intra
+prediction clause was not available here, so the formulas are the project's
+definition and could not be checked against it.
+
+Reconstruction
+--------------
+
+The reconstruction of an 8x8 block takes the prediction of its mode, the
+residual ``R = original - prediction``, and these steps, with ``T`` the 8x8
+integer transform matrix:
+
+1. rows: ``a = (R * T' + 4) >> 3``
+2. columns: ``c = (T * a + 32) >> 6``
+3. quantization: ``level = sign(c) * ((|c| * QM[qp % 6] + f) >> (15 + qp / 6))``
+   with ``f = (1 << (15 + qp / 6)) / 3``
+4. dequantization: ``w = ((level * DQ[qp % 6]) << (qp / 6) + 2) >> 2``, then
+   clipped to -2,048 to 2,047
+5. inverse rows: ``e = (w * T + 4) >> 3``
+6. inverse columns: ``g = (T' * e + 256) >> 9``
+7. ``clip(prediction + g)`` into 0 to 255
+
+All shifts are arithmetic, and ``sign(c)`` applies to the shifted magnitude.
+
+.. code-block:: text
+
+    T = [  8   8   8   8   8   8   8   8 ]
+        [ 10   9   6   2  -2  -6  -9 -10 ]
+        [ 10   4  -4 -10 -10  -4   4  10 ]
+        [  9  -2 -10  -6   6  10   2  -9 ]
+        [  8  -8  -8   8   8  -8  -8   8 ]
+        [  6 -10   2   9  -9  -2  10  -6 ]
+        [  4 -10  10  -4  -4  10 -10   4 ]
+        [  2  -6   9 -10  10  -9   6  -2 ]
+
+    QM = 13107, 11916, 10082, 9362, 8192, 7282
+    DQ = 12, 13, 15, 17, 19, 21
+
+The matrix is the 8x8 integer transform of the AVS family. The quantization
+and dequantization tables and the shifts are the project's own. They keep
+the reconstruction gain near 1 across ``qp``, and they were not checked
+against the standard's quantization clause. Intermediate widths: ``a`` 12
+bits, ``c`` 12 bits, ``level`` 11 bits, ``w`` 12 bits, ``e`` 15 bits, ``g``
+12 bits, all signed.
+
+Which blocks are reconstructed:
+
+- An intra macroblock reconstructs every block in the intra loop, with the
+  chosen mode and the same neighbor set that the lanes used.
+- An inter macroblock reconstructs blocks 1, 2 and 3 from the inter
+  prediction of the partition that holds each block (its vector and patch).
+- A skip macroblock takes the prediction at the skip vector of blocks 1, 2
+  and 3 as its reconstruction, with no residual.
+
+Blocks 1, 2 and 3 hold the macroblock's right column and bottom row, which
+are all that later macroblocks read. Block 0 of an inter or skip macroblock is
+not reconstructed. After a macroblock, its right column becomes the next
+macroblock's left neighbors, its bottom row is written to word ``mb_x`` of the
+row-above store, and its type, the modes of blocks 2 and 3 and the vectors of
+blocks 2 and 3 are written to word ``mb_x`` of the neighbor store.
+
+Pruning
+-------
+
+Two thresholds from the table prune the evaluation.
+
+- Early skip: when skip was evaluated and its cost is at most
+  ``16 * skip_threshold``, the macroblock is decided skip. No round of it is
+  issued after the skip cost is known, ``inter_cost`` and ``intra_cost``
+  report all ones, and ``early_skip`` is set.
+- Intra pruning: the intra rounds of a foreground macroblock are issued only
+  when the best 16x16 cost of candidate 0's first step is above
+  ``16 * intra_threshold``. Otherwise ``intra_cost`` is all ones.
+
+A background macroblock never runs intra rounds. Both thresholds default to
+0, which prunes only a perfect match.
+
+Schedule
+--------
+
+A lane takes one 4-pixel row of a 4x4 block each cycle. It walks the
+macroblock in two 8-pixel column strips, down the left strip and up the right
+one, and within each row it takes the left 4 pixels and then the right 4, so
+one 8-pixel word of the original store serves two cycles. A patch row is
+broadcast every second cycle, and each lane keeps the nine rows that its
+offsets can reach, so its window stays full at the turn. An inter round takes
+64 cycles plus the window fill. An intra round covers one 8x8 block in 16
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``LANES``
+     - Rounds, in issue order
+   * - Foreground
+     - 4
+     - c0 step 1 (3 rounds, skip in the last), c1 step 1 (3), intra block 0
+       (2), c0 step 2 (1), intra block 1 (2), c0 step 2 (1), intra block 2
+       (2), c1 step 2 (1), intra block 3 (2), c1 step 2 (1)
+   * - Foreground
+     - 5
+     - c0 step 1 (2, skip in the last), c1 step 1 (2), intra block 0 (1), c0
+       step 2 (1), intra block 1 (1), c0 step 2 (1), intra block 2 (1), c1
+       step 2 (1), intra block 3 (1), c1 step 2 (1)
+   * - Background
+     - 4
+     - c0 step 1 (3 rounds, skip in the last)
+   * - Background
+     - 5
+     - c0 step 1 (2 rounds, skip in the last)
+
+At 4 lanes an intra block takes two rounds, modes 0 to 3 and then mode 4.
+Lanes that have no job in a round are idle. Between intra blocks there is
+always an inter round, which covers the intra loop, so the loop term of the
+stall normally stays low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``LANES``
+     - Cycles per macroblock, measured
+     - Limit
+   * - Foreground
+     - 4
+     - see the run records
+     - 1,000
+   * - Background
+     - 4
+     - see the run records
+     - 300
+
+The exact cycle counts are measured by the testbench's workload run and
+recorded with the run that made them.
+
+Intra loop
+----------
+
+After the mode of intra block ``k`` is chosen, ``mde_recon`` predicts it,
+transforms, quantizes, dequantizes, inverse transforms and clips, and its
+right column, bottom row and corner pixel must be back in ``mde_intra``'s
+neighbor set within 44 cycles of the mode choice. The loop cannot be spread
+across macroblocks. The transform datapath handles two rows or two columns a
+cycle, and the original pixels of the block are captured from the broadcast
+during its intra round.
+
+Stall
+-----
+
+The stall has two terms, and neither freezes its own cause.
+
+- The loop term holds the sequencer when the next round is an intra round
+  whose neighbors are not back. It is raised only after ``mde_recon`` has
+  accepted the previous block's mode choice. Until then the sequencer issues
+  empty slots and the lanes and ``mde_cost`` drain, so the choice that the
+  loop waits for is always made.
+- The output term is raised when the output FIFO could not take one more
+  decision beyond those in flight. It freezes the sequencer, the lanes, the
+  broadcast registers, the round reads and ``mde_cost``, never ``mde_recon``,
+  ``mde_intra``, ``mde_in`` or ``mde_out``. It is computed from registered
+  conditions one cycle ahead and reaches every lane and the hub through one
+  register each, so every frozen pipeline enable stops in the same cycle.
+
+The FIFO's read side and ``dec_valid`` never freeze, so a sink that waits for
+``dec_valid`` before it raises ``dec_ready`` cannot deadlock the block.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``u_ref0``, ``u_ref1``
+     - ``fakeram7_64x256``
+     - Patch banks, used in turn. A macroblock's patch 0 occupies words 0 to
+       23 and patch 1 words 24 to 47, one patch row of 24 pixels in bits
+       191 to 0 of each word. The rounds read the bank of the current
+       macroblock. The other bank is read by the final reconstruction of the
+       previous macroblock and refilled only after its last read.
+   * - ``u_orig``
+     - ``fakeram7_128x64``
+     - Three slots of 32 words (words ``32s`` to ``32s+31``, one 8-pixel
+       half row each, in macroblock beat order) for the macroblock in final
+       reconstruction, the current one and the next. Words 96 to 101 hold the
+       two header beats of each slot.
+   * - ``u_rowabove``
+     - ``fakeram_256x128``
+     - Bottom row of each macroblock column, word ``mb_x``, 16 pixels.
+   * - ``u_nbr``
+     - ``fakeram_256x64``
+     - Word ``mb_x``: type, modes of blocks 2 and 3, vectors of blocks 2 and
+       3.
+
+Each macro wrapper is modelled by the project's own behavioural model of the
+macro, in which a write replaces the word and leaves the read output as it
+was, and the read output holds while the macro is not enabled.
+
+Pairing, resets and errors
+--------------------------
+
+A patch burst and a macroblock burst belong together when their tags are
+equal. Before a macroblock starts, the sequencer compares the tags of the
+oldest complete patch burst and the oldest complete macroblock. If they
+differ, the burst whose tag is behind (by the signed 4-bit difference) is
+discarded and the comparison is repeated. In normal traffic the tags always
+match. After a core reset that cut one stream later than the other, this
+discards whole bursts from the stream that is behind until both agree.
+
+A ``core_rst_n`` pulse alone clears the pipeline and the output FIFO,
+restores the default table and empties the pending table. The row-above and
+neighbor stores keep their content, but until the next ``frame_start`` every
+macroblock is decided as if it had no left, above or above-right neighbor,
+because the left context was lost. After the release ``mde_in`` drops beats
+up to the next beat that has ``ref_first`` or ``mb_first``, so a burst that
+the reset cut is discarded, and ``mde_out`` starts again with a beat that has
+``dec_first``. No port accepts or offers a transfer while the logic behind it
+is in reset, because ``ref_ready``, ``mb_ready`` and ``dec_valid`` come from
+flops that the reset clears asynchronously.
+
+A ``ring_rst_n`` pulse alone clears the ring's shift register, the staging
+register and the handshake, but not the holding register, so ``core_clk``
+never captures a half-cleared table and keeps its tables. A ring request that
+is high when ``core_rst_n`` is released is taken again.
+
+Clocking and floorplan
+----------------------
+
+``core_clk`` drives every unit except the ring, which runs on ``ring_clk``.
+The only crossings are the ring handshake (a request and an acknowledge,
+each through ``mde_sync``) and the holding register, which is stable while
+the request is high and is therefore sampled by ``core_clk`` under the
+synchronized request. Both reset inputs are released through
+``mde_reset_sync`` in their own domain. Inside the lanes the stall drives the
+enables of the lanes' clock gates.
+
+The floorplan, its sizes and the clock tree are derived in the integration
+notes and the run records as the layout is built.
