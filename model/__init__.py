@@ -1,0 +1,1 @@
+# Cliffrose-MDE reference model

@@ -1,0 +1,340 @@
+# Reference model self-checks
+
+import os
+import random
+import sys
+import tempfile
+import traceback
+
+if __package__ in (None, ""):
+    sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+from model import mde_intra
+from model.mde_interp import PatchPlanes, interpolate_pixel, offset_inside
+from model.mde_model import (COST_MAX, DEFAULT_TABLE, INTER, CoreReset, Decision, Engine,
+                             LeftContext, Macroblock, NeighborWord, Table, TableLoad,
+                             decide_stream, intra_neighbors, macroblock_from_beats, mb_beats,
+                             rate, ref_beats, saturate, se_bits)
+from model.mde_satd import satd_4x4, satd_reference
+from model.mde_stream import read_stream, synthetic_stream, write_stream
+from model.mde_transform import reconstruct_residual
+
+try:
+    import pytest
+    known_failure = pytest.mark.xfail(strict=True)
+except ImportError:
+    def known_failure(test):
+        test.known_failure = True
+        return test
+
+
+def ramp_patch():
+    return [[10 * column for column in range(24)] for _ in range(24)]
+
+
+def random_patch(rng):
+    return [[rng.randrange(256) for _ in range(24)] for _ in range(24)]
+
+
+def flat_macroblock(**fields):
+    values = dict(tag=0, mb_x=0, mb_y=0, frame_start=1, roi=0, qp=30, cand=[(0, 0), (0, 0)],
+                  pixels=[[100] * 16 for _ in range(16)],
+                  patches=[[[100] * 24 for _ in range(24)] for _ in range(2)])
+    values.update(fields)
+    return Macroblock(**values)
+
+
+# Reconstruction
+
+@known_failure
+def test_transform_round_trip_qp0():
+    # The scaling as specified gives a reconstruction gain of about 0.2, so this fails
+    rng = random.Random(3)
+    for _ in range(20):
+        residual = [[rng.randint(-60, 60) for _ in range(8)] for _ in range(8)]
+        result = reconstruct_residual(residual, 0)
+        worst = max(abs(r - g) for rr, gg in zip(residual, result) for r, g in zip(rr, gg))
+        assert worst <= 2, f"round trip error {worst} at qp 0"
+
+
+def test_transform_constant_residual():
+    # Pin the specified arithmetic on a hand-worked case (a 80, c 80, level 32, w 96, g 2)
+    result = reconstruct_residual([[10] * 8 for _ in range(8)], 0)
+    assert result == [[2] * 8 for _ in range(8)]
+
+
+def test_transform_widths_at_extremes():
+    for qp in range(52):
+        for value in (255, -255):
+            reconstruct_residual([[value] * 8 for _ in range(8)], qp)
+        checker = [[255 if (x + y) % 2 else -255 for x in range(8)] for y in range(8)]
+        reconstruct_residual(checker, qp)
+
+
+def test_qp_above_51_is_51():
+    rng = random.Random(5)
+    residual = [[rng.randint(-255, 255) for _ in range(8)] for _ in range(8)]
+    assert reconstruct_residual(residual, 63) == reconstruct_residual(residual, 51)
+    decision = decide_stream([flat_macroblock(qp=60)])[0]
+    assert decision.qp == 51
+
+
+# Costs
+
+def test_saturation():
+    assert saturate(COST_MAX) == COST_MAX
+    assert saturate(COST_MAX + 1) == COST_MAX
+    assert saturate(5 * COST_MAX) == COST_MAX
+    assert saturate(1234) == 1234
+    assert rate(20, 3) == 3
+    assert rate(8, 1) == 0
+    assert rate(255, 50) == 796
+
+
+def test_exp_golomb_lengths():
+    expected = {0: 1, 1: 3, -1: 3, 2: 5, -2: 5, 3: 5, -3: 5, 4: 7, -4: 7, 7: 7, 8: 9, -8: 9,
+                15: 9, 16: 11, -2067: 25}
+    for value, length in expected.items():
+        assert se_bits(value) == length, f"se({value})"
+
+
+def test_satd_matches_matrix_form():
+    rng = random.Random(7)
+    for _ in range(50):
+        orig = [[rng.randrange(256) for _ in range(4)] for _ in range(4)]
+        pred = [[rng.randrange(256) for _ in range(4)] for _ in range(4)]
+        assert satd_4x4(orig, pred) == satd_reference(orig, pred, 0, 0)
+    white = [[255] * 4 for _ in range(4)]
+    black = [[0] * 4 for _ in range(4)]
+    assert satd_4x4(white, black) == 16 * 255
+
+
+# Interpolation
+
+def test_interpolation_fraction_zero_is_patch_pixel():
+    rng = random.Random(11)
+    patch = random_patch(rng)
+    planes = PatchPlanes(patch)
+    for dy in (-12, -8, -4, 0, 4, 8):
+        for dx in (-12, -4, 0, 8):
+            block = planes.block(dx, dy)
+            for y in range(16):
+                for x in range(16):
+                    assert block[y][x] == patch[y + 4 + dy // 4][x + 4 + dx // 4]
+
+
+def test_interpolation_hand_values():
+    # A ramp of 10 per column gives 43, 45 and 48 a quarter, half and three quarters past 40
+    planes = PatchPlanes(ramp_patch())
+    assert planes.block(0, 0)[0][0] == 40
+    assert planes.block(1, 0)[0][0] == 43
+    assert planes.block(2, 0)[0][0] == 45
+    assert planes.block(3, 0)[0][0] == 48
+    assert planes.block(0, 2)[0][0] == 40
+
+
+def test_interpolation_planes_match_formula():
+    rng = random.Random(13)
+    patch = random_patch(rng)
+    planes = PatchPlanes(patch)
+    for dx, dy in ((-12, -12), (11, 11), (-11, 5), (3, -7), (6, 2), (-1, -1)):
+        block = planes.block(dx, dy)
+        for y in range(0, 16, 3):
+            for x in range(0, 16, 3):
+                assert block[y][x] == interpolate_pixel(patch, y, x, dx, dy)
+
+
+def test_patch_inside_rule():
+    assert offset_inside(-12, 0) and offset_inside(0, -12)
+    assert offset_inside(11, 0) and offset_inside(0, 11)
+    assert not offset_inside(-13, 0) and not offset_inside(0, -13)
+    assert not offset_inside(12, 0) and not offset_inside(0, 12)
+
+    # Check the outermost tap columns of pixel 0 at -12 and pixel 15 at 11
+    assert (4 * 4 - 12) // 4 - 1 == 0
+    assert (4 * 19 + 11) // 4 + 2 == 23
+    planes = PatchPlanes(random_patch(random.Random(17)))
+    for offset in ((-13, 0), (12, 0), (0, -13), (0, 12)):
+        try:
+            planes.block(*offset)
+        except ValueError:
+            continue
+        raise AssertionError(f"offset {offset} was accepted")
+
+
+def engine_with_neighbors(vector):
+    engine = Engine()
+    engine.restart = False
+    engine.left = LeftContext(INTER, (0, 0), (vector, vector), [100] * 16)
+    word = NeighborWord(INTER, (0, 0), (vector, vector))
+    for column in range(3):
+        engine.row_above[column] = [100] * 16
+        engine.neighbors[column] = word
+    engine.held_above = ([100] * 16, word)
+    return engine
+
+
+def test_skip_inside_patch_at_model_level():
+    # Predicted vector v and candidate c give the skip offset v - 4c
+    cases = [((-1, 0), (3, 0), -13, 0), ((-1, 0), (-3, 0), 11, 1),
+             ((0, 0), (3, 0), -12, 1), ((0, 0), (-3, 0), 12, 0)]
+    for vector, cand, offset, tested in cases:
+        engine = engine_with_neighbors(vector)
+        mb = flat_macroblock(mb_x=1, mb_y=1, frame_start=0, cand=[cand, cand])
+        decision = engine.push(mb)
+        assert decision.recon["predicted_vector"] == vector
+        assert decision.skip_tested == tested, f"offset {offset}"
+        if not tested:
+            assert decision.skip_cost == COST_MAX
+
+    # A foreground macroblock falls back to candidate 1
+    engine = engine_with_neighbors((0, 0))
+    mb = flat_macroblock(mb_x=1, mb_y=1, frame_start=0, roi=2, cand=[(4, 1), (2, 0)])
+    decision = engine.push(mb)
+    assert decision.skip_tested == 1
+    assert decision.mb_type == 0 and decision.cand == [1] * 4
+
+
+# Intra
+
+def test_intra_modes_hand_example():
+    above = [10 * (index + 1) for index in range(16)]
+    left = [5 + 10 * index for index in range(8)]
+    corner = 7
+    vertical = mde_intra.predict(0, above, left, corner)
+    assert vertical[5] == above[:8]
+    horizontal = mde_intra.predict(1, above, left, corner)
+    assert horizontal[6] == [65] * 8
+    assert mde_intra.predict(2, above, left, corner)[0][0] == 43
+    assert mde_intra.predict(2, above, None, None)[0][0] == 45
+    assert mde_intra.predict(2, None, left, None)[0][0] == 40
+    assert mde_intra.predict(2, None, None, None)[0][0] == 128
+    down_left = mde_intra.predict(3, above, left, corner)
+    assert (down_left[0][0], down_left[4][3], down_left[7][7]) == (20, 90, 158)
+    down_right = mde_intra.predict(4, above, left, corner)
+    assert (down_right[0][0], down_right[0][1], down_right[1][0]) == (7, 12, 8)
+    assert (down_right[0][7], down_right[7][0], down_right[3][3]) == (70, 65, 7)
+    assert mde_intra.available_modes(None, left, None) == [1, 2]
+    assert mde_intra.available_modes(above, None, None) == [0, 2, 3]
+    assert mde_intra.available_modes(above, left, corner) == [0, 1, 2, 3, 4]
+
+
+def test_intra_above_right_substitution():
+    above = (list(range(100, 116)), None)
+    above_right = (list(range(200, 216)), None)
+    recon = {0: [[block * 8 + x for x in range(8)] for block in range(8)]}
+    row, _, corner = intra_neighbors(1, recon, None, above, None, None)
+    assert row == list(range(108, 116)) + [115] * 8 and corner == 107
+    row, _, _ = intra_neighbors(1, recon, None, above, above_right, None)
+    assert row == list(range(108, 116)) + list(range(200, 208))
+    row, _, _ = intra_neighbors(0, recon, None, above, above_right, None)
+    assert row == list(range(100, 116))
+
+
+# Beats and tables
+
+def test_table_ring():
+    assert DEFAULT_TABLE.to_ring() == 0x7700000008_0C_10_14
+    table = Table(lambdas=[1, 2, 3, 255], skip_threshold=0xABC, intra_threshold=0x123,
+                  width_minus_1=44)
+    assert Table.from_ring(table.to_ring()) == table
+    assert (table.to_ring() >> 32) & 0xFFF == 0xABC
+
+
+def test_beats_round_trip():
+    events = synthetic_stream(6, seed=4, width=3)
+    macroblocks = [event for event in events if isinstance(event, Macroblock)]
+    for mb in macroblocks:
+        ref = ref_beats(mb)
+        beats = mb_beats(mb)
+        assert len(ref) == 36 and len(beats) == 34
+        assert [first for first, _, _ in ref].count(1) == 1 and ref[0][0] == 1
+        assert macroblock_from_beats(ref, beats) == mb
+    for decision in decide_stream(events):
+        beat0, beat1 = decision.beats()
+        copy = Decision.from_beats(beat0, beat1)
+        for name in ("tag", "mb_x", "mb_y", "mb_type", "partition", "intra_modes", "qp",
+                     "best_cost", "skip_cost", "inter_cost", "intra_cost", "mv", "cand"):
+            assert getattr(copy, name) == getattr(decision, name), name
+
+
+# Streams
+
+def test_stream_consistency():
+    events = synthetic_stream(60, seed=9, width=10)
+    decisions = decide_stream(events)
+    assert len(decisions) == 60
+    types = set()
+    for decision in decisions:
+        types.add(decision.mb_type)
+        chosen = (decision.skip_cost, decision.inter_cost, decision.intra_cost)[decision.mb_type]
+        assert decision.best_cost == chosen < COST_MAX
+        if decision.early_skip:
+            assert decision.inter_cost == decision.intra_cost == COST_MAX
+        if decision.roi == 0:
+            assert not decision.intra_tested
+    assert types == {0, 1, 2}, f"stream decided only types {types}"
+
+    # Read back a written stream
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, "stream.json")
+        write_stream(path, events)
+        again = decide_stream(read_stream(path))
+    assert [d.beats() for d in again] == [d.beats() for d in decisions]
+
+
+def test_table_activates_at_frame_start():
+    events = synthetic_stream(20, seed=21, width=5, height=2)
+    starts = [index for index, event in enumerate(events)
+              if isinstance(event, Macroblock) and event.frame_start]
+    second = starts[1]
+    new_table = TableLoad(Table(lambdas=[60, 50, 40, 30], width_minus_1=4))
+    middle = events[:4] + [new_table] + events[4:second] + [new_table] + events[second:]
+    plain = decide_stream(events[:second] + events[second:])
+    loaded = decide_stream(middle)
+    before = sum(isinstance(event, Macroblock) for event in events[:second])
+    assert [d.beats() for d in loaded[:before]] == [d.beats() for d in plain[:before]]
+    assert loaded[before].beats() != plain[before].beats()
+
+
+def test_core_reset_drops_neighbors_and_table():
+    events = synthetic_stream(12, seed=23, width=4)
+    index = next(index for index, event in enumerate(events)
+                 if isinstance(event, Macroblock) and event.mb_x > 0 and event.mb_y > 0)
+    target = events[index]
+    after_reset = decide_stream(events[:index] + [CoreReset(), target])[-1]
+    alone = decide_stream([target])[0]
+    assert after_reset.beats() == alone.beats()
+
+
+def run_plain():
+    tests = [(name, value) for name, value in sorted(globals().items())
+             if name.startswith("test_") and callable(value)]
+    passed = failed = known = 0
+    for name, test in tests:
+        expected_failure = getattr(test, "known_failure", False)
+        try:
+            test()
+        except Exception:
+            if expected_failure:
+                known += 1
+                print(f"known failure {name}")
+            else:
+                failed += 1
+                print(f"FAIL {name}")
+                traceback.print_exc()
+            continue
+        if expected_failure:
+            failed += 1
+            print(f"FAIL {name} passed but is marked as a known failure")
+        else:
+            passed += 1
+            print(f"pass {name}")
+    if known:
+        print(f"{known} known failures of the specification")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(run_plain())
