@@ -15,7 +15,7 @@ from model.mde_model import (COST_MAX, DEFAULT_TABLE, INTER, CoreReset, Decision
                              LeftContext, Macroblock, NeighborWord, Table, TableLoad,
                              decide_stream, intra_neighbors, macroblock_from_beats, mb_beats,
                              rate, ref_beats, saturate, se_bits)
-from model.mde_satd import satd_4x4, satd_reference
+from model.mde_satd import quadrant_sums, satd_4x4, satd_reference
 from model.mde_stream import read_stream, synthetic_stream, write_stream
 from model.mde_transform import reconstruct_residual
 
@@ -144,6 +144,20 @@ def test_interpolation_planes_match_formula():
                 assert block[y][x] == interpolate_pixel(patch, y, x, dx, dy)
 
 
+def test_fast_path_matches_formula():
+    rng = random.Random(19)
+    patch = random_patch(rng)
+    pixels = [[rng.randrange(256) for _ in range(16)] for _ in range(16)]
+    planes = PatchPlanes(patch)
+    for dx, dy in ((0, 0), (-2, 2), (5, -3), (-12, 11)):
+        slow = [[interpolate_pixel(patch, y, x, dx, dy) for x in range(16)] for y in range(16)]
+        assert planes.block(dx, dy) == slow
+        expected = [sum(satd_reference(pixels, slow, top + y, left + x)
+                        for y in (0, 4) for x in (0, 4))
+                    for top, left in ((0, 0), (0, 8), (8, 0), (8, 8))]
+        assert list(quadrant_sums(pixels, slow)) == expected
+
+
 def test_patch_inside_rule():
     assert offset_inside(-12, 0) and offset_inside(0, -12)
     assert offset_inside(11, 0) and offset_inside(0, 11)
@@ -162,15 +176,15 @@ def test_patch_inside_rule():
         raise AssertionError(f"offset {offset} was accepted")
 
 
-def engine_with_neighbors(vector):
+def engine_with_neighbors(vector, left=None, words=None):
     engine = Engine()
     engine.restart = False
-    engine.left = LeftContext(INTER, (0, 0), (vector, vector), [100] * 16)
-    word = NeighborWord(INTER, (0, 0), (vector, vector))
-    for column in range(3):
+    engine.left = left or LeftContext(INTER, (0, 0), (vector, vector), [100] * 16)
+    words = words or [NeighborWord(INTER, (0, 0), (vector, vector))] * 3
+    for column, word in enumerate(words):
         engine.row_above[column] = [100] * 16
         engine.neighbors[column] = word
-    engine.held_above = ([100] * 16, word)
+    engine.held_above = ([100] * 16, words[0])
     return engine
 
 
@@ -195,7 +209,69 @@ def test_skip_inside_patch_at_model_level():
     assert decision.mb_type == 0 and decision.cand == [1] * 4
 
 
+def test_predicted_vector_median_and_fallback():
+    left = LeftContext(INTER, (0, 0), ((4, 8), (99, 99)), [100] * 16)
+    above_left = NeighborWord(INTER, (0, 0), ((77, 77), (-8, 20)))
+    above = NeighborWord(INTER, (0, 0), ((-4, 2), (55, 55)))
+    above_right = NeighborWord(INTER, (0, 0), ((10, -6), (66, 66)))
+    mb = flat_macroblock(mb_x=1, mb_y=1, frame_start=0)
+
+    engine = engine_with_neighbors(None, left, [above_left, above, above_right])
+    assert engine.push(mb).recon["predicted_vector"] == (4, 2)
+
+    # Without an above-right macroblock C is block 3 of the above-left one
+    engine = engine_with_neighbors(None, left, [above_left, above, above_right])
+    engine.active = Table(width_minus_1=1)
+    assert engine.push(mb).recon["predicted_vector"] == (-4, 8)
+
+    # An intra above-right macroblock gives (0, 0) and no fallback
+    intra_right = NeighborWord(2, (0, 0), ((10, -6), (66, 66)))
+    engine = engine_with_neighbors(None, left, [above_left, above, intra_right])
+    assert engine.push(mb).recon["predicted_vector"] == (0, 2)
+
+
+def test_earlier_job_wins_a_tie():
+    # Jobs 0, 4, 5 and their copies in candidate 1 tie, and job 0 must keep every part
+    engine = engine_with_neighbors((-100, 0))
+    engine.left.right_column = [0] * 16
+    for column in engine.row_above:
+        engine.row_above[column] = [0] * 16
+    mb = flat_macroblock(mb_x=1, mb_y=1, frame_start=0, roi=1)
+    decision = engine.push(mb)
+    assert decision.skip_tested == 0 and decision.intra_tested == 1
+    assert (decision.mb_type, decision.partition) == (INTER, 0)
+    assert decision.mv == [(0, 0)] * 4 and decision.cand == [0] * 4
+    assert decision.inter_cost == 19
+
+
 # Intra
+
+def intra_macroblock(**fields):
+    return flat_macroblock(mb_x=1, mb_y=1, frame_start=0, roi=1,
+                           patches=[[[50] * 24 for _ in range(24)] for _ in range(2)], **fields)
+
+
+def test_intra_lower_mode_wins_a_tie():
+    engine = engine_with_neighbors((0, 0))
+    engine.active = Table(lambdas=[20, 0, 12, 8])
+    decision = engine.push(intra_macroblock())
+    assert decision.mb_type == 2 and decision.intra_modes == [0, 0, 0, 0]
+    assert decision.intra_cost == 0
+
+    engine = engine_with_neighbors((0, 0))
+    decision = engine.push(intra_macroblock())
+    assert decision.mb_type == 2 and decision.intra_modes == [2, 2, 2, 2]
+    assert decision.intra_cost == 9 and decision.mv == [(0, 0)] * 4
+
+
+def test_intra_predicted_mode_from_neighbors():
+    left = LeftContext(2, (3, 1), ((0, 0), (0, 0)), [100] * 16)
+    above = NeighborWord(2, (4, 4), ((0, 0), (0, 0)))
+    engine = engine_with_neighbors(None, left, [above, above, above])
+    decision = engine.push(intra_macroblock())
+    assert decision.intra_modes == [3, 3, 1, 1]
+    assert decision.intra_cost == 9
+
 
 def test_intra_modes_hand_example():
     above = [10 * (index + 1) for index in range(16)]
