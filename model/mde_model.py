@@ -303,6 +303,10 @@ class Job:
     cost16: int
 
 
+def pixels_text(values):
+    return "-" if values is None else " ".join(map(str, values))
+
+
 def intra_neighbors(block, recon, left, above, above_right, above_left):
     if block == 0:
         row = list(above[0]) if above else None
@@ -365,6 +369,8 @@ class Engine:
         log = trace.append if trace is not None else None
 
         # Activate a pending table at frame start
+        if mb.frame_start and (mb.mb_x, mb.mb_y) != (0, 0):
+            raise ValueError(f"frame_start on macroblock ({mb.mb_x}, {mb.mb_y}) instead of (0, 0)")
         if mb.frame_start:
             if self.pending is not None:
                 self.active = self.pending
@@ -511,6 +517,7 @@ class Engine:
             log("  skip not tested, outside the patches")
 
         # Prune
+        # An early skip reports intra_tested 0 even if an intra round had already been issued
         early_skip = int(skip_tested and skip_cost <= 16 * table.skip_threshold)
         run_intra = (foreground and not early_skip
                      and first_best[0].cost16 > 16 * table.intra_threshold)
@@ -568,6 +575,9 @@ class Engine:
                     blocks[block] = planes[skip_cand].block(*skip_offset, top, left_edge, 8, 8)
                 else:
                     job = block_jobs[block]
+                    if log:
+                        log(f"  recon block {block} from job {job.index} c{job.cand} "
+                            f"offset {job.offset}")
                     prediction = planes[job.cand].block(*job.offset, top, left_edge, 8, 8)
                     original = [row[left_edge:left_edge + 8] for row in mb.pixels[top:top + 8]]
                     blocks[block] = reconstruct_block(original, prediction, qp)
@@ -607,7 +617,6 @@ class Engine:
 
             row, side, corner = intra_neighbors(block, recon, left, above, above_right,
                                                 above_left)
-
             # Predict the mode from the left and above blocks
             if block == 0:
                 left_mode = left.modes[0] if left and left.mb_type == INTRA else None
@@ -645,11 +654,12 @@ class Engine:
             # Reconstruct with the chosen mode
             recon[block] = reconstruct_block(original, prediction, qp)
             if log:
-                log(f"  intra block {block} above {int(row is not None)} left "
-                    f"{int(side is not None)} corner {int(corner is not None)} predicted mode "
-                    f"{predicted_mode}: "
-                    + ", ".join(f"mode {m} satd {s} cost {c}" for m, s, c in costs)
+                log(f"  intra block {block} A {pixels_text(row)} | L {pixels_text(side)} | "
+                    f"Q {'-' if corner is None else corner} | predicted mode {predicted_mode}")
+                log("    " + ", ".join(f"mode {m} satd {s} cost {c}" for m, s, c in costs)
                     + f" -> mode {mode} cost {cost}")
+                log(f"    recon right column {pixels_text([pixels[7] for pixels in recon[block]])} "
+                    f"bottom row {pixels_text(recon[block][7])}")
 
         intra_cost = saturate(total + rate(lam, INTRA_MB_BITS))
         if log:
