@@ -284,10 +284,19 @@ class LeftContext:
 
 
 @dataclass
-class NeighborWord:
+class ColumnWord:
     mb_type: int
     modes: tuple
     vectors: tuple
+    bottom_row: list
+
+
+@dataclass
+class Neighbors:
+    left: LeftContext = None
+    above: ColumnWord = None
+    above_right: ColumnWord = None
+    above_left: ColumnWord = None
 
 
 @dataclass
@@ -303,22 +312,140 @@ class Job:
     cost16: int
 
 
+@dataclass
+class Skip:
+    tested: int = 0
+    cost: int = COST_MAX
+    cand: int = 0
+    offset: tuple = None
+
+
 def pixels_text(values):
     return "-" if values is None else " ".join(map(str, values))
 
 
-def intra_neighbors(block, recon, left, above, above_right, above_left):
+def inter_vector(neighbor, block_vector):
+    if neighbor is None or neighbor.mb_type == INTRA:
+        return (0, 0)
+    return block_vector
+
+
+def predicted_vector(neighbors):
+    left, above = neighbors.left, neighbors.above
+    vector_a = inter_vector(left, left.vectors[0] if left else None)
+    vector_b = inter_vector(above, above.vectors[0] if above else None)
+
+    # Fall back to above-left only when above-right does not exist, not when it is intra
+    if neighbors.above_right:
+        vector_c = inter_vector(neighbors.above_right, neighbors.above_right.vectors[0])
+    elif neighbors.above_left:
+        vector_c = inter_vector(neighbors.above_left, neighbors.above_left.vectors[1])
+    else:
+        vector_c = (0, 0)
+    predicted = (median(vector_a[0], vector_b[0], vector_c[0]),
+                 median(vector_a[1], vector_b[1], vector_c[1]))
+    return predicted, (vector_a, vector_b, vector_c)
+
+
+def run_inter_jobs(mb, planes, predicted, lambda_value, candidates, log):
+    jobs = []
+
+    def run_job(cand, step, offset):
+        prediction = planes[cand].block(*offset)
+        quadrants = quadrant_sums(mb.pixels, prediction)
+        vector = (4 * mb.cand[cand][0] + offset[0], 4 * mb.cand[cand][1] + offset[1])
+        bits = vector_bits(vector, predicted)
+        vector_rate = rate(lambda_value, bits)
+        part_costs = tuple(saturate(sum(quadrants[q] for q in part) + vector_rate)
+                           for part in PARTS)
+
+        # Include the 16x16 partition term, which matters for intra pruning
+        cost16 = saturate(part_costs[0] + rate(lambda_value, PARTITION_BITS[P16X16]))
+        job = Job(len(jobs), cand, step, offset, vector, quadrants, bits, part_costs, cost16)
+        jobs.append(job)
+        return job
+
+    # Run first steps, then second steps around each best first-step offset
+    first_best = {}
+    for cand in candidates:
+        step_jobs = [run_job(cand, 1, offset) for offset in FIRST_STEP]
+        first_best[cand] = min(step_jobs, key=lambda job: (job.cost16, job.index))
+    if len(candidates) == 2:
+        for cand in candidates:
+            bx, by = first_best[cand].offset
+            for ox, oy in SECOND_STEP:
+                run_job(cand, 2, (bx + ox, by + oy))
+
+    if log:
+        for job in jobs:
+            log(f"  job {job.index:2d} c{job.cand} step {job.step} offset "
+                f"({job.offset[0]:3d},{job.offset[1]:3d}) mv ({job.vector[0]},{job.vector[1]}) "
+                f"q {' '.join(map(str, job.quadrants))} bits {job.bits} cost16 {job.cost16}")
+        for cand in candidates:
+            log(f"  best first step c{cand} offset {first_best[cand].offset} "
+                f"cost16 {first_best[cand].cost16}")
+    return jobs, first_best
+
+
+def choose_partition(jobs, lambda_value, log):
+    # Keep the best job of every part, earlier job on a tie
+    best_parts = []
+    for part in range(len(PARTS)):
+        best = jobs[0]
+        for job in jobs[1:]:
+            if job.part_costs[part] < best.part_costs[part]:
+                best = job
+        best_parts.append(best)
+
+    # Cost the partitions, first partition on a tie
+    partition_costs = []
+    for partition, parts in enumerate(PARTITION_PARTS):
+        total = sum(best_parts[part].part_costs[part] for part in parts)
+        partition_costs.append(saturate(total + rate(lambda_value, PARTITION_BITS[partition])))
+    partition = min(range(4), key=lambda index: (partition_costs[index], index))
+
+    if log:
+        for part, name in enumerate(PART_NAMES):
+            job = best_parts[part]
+            log(f"  part {name:11s} job {job.index:2d} mv {job.vector} "
+                f"cost {job.part_costs[part]}")
+        log("  partitions " + " ".join(f"{PARTITION_NAMES[index]} {partition_costs[index]}"
+                                       for index in range(4))
+            + f" -> {PARTITION_NAMES[partition]}")
+    return partition, partition_costs[partition], best_parts
+
+
+def evaluate_skip(mb, planes, predicted, lambda_value, candidates, log):
+    for cand in candidates:
+        offset = (predicted[0] - 4 * mb.cand[cand][0], predicted[1] - 4 * mb.cand[cand][1])
+        if offset_inside(*offset):
+            quadrants = quadrant_sums(mb.pixels, planes[cand].block(*offset))
+            cost = saturate(sum(quadrants) + rate(lambda_value, SKIP_BITS))
+            if log:
+                log(f"  skip c{cand} offset {offset} q {' '.join(map(str, quadrants))} "
+                    f"cost {cost}")
+            return Skip(1, cost, cand, offset)
+    if log:
+        log("  skip not tested, outside the patches")
+    return Skip()
+
+
+def intra_neighbors(block, recon, neighbors):
+    left, above = neighbors.left, neighbors.above
     if block == 0:
-        row = list(above[0]) if above else None
+        row = list(above.bottom_row) if above else None
         side = left.right_column[0:8] if left else None
-        corner = above_left[0][15] if above_left else None
+        corner = neighbors.above_left.bottom_row[15] if neighbors.above_left else None
     elif block == 1:
         row = None
         if above:
-            extension = above_right[0][0:8] if above_right else [above[0][15]] * 8
-            row = above[0][8:16] + extension
+            if neighbors.above_right:
+                extension = neighbors.above_right.bottom_row[0:8]
+            else:
+                extension = [above.bottom_row[15]] * 8
+            row = above.bottom_row[8:16] + extension
         side = [pixels[7] for pixels in recon[0]]
-        corner = above[0][7] if above else None
+        corner = above.bottom_row[7] if above else None
     elif block == 2:
         row = recon[0][7] + recon[1][7]
         side = left.right_column[8:16] if left else None
@@ -330,220 +457,175 @@ def intra_neighbors(block, recon, left, above, above_right, above_left):
     return row, side, corner
 
 
+def intra_mode(neighbor, index):
+    if neighbor is None or neighbor.mb_type != INTRA:
+        return None
+    return neighbor.modes[index]
+
+
+def run_intra_loop(mb, qp, lambda_value, neighbors, log):
+    recon = {}
+    modes = [None] * 4
+    total = 0
+    for block in range(4):
+        top, left_edge = BLOCK_ORIGIN[block]
+        row, side, corner = intra_neighbors(block, recon, neighbors)
+
+        # Predict the mode from the left and above blocks
+        left_mode = (intra_mode(neighbors.left, 0), modes[0],
+                     intra_mode(neighbors.left, 1), modes[2])[block]
+        above_mode = (intra_mode(neighbors.above, 0), intra_mode(neighbors.above, 1),
+                      modes[0], modes[1])[block]
+        if left_mode is None or above_mode is None:
+            predicted_mode = mde_intra.DC
+        else:
+            predicted_mode = min(left_mode, above_mode)
+
+        # Cost every available mode, lower mode on a tie
+        original = [pixels[left_edge:left_edge + 8] for pixels in mb.pixels[top:top + 8]]
+        best = None
+        costs = []
+        for mode in mde_intra.available_modes(row, side, corner):
+            prediction = mde_intra.predict(mode, row, side, corner)
+            satd = satd_8x8(original, prediction)
+            bits = MODE_BITS_PREDICTED if mode == predicted_mode else MODE_BITS_OTHER
+            cost = saturate(satd + rate(lambda_value, bits))
+            costs.append((mode, satd, cost))
+            if best is None or cost < best[2]:
+                best = (mode, prediction, cost)
+        mode, prediction, cost = best
+        modes[block] = mode
+        total += cost
+
+        # Reconstruct with the chosen mode
+        recon[block] = reconstruct_block(original, prediction, qp)
+        if log:
+            log(f"  intra block {block} A {pixels_text(row)} | L {pixels_text(side)} | "
+                f"Q {'-' if corner is None else corner} | predicted mode {predicted_mode}")
+            log("    " + ", ".join(f"mode {m} satd {s} cost {c}" for m, s, c in costs)
+                + f" -> mode {mode} cost {cost}")
+            log(f"    recon right column {pixels_text([pixels[7] for pixels in recon[block]])} "
+                f"bottom row {pixels_text(recon[block][7])}")
+
+    intra_cost = saturate(total + rate(lambda_value, INTRA_MB_BITS))
+    if log:
+        log(f"  intra cost {intra_cost}")
+    return intra_cost, modes, recon
+
+
 class Engine:
 
     def __init__(self):
-        self.reset()
-
-    def reset(self):
         self.active = DEFAULT_TABLE
         self.pending = None
         self.restart = True
         self.left = None
-        self.held_above = None
-        self.row_above = {}
-        self.neighbors = {}
+        self.held = None
+        self.columns = {}
 
     def push(self, event, trace=None):
         if isinstance(event, TableLoad):
             self.pending = event.table
             return None
         if isinstance(event, CoreReset):
-            # The stores keep their content across a core reset
+            # Keep the column stores, which a core reset leaves as they are
             self.active = DEFAULT_TABLE
             self.pending = None
             self.restart = True
             self.left = None
-            self.held_above = None
+            self.held = None
             return None
         if isinstance(event, Macroblock):
             return self.decide(event, trace)
         raise TypeError(f"unknown event {event!r}")
 
-    def _read_word(self, column):
-        if column not in self.row_above:
-            raise ValueError(f"word {column} of the row-above store is read before it was written")
-        return self.row_above[column], self.neighbors[column]
+    def _read_column(self, column):
+        if column not in self.columns:
+            raise ValueError(f"word {column} of the column stores is read before it was written")
+        return self.columns[column]
+
+    def _neighbors(self, mb, table):
+        if self.restart:
+            return Neighbors()
+        neighbors = Neighbors()
+        if mb.mb_x > 0:
+            if self.left is None:
+                raise ValueError("left neighbor expected but no macroblock came before")
+            neighbors.left = self.left
+        if mb.mb_y > 0:
+            neighbors.above = self._read_column(mb.mb_x)
+            if mb.mb_x < table.width_minus_1:
+                neighbors.above_right = self._read_column(mb.mb_x + 1)
+            if mb.mb_x > 0:
+                if self.held is None:
+                    raise ValueError("above-left neighbor expected but word mb_x-1 was not held")
+                neighbors.above_left = self.held
+        return neighbors
 
     def decide(self, mb, trace=None):
         log = trace.append if trace is not None else None
 
         # Activate a pending table at frame start
-        if mb.frame_start and (mb.mb_x, mb.mb_y) != (0, 0):
-            raise ValueError(f"frame_start on macroblock ({mb.mb_x}, {mb.mb_y}) instead of (0, 0)")
         if mb.frame_start:
+            if (mb.mb_x, mb.mb_y) != (0, 0):
+                raise ValueError(f"frame_start on macroblock ({mb.mb_x}, {mb.mb_y})")
             if self.pending is not None:
                 self.active = self.pending
                 self.pending = None
             self.restart = False
         table = self.active
-        lam = table.lambdas[mb.roi]
+        lambda_value = table.lambdas[mb.roi]
         qp = limit_qp(mb.qp)
-        foreground = mb.roi != 0
+        candidates = (0, 1) if mb.roi != 0 else (0,)
 
-        # Find the neighbors
-        linked = not self.restart
-        has_left = linked and mb.mb_x > 0
-        has_above = linked and mb.mb_y > 0
-        has_above_right = has_above and mb.mb_x < table.width_minus_1
-        has_above_left = has_above and has_left
-        left = self.left if has_left else None
-        if has_left and left is None:
-            raise ValueError("left neighbor expected but no macroblock came before")
-        above = self._read_word(mb.mb_x) if has_above else None
-        above_right = self._read_word(mb.mb_x + 1) if has_above_right else None
-        above_left = self.held_above if has_above_left else None
-        if has_above_left and (above_left is None or above_left[0] is None):
-            raise ValueError("above-left neighbor expected but word mb_x-1 was not held")
-
-        # Hold word mb_x for the next macroblock's above-left values
-        self.held_above = (self.row_above.get(mb.mb_x), self.neighbors.get(mb.mb_x))
-
+        # Read the neighbors, holding word mb_x before this macroblock writes it
+        neighbors = self._neighbors(mb, table)
+        self.held = self.columns.get(mb.mb_x)
+        predicted, (vector_a, vector_b, vector_c) = predicted_vector(neighbors)
         if log:
             log(f"mb tag {mb.tag} ({mb.mb_x}, {mb.mb_y}) frame_start {int(mb.frame_start)} "
-                f"roi {mb.roi} qp {mb.qp} (used {qp}) lambda {lam} "
+                f"roi {mb.roi} qp {mb.qp} (used {qp}) lambda {lambda_value} "
                 f"cand0 {mb.cand[0]} cand1 {mb.cand[1]}")
             log(f"  table lambdas {list(table.lambdas)} skip_threshold {table.skip_threshold} "
                 f"intra_threshold {table.intra_threshold} width_minus_1 {table.width_minus_1}")
-            log(f"  neighbors left {int(has_left)} above {int(has_above)} "
-                f"above_right {int(has_above_right)} above_left {int(has_above_left)}")
-
-        # Predict the vector
-        def inter_vector(word_type, vector):
-            return (0, 0) if word_type == INTRA else vector
-
-        vector_a = inter_vector(left.mb_type, left.vectors[0]) if left else (0, 0)
-        vector_b = inter_vector(above[1].mb_type, above[1].vectors[0]) if above else (0, 0)
-        # Fall back to above-left only when above-right does not exist, not when it is intra
-        if above_right:
-            vector_c = inter_vector(above_right[1].mb_type, above_right[1].vectors[0])
-        elif above_left:
-            vector_c = inter_vector(above_left[1].mb_type, above_left[1].vectors[1])
-        else:
-            vector_c = (0, 0)
-        predicted = (median(vector_a[0], vector_b[0], vector_c[0]),
-                     median(vector_a[1], vector_b[1], vector_c[1]))
-        if log:
+            log(f"  neighbors left {int(neighbors.left is not None)} "
+                f"above {int(neighbors.above is not None)} "
+                f"above_right {int(neighbors.above_right is not None)} "
+                f"above_left {int(neighbors.above_left is not None)}")
             log(f"  predicted vector {predicted} from A {vector_a} B {vector_b} C {vector_c}")
 
-        # Run the inter jobs
+        # Evaluate inter and skip
         planes = [PatchPlanes(patch) for patch in mb.patches]
-        jobs = []
-
-        def run_job(cand, step, offset):
-            dx, dy = offset
-            prediction = planes[cand].block(dx, dy)
-            quadrants = quadrant_sums(mb.pixels, prediction)
-            vector = (4 * mb.cand[cand][0] + dx, 4 * mb.cand[cand][1] + dy)
-            bits = vector_bits(vector, predicted)
-            vector_rate = rate(lam, bits)
-            part_costs = tuple(saturate(sum(quadrants[q] for q in part) + vector_rate)
-                               for part in PARTS)
-            # Include the 16x16 partition term, which matters for intra pruning
-            cost16 = saturate(part_costs[0] + rate(lam, PARTITION_BITS[P16X16]))
-            job = Job(len(jobs), cand, step, offset, vector, quadrants, bits, part_costs, cost16)
-            jobs.append(job)
-            return job
-
-        def best_first_step(step_jobs):
-            best = step_jobs[0]
-            for job in step_jobs[1:]:
-                if job.cost16 < best.cost16:
-                    best = job
-            return best
-
-        candidates = (0, 1) if foreground else (0,)
-        first_best = {}
-        for cand in candidates:
-            first_best[cand] = best_first_step([run_job(cand, 1, offset) for offset in FIRST_STEP])
-        if foreground:
-            for cand in candidates:
-                bx, by = first_best[cand].offset
-                for ox, oy in SECOND_STEP:
-                    run_job(cand, 2, (bx + ox, by + oy))
-
-        if log:
-            for job in jobs:
-                log(f"  job {job.index:2d} c{job.cand} step {job.step} offset "
-                    f"({job.offset[0]:3d},{job.offset[1]:3d}) mv ({job.vector[0]},{job.vector[1]}) "
-                    f"q {job.quadrants[0]} {job.quadrants[1]} {job.quadrants[2]} "
-                    f"{job.quadrants[3]} bits {job.bits} cost16 {job.cost16}")
-            for cand in candidates:
-                log(f"  best first step c{cand} offset {first_best[cand].offset} "
-                    f"cost16 {first_best[cand].cost16}")
-
-        # Keep the best job of every part, earlier job on a tie
-        best_parts = []
-        for part in range(len(PARTS)):
-            best = jobs[0]
-            for job in jobs[1:]:
-                if job.part_costs[part] < best.part_costs[part]:
-                    best = job
-            best_parts.append(best)
-
-        partition_costs = []
-        for partition, parts in enumerate(PARTITION_PARTS):
-            total = sum(best_parts[part].part_costs[part] for part in parts)
-            partition_costs.append(saturate(total + rate(lam, PARTITION_BITS[partition])))
-        partition = min(range(4), key=lambda index: (partition_costs[index], index))
-        inter_cost = partition_costs[partition]
-        if log:
-            for part, name in enumerate(PART_NAMES):
-                job = best_parts[part]
-                log(f"  part {name:11s} job {job.index:2d} mv {job.vector} "
-                    f"cost {job.part_costs[part]}")
-            log("  partitions " + " ".join(f"{PARTITION_NAMES[index]} {partition_costs[index]}"
-                                           for index in range(4))
-                + f" -> {PARTITION_NAMES[partition]}")
-
-        # Test skip in the first patch that holds it
-        skip_tested = 0
-        skip_cost = COST_MAX
-        skip_cand = 0
-        skip_offset = None
-        for cand in candidates:
-            offset = (predicted[0] - 4 * mb.cand[cand][0], predicted[1] - 4 * mb.cand[cand][1])
-            if offset_inside(*offset):
-                skip_tested = 1
-                skip_cand = cand
-                skip_offset = offset
-                quadrants = quadrant_sums(mb.pixels, planes[cand].block(*offset))
-                skip_cost = saturate(sum(quadrants) + rate(lam, SKIP_BITS))
-                if log:
-                    log(f"  skip c{cand} offset {offset} q {' '.join(map(str, quadrants))} "
-                        f"cost {skip_cost}")
-                break
-        if log and not skip_tested:
-            log("  skip not tested, outside the patches")
+        jobs, first_best = run_inter_jobs(mb, planes, predicted, lambda_value, candidates, log)
+        partition, inter_cost, best_parts = choose_partition(jobs, lambda_value, log)
+        skip = evaluate_skip(mb, planes, predicted, lambda_value, candidates, log)
 
         # Prune
         # An early skip reports intra_tested 0 even if an intra round had already been issued
-        early_skip = int(skip_tested and skip_cost <= 16 * table.skip_threshold)
-        run_intra = (foreground and not early_skip
+        early_skip = int(skip.tested and skip.cost <= 16 * table.skip_threshold)
+        run_intra = (len(candidates) == 2 and not early_skip
                      and first_best[0].cost16 > 16 * table.intra_threshold)
         if log:
             log(f"  early skip {early_skip} (limit {16 * table.skip_threshold}), intra rounds "
                 f"{int(run_intra)} (c0 best cost16 {first_best[0].cost16}, "
                 f"limit {16 * table.intra_threshold})")
 
-        # Run the intra loop
         intra_cost = COST_MAX
         intra_modes = [0, 0, 0, 0]
-        intra_blocks = None
+        blocks = {}
         if run_intra:
-            intra_cost, intra_modes, intra_blocks = self._intra_loop(
-                mb, qp, lam, left, above, above_right, above_left, log)
+            intra_cost, intra_modes, blocks = run_intra_loop(mb, qp, lambda_value, neighbors, log)
 
-        # Decide
+        # Decide, skip first and intra last on a tie
         if early_skip:
             mb_type = SKIP
             inter_cost = COST_MAX
             intra_cost = COST_MAX
-            best_cost = skip_cost
+            best_cost = skip.cost
         else:
             options = [(inter_cost, INTER)]
-            if skip_tested:
-                options.insert(0, (skip_cost, SKIP))
+            if skip.tested:
+                options.insert(0, (skip.cost, SKIP))
             if run_intra:
                 options.append((intra_cost, INTRA))
             best_cost, mb_type = min(options)
@@ -552,10 +634,10 @@ class Engine:
         if mb_type != INTRA:
             intra_modes = [0, 0, 0, 0]
 
-        # Vectors and patches of the blocks
+        # Give every block its vector and patch
         if mb_type == SKIP:
             vectors = [predicted] * 4
-            block_cands = [skip_cand] * 4
+            block_cands = [skip.cand] * 4
         elif mb_type == INTER:
             block_jobs = [best_parts[part] for part in BLOCK_PART[partition]]
             vectors = [job.vector for job in block_jobs]
@@ -564,107 +646,46 @@ class Engine:
             vectors = [(0, 0)] * 4
             block_cands = [0] * 4
 
-        # Reconstruct blocks 1 to 3
-        blocks = {}
-        if mb_type == INTRA:
-            blocks = intra_blocks
-        else:
+        # Reconstruct blocks 1 to 3 of skip and inter macroblocks
+        if mb_type != INTRA:
+            blocks = {}
             for block in (1, 2, 3):
                 top, left_edge = BLOCK_ORIGIN[block]
                 if mb_type == SKIP:
-                    blocks[block] = planes[skip_cand].block(*skip_offset, top, left_edge, 8, 8)
-                else:
-                    job = block_jobs[block]
-                    if log:
-                        log(f"  recon block {block} from job {job.index} c{job.cand} "
-                            f"offset {job.offset}")
-                    prediction = planes[job.cand].block(*job.offset, top, left_edge, 8, 8)
-                    original = [row[left_edge:left_edge + 8] for row in mb.pixels[top:top + 8]]
-                    blocks[block] = reconstruct_block(original, prediction, qp)
-        right_column = [row[7] for row in blocks[1]] + [row[7] for row in blocks[3]]
+                    blocks[block] = planes[skip.cand].block(*skip.offset, top, left_edge, 8, 8)
+                    continue
+                job = block_jobs[block]
+                if log:
+                    log(f"  recon block {block} from job {job.index} c{job.cand} "
+                        f"offset {job.offset}")
+                prediction = planes[job.cand].block(*job.offset, top, left_edge, 8, 8)
+                original = [pixels[left_edge:left_edge + 8] for pixels in mb.pixels[top:top + 8]]
+                blocks[block] = reconstruct_block(original, prediction, qp)
+        right_column = [pixels[7] for pixels in blocks[1]] + [pixels[7] for pixels in blocks[3]]
         bottom_row = blocks[2][7] + blocks[3][7]
 
         decision = Decision(tag=mb.tag, mb_x=mb.mb_x, mb_y=mb.mb_y, mb_type=mb_type,
                             partition=partition, intra_modes=list(intra_modes), roi=mb.roi,
-                            qp=qp, skip_tested=skip_tested, intra_tested=int(run_intra),
-                            early_skip=early_skip, best_cost=best_cost, skip_cost=skip_cost,
+                            qp=qp, skip_tested=skip.tested, intra_tested=int(run_intra),
+                            early_skip=early_skip, best_cost=best_cost, skip_cost=skip.cost,
                             inter_cost=inter_cost, intra_cost=intra_cost, mv=list(vectors),
                             cand=list(block_cands),
                             recon={"right_column": right_column, "bottom_row": bottom_row,
                                    "blocks": blocks, "predicted_vector": predicted})
 
-        # Update the neighbor context
+        # Pass the context on to the next macroblocks
         self.left = LeftContext(mb_type, (intra_modes[1], intra_modes[3]),
                                 (vectors[1], vectors[3]), right_column)
-        self.row_above[mb.mb_x] = bottom_row
-        self.neighbors[mb.mb_x] = NeighborWord(mb_type, (intra_modes[2], intra_modes[3]),
-                                               (vectors[2], vectors[3]))
+        self.columns[mb.mb_x] = ColumnWord(mb_type, (intra_modes[2], intra_modes[3]),
+                                           (vectors[2], vectors[3]), bottom_row)
 
         if log:
             log(f"  decision {decision.summary()}")
-            log(f"  recon right column {' '.join(map(str, right_column))}")
-            log(f"  recon bottom row   {' '.join(map(str, bottom_row))}")
+            log(f"  recon right column {pixels_text(right_column)}")
+            log(f"  recon bottom row   {pixels_text(bottom_row)}")
             beat0, beat1 = decision.beats()
             log(f"  beats {beat0:032x} {beat1:032x}")
         return decision
-
-    def _intra_loop(self, mb, qp, lam, left, above, above_right, above_left, log):
-        recon = {}
-        modes = [None] * 4
-        total = 0
-        for block in range(4):
-            top, left_edge = BLOCK_ORIGIN[block]
-
-            row, side, corner = intra_neighbors(block, recon, left, above, above_right,
-                                                above_left)
-            # Predict the mode from the left and above blocks
-            if block == 0:
-                left_mode = left.modes[0] if left and left.mb_type == INTRA else None
-                above_mode = above[1].modes[0] if above and above[1].mb_type == INTRA else None
-            elif block == 1:
-                left_mode = modes[0]
-                above_mode = above[1].modes[1] if above and above[1].mb_type == INTRA else None
-            elif block == 2:
-                left_mode = left.modes[1] if left and left.mb_type == INTRA else None
-                above_mode = modes[0]
-            else:
-                left_mode = modes[2]
-                above_mode = modes[1]
-            if left_mode is None or above_mode is None:
-                predicted_mode = mde_intra.DC
-            else:
-                predicted_mode = min(left_mode, above_mode)
-
-            # Cost every available mode, lower mode on a tie
-            original = [pixels[left_edge:left_edge + 8] for pixels in mb.pixels[top:top + 8]]
-            best = None
-            costs = []
-            for mode in mde_intra.available_modes(row, side, corner):
-                prediction = mde_intra.predict(mode, row, side, corner)
-                satd = satd_8x8(original, prediction)
-                bits = MODE_BITS_PREDICTED if mode == predicted_mode else MODE_BITS_OTHER
-                cost = saturate(satd + rate(lam, bits))
-                costs.append((mode, satd, cost))
-                if best is None or cost < best[2]:
-                    best = (mode, prediction, cost)
-            mode, prediction, cost = best
-            modes[block] = mode
-            total += cost
-
-            # Reconstruct with the chosen mode
-            recon[block] = reconstruct_block(original, prediction, qp)
-            if log:
-                log(f"  intra block {block} A {pixels_text(row)} | L {pixels_text(side)} | "
-                    f"Q {'-' if corner is None else corner} | predicted mode {predicted_mode}")
-                log("    " + ", ".join(f"mode {m} satd {s} cost {c}" for m, s, c in costs)
-                    + f" -> mode {mode} cost {cost}")
-                log(f"    recon right column {pixels_text([pixels[7] for pixels in recon[block]])} "
-                    f"bottom row {pixels_text(recon[block][7])}")
-
-        intra_cost = saturate(total + rate(lam, INTRA_MB_BITS))
-        if log:
-            log(f"  intra cost {intra_cost}")
-        return intra_cost, modes, recon
 
 
 def decide_stream(events, trace=None):

@@ -12,7 +12,7 @@ if __package__ in (None, ""):
 from model import mde_intra
 from model.mde_interp import PatchPlanes, interpolate_pixel, offset_inside
 from model.mde_model import (COST_MAX, DEFAULT_TABLE, INTER, CoreReset, Decision, Engine,
-                             LeftContext, Macroblock, NeighborWord, Table, TableLoad,
+                             ColumnWord, LeftContext, Macroblock, Neighbors, Table, TableLoad,
                              decide_stream, intra_neighbors, macroblock_from_beats, mb_beats,
                              rate, ref_beats, saturate, se_bits)
 from model.mde_satd import quadrant_sums, satd_4x4, satd_reference
@@ -176,15 +176,14 @@ def test_patch_inside_rule():
         raise AssertionError(f"offset {offset} was accepted")
 
 
-def engine_with_neighbors(vector, left=None, words=None):
+def engine_with_neighbors(vector, left=None, words=None, level=100):
     engine = Engine()
     engine.restart = False
-    engine.left = left or LeftContext(INTER, (0, 0), (vector, vector), [100] * 16)
-    words = words or [NeighborWord(INTER, (0, 0), (vector, vector))] * 3
+    engine.left = left or LeftContext(INTER, (0, 0), (vector, vector), [level] * 16)
+    words = words or [ColumnWord(INTER, (0, 0), (vector, vector), [level] * 16)] * 3
     for column, word in enumerate(words):
-        engine.row_above[column] = [100] * 16
-        engine.neighbors[column] = word
-    engine.held_above = ([100] * 16, words[0])
+        engine.columns[column] = word
+    engine.held = words[0]
     return engine
 
 
@@ -211,9 +210,9 @@ def test_skip_inside_patch_at_model_level():
 
 def test_predicted_vector_median_and_fallback():
     left = LeftContext(INTER, (0, 0), ((4, 8), (99, 99)), [100] * 16)
-    above_left = NeighborWord(INTER, (0, 0), ((77, 77), (-8, 20)))
-    above = NeighborWord(INTER, (0, 0), ((-4, 2), (55, 55)))
-    above_right = NeighborWord(INTER, (0, 0), ((10, -6), (66, 66)))
+    above_left = ColumnWord(INTER, (0, 0), ((77, 77), (-8, 20)), [100] * 16)
+    above = ColumnWord(INTER, (0, 0), ((-4, 2), (55, 55)), [100] * 16)
+    above_right = ColumnWord(INTER, (0, 0), ((10, -6), (66, 66)), [100] * 16)
     mb = flat_macroblock(mb_x=1, mb_y=1, frame_start=0)
 
     engine = engine_with_neighbors(None, left, [above_left, above, above_right])
@@ -225,17 +224,14 @@ def test_predicted_vector_median_and_fallback():
     assert engine.push(mb).recon["predicted_vector"] == (-4, 8)
 
     # An intra above-right macroblock gives (0, 0) and no fallback
-    intra_right = NeighborWord(2, (0, 0), ((10, -6), (66, 66)))
+    intra_right = ColumnWord(2, (0, 0), ((10, -6), (66, 66)), [100] * 16)
     engine = engine_with_neighbors(None, left, [above_left, above, intra_right])
     assert engine.push(mb).recon["predicted_vector"] == (0, 2)
 
 
 def test_earlier_job_wins_a_tie():
     # Jobs 0, 4, 5 and their copies in candidate 1 tie, and job 0 must keep every part
-    engine = engine_with_neighbors((-100, 0))
-    engine.left.right_column = [0] * 16
-    for column in engine.row_above:
-        engine.row_above[column] = [0] * 16
+    engine = engine_with_neighbors((-100, 0), level=0)
     mb = flat_macroblock(mb_x=1, mb_y=1, frame_start=0, roi=1)
     decision = engine.push(mb)
     assert decision.skip_tested == 0 and decision.intra_tested == 1
@@ -266,7 +262,7 @@ def test_intra_lower_mode_wins_a_tie():
 
 def test_intra_predicted_mode_from_neighbors():
     left = LeftContext(2, (3, 1), ((0, 0), (0, 0)), [100] * 16)
-    above = NeighborWord(2, (4, 4), ((0, 0), (0, 0)))
+    above = ColumnWord(2, (4, 4), ((0, 0), (0, 0)), [100] * 16)
     engine = engine_with_neighbors(None, left, [above, above, above])
     decision = engine.push(intra_macroblock())
     assert decision.intra_modes == [3, 3, 1, 1]
@@ -296,14 +292,14 @@ def test_intra_modes_hand_example():
 
 
 def test_intra_above_right_substitution():
-    above = (list(range(100, 116)), None)
-    above_right = (list(range(200, 216)), None)
-    recon = {0: [[block * 8 + x for x in range(8)] for block in range(8)]}
-    row, _, corner = intra_neighbors(1, recon, None, above, None, None)
+    above = ColumnWord(INTER, (0, 0), ((0, 0), (0, 0)), list(range(100, 116)))
+    above_right = ColumnWord(INTER, (0, 0), ((0, 0), (0, 0)), list(range(200, 216)))
+    recon = {0: [[row * 8 + x for x in range(8)] for row in range(8)]}
+    row, _, corner = intra_neighbors(1, recon, Neighbors(above=above))
     assert row == list(range(108, 116)) + [115] * 8 and corner == 107
-    row, _, _ = intra_neighbors(1, recon, None, above, above_right, None)
+    row, _, _ = intra_neighbors(1, recon, Neighbors(above=above, above_right=above_right))
     assert row == list(range(108, 116)) + list(range(200, 208))
-    row, _, _ = intra_neighbors(0, recon, None, above, above_right, None)
+    row, _, _ = intra_neighbors(0, recon, Neighbors(above=above, above_right=above_right))
     assert row == list(range(100, 116))
 
 
