@@ -313,6 +313,40 @@ def test_table_ring():
     assert (table.to_ring() >> 32) & 0xFFF == 0xABC
 
 
+def test_beat_layout():
+    patch0 = [[(row * 24 + column) % 251 for column in range(24)] for row in range(24)]
+    patch1 = [[(row + column) % 256 for column in range(24)] for row in range(24)]
+    pixels = [[16 * row + column for column in range(16)] for row in range(16)]
+    mb = Macroblock(tag=5, mb_x=3, mb_y=2, frame_start=0, roi=2, qp=30,
+                    cand=[(-1, 2), (3, -256)], pixels=pixels, patches=[patch0, patch1])
+    ref = ref_beats(mb)
+    assert ref[0][2] & 0xFF == patch0[0][0]
+    assert (ref[0][2] >> (8 * 24)) & 0xFF == patch0[1][0]
+    assert ref[17][2] >> (8 * 31) == patch0[23][23]
+    assert ref[18][2] & 0xFF == patch1[0][0] and ref[18][0] == 0
+    beats = mb_beats(mb)
+    assert beats[0] == (1, 0x0F402035)
+    assert beats[1] == (0, 0x8000C05FF)
+    assert beats[2][1] & 0xFF == 0 and beats[3][1] & 0xFF == 8
+    assert beats[33][1] >> 56 == 255
+
+    decision = Decision(tag=9, mb_x=1, mb_y=2, mb_type=2, partition=0, intra_modes=[1, 2, 3, 4],
+                        roi=3, qp=51, skip_tested=1, intra_tested=1, early_skip=0,
+                        best_cost=7, skip_cost=COST_MAX, inter_cost=0x12345,
+                        intra_cost=7, mv=[(-1, 1), (0, 0), (2047, -2048), (0, 0)],
+                        cand=[1, 0, 0, 1])
+    beat0, beat1 = decision.beats()
+    assert beat0 & 0xFFFFF == 0x02019
+    assert (beat0 >> 20) & 3 == 2 and (beat0 >> 24) & 0xFFF == 0b100011010001
+    assert (beat0 >> 36) & 3 == 3 and (beat0 >> 38) & 0x3F == 51
+    assert (beat0 >> 44) & 7 == 0b011
+    assert (beat0 >> 48) & COST_MAX == 7 and (beat0 >> 68) & COST_MAX == COST_MAX
+    assert (beat0 >> 88) & COST_MAX == 0x12345 and beat0 >> 108 == 7
+    assert beat1 & 0xFFFFFF == 0x001FFF
+    assert (beat1 >> 48) & 0xFFFFFF == 0x8007FF
+    assert beat1 >> 96 == 0b1001
+
+
 def test_beats_round_trip():
     events = synthetic_stream(6, seed=4, width=3)
     macroblocks = [event for event in events if isinstance(event, Macroblock)]
