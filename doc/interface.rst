@@ -347,8 +347,7 @@ Beat 0:
      - Cost of the best inter partitioning, or all ones after an early skip
    * - 127:108
      - ``intra_cost``
-     - Intra cost, or all ones if the intra rounds were not run or no mode
-       was available
+     - Intra cost, or all ones if the intra rounds were not run
 
 Beat 1:
 

@@ -190,8 +190,9 @@ Hadamard matrix::
         [ 1  1 -1 -1 ]
         [ 1 -1 -1  1 ]
 
-A 4x4 SATD fits in 16 bits. An inter job sums the SATD of the four 4x4 blocks
-of each 8x8 quadrant into four quadrant sums ``Q0`` to ``Q3`` (18 bits each).
+A 4x4 SATD is at most 16,320 and fits in 14 bits. An inter job sums the
+SATD of the four 4x4 blocks of each 8x8 quadrant into four quadrant sums
+``Q0`` to ``Q3`` (16 bits each), so a 16x16 SATD is at most 261,120.
 An intra job returns one sum over its 8x8 block. Partition SATDs are formed
 from the quadrant sums:
 
@@ -213,9 +214,10 @@ Costs and bit estimates
 -----------------------
 
 Every cost is ``SATD + ((lambda * bits) >> 4)``, with ``lambda`` the table's
-entry for the macroblock's ROI class. Costs are 20-bit unsigned values, and
-a sum that exceeds 1,048,575 saturates there. The all-ones value also marks
-a mode that was not evaluated, and such a mode is never chosen.
+entry for the macroblock's ROI class. Costs are 20-bit unsigned values. The
+largest cost that can occur is below 2^19, so no sum overflows. The all-ones
+value marks a mode that was not evaluated, and such a mode is never
+chosen.
 
 The length of a signed Exp-Golomb code gives the vector bits. For a
 component difference ``v``, ``code = 2*|v| - 1`` when ``v > 0`` and
@@ -278,7 +280,9 @@ background macroblock tries candidate 0 only. A foreground macroblock tries
 candidate 0 and then candidate 1. Otherwise skip is not evaluated and its
 cost is all ones. A skip job takes a free slot in the last first-step round
 of its candidate, so it can be issued only after the left macroblock has been
-decided.
+decided. Every inter cost uses the predicted vector too, so ``mde_cost``
+costs the first round of a macroblock only after the left macroblock's
+decision.
 
 Intra prediction
 ----------------
@@ -378,7 +382,7 @@ integer transform matrix:
 4. dequantization: ``w = ((level * DQ[qp % 6]) << (qp / 6) + 2) >> 2``, then
    clipped to -2,048 to 2,047
 5. inverse rows: ``e = (w * T + 4) >> 3``
-6. inverse columns: ``g = (T' * e + 256) >> 9``
+6. inverse columns: ``g = (T' * e + 32) >> 6``
 7. ``clip(prediction + g)`` into 0 to 255
 
 All shifts are arithmetic, and ``sign(c)`` applies to the shifted magnitude.
@@ -398,11 +402,12 @@ All shifts are arithmetic, and ``sign(c)`` applies to the shifted magnitude.
     DQ = 12, 13, 15, 17, 19, 21
 
 The matrix is the 8x8 integer transform of the AVS family. The quantization
-and dequantization tables and the shifts are the project's own. They keep
-the reconstruction gain near 1 across ``qp``, and they were not checked
-against the standard's quantization clause. Intermediate widths: ``a`` 12
-bits, ``c`` 12 bits, ``level`` 11 bits, ``w`` 12 bits, ``e`` 15 bits, ``g``
-12 bits, all signed.
+and dequantization tables and the shifts are the project's own, and they
+were not checked against the standard's quantization clause. The rows of
+``T`` differ in norm, so the gain from residual to reconstructed residual
+lies between about 0.9 and 1.2, depending on the coefficient, at every
+``qp``. Intermediate widths: ``a`` 12 bits, ``c`` 12 bits, ``level`` 11
+bits, ``w`` 12 bits, ``e`` 15 bits, ``g`` 15 bits, all signed.
 
 Which blocks are reconstructed:
 
@@ -433,8 +438,9 @@ Two thresholds from the table prune the evaluation.
   when the best 16x16 cost of candidate 0's first step is above
   ``16 * intra_threshold``. Otherwise ``intra_cost`` is all ones.
 
-A background macroblock never runs intra rounds. Both thresholds default to
-0, which prunes only a perfect match.
+``intra_tested`` is 0 after an early skip. A background macroblock never
+runs intra rounds. Both thresholds default to 0, at which pruning acts only
+on a cost of 0.
 
 Schedule
 --------
@@ -576,7 +582,10 @@ A ``core_rst_n`` pulse alone clears the pipeline and the output FIFO,
 restores the default table and empties the pending table. The row-above and
 neighbor stores keep their content, but until the next ``frame_start`` every
 macroblock is decided as if it had no left, above or above-right neighbor,
-because the left context was lost. After the release ``mde_in`` drops beats
+because the left context was lost. Macroblocks that arrive before the first
+``frame_start`` after power-up are decided the same way. The table returns
+to its defaults, so a frame narrower than the default width needs a table
+load before its next ``frame_start``. After the release ``mde_in`` drops beats
 up to the next beat that has ``ref_first`` or ``mb_first``, so a burst that
 the reset cut is discarded, and ``mde_out`` starts again with a beat that has
 ``dec_first``. No port accepts or offers a transfer while the logic behind it

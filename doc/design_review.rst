@@ -1,0 +1,120 @@
+Cliffrose-MDE design review
+===========================
+
+The plan of Cliffrose-MDE was reviewed against its requirements before design
+work began, by reads that were given only those two documents. Each finding
+below came with a failing case, and the plan was changed as the fix says. A
+second review of the plan added cases S1 to S5. The last column names the
+testbench run, assertion or layout run that covers each finding. A run name
+is the bench's ``+test`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With two original slots and plain ping-pong banks, the next
+       macroblock's beats overwrite the pixels and patch rows of an
+       inter-decided macroblock before its final reconstruction reads them.
+     - high
+     - Three original slots. The final reconstruction reads its bank through
+       a second read register, and a bank or slot is refilled only after that
+       reconstruction's last read.
+     - ``back_to_back`` run, compared with the model
+   * - R2
+     - One patch row is broadcast a cycle, so the two candidates cannot share
+       a round, and the round counts were low.
+     - high
+     - The schedule is stated for each candidate. ``LANES`` is 4 or 5.
+     - ``workload`` run figures against the locked goals
+   * - R3
+     - The skip vector can need pixels outside both patches.
+     - high
+     - Skip is evaluated only when its block with the filter taps lies inside
+       a patch (offsets -12 to 11), and otherwise takes the largest cost.
+     - ``skip_edges`` run
+   * - R4
+     - A single stall froze its own causes, the reconstruction and the
+       output FIFO's read side.
+     - high
+     - Two stall terms that never freeze ``mde_recon``, ``mde_intra``,
+       ``mde_in`` or ``mde_out``. ``dec_valid`` and the FIFO read side never
+       stop.
+     - ``backpressure`` run under the watchdog
+   * - R5
+     - A core reset during a burst let the registered ready retire a beat
+       into logic in reset, and framing was lost.
+     - high
+     - The ready and valid flops are cleared asynchronously, and first-beat
+       markers discard a cut burst on both sides.
+     - ``core_reset`` runs
+   * - R6
+     - A new lambda reached a macroblock that was still being costed.
+     - medium
+     - Each macroblock copies the active table into its context when it
+       starts. A pending table becomes active at the next frame start.
+     - ``tables`` run
+   * - R7
+     - The ring request stayed high for a frame, so updates were lost or
+       torn.
+     - medium
+     - The core copies the holding register into a pending table at once and
+       acknowledges. A ring reset never clears the holding register.
+     - ``tables`` and ``ring_reset`` runs
+   * - R8
+     - A 14 um reference channel was too full for the read multiplexers,
+       registers and hold buffers.
+     - medium
+     - A channel of about 20 um with the registers at its south mouth.
+     - placement and global-route runs
+   * - R9
+     - The block could take the whole IR budget of the chip.
+     - medium
+     - The grid is designed for about half of the 3% limit, and the
+       integration notes state the drop and the assumed M8 pitch.
+     - sign-off IR check
+   * - R10
+     - Rotated, ``fakeram_256x128`` has no ready grid or pin access.
+     - low
+     - A macro grid of its own and a routed trial of its pins.
+     - first routed floorplan
+   * - S1
+     - A core reset with the next macroblock's patches already accepted
+       leaves patches and macroblocks paired off by one, with no error.
+     - high
+     - A 4-bit tag travels with ``ref_first`` (``ref_tag``) and in the
+       macroblock header. The sequencer discards the burst that is behind
+       until both tags agree.
+     - ``core_reset`` run with patches ahead
+   * - S2
+     - A registered ``cfg_shift`` delays the shift by a cycle, so a second
+       block chained on the same ``cfg_shift`` takes one bit twice.
+     - high
+     - ``cfg_shift`` and ``cfg_in`` drive the shift register directly.
+     - ``chain`` run with pauses in shifting
+   * - S3
+     - The loop stall froze the lanes and ``mde_cost`` while the mode choice
+       it waited for was still in them, and the block hung.
+     - high
+     - The loop term only holds the sequencer, which issues empty slots, and
+       rises only after ``mde_recon`` has accepted the previous choice.
+     - workload and reset runs under the watchdog
+   * - S4
+     - A deferred update copied the ring while it was being shifted again,
+       so the core received a mixture of two tables.
+     - medium
+     - ``cfg_update`` copies the ring into a staging register at once. The
+       holding register is loaded from it when the handshake is idle.
+     - ``tables`` run (core held in reset across two updates)
+   * - S5
+     - A registered ``dec_ready`` cannot give valid/ready behaviour, so beats
+       are duplicated or lost.
+     - medium
+     - ``dec_ready`` is not registered at the boundary and controls the
+       output register directly.
+     - ``backpressure`` run with a sink that waits for ``dec_valid``
