@@ -45,7 +45,10 @@ BLOCK_ORIGIN = ((0, 0), (0, 8), (8, 0), (8, 8))
 
 
 def saturate(value):
-    return COST_MAX if value > COST_MAX else value
+    # Costs stay below 2^19, so a wider sum means a modelling error
+    if value >= COST_MAX:
+        raise ValueError(f"cost {value} does not fit {COST_BITS} bits")
+    return value
 
 
 def rate(lambda_value, bits):

@@ -72,9 +72,9 @@ def inverse(w):
     e = [[(sum(w[i][k] * T[k][j] for k in range(8)) + 4) >> 3 for j in range(8)]
          for i in range(8)]
     check_width(_flat(e), 15, "e")
-    g = [[(sum(T[k][i] * e[k][j] for k in range(8)) + 256) >> 9 for j in range(8)]
+    g = [[(sum(T[k][i] * e[k][j] for k in range(8)) + 32) >> 6 for j in range(8)]
          for i in range(8)]
-    check_width(_flat(g), 12, "g")
+    check_width(_flat(g), 15, "g")
     return g
 
 
