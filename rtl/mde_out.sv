@@ -1,0 +1,105 @@
+// Decision output FIFO
+
+module mde_out (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         push,
+  input  logic [255:0] push_data,
+  output logic [2:0]   free,
+  output logic         dec_valid,
+  output logic         dec_first,
+  output logic [127:0] dec_data,
+  input  logic         dec_ready
+);
+
+  logic [255:0] slot [4];
+  logic [1:0]   write_slot;
+  logic [1:0]   read_slot;
+  logic         read_beat;
+  logic [3:0]   beats;
+  logic         load;
+  logic         pop;
+  logic         retire;
+
+  // Decision slots
+  always_ff @(posedge clk) begin
+    if (push) begin
+      slot[write_slot] <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_slot <= 2'd0;
+    end else if (push) begin
+      write_slot <= write_slot + 2'd1;
+    end
+  end
+
+  // Read side
+  // The output register loads whenever it is empty or its beat is taken,
+  // so dec_ready acts in the cycle in which it is presented.
+  assign load = !dec_valid || dec_ready;
+  assign pop = load && (beats != 4'd0);
+  assign retire = pop && read_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_slot <= 2'd0;
+      read_beat <= 1'b0;
+    end else if (pop) begin
+      read_slot <= read_slot + {1'b0, read_beat};
+      read_beat <= !read_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beats <= 4'd0;
+    end else begin
+      beats <= beats + {2'b00, push, 1'b0} - {3'b000, pop};
+    end
+  end
+
+  // Free decisions, counted when both beats of a slot have left
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free <= 3'd4;
+    end else begin
+      free <= free - {2'b00, push} + {2'b00, retire};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      dec_data <= read_beat ? slot[read_slot][255:128] : slot[read_slot][127:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dec_first <= 1'b0;
+    end else if (pop) begin
+      dec_first <= !read_beat;
+    end
+  end
+
+  // Output valid
+  // This flop alone clears asynchronously, so the port offers no beat from
+  // the moment the reset is asserted.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dec_valid <= 1'b0;
+    end else if (load) begin
+      dec_valid <= beats != 4'd0;
+    end
+  end
+
+  // Push never meets a full FIFO
+  always_ff @(posedge clk) begin
+    if (rst_n && push) begin
+      assert (free != 3'd0);
+    end
+  end
+
+endmodule
