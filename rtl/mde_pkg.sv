@@ -2,7 +2,8 @@
 
 package mde_pkg;
 
-  // Lane count, chosen after the first synthesis
+  // Lane count, chosen after the first synthesis. The round schedule in
+  // mde_ctrl supports 4 to 6 lanes.
   localparam int LANES = 4;
 
   // Scan chains: core chains first, the ring chain last
@@ -15,5 +16,99 @@ package mde_pkg;
   // Cost width and the cost of an untested mode
   localparam int COST_BITS = 20;
   localparam logic [COST_BITS-1:0] COST_MAX = '1;
+
+  // Lane job kinds
+  localparam logic [1:0] JOB_IDLE  = 2'd0;
+  localparam logic [1:0] JOB_INTER = 2'd1;
+  localparam logic [1:0] JOB_INTRA = 2'd2;
+
+  // Reconstruction job kinds
+  localparam logic [1:0] RECON_INTRA = 2'd0;
+  localparam logic [1:0] RECON_INTER = 2'd1;
+  localparam logic [1:0] RECON_SKIP  = 2'd2;
+
+  // Macroblock types in the decision
+  localparam logic [1:0] TYPE_SKIP  = 2'd0;
+  localparam logic [1:0] TYPE_INTER = 2'd1;
+  localparam logic [1:0] TYPE_INTRA = 2'd2;
+
+  // Lane job: kind, then the offset, or the intra mode in dx
+  typedef struct packed {
+    logic [1:0]        kind;
+    logic signed [4:0] dx;
+    logic signed [4:0] dy;
+  } lane_job_t;
+
+  // One walk step as broadcast to the lanes
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] base;
+    logic       half;
+    logic       strip;
+    logic       up;
+    logic       emit;
+    logic [1:0] line;
+    logic       last;
+    logic [1:0] quad;
+    logic       finish;
+  } lane_step_t;
+
+  // Table as laid out in the register ring
+  typedef struct packed {
+    logic [7:0]  width_minus_1;
+    logic [11:0] intra_threshold;
+    logic [11:0] skip_threshold;
+    logic [7:0]  lambda3;
+    logic [7:0]  lambda2;
+    logic [7:0]  lambda1;
+    logic [7:0]  lambda0;
+  } table_t;
+
+  localparam table_t TABLE_DEFAULT = '{
+    width_minus_1:   8'd119,
+    intra_threshold: 12'd0,
+    skip_threshold:  12'd0,
+    lambda3:         8'd8,
+    lambda2:         8'd12,
+    lambda1:         8'd16,
+    lambda0:         8'd20
+  };
+
+  // Neighbor store word
+  typedef struct packed {
+    logic [7:0]         unused;
+    logic signed [11:0] vec3_y;
+    logic signed [11:0] vec3_x;
+    logic signed [11:0] vec2_y;
+    logic signed [11:0] vec2_x;
+    logic [2:0]         mode3;
+    logic [2:0]         mode2;
+    logic [1:0]         mb_type;
+  } nbr_word_t;
+
+  // Macroblock context, copied when the macroblock starts
+  typedef struct packed {
+    logic [3:0]        tag;
+    logic [7:0]        mb_x;
+    logic [7:0]        mb_y;
+    logic [1:0]        roi;
+    logic [5:0]        qp;
+    logic signed [8:0] cand0_x;
+    logic signed [8:0] cand0_y;
+    logic signed [8:0] cand1_x;
+    logic signed [8:0] cand1_y;
+    logic [7:0]        lambda;
+    logic [11:0]       skip_threshold;
+    logic [11:0]       intra_threshold;
+    logic              has_left;
+    logic              has_above;
+    logic              has_above_right;
+    logic              has_above_left;
+    nbr_word_t         above;
+    nbr_word_t         above_right;
+    nbr_word_t         above_left;
+    logic [0:0]        bank;
+    logic [1:0]        slot;
+  } mb_ctx_t;
 
 endpackage

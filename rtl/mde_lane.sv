@@ -1,0 +1,502 @@
+// SATD lane
+
+module mde_lane
+  import mde_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         stall,
+  input  logic [5:0]   row_write,
+  input  logic [191:0] row_pix,
+  input  lane_step_t   step,
+  input  logic [31:0]  orig_pix,
+  input  lane_job_t    job,
+  output logic         result_valid,
+  output logic [71:0]  result_sums
+);
+
+  localparam int WINDOW_ROWS = 6;
+
+  // Four-tap filter, exact in integers. With reverse set the taps are
+  // applied in the opposite order, which serves the upward walk.
+  function automatic logic signed [16:0] filter_tap4(
+    input logic [1:0]         frac,
+    input logic               reverse,
+    input logic signed [16:0] p0,
+    input logic signed [16:0] p1,
+    input logic signed [16:0] p2,
+    input logic signed [16:0] p3
+  );
+    logic signed [16:0] sum_mid;
+    logic signed [16:0] diff_mid;
+    logic signed [16:0] sum_out;
+    logic signed [16:0] near;
+    logic signed [16:0] far;
+    sum_mid = p1 + p2;
+    diff_mid = reverse ? (p2 - p1) : (p1 - p2);
+    sum_out = p0 + p3;
+    near = (frac == 2'd0) ? (diff_mid <<< 2) : (sum_mid - sum_out);
+    case (frac)
+      2'd1:    far = diff_mid <<< 1;
+      2'd3:    far = -(diff_mid <<< 1);
+      default: far = '0;
+    endcase
+    return (sum_mid <<< 2) + near + far;
+  endfunction
+
+  // Stall register and lane clock
+  logic stall_q;
+  logic lane_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stall_q <= 1'b0;
+    end else begin
+      stall_q <= stall;
+    end
+  end
+
+  mde_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (!stall_q || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  // Window rows take the broadcast row directly, each through its own gate
+  logic [WINDOW_ROWS-1:0][191:0] window;
+
+  for (genvar r = 0; r < WINDOW_ROWS; r++) begin : g_window
+    logic row_clk;
+
+    mde_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (!stall_q && row_write[r]),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    logic [191:0] row_q;
+
+    always_ff @(posedge row_clk) begin
+      row_q <= row_pix;
+    end
+
+    assign window[r] = row_q;
+  end
+
+  // Select this lane's intra mode from the five broadcast predictions
+  logic [31:0] intra_mode_pix;
+
+  always_comb begin
+    case (job.dx[2:0])
+      3'd1:    intra_mode_pix = row_pix[63:32];
+      3'd2:    intra_mode_pix = row_pix[95:64];
+      3'd3:    intra_mode_pix = row_pix[127:96];
+      3'd4:    intra_mode_pix = row_pix[159:128];
+      default: intra_mode_pix = row_pix[31:0];
+    endcase
+  end
+
+  // Input edge for the step, the job, the original pixels and the intra
+  // prediction of this lane's mode
+  lane_step_t in_step;
+  lane_job_t  in_job;
+  logic [31:0] in_orig;
+  logic [31:0] in_intra;
+
+  always_ff @(posedge lane_clk) begin
+    if (!rst_n) begin
+      in_step <= '0;
+    end else begin
+      in_step <= step;
+    end
+    in_job   <= job;
+    in_orig  <= orig_pix;
+    in_intra <= intra_mode_pix;
+  end
+
+  // Job offsets: the integer part selects the row and column
+  logic signed [4:0] dx_whole;
+  logic signed [4:0] dy_whole;
+  logic [2:0]        col_offset;
+  logic [2:0]        row_offset;
+  logic              job_intra;
+
+  assign dx_whole   = in_job.dx >>> 2;
+  assign dy_whole   = in_job.dy >>> 2;
+  assign col_offset = dx_whole[2:0] + 3'd3;
+  assign row_offset = dy_whole[2:0] + 3'd3;
+  assign job_intra  = (in_job.kind == JOB_INTRA);
+
+  // Read the one window row this step adds to the filter. The selects are
+  // kept one-hot, which maps to much smaller multiplexers.
+  logic [3:0]   slot_sum;
+  logic [2:0]   read_slot;
+  logic [5:0]   slot_select;
+  logic [3:0]   group_select;
+  logic [5:0]   offset_select;
+  logic [191:0] read_row;
+  logic [119:0] read_group;
+  logic [55:0]  read_segment;
+  logic [55:0]  segment;
+
+  assign slot_sum  = 4'(in_step.base) + 4'(row_offset);
+  assign read_slot = (slot_sum >= 4'd6) ? 3'(slot_sum - 4'd6) : slot_sum[2:0];
+
+  always_comb begin
+    for (int r = 0; r < WINDOW_ROWS; r++) begin
+      slot_select[r] = (read_slot == 3'(r));
+    end
+    for (int g = 0; g < 4; g++) begin
+      group_select[g] = ({in_step.strip, in_step.half} == 2'(g));
+    end
+    for (int c = 0; c < 6; c++) begin
+      offset_select[c] = (col_offset == 3'(c));
+    end
+  end
+
+  always_comb begin
+    read_row = '0;
+    for (int r = 0; r < WINDOW_ROWS; r++) begin
+      read_row = read_row | (window[r] & {192{slot_select[r]}});
+    end
+    read_group = '0;
+    for (int g = 0; g < 4; g++) begin
+      read_group = read_group | (120'(read_row >> (32 * g)) & {120{group_select[g]}});
+    end
+    read_segment = '0;
+    for (int c = 0; c < 6; c++) begin
+      read_segment = read_segment | (56'(read_group >> (8 * c)) & {56{offset_select[c]}});
+    end
+  end
+
+  assign segment = job_intra ? {16'd0, in_intra, 8'd0} : read_segment;
+
+  // Pipeline control
+  typedef struct packed {
+    lane_step_t step;
+    logic       intra;
+    logic [1:0] frac_x;
+    logic [1:0] frac_y;
+  } lane_ctl_t;
+
+  lane_ctl_t s1_ctl;
+  lane_ctl_t s2_ctl;
+  lane_ctl_t s3_ctl;
+  lane_ctl_t s4_ctl;
+  lane_ctl_t s5_ctl;
+
+  always_ff @(posedge lane_clk) begin
+    if (!rst_n) begin
+      s1_ctl <= '0;
+      s2_ctl <= '0;
+      s3_ctl <= '0;
+      s4_ctl <= '0;
+      s5_ctl <= '0;
+    end else begin
+      s1_ctl <= '{step: in_step, intra: job_intra, frac_x: in_job.dx[1:0], frac_y: in_job.dy[1:0]};
+      s2_ctl <= s1_ctl;
+      s3_ctl <= s2_ctl;
+      s4_ctl <= s3_ctl;
+      s5_ctl <= s4_ctl;
+    end
+  end
+
+  // Register the seven pixels
+  logic [7:0] s1_pix [7];
+
+  always_ff @(posedge lane_clk) begin
+    for (int c = 0; c < 7; c++) begin
+      s1_pix[c] <= segment[8*c +: 8];
+    end
+  end
+
+  // Filter horizontally. Intra steps use fraction 0, which scales by 8.
+  logic [1:0]         h_frac;
+  logic signed [12:0] s2_row [4];
+
+  assign h_frac = s1_ctl.intra ? 2'd0 : s1_ctl.frac_x;
+
+  always_ff @(posedge lane_clk) begin
+    for (int j = 0; j < 4; j++) begin
+      s2_row[j] <= 13'(filter_tap4(h_frac, 1'b0,
+                                   17'(s1_pix[j]), 17'(s1_pix[j+1]),
+                                   17'(s1_pix[j+2]), 17'(s1_pix[j+3])));
+    end
+  end
+
+  // Keep the last three filtered rows of each half. Halves alternate on
+  // every step, so the rows of this step's half sit at every second place.
+  logic               cache_clk;
+  logic signed [12:0] cache [6][4];
+
+  mde_clock_gate u_cache_gate (
+    .clk         (clk),
+    .enable      (!stall_q && s2_ctl.step.valid),
+    .test_enable (scan_en),
+    .gated_clk   (cache_clk)
+  );
+
+  always_ff @(posedge cache_clk) begin
+    cache[0] <= s2_row;
+    for (int i = 1; i < 6; i++) begin
+      cache[i] <= cache[i-1];
+    end
+  end
+
+  // Filter vertically over the three cached rows and the new one
+  logic signed [16:0] vertical [4];
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      if (s2_ctl.intra) begin
+        vertical[j] = 17'(s2_row[j]) <<< 3;
+      end else begin
+        vertical[j] = filter_tap4(s2_ctl.frac_y, s2_ctl.step.up,
+                                  17'(cache[5][j]), 17'(cache[3][j]),
+                                  17'(cache[1][j]), 17'(s2_row[j]));
+      end
+    end
+  end
+
+  logic signed [16:0] s3_sum [4];
+
+  always_ff @(posedge lane_clk) begin
+    s3_sum <= vertical;
+  end
+
+  // Round, clip and subtract from the original
+  logic signed [8:0] diff [4];
+  logic signed [8:0] s4_diff [4];
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic signed [16:0] rounded;
+      logic [7:0]         pred;
+      rounded = (s3_sum[j] + 17'sd32) >>> 6;
+      if (rounded < 0) begin
+        pred = 8'd0;
+      end else if (rounded > 255) begin
+        pred = 8'd255;
+      end else begin
+        pred = rounded[7:0];
+      end
+      diff[j] = $signed({1'b0, in_orig[8*j +: 8]}) - $signed({1'b0, pred});
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    s4_diff <= diff;
+  end
+
+  // Transform the row
+  logic signed [9:0]  sum01;
+  logic signed [9:0]  dif01;
+  logic signed [9:0]  sum23;
+  logic signed [9:0]  dif23;
+  logic signed [10:0] s5_row [4];
+
+  assign sum01 = 10'(s4_diff[0]) + 10'(s4_diff[1]);
+  assign dif01 = 10'(s4_diff[0]) - 10'(s4_diff[1]);
+  assign sum23 = 10'(s4_diff[2]) + 10'(s4_diff[3]);
+  assign dif23 = 10'(s4_diff[2]) - 10'(s4_diff[3]);
+
+  always_ff @(posedge lane_clk) begin
+    s5_row[0] <= 11'(sum01) + 11'(sum23);
+    s5_row[1] <= 11'(dif01) + 11'(dif23);
+    s5_row[2] <= 11'(sum01) - 11'(sum23);
+    s5_row[3] <= 11'(dif01) - 11'(dif23);
+  end
+
+  // Store transformed rows, two 4x4 blocks for each half
+  logic row_store;
+  logic [1:0] fill_bank;
+  logic [1:0][1:0][3:0][43:0] block_rows;
+
+  assign row_store = s5_ctl.step.valid && s5_ctl.step.emit;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+      for (genvar l = 0; l < 4; l++) begin : g_line
+        logic line_clk;
+
+        mde_clock_gate u_line_gate (
+          .clk         (clk),
+          .enable      (!stall_q && row_store && (s5_ctl.step.half == 1'(h))
+                        && (fill_bank[h] == 1'(b)) && (s5_ctl.step.line == 2'(l))),
+          .test_enable (scan_en),
+          .gated_clk   (line_clk)
+        );
+
+        logic [43:0] line_q;
+
+        always_ff @(posedge line_clk) begin
+          line_q <= {s5_row[3], s5_row[2], s5_row[1], s5_row[0]};
+        end
+
+        assign block_rows[h][b][l] = line_q;
+      end
+    end
+  end
+
+  // Queue finished blocks for the column engine
+  typedef struct packed {
+    logic       valid;
+    logic       half;
+    logic       bank;
+    logic [1:0] quad;
+    logic       finish;
+  } block_event_t;
+
+  block_event_t block_done;
+  block_event_t pending;
+  block_event_t active;
+  logic [1:0]   column;
+  logic         engine_free;
+
+  assign block_done.valid  = row_store && s5_ctl.step.last;
+  assign block_done.half   = s5_ctl.step.half;
+  assign block_done.bank   = fill_bank[s5_ctl.step.half];
+  assign block_done.quad   = s5_ctl.step.quad;
+  assign block_done.finish = s5_ctl.step.finish;
+  assign engine_free       = !active.valid || (column == 2'd3);
+
+  always_ff @(posedge lane_clk) begin
+    if (!rst_n) begin
+      fill_bank <= '0;
+      pending   <= '0;
+      active    <= '0;
+      column    <= '0;
+    end else begin
+      if (block_done.valid) begin
+        fill_bank[s5_ctl.step.half] <= !fill_bank[s5_ctl.step.half];
+      end
+      if (engine_free) begin
+        column <= '0;
+        if (pending.valid) begin
+          active  <= pending;
+          pending <= block_done;
+        end else begin
+          active  <= block_done;
+          pending <= '0;
+        end
+      end else begin
+        column <= column + 2'd1;
+        if (block_done.valid) begin
+          pending <= block_done;
+        end
+      end
+    end
+  end
+
+  // Transform one column a cycle
+  logic signed [10:0] col_in [4];
+  logic signed [11:0] e1_sum01;
+  logic signed [11:0] e1_dif01;
+  logic signed [11:0] e1_sum23;
+  logic signed [11:0] e1_dif23;
+  block_event_t       e1_event;
+  logic               e1_last;
+
+  logic [3:0] block_select;
+  logic [3:0] column_select;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      block_select[i]  = ({active.half, active.bank} == 2'(i));
+      column_select[i] = (column == 2'(i));
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      logic [43:0] line_bits;
+      logic [10:0] value;
+      line_bits = '0;
+      for (int i = 0; i < 4; i++) begin
+        line_bits = line_bits | (block_rows[i/2][i%2][l] & {44{block_select[i]}});
+      end
+      value = '0;
+      for (int i = 0; i < 4; i++) begin
+        value = value | (line_bits[11*i +: 11] & {11{column_select[i]}});
+      end
+      col_in[l] = $signed(value);
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (!rst_n) begin
+      e1_event <= '0;
+    end else begin
+      e1_event <= active;
+    end
+    e1_last  <= (column == 2'd3);
+    e1_sum01 <= 12'(col_in[0]) + 12'(col_in[1]);
+    e1_dif01 <= 12'(col_in[0]) - 12'(col_in[1]);
+    e1_sum23 <= 12'(col_in[2]) + 12'(col_in[3]);
+    e1_dif23 <= 12'(col_in[2]) - 12'(col_in[3]);
+  end
+
+  logic signed [12:0] col_out [4];
+  logic [12:0]        col_mag [4];
+  logic [14:0]        e2_sum;
+  block_event_t       e2_event;
+  logic               e2_last;
+
+  assign col_out[0] = 13'(e1_sum01) + 13'(e1_sum23);
+  assign col_out[1] = 13'(e1_dif01) + 13'(e1_dif23);
+  assign col_out[2] = 13'(e1_sum01) - 13'(e1_sum23);
+  assign col_out[3] = 13'(e1_dif01) - 13'(e1_dif23);
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      col_mag[k] = col_out[k][12] ? 13'(-col_out[k]) : 13'(col_out[k]);
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (!rst_n) begin
+      e2_event <= '0;
+    end else begin
+      e2_event <= e1_event;
+    end
+    e2_last <= e1_last;
+    e2_sum  <= 15'(col_mag[0]) + 15'(col_mag[1]) + 15'(col_mag[2]) + 15'(col_mag[3]);
+  end
+
+  // Quadrant sums, handed over at the end of the round
+  logic        round_done;
+  logic [17:0] quad_sum [4];
+  logic [17:0] quad_next [4];
+
+  assign round_done = e2_event.valid && e2_last && e2_event.finish;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      quad_next[q] = quad_sum[q];
+      if (e2_event.valid && e2_event.quad == 2'(q)) begin
+        quad_next[q] = quad_sum[q] + 18'(e2_sum);
+      end
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+      for (int q = 0; q < 4; q++) begin
+        quad_sum[q] <= '0;
+      end
+    end else begin
+      result_valid <= round_done;
+      for (int q = 0; q < 4; q++) begin
+        quad_sum[q] <= round_done ? 18'd0 : quad_next[q];
+      end
+    end
+    if (round_done) begin
+      result_sums <= {quad_next[3], quad_next[2], quad_next[1], quad_next[0]};
+    end
+  end
+
+endmodule
