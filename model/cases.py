@@ -460,10 +460,14 @@ def ring_reset():
     mixed_frame(case, width, 2)
     second = case.load(random_table(rng, width), automatic=False)
     mixed_frame(case, width, 2)
+    third = case.load(random_table(rng, 3), automatic=False)
+    mixed_frame(case, 3, 2)
     case.param(0, "table loaded after the reset during shifting", first)
     case.param(1, "table loaded by the update cut by the reset", second)
     case.param(2, "second frame", 8)
     case.param(3, "third frame", 16)
+    case.param(4, "table loaded after the handshake was cut", third)
+    case.param(5, "fourth frame", 24)
     return case
 
 

@@ -799,6 +799,11 @@ module mde_tb;
     wait_ring(1);
     ring_reset_pulse();
     wait_ring(HANDSHAKE_WAIT);
+    play(param(5));
+
+    // Load once more, so the handshake is seen to recover
+    wait_decided(param(3));
+    load_table(param(4), NONE);
     finish_run();
   endtask
 
