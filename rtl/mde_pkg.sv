@@ -21,6 +21,12 @@ package mde_pkg;
   localparam logic [1:0] JOB_IDLE  = 2'd0;
   localparam logic [1:0] JOB_INTER = 2'd1;
   localparam logic [1:0] JOB_INTRA = 2'd2;
+  localparam logic [1:0] JOB_SKIP  = 2'd3;
+
+  // Round kinds
+  localparam logic [1:0] ROUND_STEP1 = 2'd0;
+  localparam logic [1:0] ROUND_STEP2 = 2'd1;
+  localparam logic [1:0] ROUND_INTRA = 2'd2;
 
   // Reconstruction job kinds
   localparam logic [1:0] RECON_INTRA = 2'd0;
@@ -110,5 +116,31 @@ package mde_pkg;
     logic [0:0]        bank;
     logic [1:0]        slot;
   } mb_ctx_t;
+
+  // Round as the cost unit sees it
+  typedef struct packed {
+    logic [1:0]             mb_id;
+    logic [1:0]             kind;
+    logic                   cand;
+    logic [1:0]             block;
+    logic                   cand_end;
+    logic                   block_end;
+    logic                   mb_end;
+    lane_job_t [LANES-1:0]  jobs;
+  } round_t;
+
+  // Decided macroblock, for the stores and the final reconstruction
+  typedef struct packed {
+    logic [7:0]              mb_x;
+    logic [5:0]              qp;
+    logic [0:0]              bank;
+    logic [1:0]              slot;
+    logic [1:0]              mb_type;
+    logic [3:0][2:0]         modes;
+    logic [3:0][23:0]        vectors;
+    logic [3:0]              cands;
+    logic [3:0][4:0]         offset_x;
+    logic [3:0][4:0]         offset_y;
+  } decision_t;
 
 endpackage

@@ -1,0 +1,656 @@
+// Neighbor stores and intra loop
+
+module mde_intra
+  import mde_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  // neighbor words for a starting macroblock
+  input  logic          load_req,
+  input  logic [7:0]    load_mb_x,
+  input  logic          load_above,
+  input  logic          load_above_right,
+  input  logic          load_left,
+  output logic          load_done,
+  output nbr_word_t     word_above,
+  output nbr_word_t     word_above_right,
+  output nbr_word_t     word_above_left,
+  // neighbor set of the current block
+  output logic          set_ready,
+  output logic [1:0]    set_block,
+  // predictions of the five modes for one broadcast step
+  input  logic [2:0]    intra_y,
+  input  logic          intra_half,
+  output logic [159:0]  intra_pix,
+  // chosen intra modes and decisions
+  input  logic          choice_valid,
+  input  logic [1:0]    choice_block,
+  input  logic [2:0]    choice_mode,
+  input  logic [5:0]    choice_qp,
+  input  logic          decision_valid,
+  input  decision_t     decision,
+  // original pixels of a final reconstruction block
+  output logic          copy_req,
+  output logic [1:0]    copy_slot,
+  output logic [1:0]    copy_block,
+  input  logic          copy_done,
+  // reconstruction jobs
+  output logic          job_valid,
+  input  logic          job_ready,
+  output logic [1:0]    job_kind,
+  output logic [1:0]    job_block,
+  output logic [5:0]    job_qp,
+  output logic [2:0]    job_mode,
+  output logic [127:0]  job_above,
+  output logic [63:0]   job_left,
+  output logic [7:0]    job_corner,
+  output logic          job_above_avail,
+  output logic          job_left_avail,
+  output logic [4:0]    job_dx,
+  output logic [4:0]    job_dy,
+  output logic [0:0]    recon_bank,
+  output logic          recon_patch,
+  input  logic          rec_valid,
+  input  logic [1:0]    rec_block,
+  input  logic [2:0]    rec_row,
+  input  logic [63:0]   rec_pix,
+  input  logic          rec_last,
+  // stores released for refill
+  output logic          bank_release,
+  output logic [0:0]    release_bank,
+  output logic          slot_release,
+  output logic [1:0]    release_slot
+);
+
+  // Three-tap smoothing of the directional modes
+  function automatic logic [7:0] smooth(input logic [7:0] a, input logic [7:0] b, input logic [7:0] c);
+    logic [9:0] sum;
+    sum = 10'(a) + {1'b0, b, 1'b0} + 10'(c) + 10'd2;
+    return 8'(sum >> 2);
+  endfunction
+
+  // Stores
+  logic         row_ce;
+  logic         row_we;
+  logic [7:0]   row_addr;
+  logic [127:0] row_wdata;
+  logic [127:0] row_rdata;
+  logic         nbr_ce;
+  logic         nbr_we;
+  logic [7:0]   nbr_addr;
+  logic [63:0]  nbr_wdata;
+  logic [63:0]  nbr_rdata;
+
+  mde_sram_256x128 u_rowabove (
+    .clk   (clk),
+    .ce    (row_ce),
+    .we    (row_we),
+    .addr  (row_addr),
+    .wdata (row_wdata),
+    .rdata (row_rdata)
+  );
+
+  mde_sram_256x64 u_nbr (
+    .clk   (clk),
+    .ce    (nbr_ce),
+    .we    (nbr_we),
+    .addr  (nbr_addr),
+    .wdata (nbr_wdata),
+    .rdata (nbr_rdata)
+  );
+
+  // Macroblocks loaded but not yet finished, in load order
+  logic [1:0]      open_count;
+  logic [2:0][7:0] open_x;
+  logic            mb_finish;
+  logic            load_accept;
+  logic            load_hazard;
+
+  always_comb begin
+    load_hazard = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      if (2'(i) < open_count) begin
+        if (load_above && open_x[i] == load_mb_x) begin
+          load_hazard = 1'b1;
+        end
+        if (load_above_right && open_x[i] == load_mb_x + 8'd1) begin
+          load_hazard = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_count <= '0;
+    end else begin
+      open_count <= open_count + 2'(load_accept) - 2'(mb_finish);
+    end
+    if (mb_finish) begin
+      open_x[0] <= open_x[1];
+      open_x[1] <= open_x[2];
+    end
+    if (load_accept) begin
+      open_x[open_count - 2'(mb_finish)] <= load_mb_x;
+    end
+  end
+
+  // Store port use: pending writes first, then the load reads
+  typedef enum logic [2:0] {
+    LOAD_IDLE,
+    LOAD_READ0,
+    LOAD_READ1,
+    LOAD_TAKE1,
+    LOAD_DONE
+  } load_state_t;
+
+  load_state_t  load_state;
+  logic         nbr_write_pending;
+  logic [7:0]   nbr_write_x;
+  logic [63:0]  nbr_write_data;
+  logic         row_write_pending;
+  logic [7:0]   row_write_x;
+  logic         row_write_now;
+  logic         nbr_write_now;
+  logic [127:0] bottom_row;
+  logic [127:0] above_row;
+  logic [63:0]  above_right_row;
+  logic [7:0]   held_pixel;
+
+  assign nbr_write_now = nbr_write_pending;
+  assign row_write_now = row_write_pending;
+  assign load_accept   = (load_state == LOAD_IDLE) && load_req && !load_hazard
+                      && !nbr_write_pending && !row_write_pending;
+
+  always_comb begin
+    row_ce    = 1'b0;
+    row_we    = 1'b0;
+    row_addr  = load_mb_x;
+    row_wdata = bottom_row;
+    nbr_ce    = 1'b0;
+    nbr_we    = 1'b0;
+    nbr_addr  = load_mb_x;
+    nbr_wdata = nbr_write_data;
+    if (row_write_now) begin
+      row_ce   = 1'b1;
+      row_we   = 1'b1;
+      row_addr = row_write_x;
+    end else if (load_accept || load_state == LOAD_READ0) begin
+      row_ce   = 1'b1;
+      row_addr = (load_state == LOAD_READ0) ? load_mb_x + 8'd1 : load_mb_x;
+    end
+    if (nbr_write_now) begin
+      nbr_ce   = 1'b1;
+      nbr_we   = 1'b1;
+      nbr_addr = nbr_write_x;
+    end else if (load_accept || load_state == LOAD_READ0) begin
+      nbr_ce   = 1'b1;
+      nbr_addr = (load_state == LOAD_READ0) ? load_mb_x + 8'd1 : load_mb_x;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_state <= LOAD_IDLE;
+    end else begin
+      case (load_state)
+        LOAD_IDLE: begin
+          if (load_accept) begin
+            load_state <= LOAD_READ0;
+          end
+        end
+        LOAD_READ0: begin
+          load_state <= LOAD_READ1;
+        end
+        LOAD_READ1: begin
+          load_state <= LOAD_TAKE1;
+        end
+        LOAD_TAKE1: begin
+          load_state <= LOAD_DONE;
+        end
+        default: begin
+          if (!load_req) begin
+            load_state <= LOAD_IDLE;
+          end
+        end
+      endcase
+    end
+    if (load_accept) begin
+      held_pixel      <= above_row[127:120];
+      word_above_left <= word_above;
+    end
+    if (load_state == LOAD_READ0) begin
+      above_row  <= row_rdata;
+      word_above <= nbr_rdata;
+    end
+    if (load_state == LOAD_READ1) begin
+      above_right_row  <= row_rdata[63:0];
+      word_above_right <= nbr_rdata;
+    end
+  end
+
+  assign load_done = (load_state == LOAD_DONE);
+
+  // Availability of the loaded macroblock's neighbors
+  logic has_above;
+  logic has_above_right;
+  logic has_left;
+
+  always_ff @(posedge clk) begin
+    if (load_accept) begin
+      has_above       <= load_above;
+      has_above_right <= load_above_right;
+      has_left        <= load_left;
+    end
+  end
+
+  // Reconstructed edges
+  logic [127:0] left_column;
+  logic [7:0]   left_corner;
+  logic [63:0]  block0_right;
+  logic [63:0]  block0_bottom;
+  logic [63:0]  block1_bottom;
+  logic [63:0]  block2_right;
+  logic         intra_job;
+
+  always_ff @(posedge clk) begin
+    if (rec_valid) begin
+      case (rec_block)
+        2'd0: begin
+          block0_right[8*rec_row +: 8] <= rec_pix[63:56];
+          if (rec_row == 3'd7) begin
+            block0_bottom <= rec_pix;
+          end
+        end
+        2'd1: begin
+          left_column[8*rec_row +: 8] <= rec_pix[63:56];
+          if (rec_row == 3'd7) begin
+            block1_bottom <= rec_pix;
+            if (intra_job) begin
+              left_corner <= left_column[63:56];
+            end
+          end
+        end
+        2'd2: begin
+          block2_right[8*rec_row +: 8] <= rec_pix[63:56];
+          if (rec_row == 3'd7) begin
+            bottom_row[63:0] <= rec_pix;
+          end
+        end
+        default: begin
+          left_column[64 + 8*rec_row +: 8] <= rec_pix[63:56];
+          if (rec_row == 3'd7) begin
+            bottom_row[127:64] <= rec_pix;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Neighbor set of the current block. The pixels above and to the right
+  // repeat the last pixel above where they do not exist.
+  logic [15:0][7:0] set_above;
+  logic [7:0][7:0]  set_left;
+  logic [7:0]       set_corner;
+  logic             set_has_above;
+  logic             set_has_left;
+
+  logic [1:0] set_select;
+
+  assign set_select = choice_valid ? choice_block : set_block;
+
+  always_comb begin
+    set_has_above = 1'b1;
+    set_has_left  = 1'b1;
+    case (set_select)
+      2'd0: begin
+        set_above     = above_row;
+        set_left      = left_column[63:0];
+        set_corner    = held_pixel;
+        set_has_above = has_above;
+        set_has_left  = has_left;
+      end
+      2'd1: begin
+        set_above[7:0] = above_row[127:64];
+        if (has_above_right) begin
+          set_above[15:8] = above_right_row;
+        end else begin
+          set_above[15:8] = {8{above_row[127:120]}};
+        end
+        set_left      = block0_right;
+        set_corner    = above_row[63:56];
+        set_has_above = has_above;
+      end
+      2'd2: begin
+        set_above     = {block1_bottom, block0_bottom};
+        set_left      = left_column[127:64];
+        set_corner    = left_corner;
+        set_has_left  = has_left;
+      end
+      default: begin
+        set_above  = {{8{block1_bottom[63:56]}}, block1_bottom};
+        set_left   = block2_right;
+        set_corner = block0_bottom[63:56];
+      end
+    endcase
+  end
+
+  // DC value, registered because it sums sixteen pixels
+  logic [10:0] sum_above;
+  logic [10:0] sum_left;
+  logic [7:0]  dc_value;
+
+  always_comb begin
+    sum_above = '0;
+    sum_left  = '0;
+    for (int i = 0; i < 8; i++) begin
+      sum_above = sum_above + 11'(set_above[i]);
+      sum_left  = sum_left + 11'(set_left[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (set_has_above && set_has_left) begin
+      dc_value <= 8'((12'(sum_above) + 12'(sum_left) + 12'd8) >> 4);
+    end else if (set_has_above) begin
+      dc_value <= 8'((sum_above + 11'd4) >> 3);
+    end else if (set_has_left) begin
+      dc_value <= 8'((sum_left + 11'd4) >> 3);
+    end else begin
+      dc_value <= 8'd128;
+    end
+  end
+
+  // Smoothed edges of the two diagonal modes
+  logic [14:0][7:0] down_left;
+  logic [14:0][7:0] down_right;
+  logic [16:0][7:0] edge_line;
+
+  always_comb begin
+    for (int k = 0; k < 15; k++) begin
+      down_left[k] = smooth(set_above[k], set_above[k+1], set_above[(k + 2 > 15) ? 15 : k + 2]);
+    end
+    for (int i = 0; i < 8; i++) begin
+      edge_line[7 - i] = set_left[i];
+      edge_line[9 + i] = set_above[i];
+    end
+    edge_line[8] = set_corner;
+    for (int k = 0; k < 15; k++) begin
+      down_right[k] = smooth(edge_line[k], edge_line[k+1], edge_line[k+2]);
+    end
+  end
+
+  // Five predictions of four pixels for the step at (intra_y, intra_half)
+  always_comb begin
+    intra_pix = '0;
+    for (int j = 0; j < 4; j++) begin
+      logic [2:0] x;
+      logic [3:0] diag;
+      logic [3:0] anti;
+      x = {intra_half, 2'(j)};
+      diag = 4'(x) + 4'(intra_y);
+      anti = 4'(x) + 4'd7 - 4'(intra_y);
+      intra_pix[8*j +: 8]       = set_above[x];
+      intra_pix[32 + 8*j +: 8]  = set_left[intra_y];
+      intra_pix[64 + 8*j +: 8]  = dc_value;
+      intra_pix[96 + 8*j +: 8]  = down_left[diag];
+      intra_pix[128 + 8*j +: 8] = down_right[anti];
+    end
+  end
+
+  // Loop progress of the loaded macroblock
+  logic set_ready_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_block      <= '0;
+      set_ready_next <= 1'b0;
+      set_ready      <= 1'b0;
+    end else begin
+      set_ready <= set_ready_next;
+      if (load_accept) begin
+        set_block      <= '0;
+        set_ready_next <= 1'b0;
+      end else if (rec_valid && rec_last && intra_job && rec_block != 2'd3) begin
+        set_block      <= rec_block + 2'd1;
+        set_ready_next <= 1'b1;
+      end else if (set_block == 2'd0 && open_count == 2'd1 && !final_busy && load_state == LOAD_IDLE) begin
+        set_ready_next <= 1'b1;
+      end
+    end
+  end
+
+  // Decisions waiting for their final reconstruction
+  typedef struct packed {
+    logic [7:0]      mb_x;
+    logic [5:0]      qp;
+    logic [0:0]      bank;
+    logic [1:0]      slot;
+    logic [1:0]      mb_type;
+    logic [3:1]      cands;
+    logic [3:1][4:0] offset_x;
+    logic [3:1][4:0] offset_y;
+  } finish_t;
+
+  finish_t    queue [2];
+  logic [1:0] queue_count;
+  logic       queue_pop;
+  finish_t    head;
+  finish_t    arriving;
+
+  always_comb begin
+    arriving.mb_x     = decision.mb_x;
+    arriving.qp       = decision.qp;
+    arriving.bank     = decision.bank;
+    arriving.slot     = decision.slot;
+    arriving.mb_type  = decision.mb_type;
+    arriving.cands    = decision.cands[3:1];
+    arriving.offset_x = {decision.offset_x[3], decision.offset_x[2], decision.offset_x[1]};
+    arriving.offset_y = {decision.offset_y[3], decision.offset_y[2], decision.offset_y[1]};
+  end
+
+  assign head = queue[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count + 2'(decision_valid) - 2'(queue_pop);
+    end
+    if (queue_pop) begin
+      queue[0] <= queue[1];
+    end
+    if (decision_valid) begin
+      queue[1'(queue_count - 2'(queue_pop))] <= arriving;
+    end
+  end
+
+  // Neighbor word of each decision
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      nbr_write_pending <= 1'b0;
+    end else if (decision_valid) begin
+      nbr_write_pending <= 1'b1;
+    end else if (nbr_write_now) begin
+      nbr_write_pending <= 1'b0;
+    end
+    if (decision_valid) begin
+      nbr_write_x    <= decision.mb_x;
+      nbr_write_data <= {8'd0, decision.vectors[3], decision.vectors[2],
+                         decision.modes[3], decision.modes[2], decision.mb_type};
+    end
+  end
+
+  // Intra job of a chosen mode
+  logic        intra_pending;
+  logic [1:0]  intra_block;
+  logic [2:0]  intra_mode;
+  logic [5:0]  intra_qp;
+  logic [127:0] intra_above;
+  logic [63:0] intra_left;
+  logic [7:0]  intra_corner;
+  logic        intra_has_above;
+  logic        intra_has_left;
+  logic        recon_busy;
+  logic        job_kind_intra;
+  logic        job_from_intra;
+  logic        job_from_final;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      intra_pending <= 1'b0;
+    end else if (choice_valid) begin
+      intra_pending <= 1'b1;
+    end else if (job_from_intra) begin
+      intra_pending <= 1'b0;
+    end
+    if (choice_valid) begin
+      intra_block     <= choice_block;
+      intra_mode      <= choice_mode;
+      intra_qp        <= choice_qp;
+      intra_above     <= set_above;
+      intra_left      <= set_left;
+      intra_corner    <= set_corner;
+      intra_has_above <= set_has_above;
+      intra_has_left  <= set_has_left;
+    end
+  end
+
+  // Final reconstruction of blocks 1 to 3
+  typedef enum logic [2:0] {
+    FINAL_IDLE,
+    FINAL_JOB,
+    FINAL_LAST,
+    FINAL_INTRA
+  } final_state_t;
+
+  final_state_t final_state;
+  logic [1:0]   final_block;
+  logic         final_copied;
+  logic         final_busy;
+
+  assign final_busy = (final_state != FINAL_IDLE) || (queue_count != 2'd0);
+  assign job_from_intra = intra_pending && !recon_busy && !job_valid;
+  assign job_from_final = (final_state == FINAL_JOB) && final_copied && !intra_pending
+                       && !recon_busy && !job_valid;
+  assign copy_req   = (final_state == FINAL_JOB) && !final_copied;
+  assign copy_slot  = head.slot;
+  assign copy_block = final_block;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      final_state  <= FINAL_IDLE;
+      final_block  <= 2'd1;
+      final_copied <= 1'b0;
+    end else begin
+      case (final_state)
+        FINAL_IDLE: begin
+          if (queue_count != 2'd0) begin
+            final_block  <= 2'd1;
+            final_copied <= 1'b0;
+            final_state  <= (head.mb_type == TYPE_INTRA) ? FINAL_INTRA : FINAL_JOB;
+          end
+        end
+        FINAL_JOB: begin
+          if (copy_done) begin
+            final_copied <= 1'b1;
+          end
+          if (job_valid && job_ready && !job_kind_intra) begin
+            final_copied <= 1'b0;
+            if (final_block == 2'd3) begin
+              final_state <= FINAL_LAST;
+            end else begin
+              final_block <= final_block + 2'd1;
+            end
+          end
+        end
+        FINAL_LAST: begin
+          if (!recon_busy && !job_valid) begin
+            final_state <= FINAL_IDLE;
+          end
+        end
+        default: begin
+          if (!intra_pending && !recon_busy && !job_valid) begin
+            final_state <= FINAL_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Finish the head macroblock
+  logic finish_now;
+
+  assign finish_now = ((final_state == FINAL_LAST) || (final_state == FINAL_INTRA))
+                   && !intra_pending && !recon_busy && !job_valid;
+  assign queue_pop  = finish_now;
+  assign mb_finish  = finish_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_write_pending <= 1'b0;
+      bank_release      <= 1'b0;
+      slot_release      <= 1'b0;
+    end else begin
+      bank_release <= finish_now;
+      slot_release <= finish_now;
+      if (finish_now) begin
+        row_write_pending <= 1'b1;
+      end else if (row_write_now) begin
+        row_write_pending <= 1'b0;
+      end
+    end
+    if (finish_now) begin
+      row_write_x  <= head.mb_x;
+      release_bank <= head.bank;
+      release_slot <= head.slot;
+    end
+  end
+
+  // Job port to the reconstruction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_valid  <= 1'b0;
+      recon_busy <= 1'b0;
+    end else begin
+      if (job_from_intra || job_from_final) begin
+        job_valid <= 1'b1;
+      end else if (job_ready) begin
+        job_valid <= 1'b0;
+      end
+      if (job_valid && job_ready) begin
+        recon_busy <= 1'b1;
+      end else if (rec_valid && rec_last) begin
+        recon_busy <= 1'b0;
+      end
+    end
+    if (job_from_intra) begin
+      job_kind_intra  <= 1'b1;
+      job_kind        <= RECON_INTRA;
+      job_block       <= intra_block;
+      job_qp          <= intra_qp;
+      job_mode        <= intra_mode;
+      job_above       <= intra_above;
+      job_left        <= intra_left;
+      job_corner      <= intra_corner;
+      job_above_avail <= intra_has_above;
+      job_left_avail  <= intra_has_left;
+      job_dx          <= '0;
+      job_dy          <= '0;
+    end else if (job_from_final) begin
+      job_kind_intra  <= 1'b0;
+      job_kind        <= (head.mb_type == TYPE_SKIP) ? RECON_SKIP : RECON_INTER;
+      job_block       <= final_block;
+      job_qp          <= head.qp;
+      job_mode        <= '0;
+      job_dx          <= head.offset_x[final_block];
+      job_dy          <= head.offset_y[final_block];
+      recon_bank      <= head.bank;
+      recon_patch     <= head.cands[final_block];
+    end
+  end
+
+  assign intra_job = job_kind_intra;
+
+endmodule

@@ -1,0 +1,121 @@
+// Reference patch banks
+
+module mde_refbuf (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         hold,
+  // patch rows from mde_in
+  input  logic         write_valid,
+  input  logic [0:0]   write_bank,
+  input  logic [5:0]   write_addr,
+  input  logic [191:0] write_pix,
+  // round reads
+  input  logic         round_read,
+  input  logic [0:0]   round_bank,
+  input  logic [5:0]   round_addr,
+  // intra predictions of the step one stage before the broadcast
+  input  logic         intra_step,
+  input  logic [159:0] intra_pix,
+  output logic [191:0] lane_row_pix,
+  // patch rows of the final reconstruction
+  input  logic [0:0]   recon_bank,
+  input  logic         recon_patch,
+  input  logic         patch_req_valid,
+  output logic         patch_req_ready,
+  input  logic [4:0]   patch_req_row,
+  output logic         patch_rsp_valid,
+  output logic [191:0] patch_rsp_pix
+);
+
+  // Bank ports. The rounds, the final reconstruction and mde_in never use
+  // one bank at the same time.
+  logic [1:0]       bank_ce;
+  logic [1:0]       bank_we;
+  logic [1:0][5:0]  bank_addr;
+  logic [1:0][255:0] bank_rdata;
+  logic [5:0]       recon_addr;
+
+  assign recon_addr = recon_patch ? (6'(patch_req_row) + 6'd24) : 6'(patch_req_row);
+  assign patch_req_ready = 1'b1;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_ce[b]   = 1'b0;
+      bank_we[b]   = 1'b0;
+      bank_addr[b] = recon_addr;
+      if (write_valid && write_bank == 1'(b)) begin
+        bank_ce[b]   = 1'b1;
+        bank_we[b]   = 1'b1;
+        bank_addr[b] = write_addr;
+      end else if (round_read && round_bank == 1'(b)) begin
+        bank_ce[b]   = 1'b1;
+        bank_addr[b] = round_addr;
+      end else if (patch_req_valid && recon_bank == 1'(b)) begin
+        bank_ce[b] = 1'b1;
+      end
+    end
+  end
+
+  mde_sram_64x256 u_ref0 (
+    .clk   (clk),
+    .ce    (bank_ce[0]),
+    .we    (bank_we[0]),
+    .addr  (bank_addr[0]),
+    .wdata ({64'd0, write_pix}),
+    .rdata (bank_rdata[0])
+  );
+
+  mde_sram_64x256 u_ref1 (
+    .clk   (clk),
+    .ce    (bank_ce[1]),
+    .we    (bank_we[1]),
+    .addr  (bank_addr[1]),
+    .wdata ({64'd0, write_pix}),
+    .rdata (bank_rdata[1])
+  );
+
+  // Broadcast register of the round rows, or of the intra predictions
+  logic       bcast_clk;
+  logic [0:0] read_bank_q;
+
+  mde_clock_gate u_bcast_gate (
+    .clk         (clk),
+    .enable      (!hold),
+    .test_enable (scan_en),
+    .gated_clk   (bcast_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (round_read) begin
+      read_bank_q <= round_bank;
+    end
+  end
+
+  always_ff @(posedge bcast_clk) begin
+    if (intra_step) begin
+      lane_row_pix <= {32'd0, intra_pix};
+    end else begin
+      lane_row_pix <= bank_rdata[read_bank_q][191:0];
+    end
+  end
+
+  // Second read register for the final reconstruction
+  logic       recon_read_q;
+  logic [0:0] recon_bank_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recon_read_q    <= 1'b0;
+      patch_rsp_valid <= 1'b0;
+    end else begin
+      recon_read_q    <= patch_req_valid;
+      patch_rsp_valid <= recon_read_q;
+    end
+    recon_bank_q <= recon_bank;
+    if (recon_read_q) begin
+      patch_rsp_pix <= bank_rdata[recon_bank_q][191:0];
+    end
+  end
+
+endmodule
