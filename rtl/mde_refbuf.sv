@@ -28,8 +28,10 @@ module mde_refbuf (
   output logic [191:0] patch_rsp_pix
 );
 
-  // Bank ports. The rounds, the final reconstruction and mde_in never use
-  // one bank at the same time.
+  // Bank ports. mde_in only writes a bank that nothing else reads. After an
+  // early skip a round of the decided macroblock may still read the bank
+  // that its final reconstruction reads, so the round read goes first and
+  // the patch request waits.
   logic [1:0]       bank_ce;
   logic [1:0]       bank_we;
   logic [1:0][5:0]  bank_addr;
@@ -37,7 +39,8 @@ module mde_refbuf (
   logic [5:0]       recon_addr;
 
   assign recon_addr = recon_patch ? (6'(patch_req_row) + 6'd24) : 6'(patch_req_row);
-  assign patch_req_ready = 1'b1;
+  assign patch_req_ready = !(round_read && round_bank == recon_bank)
+                        && !(write_valid && write_bank == recon_bank);
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -51,7 +54,7 @@ module mde_refbuf (
       end else if (round_read && round_bank == 1'(b)) begin
         bank_ce[b]   = 1'b1;
         bank_addr[b] = round_addr;
-      end else if (patch_req_valid && recon_bank == 1'(b)) begin
+      end else if (patch_req_valid && patch_req_ready && recon_bank == 1'(b)) begin
         bank_ce[b] = 1'b1;
       end
     end
@@ -109,7 +112,7 @@ module mde_refbuf (
       recon_read_q    <= 1'b0;
       patch_rsp_valid <= 1'b0;
     end else begin
-      recon_read_q    <= patch_req_valid;
+      recon_read_q    <= patch_req_valid && patch_req_ready;
       patch_rsp_valid <= recon_read_q;
     end
     recon_bank_q <= recon_bank;
