@@ -696,8 +696,18 @@ def back_to_back():
     return case
 
 
+def mixed():
+    case = Case("mixed", 11)
+    rng = case.rng
+    for width, rows in ((5, 2), (3, 3), (6, 1), (5, 2)):
+        case.load(random_table(rng, width, rng.choice((0, 8, 30)), rng.choice((0, 40, 150))))
+        mixed_frame(case, width, rows, smooth_share=0.3)
+    case.extra_cycles = 40000
+    return case
+
+
 RUNS = (workload, core_reset, ring_reset, backpressure, tables, chain, picture_edges, skip_edges,
-        back_to_back)
+        back_to_back, mixed)
 
 
 def main():

@@ -30,6 +30,7 @@ module mde_tb;
   localparam int SINK_LONG        = 2;
   localparam int SINK_AFTER_VALID = 3;
   localparam int SINK_CUT         = 4;
+  localparam int SINK_RANDOM      = 5;
 
   // Ports
   logic         core_clk;
@@ -527,6 +528,9 @@ module mde_tb;
         SINK_CUT: begin
           dec_ready <= !dec_half;
         end
+        SINK_RANDOM: begin
+          dec_ready <= next_core_random() % 100 < 70;
+        end
         default: begin
           dec_ready <= 1'b1;
         end
@@ -889,6 +893,15 @@ module mde_tb;
     finish_run();
   endtask
 
+  task automatic run_mixed();
+    start_up();
+    junk_inputs = 1'b1;
+    gap_percent = 30;
+    sink_mode = SINK_RANDOM;
+    play(mb_count);
+    finish_run();
+  endtask
+
   task automatic run_stream();
     start_up();
     play(mb_count);
@@ -951,6 +964,7 @@ module mde_tb;
       "backpressure": run_backpressure();
       "tables": run_tables();
       "chain": run_chain();
+      "mixed": run_mixed();
       "workload", "picture_edges", "skip_edges", "back_to_back": run_stream();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
