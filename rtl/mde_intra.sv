@@ -50,6 +50,7 @@ module mde_intra
   output logic [4:0]    job_dy,
   output logic [0:0]    recon_bank,
   output logic          recon_patch,
+  input  logic          patch_rsp_valid,
   input  logic          rec_valid,
   input  logic [1:0]    rec_block,
   input  logic [2:0]    rec_row,
@@ -251,7 +252,7 @@ module mde_intra
   logic [63:0]  block0_bottom;
   logic [63:0]  block1_bottom;
   logic [63:0]  block2_right;
-  logic         intra_job;
+  logic         out_intra;
 
   always_ff @(posedge clk) begin
     if (rec_valid) begin
@@ -266,7 +267,7 @@ module mde_intra
           left_column[8*rec_row +: 8] <= rec_pix[63:56];
           if (rec_row == 3'd7) begin
             block1_bottom <= rec_pix;
-            if (intra_job) begin
+            if (out_intra) begin
               left_corner <= left_column[63:56];
             end
           end
@@ -411,7 +412,7 @@ module mde_intra
       if (load_accept) begin
         set_block      <= '0;
         set_ready_next <= 1'b0;
-      end else if (rec_valid && rec_last && intra_job && rec_block != 2'd3) begin
+      end else if (rec_valid && rec_last && out_intra && rec_block != 2'd3) begin
         set_block      <= rec_block + 2'd1;
         set_ready_next <= 1'b1;
       end else if (set_block == 2'd0 && open_count == 2'd1 && !final_busy && load_state == LOAD_IDLE) begin
@@ -491,8 +492,6 @@ module mde_intra
   logic [7:0]  intra_corner;
   logic        intra_has_above;
   logic        intra_has_left;
-  logic        recon_busy;
-  logic        job_kind_intra;
   logic        job_from_intra;
   logic        job_from_final;
 
@@ -516,8 +515,9 @@ module mde_intra
     end
   end
 
-  // Final reconstruction of blocks 1 to 3
-  typedef enum logic [2:0] {
+  // Final reconstruction of blocks 1 to 3. A block's job is issued as soon
+  // as the reconstruction takes it, so the three jobs overlap there.
+  typedef enum logic [1:0] {
     FINAL_IDLE,
     FINAL_JOB,
     FINAL_LAST,
@@ -528,34 +528,60 @@ module mde_intra
   logic [1:0]   final_block;
   logic         final_copied;
   logic         final_busy;
+  logic [1:0]   jobs_out;
+  logic         job_taken;
+  logic         finish_now;
+  logic [5:0]   rows_read;
+  logic         bank_freed;
+  logic         free_bank_now;
+  logic         free_slot_now;
 
-  assign final_busy = (final_state != FINAL_IDLE) || (queue_count != 2'd0);
-  assign job_from_intra = intra_pending && !recon_busy && !job_valid;
-  assign job_from_final = (final_state == FINAL_JOB) && final_copied && !intra_pending
-                       && !recon_busy && !job_valid;
-  assign copy_req   = (final_state == FINAL_JOB) && !final_copied;
-  assign copy_slot  = head.slot;
-  assign copy_block = final_block;
+  assign job_taken      = job_valid && job_ready;
+  assign final_busy     = (final_state != FINAL_IDLE) || (queue_count != 2'd0);
+  assign job_from_intra = intra_pending && !job_valid && (jobs_out == 2'd0);
+  assign job_from_final = (final_state == FINAL_JOB) && final_copied && !intra_pending && !job_valid;
+  assign copy_req       = (final_state == FINAL_JOB) && !final_copied;
+  assign copy_slot      = head.slot;
+  assign copy_block     = final_block;
+  assign finish_now     = ((final_state == FINAL_LAST) || (final_state == FINAL_INTRA))
+                       && !intra_pending && !job_valid && (jobs_out == 2'd0);
+
+  // Free the bank once the last block has read its eleven patch rows, or
+  // when the macroblock finishes, and the slot after the last block copy
+  assign free_bank_now  = !bank_freed && (final_state != FINAL_IDLE)
+                       && ((final_state == FINAL_INTRA) || (rows_read == 6'd33) || finish_now);
+  assign free_slot_now  = ((final_state == FINAL_IDLE) && (queue_count != 2'd0) && (head.mb_type == TYPE_INTRA))
+                       || (job_taken && !job_kind_is_intra && (final_block == 2'd3));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       final_state  <= FINAL_IDLE;
       final_block  <= 2'd1;
       final_copied <= 1'b0;
+      rows_read    <= '0;
+      bank_freed   <= 1'b0;
     end else begin
+      if (free_bank_now) begin
+        bank_freed <= 1'b1;
+      end
+      if (patch_rsp_valid && (final_state == FINAL_JOB || final_state == FINAL_LAST)) begin
+        rows_read <= rows_read + 6'd1;
+      end
       case (final_state)
         FINAL_IDLE: begin
+          final_block  <= 2'd1;
+          final_copied <= 1'b0;
+          rows_read    <= '0;
+          bank_freed   <= 1'b0;
           if (queue_count != 2'd0) begin
-            final_block  <= 2'd1;
-            final_copied <= 1'b0;
-            final_state  <= (head.mb_type == TYPE_INTRA) ? FINAL_INTRA : FINAL_JOB;
+            final_state <= (head.mb_type == TYPE_INTRA) ? FINAL_INTRA : FINAL_JOB;
           end
         end
         FINAL_JOB: begin
           if (copy_done) begin
             final_copied <= 1'b1;
           end
-          if (job_valid && job_ready && !job_kind_intra) begin
+          if (job_taken && !job_kind_is_intra) begin
             final_copied <= 1'b0;
             if (final_block == 2'd3) begin
               final_state <= FINAL_LAST;
@@ -564,13 +590,8 @@ module mde_intra
             end
           end
         end
-        FINAL_LAST: begin
-          if (!recon_busy && !job_valid) begin
-            final_state <= FINAL_IDLE;
-          end
-        end
         default: begin
-          if (!intra_pending && !recon_busy && !job_valid) begin
+          if (finish_now) begin
             final_state <= FINAL_IDLE;
           end
         end
@@ -579,12 +600,8 @@ module mde_intra
   end
 
   // Finish the head macroblock
-  logic finish_now;
-
-  assign finish_now = ((final_state == FINAL_LAST) || (final_state == FINAL_INTRA))
-                   && !intra_pending && !recon_busy && !job_valid;
-  assign queue_pop  = finish_now;
-  assign mb_finish  = finish_now;
+  assign queue_pop = finish_now;
+  assign mb_finish = finish_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -592,8 +609,8 @@ module mde_intra
       bank_release      <= 1'b0;
       slot_release      <= 1'b0;
     end else begin
-      bank_release <= finish_now;
-      slot_release <= finish_now;
+      bank_release <= free_bank_now;
+      slot_release <= free_slot_now;
       if (finish_now) begin
         row_write_pending <= 1'b1;
       end else if (row_write_now) begin
@@ -601,56 +618,65 @@ module mde_intra
       end
     end
     if (finish_now) begin
-      row_write_x  <= head.mb_x;
-      release_bank <= head.bank;
-      release_slot <= head.slot;
+      row_write_x <= head.mb_x;
     end
+    release_bank <= head.bank;
+    release_slot <= head.slot;
   end
 
-  // Job port to the reconstruction
+  // Job port to the reconstruction, and the kind of each job in flight so
+  // that its rows are told apart
+  logic       job_kind_is_intra;
+  logic [1:0] kind_fifo;
+
+  assign out_intra = kind_fifo[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      job_valid  <= 1'b0;
-      recon_busy <= 1'b0;
+      job_valid <= 1'b0;
+      jobs_out  <= '0;
     end else begin
       if (job_from_intra || job_from_final) begin
         job_valid <= 1'b1;
       end else if (job_ready) begin
         job_valid <= 1'b0;
       end
-      if (job_valid && job_ready) begin
-        recon_busy <= 1'b1;
-      end else if (rec_valid && rec_last) begin
-        recon_busy <= 1'b0;
-      end
+      jobs_out <= jobs_out + 2'(job_taken) - 2'(rec_valid && rec_last);
+    end
+    if (job_taken && (jobs_out == 2'd0 || (jobs_out == 2'd1 && rec_valid && rec_last))) begin
+      kind_fifo[0] <= job_kind_is_intra;
+    end else if (rec_valid && rec_last) begin
+      kind_fifo[0] <= kind_fifo[1];
+    end
+    if (job_taken) begin
+      kind_fifo[1] <= job_kind_is_intra;
     end
     if (job_from_intra) begin
-      job_kind_intra  <= 1'b1;
-      job_kind        <= RECON_INTRA;
-      job_block       <= intra_block;
-      job_qp          <= intra_qp;
-      job_mode        <= intra_mode;
-      job_above       <= intra_above;
-      job_left        <= intra_left;
-      job_corner      <= intra_corner;
-      job_above_avail <= intra_has_above;
-      job_left_avail  <= intra_has_left;
-      job_dx          <= '0;
-      job_dy          <= '0;
+      job_kind_is_intra <= 1'b1;
+      job_kind          <= RECON_INTRA;
+      job_block         <= intra_block;
+      job_qp            <= intra_qp;
+      job_mode          <= intra_mode;
+      job_above         <= intra_above;
+      job_left          <= intra_left;
+      job_corner        <= intra_corner;
+      job_above_avail   <= intra_has_above;
+      job_left_avail    <= intra_has_left;
+      job_dx            <= '0;
+      job_dy            <= '0;
     end else if (job_from_final) begin
-      job_kind_intra  <= 1'b0;
-      job_kind        <= (head.mb_type == TYPE_SKIP) ? RECON_SKIP : RECON_INTER;
-      job_block       <= final_block;
-      job_qp          <= head.qp;
-      job_mode        <= '0;
-      job_dx          <= head.offset_x[final_block];
-      job_dy          <= head.offset_y[final_block];
-      recon_bank      <= head.bank;
-      recon_patch     <= head.cands[final_block];
+      job_kind_is_intra <= 1'b0;
+      job_kind          <= (head.mb_type == TYPE_SKIP) ? RECON_SKIP : RECON_INTER;
+      job_block         <= final_block;
+      job_qp            <= head.qp;
+      job_mode          <= '0;
+      job_dx            <= head.offset_x[final_block];
+      job_dy            <= head.offset_y[final_block];
+    end
+    if (job_taken && !job_kind_is_intra) begin
+      recon_bank  <= head.bank;
+      recon_patch <= head.cands[final_block];
     end
   end
-
-  assign intra_job = job_kind_intra;
 
 endmodule

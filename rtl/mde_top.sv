@@ -386,6 +386,7 @@ module mde_top
     .job_dy           (job_dy),
     .recon_bank       (recon_bank),
     .recon_patch      (recon_patch),
+    .patch_rsp_valid  (patch_rsp_valid),
     .rec_valid        (rec_valid),
     .rec_block        (rec_block),
     .rec_row          (rec_row),
