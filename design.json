@@ -30,7 +30,31 @@
   "more_resets": [
     {"port": "ring_rst_n", "active": "low", "sync": false}
   ],
-  "bench": null,
+  "bench": {
+    "top": "mde_tb",
+    "files": [
+      "tb/mde_tb.sv",
+      "tb/sram/fakeram7_64x256.sv",
+      "tb/sram/fakeram7_128x64.sv",
+      "tb/sram/fakeram_256x128.sv",
+      "tb/sram/fakeram_256x64.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 9,
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=backpressure",
+      "+test=tables",
+      "+test=chain",
+      "+test=picture_edges",
+      "+test=skip_edges",
+      "+test=back_to_back",
+      "+test=mixed"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/mde_model.py",
   "macros": ["fakeram7_64x256", "fakeram7_128x64", "fakeram_256x128", "fakeram_256x64"],
