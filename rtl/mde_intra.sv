@@ -245,6 +245,9 @@ module mde_intra
     end
   end
 
+  // Final reconstruction in progress
+  logic final_busy;
+
   // Reconstructed edges
   logic [127:0] left_column;
   logic [7:0]   left_corner;
@@ -527,8 +530,8 @@ module mde_intra
   final_state_t final_state;
   logic [1:0]   final_block;
   logic         final_copied;
-  logic         final_busy;
   logic [1:0]   jobs_out;
+  logic         job_kind_is_intra;
   logic         job_taken;
   logic         finish_now;
   logic [5:0]   rows_read;
@@ -626,7 +629,6 @@ module mde_intra
 
   // Job port to the reconstruction, and the kind of each job in flight so
   // that its rows are told apart
-  logic       job_kind_is_intra;
   logic [1:0] kind_fifo;
 
   assign out_intra = kind_fifo[0];
