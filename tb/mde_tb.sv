@@ -588,8 +588,8 @@ module mde_tb;
     repeat (cycles) @(posedge ring_clk);
   endtask
 
-  // Shift zeros first after a ring reset, because the release passes a
-  // synchronizer of unstated depth and a dropped zero leaves the cleared ring as it is.
+  // Shift zeros for the first cycles after a ring reset. The release passes a
+  // synchronizer, so these shifts may be lost, and a lost zero leaves the cleared ring as it is.
   task automatic ring_reset_pulse();
     $display("[%0d] ring reset", cycle);
     @(negedge ring_clk);
@@ -795,7 +795,9 @@ module mde_tb;
     wait_ring(HANDSHAKE_WAIT);
     play(param(3));
 
-    // Reset the ring in the middle of a handshake
+    // Reset the ring in the middle of a handshake. The reset falls 1.5 ring
+    // cycles after the update edge, when the core has taken the request but
+    // the acknowledge is not yet back, so the new table must still arrive.
     shift_bits(tables[param(1)], 0, 64, 0);
     wait_decided(param(2));
     $display("[%0d] table %0d update, ring reset during its handshake", cycle, param(1));
