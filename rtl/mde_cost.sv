@@ -395,8 +395,9 @@ module mde_cost
   assign vector_rate = (14'(cur.lambda) * 14'(j1_bits)) >> 4;
   assign mode_rate   = (j1_meta.dx[2:0] == predicted_mode) ? rate1 : rate4;
 
+  // The 16x16 cost saturates once, which equals saturating each sum because
+  // every term is positive
   always_ff @(posedge cost_clk) begin
-    logic [19:0] cost16_part;
     if (!rst_n) begin
       j2_meta <= '0;
     end else begin
@@ -405,8 +406,7 @@ module mde_cost
     for (int p = 0; p < 9; p++) begin
       j2_part[p] <= saturate(23'(j1_part[p]) + 23'(vector_rate));
     end
-    cost16_part = saturate(23'(j1_part[0]) + 23'(vector_rate));
-    j2_cost16 <= saturate(23'(cost16_part) + 23'(rate3));
+    j2_cost16 <= saturate(23'(j1_part[0]) + 23'(vector_rate) + 23'(rate3));
     j2_skip   <= saturate(23'(j1_part[0]) + 23'(rate1));
     j2_intra  <= saturate(23'(j1_part[0]) + 23'(mode_rate));
   end

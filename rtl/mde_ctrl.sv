@@ -304,6 +304,8 @@ module mde_ctrl
   logic       walk_free;
   logic       mb_stop;
   round_t     next_round;
+  lane_job_t  job_list [LANES];
+  lane_job_t [LANES-1:0] round_jobs;
   logic [4:0] mode_avail;
   logic       intra_last_round;
   logic [1:0] job_round;
@@ -356,43 +358,49 @@ module mde_ctrl
         next_round.mb_end = (phase_slot == 2'd3);
       end
     endcase
-    for (int j = 0; j < LANES; j++) begin
+    next_round.jobs = round_jobs;
+  end
+
+  for (genvar j = 0; j < LANES; j++) begin : g_job
+    always_comb begin
       int         index;
       logic [9:0] offset;
       index = 32'(job_round) * LANES + j;
       offset = '0;
-      next_round.jobs[j] = '0;
+      job_list[j] = '0;
       case (phase)
         PHASE_STEP1: begin
           if (index < 9) begin
             offset = step1_offset(index);
-            next_round.jobs[j].kind = JOB_INTER;
-            next_round.jobs[j].dx   = offset[9:5];
-            next_round.jobs[j].dy   = offset[4:0];
+            job_list[j].kind = JOB_INTER;
+            job_list[j].dx   = offset[9:5];
+            job_list[j].dy   = offset[4:0];
           end else if (index == 9 && skip_test && (skip_cand == phase_cand)) begin
-            next_round.jobs[j].kind = JOB_SKIP;
-            next_round.jobs[j].dx   = skip_dx;
-            next_round.jobs[j].dy   = skip_dy;
+            job_list[j].kind = JOB_SKIP;
+            job_list[j].dx   = skip_dx;
+            job_list[j].dy   = skip_dy;
           end
         end
         PHASE_INTRA: begin
           if (index < 5) begin
             if (mode_avail[index]) begin
-              next_round.jobs[j].kind = JOB_INTRA;
-              next_round.jobs[j].dx   = 5'(index);
+              job_list[j].kind = JOB_INTRA;
+              job_list[j].dx   = 5'(index);
             end
           end
         end
         default: begin
           if (index < 8) begin
             offset = step2_offset(index);
-            next_round.jobs[j].kind = JOB_INTER;
-            next_round.jobs[j].dx   = best_dx[phase_slot[1]] + offset[9:5];
-            next_round.jobs[j].dy   = best_dy[phase_slot[1]] + offset[4:0];
+            job_list[j].kind = JOB_INTER;
+            job_list[j].dx   = best_dx[phase_slot[1]] + offset[9:5];
+            job_list[j].dy   = best_dy[phase_slot[1]] + offset[4:0];
           end
         end
       endcase
     end
+
+    assign round_jobs[j] = job_list[j];
   end
 
   // Wait for what the next round needs. The last first-step round of a
@@ -436,7 +444,11 @@ module mde_ctrl
     end else if (phase == PHASE_GATE) begin
       if (gate_open) begin
         intra_wanted <= intra_run;
-        phase        <= intra_run ? PHASE_INTRA : PHASE_STEP2;
+        if (intra_run) begin
+          phase <= PHASE_INTRA;
+        end else begin
+          phase <= PHASE_STEP2;
+        end
       end
     end else if (round_issue) begin
       case (phase)

@@ -345,12 +345,14 @@ module mde_intra
   logic [7:0]  dc_value;
 
   always_comb begin
-    sum_above = '0;
-    sum_left  = '0;
-    for (int i = 0; i < 8; i++) begin
-      sum_above = sum_above + 11'(set_above[i]);
-      sum_left  = sum_left + 11'(set_left[i]);
+    logic [8:0] above_pair [4];
+    logic [8:0] left_pair [4];
+    for (int i = 0; i < 4; i++) begin
+      above_pair[i] = 9'(set_above[2*i]) + 9'(set_above[2*i+1]);
+      left_pair[i]  = 9'(set_left[2*i]) + 9'(set_left[2*i+1]);
     end
+    sum_above = (11'(above_pair[0]) + 11'(above_pair[1])) + (11'(above_pair[2]) + 11'(above_pair[3]));
+    sum_left  = (11'(left_pair[0]) + 11'(left_pair[1])) + (11'(left_pair[2]) + 11'(left_pair[3]));
   end
 
   always_ff @(posedge clk) begin

@@ -196,7 +196,7 @@ module mde_lane
       s4_ctl <= '0;
       s5_ctl <= '0;
     end else begin
-      s1_ctl <= '{step: in_step, intra: job_intra, frac_x: in_job.dx[1:0], frac_y: in_job.dy[1:0]};
+      s1_ctl <= {in_step, job_intra, in_job.dx[1:0], in_job.dy[1:0]};
       s2_ctl <= s1_ctl;
       s3_ctl <= s2_ctl;
       s4_ctl <= s3_ctl;
@@ -229,8 +229,8 @@ module mde_lane
 
   // Keep the last three filtered rows of each half. Halves alternate on
   // every step, so the rows of this step's half sit at every second place.
-  logic               cache_clk;
-  logic signed [12:0] cache [6][4];
+  logic                 cache_clk;
+  logic [5:0][3:0][12:0] cache;
 
   mde_clock_gate u_cache_gate (
     .clk         (clk),
@@ -240,7 +240,9 @@ module mde_lane
   );
 
   always_ff @(posedge cache_clk) begin
-    cache[0] <= s2_row;
+    for (int j = 0; j < 4; j++) begin
+      cache[0][j] <= s2_row[j];
+    end
     for (int i = 1; i < 6; i++) begin
       cache[i] <= cache[i-1];
     end
@@ -255,8 +257,8 @@ module mde_lane
         vertical[j] = 17'(s2_row[j]) <<< 3;
       end else begin
         vertical[j] = filter_tap4(s2_ctl.frac_y, s2_ctl.step.up,
-                                  17'(cache[5][j]), 17'(cache[3][j]),
-                                  17'(cache[1][j]), 17'(s2_row[j]));
+                                  17'($signed(cache[5][j])), 17'($signed(cache[3][j])),
+                                  17'($signed(cache[1][j])), 17'(s2_row[j]));
       end
     end
   end
@@ -264,7 +266,9 @@ module mde_lane
   logic signed [16:0] s3_sum [4];
 
   always_ff @(posedge lane_clk) begin
-    s3_sum <= vertical;
+    for (int j = 0; j < 4; j++) begin
+      s3_sum[j] <= vertical[j];
+    end
   end
 
   // Round, clip and subtract from the original
@@ -288,7 +292,9 @@ module mde_lane
   end
 
   always_ff @(posedge lane_clk) begin
-    s4_diff <= diff;
+    for (int j = 0; j < 4; j++) begin
+      s4_diff[j] <= diff[j];
+    end
   end
 
   // Transform the row
@@ -313,7 +319,7 @@ module mde_lane
   // Store transformed rows, two 4x4 blocks for each half
   logic row_store;
   logic [1:0] fill_bank;
-  logic [1:0][1:0][3:0][43:0] block_rows;
+  logic [16*44-1:0] block_rows;
 
   assign row_store = s5_ctl.step.valid && s5_ctl.step.emit;
 
@@ -336,7 +342,7 @@ module mde_lane
           line_q <= {s5_row[3], s5_row[2], s5_row[1], s5_row[0]};
         end
 
-        assign block_rows[h][b][l] = line_q;
+        assign block_rows[44*(8*h + 4*b + l) +: 44] = line_q;
       end
     end
   end
@@ -416,7 +422,7 @@ module mde_lane
       logic [10:0] value;
       line_bits = '0;
       for (int i = 0; i < 4; i++) begin
-        line_bits = line_bits | (block_rows[i/2][i%2][l] & {44{block_select[i]}});
+        line_bits = line_bits | (block_rows[44*(4*i + l) +: 44] & {44{block_select[i]}});
       end
       value = '0;
       for (int i = 0; i < 4; i++) begin
@@ -440,8 +446,7 @@ module mde_lane
   end
 
   logic signed [12:0] col_out [4];
-  logic [12:0]        col_mag [4];
-  logic [14:0]        e2_sum;
+  logic [12:0]        e2_mag [4];
   block_event_t       e2_event;
   logic               e2_last;
 
@@ -450,12 +455,6 @@ module mde_lane
   assign col_out[2] = 13'(e1_sum01) - 13'(e1_sum23);
   assign col_out[3] = 13'(e1_dif01) - 13'(e1_dif23);
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      col_mag[k] = col_out[k][12] ? 13'(-col_out[k]) : 13'(col_out[k]);
-    end
-  end
-
   always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       e2_event <= '0;
@@ -463,7 +462,24 @@ module mde_lane
       e2_event <= e1_event;
     end
     e2_last <= e1_last;
-    e2_sum  <= 15'(col_mag[0]) + 15'(col_mag[1]) + 15'(col_mag[2]) + 15'(col_mag[3]);
+    for (int k = 0; k < 4; k++) begin
+      e2_mag[k] <= col_out[k][12] ? 13'(-col_out[k]) : 13'(col_out[k]);
+    end
+  end
+
+  // Sum the column
+  logic [14:0]  e3_sum;
+  block_event_t e3_event;
+  logic         e3_last;
+
+  always_ff @(posedge lane_clk) begin
+    if (!rst_n) begin
+      e3_event <= '0;
+    end else begin
+      e3_event <= e2_event;
+    end
+    e3_last <= e2_last;
+    e3_sum  <= (15'(e2_mag[0]) + 15'(e2_mag[1])) + (15'(e2_mag[2]) + 15'(e2_mag[3]));
   end
 
   // Quadrant sums, handed over at the end of the round
@@ -471,13 +487,13 @@ module mde_lane
   logic [17:0] quad_sum [4];
   logic [17:0] quad_next [4];
 
-  assign round_done = e2_event.valid && e2_last && e2_event.finish;
+  assign round_done = e3_event.valid && e3_last && e3_event.finish;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       quad_next[q] = quad_sum[q];
-      if (e2_event.valid && e2_event.quad == 2'(q)) begin
-        quad_next[q] = quad_sum[q] + 18'(e2_sum);
+      if (e3_event.valid && e3_event.quad == 2'(q)) begin
+        quad_next[q] = quad_sum[q] + 18'(e3_sum);
       end
     end
   end

@@ -49,7 +49,7 @@ module mde_origbuf (
   } orig_step_t;
 
   logic       stage_clk;
-  orig_step_t stage [1:5];
+  orig_step_t [5:1] stage;
   orig_step_t stage_in;
 
   mde_clock_gate u_stage_gate (
@@ -59,8 +59,12 @@ module mde_origbuf (
     .gated_clk   (stage_clk)
   );
 
-  assign stage_in = '{read: step_read, emit: step_emit, addr: step_addr, half: step_half,
-                      capture: step_capture, row: step_row};
+  assign stage_in.read    = step_read;
+  assign stage_in.emit    = step_emit;
+  assign stage_in.addr    = step_addr;
+  assign stage_in.half    = step_half;
+  assign stage_in.capture = step_capture;
+  assign stage_in.row     = step_row;
 
   always_ff @(posedge stage_clk) begin
     if (!rst_n) begin

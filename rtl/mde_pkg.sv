@@ -70,15 +70,7 @@ package mde_pkg;
     logic [7:0]  lambda0;
   } table_t;
 
-  localparam table_t TABLE_DEFAULT = '{
-    width_minus_1:   8'd119,
-    intra_threshold: 12'd0,
-    skip_threshold:  12'd0,
-    lambda3:         8'd8,
-    lambda2:         8'd12,
-    lambda1:         8'd16,
-    lambda0:         8'd20
-  };
+  localparam table_t TABLE_DEFAULT = {8'd119, 12'd0, 12'd0, 8'd8, 8'd12, 8'd16, 8'd20};
 
   // Neighbor store word
   typedef struct packed {

@@ -99,7 +99,7 @@ module mde_refbuf (
     if (intra_step) begin
       lane_row_pix <= {32'd0, intra_pix};
     end else begin
-      lane_row_pix <= bank_rdata[read_bank_q][191:0];
+      lane_row_pix <= read_bank_q ? bank_rdata[1][191:0] : bank_rdata[0][191:0];
     end
   end
 
@@ -117,7 +117,7 @@ module mde_refbuf (
     end
     recon_bank_q <= recon_bank;
     if (recon_read_q) begin
-      patch_rsp_pix <= bank_rdata[recon_bank_q][191:0];
+      patch_rsp_pix <= recon_bank_q ? bank_rdata[1][191:0] : bank_rdata[0][191:0];
     end
   end
 
