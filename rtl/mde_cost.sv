@@ -238,8 +238,8 @@ module mde_cost
     end
   end
 
-  // Take a round of results and walk its jobs one a cycle
-  logic [LANES-1:0][71:0] results;
+  // Take a round of results and walk its jobs one a cycle. The lanes hold
+  // their sums until the next round ends, at least 16 cycles later.
   round_t                 round_now;
   logic                   walking;
   logic [2:0]             job_index;
@@ -262,7 +262,6 @@ module mde_cost
       job_index <= job_index + 3'd1;
     end
     if (fifo_pop) begin
-      results   <= result_sums;
       round_now <= fifo[fifo_read];
     end
   end
@@ -294,11 +293,11 @@ module mde_cost
 
   always_comb begin
     job_now   = round_now.jobs[0];
-    quads_now = results[0];
+    quads_now = result_sums[0];
     for (int i = 1; i < LANES; i++) begin
       if (job_index == 3'(i)) begin
         job_now   = round_now.jobs[i];
-        quads_now = results[i];
+        quads_now = result_sums[i];
       end
     end
     for (int q = 0; q < 4; q++) begin

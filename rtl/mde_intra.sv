@@ -630,7 +630,14 @@ module mde_intra
   end
 
   // Job port to the reconstruction, and the kind of each job in flight so
-  // that its rows are told apart
+  // that its rows are told apart. The neighbor fields matter for intra jobs
+  // only and come straight from the registers of the pending intra job.
+  assign job_above       = intra_above;
+  assign job_left        = intra_left;
+  assign job_corner      = intra_corner;
+  assign job_above_avail = intra_has_above;
+  assign job_left_avail  = intra_has_left;
+
   logic [1:0] kind_fifo;
 
   assign out_intra = kind_fifo[0];
@@ -661,11 +668,6 @@ module mde_intra
       job_block         <= intra_block;
       job_qp            <= intra_qp;
       job_mode          <= intra_mode;
-      job_above         <= intra_above;
-      job_left          <= intra_left;
-      job_corner        <= intra_corner;
-      job_above_avail   <= intra_has_above;
-      job_left_avail    <= intra_has_left;
       job_dx            <= '0;
       job_dy            <= '0;
     end else if (job_from_final) begin
