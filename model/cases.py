@@ -702,6 +702,7 @@ def mixed():
     for width, rows in ((5, 2), (3, 3), (6, 1), (5, 2)):
         case.load(random_table(rng, width, rng.choice((0, 8, 30)), rng.choice((0, 40, 150))))
         mixed_frame(case, width, rows, smooth_share=0.3)
+    case.param(0, "first macroblock sent with starved macroblock beats", 19)
     case.extra_cycles = 40000
     return case
 

@@ -105,7 +105,8 @@ module mde_tb;
   logic   checks_armed  = 1'b0;
   logic   ring_armed    = 1'b0;
   logic   junk_inputs   = 1'b0;
-  int     gap_percent   = 0;
+  int     ref_gap       = 0;
+  int     mb_gap        = 0;
   int     sink_mode     = SINK_READY;
   int     sink_count    = 0;
   logic   sink_high     = 1'b1;
@@ -448,7 +449,7 @@ module mde_tb;
     if (ref_valid && !ref_moved) begin
       ref_valid <= 1'b1;
     end else if (checks_armed && ref_mb < mb_count && (ref_beat > 0 || ref_mb < ref_limit)
-                 && (gap_percent == 0 || next_core_random() % 100 >= gap_percent)) begin
+                 && (ref_gap == 0 || next_core_random() % 100 >= ref_gap)) begin
       ref_valid <= 1'b1;
       ref_first <= ref_beat == 0;
       ref_tag   <= ref_beat == 0 ? stream[ref_mb][3:0] : (junk_inputs ? 4'(next_core_random()) : 4'd0);
@@ -470,7 +471,7 @@ module mde_tb;
     if (mb_valid && !mb_moved) begin
       mb_valid <= 1'b1;
     end else if (checks_armed && mb_mb < mb_count && (mb_beat > 0 || mb_mb < mb_limit)
-                 && (gap_percent == 0 || next_core_random() % 100 >= gap_percent)) begin
+                 && (mb_gap == 0 || next_core_random() % 100 >= mb_gap)) begin
       if (mb_beat == 0) begin
         data = header0(mb_mb);
         if (junk_inputs) begin
@@ -816,7 +817,8 @@ module mde_tb;
   task automatic run_backpressure();
     start_up();
     junk_inputs = 1'b1;
-    gap_percent = 20;
+    ref_gap = 20;
+    mb_gap = 20;
     sink_mode = SINK_LONG;
     play(param(0));
     wait_decided(param(0) - 1);
@@ -898,8 +900,15 @@ module mde_tb;
   task automatic run_mixed();
     start_up();
     junk_inputs = 1'b1;
-    gap_percent = 30;
     sink_mode = SINK_RANDOM;
+
+    // Starve the patches first and the macroblock beats later
+    ref_gap = 85;
+    mb_gap = 10;
+    play(param(0));
+    wait_sent(param(0));
+    ref_gap = 10;
+    mb_gap = 85;
     play(mb_count);
     finish_run();
   endtask
