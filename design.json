@@ -41,7 +41,7 @@
     ],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 9,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=core_reset",
