@@ -86,7 +86,7 @@ module mde_cost
     .gated_clk   (cost_clk)
   );
 
-  // Contexts: the next macroblock and the one being costed
+  // Next macroblock and the one being costed
   mb_ctx_t    next_ctx;
   logic [1:0] next_id;
   logic       next_valid;

@@ -81,7 +81,6 @@ module mde_ctrl
 
   localparam int STEP1_ROUNDS = (9 + LANES - 1) / LANES;
   localparam int INTRA_ROUNDS = (5 + LANES - 1) / LANES;
-  localparam int STEP2_ROUNDS = (8 + LANES - 1) / LANES;
 
   // Offsets of the first and second steps
   function automatic logic [9:0] step1_offset(input int index);

@@ -117,7 +117,7 @@ module mde_lane
     in_intra <= intra_mode_pix;
   end
 
-  // Job offsets: the integer part selects the row and column
+  // Integer part of the offset selects the row and column
   logic signed [4:0] dx_whole;
   logic signed [4:0] dy_whole;
   logic [2:0]        col_offset;

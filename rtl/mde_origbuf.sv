@@ -197,7 +197,7 @@ module mde_origbuf (
 
   assign lane_orig = stage[5].half ? bcast_word[63:32] : bcast_word[31:0];
 
-  // Original pixels for the reconstruction: copied blocks first, then the
+  // Original pixels for the reconstruction, copied blocks first, then the
   // intra block seen on the broadcast
   always_comb begin
     orig_wr_valid = 1'b0;

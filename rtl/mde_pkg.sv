@@ -3,7 +3,7 @@
 package mde_pkg;
 
   // Lane count, chosen after the first synthesis. The round schedule in
-  // mde_ctrl supports 4 to 6 lanes.
+  // mde_ctrl supports 4 to 7 lanes.
   localparam int LANES = 4;
 
   // Scan chains: core chains first, the ring chain last
@@ -38,7 +38,7 @@ package mde_pkg;
   localparam logic [1:0] TYPE_INTER = 2'd1;
   localparam logic [1:0] TYPE_INTRA = 2'd2;
 
-  // Lane job: kind, then the offset, or the intra mode in dx
+  // Lane job, with the intra mode in dx
   typedef struct packed {
     logic [1:0]        kind;
     logic signed [4:0] dx;
