@@ -1,11 +1,14 @@
 # Project checks
 
 CHECKS_PYTHON ?= python3
+CHECKS_OPENROAD ?= openroad -no_splash -exit -threads 4
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECKS_WORK := build/checks
 CHECKS_RESULTS ?= build/flow/results/asap7/mde/base
 CHECKS_CASES := tests/cases/checks
+CHECKS_CASE_WORK := $(CHECKS_WORK)/cases
 
-.PHONY: check-four-state check-scan-shift check-scan-shift-case
+.PHONY: checks check-four-state check-scan-shift check-layout check-bad-inputs check-summary
 
 # Control outputs after reset, on the synthesized netlist
 CHECKS_SYNTH_NETLIST ?= $(CHECKS_RESULTS)/1_2_yosys.v
@@ -15,15 +18,103 @@ check-four-state:
 		--work $(CHECKS_WORK)/four_state --pending $(CHECKS_WORK)/four_state.pending
 
 # Shift through every chain of the stitched design
-CHECKS_SCAN_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+# Give CHECKS_SCAN_ODB to simulate the netlist of a database instead of the flow's final netlist.
+CHECKS_SCAN_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
+CHECKS_SCAN_ODB ?=
 CHECKS_SCAN_CHAINS ?= build/flow/scan_chains.txt
+CHECKS_SCAN_DESIGN = $(if $(CHECKS_SCAN_ODB),--odb $(CHECKS_SCAN_ODB),--netlist $(CHECKS_SCAN_NETLIST))
 
 check-scan-shift:
-	$(CHECKS_PYTHON) scripts/checks/scan_shift.py --odb $(CHECKS_SCAN_ODB) --chains $(CHECKS_SCAN_CHAINS) \
+	$(CHECKS_PYTHON) scripts/checks/scan_shift.py $(CHECKS_SCAN_DESIGN) --chains $(CHECKS_SCAN_CHAINS) \
 		--work $(CHECKS_WORK)/scan_shift --pending $(CHECKS_WORK)/scan_shift.pending
 
-# Shift through the small stitched netlist of the test cases
-check-scan-shift-case:
-	$(CHECKS_PYTHON) scripts/checks/scan_shift.py --netlist $(CHECKS_CASES)/scan_stitched.v \
-		--chains $(CHECKS_CASES)/scan_stitched_chains.txt \
-		--work $(CHECKS_WORK)/cases/scan_stitched --pending $(CHECKS_WORK)/cases/scan_stitched.pending
+# Utilization of the floorplan, then skew, insertion delay and SLVT share of the clock tree
+# ASAP7 has one set of RC rules, so the flow's single SPEF serves both corners.
+CHECKS_FLOORPLAN_ODB ?= $(CHECKS_RESULTS)/2_floorplan.odb
+CHECKS_LAYOUT_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+CHECKS_LAYOUT_SDC ?= constraints/mde_func.sdc
+CHECKS_SPEF_SLOW ?= $(wildcard $(CHECKS_RESULTS)/6_final.spef)
+CHECKS_SPEF_FAST ?= $(CHECKS_SPEF_SLOW)
+
+check-layout:
+	@status=0; \
+	LAYOUT_STAGE=floorplan LAYOUT_ODB=$(CHECKS_FLOORPLAN_ODB) LAYOUT_SDC=$(CHECKS_LAYOUT_SDC) \
+		LAYOUT_PENDING=$(CHECKS_WORK)/layout_floorplan.pending \
+		$(CHECKS_OPENROAD) scripts/checks/layout_figures.tcl || status=1; \
+	LAYOUT_STAGE=tree LAYOUT_ODB=$(CHECKS_LAYOUT_ODB) LAYOUT_SDC=$(CHECKS_LAYOUT_SDC) \
+		LAYOUT_SPEF_SLOW=$(CHECKS_SPEF_SLOW) LAYOUT_SPEF_FAST=$(CHECKS_SPEF_FAST) \
+		LAYOUT_PENDING=$(CHECKS_WORK)/layout_tree.pending \
+		$(CHECKS_OPENROAD) scripts/checks/layout_figures.tcl || status=1; \
+	exit $$status
+
+# Small layouts for the layout cases
+CHECKS_TINY := $(CHECKS_CASE_WORK)/layout
+
+$(CHECKS_TINY)/floorplan_30.odb: $(CHECKS_CASES)/layout_tiny.v $(CHECKS_CASES)/layout_tiny.tcl
+	mkdir -p $(CHECKS_TINY)
+	TINY_OUT=$(CHECKS_TINY) TINY_UTILIZATION=54 $(CHECKS_OPENROAD) $(CHECKS_CASES)/layout_tiny.tcl > $(CHECKS_TINY)/build_54.log
+	TINY_OUT=$(CHECKS_TINY) TINY_UTILIZATION=30 $(CHECKS_OPENROAD) $(CHECKS_CASES)/layout_tiny.tcl > $(CHECKS_TINY)/build_30.log
+
+# Run a check on a test case and find the expected miss, or none, in its pending rows
+# Arguments: case name, expected miss or "none", command that writes the case's pending file.
+define checks_case
+	@echo "check-bad-inputs: $(1)"
+	@mkdir -p $(CHECKS_CASE_WORK)
+	@if $(3) > $(CHECKS_CASE_WORK)/$(1).log 2>&1; then \
+		if [ "$(2)" = none ]; then echo "PASS  $(1) passes"; \
+		else echo "FAIL  $(1) passed, see $(CHECKS_CASE_WORK)/$(1).log"; exit 1; fi; \
+	elif [ "$(2)" != none ] && grep -q "$(2)" $(CHECKS_CASE_WORK)/$(1).pending; then \
+		echo "PASS  $(1) fails as it must: $$(grep -m1 "$(2)" $(CHECKS_CASE_WORK)/$(1).pending)"; \
+	else \
+		echo "FAIL  $(1) did not fail as expected, see $(CHECKS_CASE_WORK)/$(1).log"; exit 1; \
+	fi
+endef
+
+# Arguments: case name, small layout, stage.
+checks_layout_case = LAYOUT_STAGE=$(3) LAYOUT_ODB=$(CHECKS_TINY)/$(2).odb LAYOUT_SDC=$(CHECKS_CASES)/layout_tiny.sdc \
+	LAYOUT_PENDING=$(CHECKS_CASE_WORK)/$(1).pending $(CHECKS_OPENROAD) scripts/checks/layout_figures.tcl
+
+# Each script on its bad input, with a good twin that must pass
+check-bad-inputs: $(CHECKS_TINY)/floorplan_30.odb
+	$(call checks_case,four_state_unreset,cfg_out unknown,$(CHECKS_PYTHON) scripts/checks/four_state.py \
+		--netlist $(CHECKS_CASES)/four_state_unreset.v --work $(CHECKS_CASE_WORK)/four_state_unreset \
+		--pending $(CHECKS_CASE_WORK)/four_state_unreset.pending)
+	$(call checks_case,scan_stitched,none,$(CHECKS_PYTHON) scripts/checks/scan_shift.py \
+		--netlist $(CHECKS_CASES)/scan_stitched.v --chains $(CHECKS_CASES)/scan_stitched_chains.txt \
+		--work $(CHECKS_CASE_WORK)/scan_stitched --pending $(CHECKS_CASE_WORK)/scan_stitched.pending)
+	$(call checks_case,scan_broken,chain 3 broken at flop 3,$(CHECKS_PYTHON) scripts/checks/scan_shift.py \
+		--netlist $(CHECKS_CASES)/scan_broken.v --chains $(CHECKS_CASES)/scan_stitched_chains.txt \
+		--work $(CHECKS_CASE_WORK)/scan_broken --pending $(CHECKS_CASE_WORK)/scan_broken.pending)
+	$(call checks_case,layout_floorplan_54,none,$(call checks_layout_case,layout_floorplan_54,floorplan_54,floorplan))
+	$(call checks_case,layout_floorplan_30,floorplan utilization,$(call checks_layout_case,layout_floorplan_30,floorplan_30,floorplan))
+	$(call checks_case,layout_balanced,none,$(call checks_layout_case,layout_balanced,balanced,tree))
+	$(call checks_case,layout_skewed,core_clk skew,$(call checks_layout_case,layout_skewed,skewed,tree))
+	$(call checks_case,layout_slvt,SLVT share,$(call checks_layout_case,layout_slvt,slvt,tree))
+	$(call checks_case,layout_no_tree,no clock tree,$(call checks_layout_case,layout_no_tree,no_tree,tree))
+
+# Misses of the last runs, as rows for signoff/pending
+check-summary:
+	@for name in four_state scan_shift layout_floorplan layout_tree; do \
+		if [ -f $(CHECKS_WORK)/$$name.pending ]; then \
+			cat $(CHECKS_WORK)/$$name.pending; \
+		else \
+			case $$name in \
+				layout_floorplan) echo "layout_figures  floorplan figures not run";; \
+				layout_tree) echo "layout_figures  clock tree figures not run";; \
+				*) echo "$$name  not run";; \
+			esac; \
+		fi; \
+	done > $(CHECKS_WORK)/pending.txt
+	@echo "check-summary: $$(wc -l < $(CHECKS_WORK)/pending.txt) misses written to $(CHECKS_WORK)/pending.txt"
+	@cat $(CHECKS_WORK)/pending.txt
+
+# Every check, then the summary
+checks:
+	@mkdir -p $(CHECKS_WORK)
+	@rm -f $(CHECKS_WORK)/four_state.pending $(CHECKS_WORK)/scan_shift.pending \
+		$(CHECKS_WORK)/layout_floorplan.pending $(CHECKS_WORK)/layout_tree.pending
+	-@$(CHECKS_MAKE) check-four-state
+	-@$(CHECKS_MAKE) check-scan-shift
+	-@$(CHECKS_MAKE) check-layout
+	@$(CHECKS_MAKE) check-summary
+	@test ! -s $(CHECKS_WORK)/pending.txt
