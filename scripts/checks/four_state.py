@@ -113,7 +113,7 @@ def main():
     for line in (errors + others)[:20]:
         print(f"  {line}")
     if compiled.returncode != 0 or errors:
-        fail(f"Icarus cannot elaborate the {what}, first error: {(errors or messages or ['none'])[0]}")
+        fail(f"Icarus cannot elaborate the {what}, the first error is {(errors or messages or ['none'])[0]!r}")
         finish(pending)
 
     # Simulate
@@ -153,7 +153,7 @@ def main():
         elif not OTHER.match(line):
             unread.append(line)
     if unread:
-        fail(f"{len(unread)} lines of the simulation could not be read, first: {unread[0][:120]}")
+        fail(f"{len(unread)} lines of the simulation could not be read, the first is {unread[0][:120]!r}")
     if release is None or done is None:
         fail("the simulation did not report the reset release and its end")
         finish(pending)

@@ -256,7 +256,7 @@ if {[catch {
   }
   set widest [tcl::mathfunc::max 0 {*}[dict values $fanout]]
   if {[llength $bare] || $widest > $tree_fanout_limit} {
-    error "no clock tree: [llength $bare] of [llength $sinks] clock sinks have no buffer above them\
+    error "no clock tree, [llength $bare] of [llength $sinks] clock sinks have no buffer above them\
       (first [lindex $bare 0]), and the widest clock net drives $widest loads (a tree drives at most $tree_fanout_limit)"
   }
   puts [format "layout_figures: clock tree of %d sinks, %d to %d buffers deep, widest net %d loads" \
@@ -305,7 +305,7 @@ if {[catch {
       $clock_name $corner $mean $latest $earliest]
   }
 } error]} {
-  record FAIL "cannot measure: $error"
+  record FAIL "not measured, $error"
 }
 
 finish

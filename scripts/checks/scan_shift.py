@@ -207,7 +207,7 @@ def main():
     print(f"scan_shift: compiled in {time.time() - start:.0f} s, {len(errors)} errors, {len(messages)} messages",
           flush=True)
     if compiled.returncode != 0 or errors:
-        fail(f"Icarus cannot elaborate {netlist}, first error: {(errors or messages or ['none'])[0]}")
+        fail(f"Icarus cannot elaborate {netlist}, the first error is {(errors or messages or ['none'])[0]!r}")
         finish(pending)
 
     # Shift
@@ -245,7 +245,7 @@ def main():
         elif not (line.startswith("scan_shift: shifting") or "$finish called" in line or not line.strip()):
             unread.append(line)
     if unread:
-        fail(f"{len(unread)} lines of the simulation could not be read, first: {unread[0][:120]}")
+        fail(f"{len(unread)} lines of the simulation could not be read, the first is {unread[0][:120]!r}")
     if not done or len(outputs[chains[0].index]) != cycles:
         fail(f"the simulation ended after {len(outputs[chains[0].index])} of {cycles} cycles")
         finish(pending)
