@@ -73,7 +73,7 @@ def main():
     try:
         files, what = sources(args)
     except (OSError, KeyError, ValueError) as error:
-        fail(f"cannot read the design list: {error}")
+        fail(f"cannot read the design list ({error})")
         finish(pending)
     missing = [str(path) for path in files + [Path(name) for name in args.macros] if not path.is_file()]
     if missing:
