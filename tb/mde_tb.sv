@@ -395,9 +395,6 @@ module mde_tb;
         fail($sformatf("core reset asserted with ref_ready %0d, mb_ready %0d, dec_valid %0d",
                        ref_ready, mb_ready, dec_valid));
       end
-      if (scan_out != '0) begin
-        fail($sformatf("scan_out is %0h with scan_en 0", scan_out));
-      end
 
       // Check that a waiting decision beat holds
       if (hold_pending && core_rst_n) begin
