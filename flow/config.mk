@@ -1,0 +1,65 @@
+# Cliffrose-MDE flow settings
+
+export MDE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = mde_top
+export DESIGN_NICKNAME = mde
+
+# Sources
+MDE_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(MDE_ROOT)/design.json)
+export VERILOG_FILES = $(addprefix $(MDE_ROOT)/,$(MDE_FILES))
+export SDC_FILE = $(MDE_ROOT)/constraints/mde_flow.sdc
+export MDE_SDC = $(SDC_FILE)
+
+# Macros
+MDE_MACROS = fakeram7_64x256 fakeram7_128x64 fakeram_256x128 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MDE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MDE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Libraries and corners
+# LVT comes first, so flops and clock buffers are LVT and SLVT is left to repair.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(MDE_ROOT)/flow/rc.tcl
+export NUM_CORES ?= 8
+
+# Synthesis
+# The stock adder map and Yosys's own ABC pass give slower arithmetic at this period, so both are left out.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS := $(shell sed -n 's/^create_clock .*-period \([0-9.]*\) .*core_clk.*/\1/p' $(MDE_ROOT)/constraints/mde_func.sdc)
+export POST_SYNTH_TCL = $(MDE_ROOT)/flow/synth_checks.tcl
+
+# Floorplan
+# The outline comes from the synthesized area, computed by floorplan.py into the build folder.
+export MDE_START_UTILIZATION = 54
+export MDE_OUTLINE = $(WORK_HOME)/outline.mk
+-include $(MDE_OUTLINE)
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(MDE_ROOT)/flow/pdn.tcl
+export POST_FLOORPLAN_TCL = $(MDE_ROOT)/flow/scan_swap.tcl
+export POST_PDN_TCL = $(MDE_ROOT)/flow/floorplan_checks.tcl
+
+# Placement
+export PLACE_DENSITY = 0.66
+export MDE_SCAN_CHAINS = $(WORK_HOME)/scan_chains.txt
+export POST_GLOBAL_PLACE_TCL = $(MDE_ROOT)/flow/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(MDE_ROOT)/flow/place_checks.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+export PRE_CTS_TCL = $(MDE_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(MDE_ROOT)/flow/cts_post.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,70 @@
+# After the clock tree
+
+set block [ord::get_db_block]
+
+# Follow a clock net back through buffers and inverters to its port, and stop at a clock gate
+proc mde_ungated_port {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+# Collect the registers on ungated core_clk leaves
+set leaves {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL" && [mde_ungated_port $net] eq "core_clk"} {
+    lappend leaves [list {*}[$inst getLocation] $net]
+  }
+}
+
+# Hang each SRAM clock pin on the leaf net of the nearest ungated register
+foreach inst $::mde_sram_clocks {
+  set clock_pin [$inst findITerm clk]
+  set pin_box [$clock_pin getBBox]
+  set pin_x [$pin_box xMin]
+  set pin_y [$pin_box yMin]
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf x y net
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  $clock_pin connect [lindex $best 1]
+  puts "SRAM clock pin of [$inst getName] hung on [[lindex $best 1] getName]"
+}
+
+# Read the constraints again with the tree in place, so port budgets count from the registers' mean arrival
+set ::clock_tree_built 1
+source $::env(MDE_SDC)
+estimate_parasitics -placement
+
+# Repair setup and hold
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_clock_skew
+foreach corner {slow fast} {
+  puts "Corner $corner after the tree: setup WNS [format %.1f [worst_slack -max -corner $corner]] ps, hold WNS [format %.1f [worst_slack -min -corner $corner]] ps"
+}

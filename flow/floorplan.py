@@ -1,0 +1,336 @@
+# Cliffrose-MDE floorplan
+
+import math
+import re
+import sys
+from pathlib import Path
+
+import odb
+from openroad import Design, Tech
+
+ROOT = Path(__file__).resolve().parent.parent
+ASPECT = 4.0
+CORE_MARGIN = 1.08
+CHANNEL = 20.0
+MIN_CHANNEL = 14.0
+HALO = 2.0
+CHANNEL_DENSITY = 40.0
+LANE_PATTERN = re.compile(r"lane\\?\[(\d+)\\?\]")
+
+
+def setting(name):
+    text = (ROOT / "flow" / "config.mk").read_text()
+    match = re.search(rf"^export {name}\s*\??=\s*(.*)$", text, re.M)
+    if not match:
+        sys.exit(f"floorplan: {name} is not set in flow/config.mk")
+    return match.group(1).strip()
+
+
+def load(path):
+    # Keep the Tech object alive with the design, or OpenROAD crashes once it is collected
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(str(path))
+    design.tech = tech
+    return design
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def dbu(block, value):
+    return int(round(value * block.getDbUnitsPerMicron()))
+
+
+def area_um2(block, master):
+    return microns(block, master.getWidth()) * microns(block, master.getHeight())
+
+
+def find_macro(block, master_name, instance_pattern=None):
+    found = [inst for inst in block.getInsts()
+             if inst.getMaster().getName() == master_name
+             and (instance_pattern is None or re.search(instance_pattern, inst.getName()))]
+    if len(found) != 1:
+        sys.exit(f"floorplan: expected one {master_name} matching {instance_pattern}, found {len(found)}")
+    return found[0]
+
+
+def snap(value, step):
+    return round(value / step) * step
+
+
+def outline(synth_db, outline_file):
+    design = load(synth_db)
+    block = design.getBlock()
+    db = design.getDb()
+
+    # Sum cell and macro areas
+    cell_area = 0.0
+    macro_area = 0.0
+    scan_growth = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            macro_area += area_um2(block, master)
+            continue
+        cell_area += area_um2(block, master)
+        match = re.match(r"DFFHQNx([123])_ASAP7_75t_(\w+)$", master.getName())
+        if match:
+            scan_master = db.findMaster(f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}")
+            scan_growth += area_um2(block, scan_master) - area_um2(block, master)
+
+    # Size the core at the starting utilization
+    utilization = float(setting("MDE_START_UTILIZATION")) / 100.0
+    core_area = (cell_area + scan_growth + macro_area) / utilization
+    site = block.getRows()[0].getSite() if block.getRows() else None
+    site_width = 0.054 if site is None else microns(block, site.getWidth())
+    row_height = 0.27 if site is None else microns(block, site.getHeight())
+    height = snap(math.sqrt(core_area / ASPECT), 2 * row_height)
+    width = snap(core_area / height, site_width)
+
+    # Write the outline
+    die_width = width + 2 * CORE_MARGIN
+    die_height = height + 2 * CORE_MARGIN
+    Path(outline_file).write_text(
+        "# Outline from flow/floorplan.py, computed from the synthesized area\n"
+        f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}\n"
+        f"export CORE_AREA = {CORE_MARGIN:.3f} {CORE_MARGIN:.3f} "
+        f"{CORE_MARGIN + width:.3f} {CORE_MARGIN + height:.3f}\n")
+
+    print(f"outline: standard cells {cell_area:.1f} um2, scan growth {scan_growth:.1f} um2, macros {macro_area:.1f} um2")
+    print(f"outline: core {width:.2f} x {height:.2f} um ({width * height:.0f} um2) at {100 * utilization:.0f}% start utilization")
+    print(f"outline: die {die_width:.2f} x {die_height:.2f} um, written to {outline_file}")
+
+
+def lane_areas(block):
+    areas = {}
+    for inst in block.getInsts():
+        match = LANE_PATTERN.search(inst.getName())
+        if match and not inst.getMaster().isBlock():
+            lane = int(match.group(1))
+            areas[lane] = areas.get(lane, 0.0) + area_um2(block, inst.getMaster())
+    if not areas:
+        sys.exit("floorplan: no lane instances found")
+    return areas
+
+
+def track_shift(block, layer_name, axis, coordinate, low_room, high_room):
+    # Return the smallest shift that puts a coordinate on a track of the layer within the room given
+    grid = block.findTrackGrid(block.getTech().findLayer(layer_name))
+    origin, _, step = grid.getGridPatternY(0) if axis == "y" else grid.getGridPatternX(0)
+    below = (coordinate - origin) % step
+    shifts = [shift for shift in (-below, step - below) if -low_room <= shift <= high_room]
+    return min(shifts, key=abs) if below else 0
+
+
+def place(block, inst, x, y, orientation):
+    core = block.getCoreArea()
+    inst.setOrient(orientation)
+    inst.setLocation(x, y)
+
+    # Snap the signal pins onto the M4 tracks, and onto the M5 tracks above them
+    box = inst.getBBox()
+    pin = next(iterm.getBBox() for iterm in inst.getITerms() if iterm.getSigType() not in ("POWER", "GROUND"))
+    dy = track_shift(block, "M4", "y", (pin.yMin() + pin.yMax()) // 2, box.yMin() - core.yMin(), core.yMax() - box.yMax())
+    dx = track_shift(block, "M5", "x", (pin.xMin() + pin.xMax()) // 2, box.xMin() - core.xMin(), core.xMax() - box.xMax())
+    inst.setLocation(x + dx, y + dy)
+    box = inst.getBBox()
+    print(f"macros: {inst.getName()} ({inst.getMaster().getName()}) {orientation} at "
+          f"({microns(block, box.xMin()):.3f}, {microns(block, box.yMin()):.3f}) to "
+          f"({microns(block, box.xMax()):.3f}, {microns(block, box.yMax()):.3f})")
+
+
+def pin_side(inst):
+    # Return the side of the placed macro that holds its signal pins
+    box = inst.getBBox()
+    xs, ys = [], []
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        shape = iterm.getBBox()
+        xs.append((shape.xMin() + shape.xMax()) / 2)
+        ys.append((shape.yMin() + shape.yMax()) / 2)
+    x = sum(xs) / len(xs)
+    y = sum(ys) / len(ys)
+    distances = {
+        "west": x - box.xMin(),
+        "east": box.xMax() - x,
+        "south": y - box.yMin(),
+        "north": box.yMax() - y,
+    }
+    return min(distances, key=distances.get)
+
+
+def blockage(block, box, density=None):
+    x1, y1, x2, y2 = box
+    if x2 <= x1 or y2 <= y1:
+        return
+    created = odb.dbBlockage_create(block, x1, y1, x2, y2)
+    if density is not None:
+        created.setMaxDensity(density)
+    kind = "hard" if density is None else f"{density:.0f}% density"
+    print(f"macros: {kind} placement blockage ({microns(block, x1):.2f}, {microns(block, y1):.2f}) to "
+          f"({microns(block, x2):.2f}, {microns(block, y2):.2f})")
+
+
+def close_channels(block, macros, channel_box):
+    # Close every gap under the minimum channel width between two macros
+    limit = dbu(block, MIN_CHANNEL)
+    boxes = [inst.getBBox() for inst in macros]
+    for first in range(len(boxes)):
+        for second in range(first + 1, len(boxes)):
+            a, b = boxes[first], boxes[second]
+            x_overlap = (max(a.xMin(), b.xMin()), min(a.xMax(), b.xMax()))
+            y_overlap = (max(a.yMin(), b.yMin()), min(a.yMax(), b.yMax()))
+            if y_overlap[0] < y_overlap[1]:
+                gap = (min(a.xMax(), b.xMax()), max(a.xMin(), b.xMin()))
+                region = (gap[0], y_overlap[0], gap[1], y_overlap[1])
+            elif x_overlap[0] < x_overlap[1]:
+                gap = (min(a.yMax(), b.yMax()), max(a.yMin(), b.yMin()))
+                region = (x_overlap[0], gap[0], x_overlap[1], gap[1])
+            else:
+                continue
+            if 0 < gap[1] - gap[0] < limit and region != channel_box:
+                blockage(block, region)
+
+
+def macros(floorplan_db, macro_db):
+    design = load(floorplan_db)
+    block = design.getBlock()
+    core = block.getCoreArea()
+    core_height = core.yMax() - core.yMin()
+
+    # Find the memories
+    ref0 = find_macro(block, "fakeram7_64x256", r"u_ref0/u_macro$")
+    ref1 = find_macro(block, "fakeram7_64x256", r"u_ref1/u_macro$")
+    orig = find_macro(block, "fakeram7_128x64")
+    rowabove = find_macro(block, "fakeram_256x128")
+    nbr = find_macro(block, "fakeram_256x64")
+
+    # Split the core into lane columns and the hub
+    areas = lane_areas(block)
+    lanes = sorted(areas)
+    utilization = float(setting("MDE_START_UTILIZATION")) / 100.0
+    column = dbu(block, max(areas.values()) / utilization / microns(block, core_height))
+    west_lanes = lanes[:(len(lanes) + 1) // 2]
+    east_lanes = lanes[(len(lanes) + 1) // 2:]
+    hub_west = core.xMin() + column * len(west_lanes)
+    hub_east = core.xMax() - column * len(east_lanes)
+    center = (hub_west + hub_east) // 2
+    print(f"macros: {len(lanes)} lanes, columns {microns(block, column):.2f} um wide, "
+          f"hub from {microns(block, hub_west):.2f} to {microns(block, hub_east):.2f} um")
+
+    # Reference banks, flush north, pin edges facing the channel
+    half_channel = dbu(block, CHANNEL / 2)
+    bank_width = ref0.getMaster().getWidth()
+    bank_height = ref0.getMaster().getHeight()
+    place(block, ref0, center - half_channel - bank_width, core.yMax() - bank_height, "MY")
+    place(block, ref1, center + half_channel, core.yMax() - bank_height, "R0")
+    for bank, side in ((ref0, "east"), (ref1, "west")):
+        if pin_side(bank) != side:
+            sys.exit(f"floorplan: {bank.getName()} has its pins on the {pin_side(bank)} side")
+
+    # Original store beside the east bank, pins facing the hub
+    orig_x = ref1.getBBox().xMax() + dbu(block, HALO)
+    place(block, orig, orig_x, core.yMax() - orig.getMaster().getHeight(), "MY")
+
+    # Row-above store turned on its side, flush south, pins facing north
+    for orientation in ("R270", "R90", "MXR90", "MYR90"):
+        place(block, rowabove, hub_west, core.yMin(), orientation)
+        if pin_side(rowabove) == "north":
+            break
+    else:
+        sys.exit("floorplan: no orientation puts the row-above store's pins north")
+
+    # Neighbor store at the hub's east edge, flush south, pins facing the hub
+    place(block, nbr, hub_east - nbr.getMaster().getWidth(), core.yMin(), "R0")
+
+    # Fix the memories and give them halos
+    # FIRM is the database's name for a fixed placement.
+    memories = [ref0, ref1, orig, rowabove, nbr]
+    halo = dbu(block, HALO)
+    for inst in memories:
+        inst.setPlacementStatus("FIRM")
+        odb.dbBox_create(inst, halo, halo, halo, halo)
+
+    # Keep the channel for read multiplexers and hold buffers
+    channel_box = (ref0.getBBox().xMax(), ref0.getBBox().yMin(), ref1.getBBox().xMin(), ref1.getBBox().yMax())
+    blockage(block, channel_box, CHANNEL_DENSITY)
+    close_channels(block, memories, channel_box)
+
+    design.writeDb(str(macro_db))
+    print(f"macros: written to {macro_db}")
+
+
+def pins(pdn_db, floorplan_db):
+    design = load(pdn_db)
+    block = design.getBlock()
+    die = block.getDieArea()
+
+    def x_range(x1, x2):
+        return f"{microns(block, x1):.3f}-{microns(block, x2):.3f}"
+
+    def ports(pattern):
+        names = [bterm.getName() for bterm in block.getBTerms() if re.fullmatch(pattern, bterm.getName())]
+        if not names:
+            sys.exit(f"floorplan: no port matches {pattern}")
+        return names
+
+    def bus(prefix, low, high):
+        return [f"{prefix}[{bit}]" for bit in range(low, high + 1)]
+
+    def constrain(names, edge, low, high):
+        design.evalTclString(
+            f"set_io_pin_constraint -group -order -region {edge}:{x_range(low, high)} -pin_names {{{' '.join(names)}}}")
+        print(f"pins: {len(names)} on the {edge} edge from {x_range(low, high)} um")
+
+    ref0 = find_macro(block, "fakeram7_64x256", r"u_ref0/u_macro$").getBBox()
+    ref1 = find_macro(block, "fakeram7_64x256", r"u_ref1/u_macro$").getBBox()
+    orig = find_macro(block, "fakeram7_128x64").getBBox()
+    rowabove = find_macro(block, "fakeram_256x128").getBBox()
+    nbr = find_macro(block, "fakeram_256x64").getBBox()
+    clearance = dbu(block, 2 * HALO)
+
+    # North, over the banks and clear of their pin edges and the channel
+    data_width = len(ports(r"ref_data\[\d+\]"))
+    constrain(bus("ref_data", 0, data_width // 2 - 1), "top", ref0.xMin(), ref0.xMax() - clearance)
+    constrain(bus("ref_data", data_width // 2, data_width - 1) + ports(r"ref_(valid|first|ready|tag\[\d+\])"),
+              "top", ref1.xMin() + clearance, ref1.xMax())
+
+    # North, the clock and reset beside the original store, then the macroblock port
+    clock_start = orig.xMax() + clearance
+    constrain(["core_clk", "core_rst_n"], "top", clock_start, clock_start + dbu(block, 2.0))
+    mb_ports = ports(r"mb_\w+(\[\d+\])?")
+    constrain(mb_ports, "top", clock_start + dbu(block, 4.0), clock_start + dbu(block, 4.0 + 0.4 * len(mb_ports)))
+
+    # South, between the row-above and neighbor stores over the output unit
+    constrain(ports(r"dec_\w+(\[\d+\])?"), "bottom", rowabove.xMax() + clearance, nbr.xMin() - clearance)
+
+    # West, the register ring and scan
+    west = ports(r"ring_\w+") + ports(r"cfg_\w+") + ports(r"scan_\w+(\[\d+\])?")
+    design.evalTclString(f"set_io_pin_constraint -region left:* -pin_names {{{' '.join(west)}}}")
+    print(f"pins: {len(west)} on the left edge")
+
+    # Place on the platform's pin layers, avoiding the grid
+    design.evalTclString("place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks")
+    unplaced = [bterm.getName() for bterm in block.getBTerms()
+                if bterm.getFirstPinPlacementStatus() in ("NONE", "UNPLACED")]
+    if unplaced:
+        sys.exit(f"floorplan: {len(unplaced)} pins left unplaced, the first {unplaced[0]}")
+    for bterm in block.getBTerms():
+        for bpin in bterm.getBPins():
+            bpin.setPlacementStatus("FIRM")
+
+    design.writeDb(str(floorplan_db))
+    print(f"pins: {len(block.getBTerms())} placed, written to {floorplan_db}")
+
+
+def main():
+    steps = {"outline": outline, "macros": macros, "pins": pins}
+    if len(sys.argv) != 4 or sys.argv[1] not in steps:
+        sys.exit("usage: floorplan.py outline|macros|pins INPUT_DB OUTPUT")
+    steps[sys.argv[1]](sys.argv[2], sys.argv[3])
+
+
+main()

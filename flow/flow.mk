@@ -1,0 +1,74 @@
+# Cliffrose-MDE physical flow
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK := build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/mde/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/mde/base
+FLOW_THREADS := 8
+
+# Scan flops and the clock gate wrapper's cell are allowed, and DFFHQx4 is barred because it has no scan twin.
+# The platform overwrites this list, so it must go on make's command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+FLOW_PYTHON = openroad -python -no_splash -exit
+
+.PHONY: synth floorplan place cts route final floorplan-check floorplan-check-bad
+
+MDE_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_RESULTS)/1_synth.odb: $(MDE_FILES) constraints/mde_func.sdc constraints/mde_flow.sdc flow/config.mk flow/synth_checks.tcl flow/checks.tcl
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@grep -E "Chip area|cells$$" $(FLOW_WORK)/reports/asap7/mde/base/synth_stat.txt | tail -2
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.py flow/pdn.tcl flow/scan_swap.tcl flow/floorplan_checks.tcl flow/checks.tcl
+	$(FLOW_PYTHON) flow/floorplan.py outline $(FLOW_RESULTS)/1_synth.odb $(FLOW_WORK)/outline.mk
+	$(ORFS) do-2_1_floorplan
+	$(FLOW_PYTHON) flow/floorplan.py macros $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_2_floorplan_macro.odb
+	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn
+	$(FLOW_PYTHON) flow/floorplan.py pins $(FLOW_RESULTS)/2_4_floorplan_pdn.odb $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) do-2_floorplan.sdc
+
+place: $(FLOW_RESULTS)/3_place.odb
+
+# Pins are placed with the floorplan, so the flow's own pin placement steps are left out.
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/global_place_post.tcl flow/scan_stitch.tcl flow/place_checks.tcl flow/checks.tcl
+	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl
+	$(ORFS) do-cts
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+final: $(FLOW_RESULTS)/6_final.odb
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+# Checks of the placed design against the floorplan and scan targets
+floorplan-check: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_PYTHON) scripts/check_floorplan.py --settings flow/config.mk \
+		--floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_RESULTS)/3_place.odb \
+		--chains $(FLOW_WORK)/scan_chains.txt
+
+# Show the check rejecting settings that break the targets
+floorplan-check-bad:
+	@if python3 scripts/check_floorplan.py --settings tests/cases/floorplan/bad_settings.mk; then \
+		echo "check_floorplan accepted tests/cases/floorplan/bad_settings.mk"; exit 1; \
+	else \
+		echo "check_floorplan rejected tests/cases/floorplan/bad_settings.mk as it must"; \
+	fi

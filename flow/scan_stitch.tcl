@@ -1,0 +1,231 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find the clock port behind a clock pin, through clock gates, buffers and inverters
+proc mde_clock_port {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Tell whether a flop samples a register of another clock, as a synchronizer's first stage does
+proc mde_crossing_receiver {flop clock_of} {
+  set own [dict get $clock_of [$flop getName]]
+  set frontier [list [[$flop findITerm D] getNet]]
+  set seen {}
+  for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $clock_of [$inst getName]]} {
+          if {[dict get $clock_of [$inst getName]] ne $own} {
+            return 1
+          }
+          continue
+        }
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return 0
+}
+
+# Order flops along serpentine passes that start and end at the west edge
+proc mde_serpentine {flops passes} {
+  set by_height [lsort -integer -index 2 $flops]
+  set count [llength $by_height]
+  set ordered {}
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set slice [lrange $by_height [expr {$pass * $count / $passes}] [expr {($pass + 1) * $count / $passes - 1}]]
+    if {$pass % 2} {
+      lappend ordered {*}[lsort -integer -decreasing -index 1 $slice]
+    } else {
+      lappend ordered {*}[lsort -integer -increasing -index 1 $slice]
+    }
+  }
+  return $ordered
+}
+
+# Collect scan flops with their clock ports
+set clock_of {}
+set flops_of {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock [mde_clock_port [[$inst findITerm CLK] getNet]]
+  if {$clock eq ""} {
+    utl::error FLW 920 "Scan flop [$inst getName] has no clock port behind it"
+  }
+  dict set clock_of [$inst getName] $clock
+  set location [$inst getLocation]
+  dict lappend flops_of $clock [list $inst [lindex $location 0] [lindex $location 1]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![dict exists $clock_of [$inst getName]]} {
+    set clock [mde_clock_port [[$inst findITerm CLK] getNet]]
+    if {$clock ne ""} {
+      dict set clock_of [$inst getName] $clock
+    }
+  }
+}
+dict for {clock flops} $flops_of {
+  puts "Scan stitch: [llength $flops] scan flops on $clock"
+}
+
+# Split the chains
+# The last scan port carries the ring chain, the others share the core flops in horizontal bands.
+set scan_ins 0
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in\[*\]} [$bterm getName]]} {
+    incr scan_ins
+  }
+}
+set core_chains [expr {$scan_ins - 1}]
+set core_flops [lsort -integer -index 2 [dict get $flops_of core_clk]]
+set chains {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set count [llength $core_flops]
+  set band [lrange $core_flops [expr {$chain * $count / $core_chains}] [expr {($chain + 1) * $count / $core_chains - 1}]]
+  lappend chains [list core_clk $band]
+}
+lappend chains [list ring_clk [dict get $flops_of ring_clk]]
+
+# Stitch each chain
+set chain_file [open $::env(MDE_SCAN_CHAINS) w]
+puts $chain_file "# Scan chains of mde_top, written by flow/scan_stitch.tcl"
+puts $chain_file "# chain INDEX clock CLOCK scan_in PORT scan_out PORT length FLOPS inversions COUNT"
+puts $chain_file "# Then each flop in shift order, nearest scan_in first: POSITION INSTANCE POLARITY"
+puts $chain_file "# Every scan hop goes from QN to SI, so a flop at an odd position holds the scan_in bit inverted (POLARITY 1)."
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set index 0
+foreach entry $chains {
+  lassign $entry clock members
+
+  # Order by location, with passes about 3 um high
+  set heights [lmap member $members {lindex $member 2}]
+  set span [expr {([tcl::mathfunc::max {*}$heights] - [tcl::mathfunc::min {*}$heights]) / double($dbu)}]
+  set passes [expr {max(2, 2 * round($span / 6.0))}]
+  set order [lmap member [mde_serpentine $members $passes] {lindex $member 0}]
+
+  # Move a synchronizer's first stage away from the chain's end
+  set last [expr {[llength $order] - 1}]
+  for {set position $last} {$position >= 0} {incr position -1} {
+    if {![mde_crossing_receiver [lindex $order $position] $clock_of]} break
+  }
+  if {$position < 0} {
+    utl::error FLW 921 "Chain $index has no flop that may end it"
+  }
+  if {$position != $last} {
+    set keeper [lindex $order $position]
+    set order [linsert [lreplace $order $position $position] end $keeper]
+    puts "Scan stitch: chain $index ends on [$keeper getName] instead of a synchronizer's first stage"
+  }
+
+  # Connect the scan input port
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$index\]"]
+    $scan_in connect $previous
+  }
+
+  # Connect each flop's scan input to the previous output
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous
+    set output [[$flop findITerm QN] getNet]
+    if {$output eq "NULL"} {
+      set output [odb::dbNet_create $block "[$flop getName]_scan"]
+      [$flop findITerm QN] connect $output
+    }
+    set previous $output
+  }
+
+  # Drive the scan output port from the last flop in place of its tie-low
+  set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set driver ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    [[$driver getInst] findITerm A] connect $previous
+  } else {
+    if {$driver ne ""} {
+      $driver disconnect
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    $buffer setLocation {*}[[lindex $order end] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+  }
+
+  # Describe the chain
+  set length [llength $order]
+  puts $chain_file "chain $index clock $clock scan_in scan_in\[$index\] scan_out scan_out\[$index\] length $length inversions $length"
+  set position 0
+  foreach flop $order {
+    puts $chain_file "$position [$flop getName] [expr {$position % 2}]"
+    incr position
+  }
+  puts "Scan stitch: chain $index on $clock, $length flops in $passes passes"
+  incr index
+}
+close $chain_file
+puts "Scan stitch: $index chains written to $::env(MDE_SCAN_CHAINS)"
+
+# Remove tie cells left without loads
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set net "NULL"
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+}
+puts "Scan stitch: $removed tie cells removed"
