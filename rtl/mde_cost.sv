@@ -161,24 +161,35 @@ module mde_cost
 
   assign new_pred_x = median3(vec_a_x, vec_b_x, vec_c_x);
   assign new_pred_y = median3(vec_a_y, vec_b_y, vec_c_y);
-  assign skip_d0_x  = 13'(new_pred_x) - 13'(quarter(next_ctx.cand0_x));
-  assign skip_d0_y  = 13'(new_pred_y) - 13'(quarter(next_ctx.cand0_y));
-  assign skip_d1_x  = 13'(new_pred_x) - 13'(quarter(next_ctx.cand1_x));
-  assign skip_d1_y  = 13'(new_pred_y) - 13'(quarter(next_ctx.cand1_y));
+  assign skip_d0_x  = 13'(pred_x) - 13'(quarter(cur.cand0_x));
+  assign skip_d0_y  = 13'(pred_y) - 13'(quarter(cur.cand0_y));
+  assign skip_d1_x  = 13'(pred_x) - 13'(quarter(cur.cand1_x));
+  assign skip_d1_y  = 13'(pred_y) - 13'(quarter(cur.cand1_y));
   assign skip_in0   = (skip_d0_x >= -13'sd12) && (skip_d0_x <= 13'sd11)
                    && (skip_d0_y >= -13'sd12) && (skip_d0_y <= 13'sd11);
-  assign skip_in1   = (next_ctx.roi != 2'd0)
+  assign skip_in1   = (cur.roi != 2'd0)
                    && (skip_d1_x >= -13'sd12) && (skip_d1_x <= 13'sd11)
                    && (skip_d1_y >= -13'sd12) && (skip_d1_y <= 13'sd11);
 
   // Promote the next macroblock once the current one is decided
   assign promote = next_valid && (!cur_valid || cur_done);
 
+  logic promote_q;
+  logic info_ready;
+
   always_ff @(posedge cost_clk) begin
     if (!rst_n) begin
       next_valid <= 1'b0;
       cur_valid  <= 1'b0;
+      promote_q  <= 1'b0;
+      info_ready <= 1'b0;
     end else begin
+      promote_q <= promote;
+      if (promote) begin
+        info_ready <= 1'b0;
+      end else if (promote_q) begin
+        info_ready <= 1'b1;
+      end
       if (ctx_load) begin
         next_valid <= 1'b1;
       end else if (promote) begin
@@ -197,10 +208,6 @@ module mde_cost
       cur_id      <= next_id;
       pred_x      <= new_pred_x;
       pred_y      <= new_pred_y;
-      skip_test   <= skip_in0 || skip_in1;
-      skip_cand   <= !skip_in0;
-      skip_dx     <= skip_in0 ? skip_d0_x[4:0] : skip_d1_x[4:0];
-      skip_dy     <= skip_in0 ? skip_d0_y[4:0] : skip_d1_y[4:0];
       rate1       <= COST_BITS'(next_ctx.lambda >> 4);
       rate3       <= COST_BITS'((10'(next_ctx.lambda) * 10'd3) >> 4);
       rate4       <= COST_BITS'(next_ctx.lambda >> 2);
@@ -209,6 +216,12 @@ module mde_cost
       skip_limit  <= {next_ctx.skip_threshold, 4'd0};
       intra_limit <= {next_ctx.intra_threshold, 4'd0};
       foreground  <= (next_ctx.roi != 2'd0);
+    end
+    if (promote_q) begin
+      skip_test <= skip_in0 || skip_in1;
+      skip_cand <= !skip_in0;
+      skip_dx   <= skip_in0 ? skip_d0_x[4:0] : skip_d1_x[4:0];
+      skip_dy   <= skip_in0 ? skip_d0_y[4:0] : skip_d1_y[4:0];
     end
   end
 
@@ -266,7 +279,7 @@ module mde_cost
     end
   end
 
-  // Job stage 1: vector, vector bits and partition sums
+  // Job stage 0: take the lane's sums and job
   typedef struct packed {
     logic       valid;
     logic [1:0] kind;
@@ -280,16 +293,11 @@ module mde_cost
     logic       mb_end;
   } job_meta_t;
 
-  lane_job_t          job_now;
-  logic [71:0]        quads_now;
-  logic [17:0]        quad [4];
-  logic signed [11:0] vec_x;
-  logic signed [11:0] vec_y;
-  logic [5:0]         bits_now;
-  logic               last_job;
-  job_meta_t          j1_meta;
-  logic [5:0]         j1_bits;
-  logic [19:0]        j1_part [9];
+  lane_job_t   job_now;
+  logic [71:0] quads_now;
+  logic        last_job;
+  job_meta_t   j0_meta;
+  logic [71:0] j0_quads;
 
   always_comb begin
     job_now   = round_now.jobs[0];
@@ -300,44 +308,54 @@ module mde_cost
         quads_now = result_sums[i];
       end
     end
-    for (int q = 0; q < 4; q++) begin
-      quad[q] = quads_now[18*q +: 18];
-    end
-    if (round_now.cand) begin
-      vec_x = quarter(cur.cand1_x) + 12'(job_now.dx);
-      vec_y = quarter(cur.cand1_y) + 12'(job_now.dy);
+    last_job = (job_index == 3'(LANES - 1));
+  end
+
+  always_ff @(posedge cost_clk) begin
+    if (!rst_n) begin
+      j0_meta <= '0;
     end else begin
-      vec_x = quarter(cur.cand0_x) + 12'(job_now.dx);
-      vec_y = quarter(cur.cand0_y) + 12'(job_now.dy);
+      j0_meta.valid      <= walking && round_live;
+      j0_meta.kind       <= job_now.kind;
+      j0_meta.round_kind <= round_now.kind;
+      j0_meta.cand       <= round_now.cand;
+      j0_meta.block      <= round_now.block;
+      j0_meta.dx         <= job_now.dx;
+      j0_meta.dy         <= job_now.dy;
+      j0_meta.cand_end   <= round_now.cand_end && last_job;
+      j0_meta.block_end  <= round_now.block_end && last_job;
+      j0_meta.mb_end     <= round_now.mb_end && last_job;
+    end
+    j0_quads <= quads_now;
+  end
+
+  // Job stage 1: vector bits
+  logic signed [11:0] vec_x;
+  logic signed [11:0] vec_y;
+  logic [5:0]         bits_now;
+  job_meta_t          j1_meta;
+  logic [5:0]         j1_bits;
+  logic [71:0]        j1_quads;
+
+  always_comb begin
+    if (j0_meta.cand) begin
+      vec_x = quarter(cur.cand1_x) + 12'($signed(j0_meta.dx));
+      vec_y = quarter(cur.cand1_y) + 12'($signed(j0_meta.dy));
+    end else begin
+      vec_x = quarter(cur.cand0_x) + 12'($signed(j0_meta.dx));
+      vec_y = quarter(cur.cand0_y) + 12'($signed(j0_meta.dy));
     end
     bits_now = 6'(se_bits(13'(vec_x) - 13'(pred_x))) + 6'(se_bits(13'(vec_y) - 13'(pred_y)));
-    last_job = (job_index == 3'(LANES - 1));
   end
 
   always_ff @(posedge cost_clk) begin
     if (!rst_n) begin
       j1_meta <= '0;
     end else begin
-      j1_meta.valid      <= walking && round_live;
-      j1_meta.kind       <= job_now.kind;
-      j1_meta.round_kind <= round_now.kind;
-      j1_meta.cand       <= round_now.cand;
-      j1_meta.block      <= round_now.block;
-      j1_meta.dx         <= job_now.dx;
-      j1_meta.dy         <= job_now.dy;
-      j1_meta.cand_end   <= round_now.cand_end && last_job;
-      j1_meta.block_end  <= round_now.block_end && last_job;
-      j1_meta.mb_end     <= round_now.mb_end && last_job;
+      j1_meta <= j0_meta;
     end
-    j1_bits    <= bits_now;
-    j1_part[0] <= 20'(quad[0]) + 20'(quad[1]) + 20'(quad[2]) + 20'(quad[3]);
-    j1_part[1] <= 20'(quad[0]) + 20'(quad[1]);
-    j1_part[2] <= 20'(quad[2]) + 20'(quad[3]);
-    j1_part[3] <= 20'(quad[0]) + 20'(quad[2]);
-    j1_part[4] <= 20'(quad[1]) + 20'(quad[3]);
-    for (int q = 0; q < 4; q++) begin
-      j1_part[5+q] <= 20'(quad[q]);
-    end
+    j1_bits  <= bits_now;
+    j1_quads <= j0_quads;
   end
 
   // Intra modes chosen so far and the predicted mode of each block
@@ -382,32 +400,57 @@ module mde_cost
     end
   end
 
-  // Job stage 2: costs
-  logic [13:0]          vector_rate;
-  logic [COST_BITS-1:0] mode_rate;
-  job_meta_t            j2_meta;
-  logic [19:0]          j2_part [9];
-  logic [19:0]          j2_cost16;
-  logic [19:0]          j2_skip;
-  logic [19:0]          j2_intra;
+  // Job rate stage: vector rate, mode rate and partition sums
+  logic [17:0]          quad [4];
+  job_meta_t            jr_meta;
+  logic [9:0]           jr_rate;
+  logic [COST_BITS-1:0] jr_mode_rate;
+  logic [19:0]          jr_part [9];
 
-  assign vector_rate = (14'(cur.lambda) * 14'(j1_bits)) >> 4;
-  assign mode_rate   = (j1_meta.dx[2:0] == predicted_mode) ? rate1 : rate4;
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      quad[q] = j1_quads[18*q +: 18];
+    end
+  end
 
-  // The 16x16 cost saturates once, which equals saturating each sum because
-  // every term is positive
+  always_ff @(posedge cost_clk) begin
+    if (!rst_n) begin
+      jr_meta <= '0;
+    end else begin
+      jr_meta <= j1_meta;
+    end
+    jr_rate      <= 10'((14'(cur.lambda) * 14'(j1_bits)) >> 4);
+    jr_mode_rate <= (j1_meta.dx[2:0] == predicted_mode) ? rate1 : rate4;
+    jr_part[0]   <= 20'(quad[0]) + 20'(quad[1]) + 20'(quad[2]) + 20'(quad[3]);
+    jr_part[1]   <= 20'(quad[0]) + 20'(quad[1]);
+    jr_part[2]   <= 20'(quad[2]) + 20'(quad[3]);
+    jr_part[3]   <= 20'(quad[0]) + 20'(quad[2]);
+    jr_part[4]   <= 20'(quad[1]) + 20'(quad[3]);
+    for (int q = 0; q < 4; q++) begin
+      jr_part[5+q] <= 20'(quad[q]);
+    end
+  end
+
+  // Job stage 2: costs. The 16x16 cost saturates once, which equals
+  // saturating each sum because every term is positive.
+  job_meta_t   j2_meta;
+  logic [19:0] j2_part [9];
+  logic [19:0] j2_cost16;
+  logic [19:0] j2_skip;
+  logic [19:0] j2_intra;
+
   always_ff @(posedge cost_clk) begin
     if (!rst_n) begin
       j2_meta <= '0;
     end else begin
-      j2_meta <= j1_meta;
+      j2_meta <= jr_meta;
     end
     for (int p = 0; p < 9; p++) begin
-      j2_part[p] <= saturate(23'(j1_part[p]) + 23'(vector_rate));
+      j2_part[p] <= saturate(23'(jr_part[p]) + 23'(jr_rate));
     end
-    j2_cost16 <= saturate(23'(j1_part[0]) + 23'(vector_rate) + 23'(rate3));
-    j2_skip   <= saturate(23'(j1_part[0]) + 23'(rate1));
-    j2_intra  <= saturate(23'(j1_part[0]) + 23'(mode_rate));
+    j2_cost16 <= saturate(23'(jr_part[0]) + 23'(jr_rate) + 23'(rate3));
+    j2_skip   <= saturate(23'(jr_part[0]) + 23'(rate1));
+    j2_intra  <= saturate(23'(jr_part[0]) + 23'(jr_mode_rate));
   end
 
   // Job stage 3: keep the best of every part, first step and block
@@ -431,6 +474,7 @@ module mde_cost
   logic [2:0]      block_best_mode;
   logic [19:0]     intra_sum;
   logic            intra_ran;
+  logic            choice_q;
   logic            is_inter;
   logic            is_step1;
   logic            is_intra;
@@ -496,9 +540,11 @@ module mde_cost
       end
       if (j2_meta.valid && j2_meta.block_end) begin
         intra_ran <= 1'b1;
-        intra_sum <= saturate(23'(intra_sum) + 23'(block_best));
         modes[j2_meta.block] <= block_best_mode;
         block_set <= 1'b0;
+      end
+      if (choice_q) begin
+        intra_sum <= saturate(23'(intra_sum) + 23'(block_cost));
       end
     end
     for (int p = 0; p < 9; p++) begin
@@ -522,7 +568,6 @@ module mde_cost
   end
 
   // Hand the chosen mode of each intra block to the reconstruction
-  logic choice_q;
 
   always_ff @(posedge cost_clk) begin
     if (!rst_n) begin
@@ -539,11 +584,12 @@ module mde_cost
 
   assign choice_valid = choice_q && !hold;
 
-  // Decide the macroblock in three steps
-  typedef enum logic [1:0] {
+  // Decide the macroblock in four steps
+  typedef enum logic [2:0] {
     DECIDE_IDLE,
     DECIDE_SUM,
-    DECIDE_PICK,
+    DECIDE_PARTITION,
+    DECIDE_TYPE,
     DECIDE_PUSH
   } decide_state_t;
 
@@ -587,9 +633,12 @@ module mde_cost
           end
         end
         DECIDE_SUM: begin
-          decide_state <= DECIDE_PICK;
+          decide_state <= DECIDE_PARTITION;
         end
-        DECIDE_PICK: begin
+        DECIDE_PARTITION: begin
+          decide_state <= DECIDE_TYPE;
+        end
+        DECIDE_TYPE: begin
           decide_state <= DECIDE_PUSH;
         end
         default: begin
@@ -607,24 +656,23 @@ module mde_cost
       intra_cost        <= intra_ran ? saturate(23'(intra_sum) + 23'(rate5)) : COST_MAX;
       skip_final        <= skip_tested ? skip_cost : COST_MAX;
     end
-    if (decide_state == DECIDE_PICK) begin
-      partition <= pick_partition;
+    if (decide_state == DECIDE_PARTITION) begin
+      partition  <= pick_partition;
+      inter_cost <= early ? COST_MAX : pick_inter;
+    end
+    if (decide_state == DECIDE_TYPE) begin
       if (early) begin
-        mb_type    <= TYPE_SKIP;
-        inter_cost <= COST_MAX;
-        best_cost  <= skip_final;
+        mb_type   <= TYPE_SKIP;
+        best_cost <= skip_final;
+      end else if (skip_tested && (skip_final <= inter_cost) && (!intra_ran || (skip_final <= intra_cost))) begin
+        mb_type   <= TYPE_SKIP;
+        best_cost <= skip_final;
+      end else if (!intra_ran || (inter_cost <= intra_cost)) begin
+        mb_type   <= TYPE_INTER;
+        best_cost <= inter_cost;
       end else begin
-        inter_cost <= pick_inter;
-        if (skip_tested && (skip_final <= pick_inter) && (!intra_ran || (skip_final <= intra_cost))) begin
-          mb_type   <= TYPE_SKIP;
-          best_cost <= skip_final;
-        end else if (!intra_ran || (pick_inter <= intra_cost)) begin
-          mb_type   <= TYPE_INTER;
-          best_cost <= pick_inter;
-        end else begin
-          mb_type   <= TYPE_INTRA;
-          best_cost <= intra_cost;
-        end
+        mb_type   <= TYPE_INTRA;
+        best_cost <= intra_cost;
       end
     end
   end
@@ -730,7 +778,7 @@ module mde_cost
 
   // Feedback for the macroblock being costed
   assign info_id    = cur_id;
-  assign info_valid = cur_valid;
+  assign info_valid = cur_valid && info_ready;
   assign decided    = cur_done;
 
 endmodule

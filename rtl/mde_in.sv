@@ -88,28 +88,27 @@ module mde_in (
   // first beat of a burst are dropped, and a first beat restarts the burst.
   logic         ref_present;
   logic         ref_active;
-  logic [5:0]   ref_beat;
   logic         ref_second;
   logic [127:0] ref_carry;
   logic         ref_open;
   logic         ref_work;
   logic         ref_drop;
   logic         ref_end;
-  logic [5:0]   beat_now;
-  logic [5:0]   beat_in_patch;
+  logic         ref_patch;
+  logic [2:0]   ref_group;
+  logic [1:0]   ref_phase;
   logic [1:0]   beat_phase;
   logic [5:0]   beat_row;
 
-  assign ref_present   = (ref_count != 2'd0);
-  assign ref_open      = ref_present && ref_head_first && !ref_second;
-  assign ref_work      = ref_open ? (bank_state[bank_fill] != STORE_FULL && bank_state[bank_fill] != STORE_BUSY)
-                                  : (ref_present && ref_active);
-  assign ref_drop      = ref_present && !ref_open && !ref_active;
-  assign beat_now      = ref_open ? 6'd0 : ref_beat;
-  assign beat_in_patch = (beat_now >= 6'd18) ? beat_now - 6'd18 : beat_now;
-  assign beat_phase    = 2'(beat_in_patch % 6'd3);
-  assign beat_row      = ((beat_now >= 6'd18) ? 6'd24 : 6'd0) + 6'((beat_in_patch / 6'd3) * 6'd4);
-  assign ref_end       = ref_work && (beat_now == 6'd35) && ref_second;
+  // Beat position, kept as patch, group of three beats and phase
+  assign ref_present = (ref_count != 2'd0);
+  assign ref_open    = ref_present && ref_head_first && !ref_second;
+  assign ref_work    = ref_open ? (bank_state[bank_fill] != STORE_FULL && bank_state[bank_fill] != STORE_BUSY)
+                                : (ref_present && ref_active);
+  assign ref_drop    = ref_present && !ref_open && !ref_active;
+  assign beat_phase  = ref_open ? 2'd0 : ref_phase;
+  assign beat_row    = ref_open ? 6'd0 : ((ref_patch ? 6'd24 : 6'd0) + {1'b0, ref_group, 2'b00});
+  assign ref_end     = ref_work && !ref_open && ref_patch && (ref_group == 3'd5) && ref_second;
 
   always_comb begin
     ref_pop   = ref_drop;
@@ -143,16 +142,30 @@ module mde_in (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ref_active <= 1'b0;
-      ref_beat   <= '0;
       ref_second <= 1'b0;
+      ref_patch  <= 1'b0;
+      ref_group  <= '0;
+      ref_phase  <= '0;
     end else if (ref_work) begin
       ref_active <= !ref_end;
+      if (ref_open) begin
+        ref_patch <= 1'b0;
+        ref_group <= '0;
+      end
       if (beat_phase == 2'd2 && !ref_second) begin
         ref_second <= 1'b1;
-        ref_beat   <= beat_now;
-      end else begin
+        ref_phase  <= 2'd2;
+      end else if (beat_phase == 2'd2) begin
         ref_second <= 1'b0;
-        ref_beat   <= beat_now + 6'd1;
+        ref_phase  <= 2'd0;
+        if (ref_group == 3'd5) begin
+          ref_group <= '0;
+          ref_patch <= 1'b1;
+        end else begin
+          ref_group <= ref_group + 3'd1;
+        end
+      end else begin
+        ref_phase <= beat_phase + 2'd1;
       end
     end
     if (ref_work && beat_phase == 2'd0) begin

@@ -299,9 +299,27 @@ module mde_intra
   logic             set_has_above;
   logic             set_has_left;
 
+  // Chosen mode, registered before the set is taken for its job
+  logic       choice_seen;
+  logic [1:0] choice_block_q;
+  logic [2:0] choice_mode_q;
+  logic [5:0] choice_qp_q;
   logic [1:0] set_select;
 
-  assign set_select = choice_valid ? choice_block : set_block;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      choice_seen <= 1'b0;
+    end else begin
+      choice_seen <= choice_valid;
+    end
+    if (choice_valid) begin
+      choice_block_q <= choice_block;
+      choice_mode_q  <= choice_mode;
+      choice_qp_q    <= choice_qp;
+    end
+  end
+
+  assign set_select = choice_seen ? choice_block_q : set_block;
 
   always_comb begin
     set_has_above = 1'b1;
@@ -503,15 +521,15 @@ module mde_intra
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       intra_pending <= 1'b0;
-    end else if (choice_valid) begin
+    end else if (choice_seen) begin
       intra_pending <= 1'b1;
     end else if (job_from_intra) begin
       intra_pending <= 1'b0;
     end
-    if (choice_valid) begin
-      intra_block     <= choice_block;
-      intra_mode      <= choice_mode;
-      intra_qp        <= choice_qp;
+    if (choice_seen) begin
+      intra_block     <= choice_block_q;
+      intra_mode      <= choice_mode_q;
+      intra_qp        <= choice_qp_q;
       intra_above     <= set_above;
       intra_left      <= set_left;
       intra_corner    <= set_corner;

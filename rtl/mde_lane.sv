@@ -248,17 +248,34 @@ module mde_lane
     end
   end
 
-  // Filter vertically over the three cached rows and the new one
+  // Filter vertically. The new row always takes tap -1 or 0, so the three
+  // cached taps of the next step of each half are summed one step early
+  // from the rows one place nearer the head of the cache, and the step
+  // itself only subtracts its new row.
+  logic [1:0]         next_frac_y;
+  logic               next_up;
+  logic signed [16:0] partial [4];
   logic signed [16:0] vertical [4];
+
+  assign next_frac_y = s2_ctl.frac_y;
+  assign next_up     = s2_ctl.step.up;
+
+  always_ff @(posedge cache_clk) begin
+    for (int j = 0; j < 4; j++) begin
+      partial[j] <= filter_tap4(next_frac_y, next_up,
+                                17'($signed(cache[4][j])), 17'($signed(cache[2][j])),
+                                17'($signed(cache[0][j])), 17'sd0);
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       if (s2_ctl.intra) begin
         vertical[j] = 17'(s2_row[j]) <<< 3;
+      end else if (s2_ctl.frac_y == 2'd0) begin
+        vertical[j] = partial[j];
       end else begin
-        vertical[j] = filter_tap4(s2_ctl.frac_y, s2_ctl.step.up,
-                                  17'($signed(cache[5][j])), 17'($signed(cache[3][j])),
-                                  17'($signed(cache[1][j])), 17'(s2_row[j]));
+        vertical[j] = partial[j] - 17'(s2_row[j]);
       end
     end
   end
