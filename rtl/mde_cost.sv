@@ -298,6 +298,13 @@ module mde_cost
   logic        last_job;
   job_meta_t   j0_meta;
   logic [71:0] j0_quads;
+  logic signed [12:0] j0_mvd_x;
+  logic signed [12:0] j0_mvd_y;
+  logic signed [11:0] cand_x;
+  logic signed [11:0] cand_y;
+
+  assign cand_x = round_now.cand ? quarter(cur.cand1_x) : quarter(cur.cand0_x);
+  assign cand_y = round_now.cand ? quarter(cur.cand1_y) : quarter(cur.cand0_y);
 
   always_comb begin
     job_now   = round_now.jobs[0];
@@ -327,26 +334,17 @@ module mde_cost
       j0_meta.mb_end     <= round_now.mb_end && last_job;
     end
     j0_quads <= quads_now;
+    j0_mvd_x <= 13'(cand_x) + 13'(job_now.dx) - 13'(pred_x);
+    j0_mvd_y <= 13'(cand_y) + 13'(job_now.dy) - 13'(pred_y);
   end
 
   // Job stage 1: vector bits
-  logic signed [11:0] vec_x;
-  logic signed [11:0] vec_y;
   logic [5:0]         bits_now;
   job_meta_t          j1_meta;
   logic [5:0]         j1_bits;
   logic [71:0]        j1_quads;
 
-  always_comb begin
-    if (j0_meta.cand) begin
-      vec_x = quarter(cur.cand1_x) + 12'($signed(j0_meta.dx));
-      vec_y = quarter(cur.cand1_y) + 12'($signed(j0_meta.dy));
-    end else begin
-      vec_x = quarter(cur.cand0_x) + 12'($signed(j0_meta.dx));
-      vec_y = quarter(cur.cand0_y) + 12'($signed(j0_meta.dy));
-    end
-    bits_now = 6'(se_bits(13'(vec_x) - 13'(pred_x))) + 6'(se_bits(13'(vec_y) - 13'(pred_y)));
-  end
+  assign bits_now = 6'(se_bits(j0_mvd_x)) + 6'(se_bits(j0_mvd_y));
 
   always_ff @(posedge cost_clk) begin
     if (!rst_n) begin
@@ -421,7 +419,7 @@ module mde_cost
     end
     jr_rate      <= 10'((14'(cur.lambda) * 14'(j1_bits)) >> 4);
     jr_mode_rate <= (j1_meta.dx[2:0] == predicted_mode) ? rate1 : rate4;
-    jr_part[0]   <= 20'(quad[0]) + 20'(quad[1]) + 20'(quad[2]) + 20'(quad[3]);
+    jr_part[0]   <= (20'(quad[0]) + 20'(quad[1])) + (20'(quad[2]) + 20'(quad[3]));
     jr_part[1]   <= 20'(quad[0]) + 20'(quad[1]);
     jr_part[2]   <= 20'(quad[2]) + 20'(quad[3]);
     jr_part[3]   <= 20'(quad[0]) + 20'(quad[2]);
@@ -587,6 +585,7 @@ module mde_cost
   // Decide the macroblock in four steps
   typedef enum logic [2:0] {
     DECIDE_IDLE,
+    DECIDE_PAIR,
     DECIDE_SUM,
     DECIDE_PARTITION,
     DECIDE_TYPE,
@@ -594,6 +593,7 @@ module mde_cost
   } decide_state_t;
 
   decide_state_t        decide_state;
+  logic [20:0]          pair_sum [4];
   logic [COST_BITS-1:0] partition_cost [4];
   logic [1:0]           partition;
   logic [COST_BITS-1:0] inter_cost;
@@ -607,15 +607,18 @@ module mde_cost
   assign start_decision = j2_meta.valid && (decide_state == DECIDE_IDLE)
                        && (j2_meta.mb_end || (is_skip && (j2_skip <= 20'(skip_limit))));
 
+  // Lowest partition cost, the lower index on a tie
   always_comb begin
-    pick_partition = 2'd0;
-    pick_inter     = partition_cost[0];
-    for (int i = 1; i < 4; i++) begin
-      if (partition_cost[i] < pick_inter) begin
-        pick_partition = 2'(i);
-        pick_inter     = partition_cost[i];
-      end
-    end
+    logic [1:0]           low01;
+    logic [1:0]           low23;
+    logic [COST_BITS-1:0] cost01;
+    logic [COST_BITS-1:0] cost23;
+    low01  = (partition_cost[1] < partition_cost[0]) ? 2'd1 : 2'd0;
+    cost01 = (partition_cost[1] < partition_cost[0]) ? partition_cost[1] : partition_cost[0];
+    low23  = (partition_cost[3] < partition_cost[2]) ? 2'd3 : 2'd2;
+    cost23 = (partition_cost[3] < partition_cost[2]) ? partition_cost[3] : partition_cost[2];
+    pick_partition = (cost23 < cost01) ? low23 : low01;
+    pick_inter     = (cost23 < cost01) ? cost23 : cost01;
   end
 
   always_ff @(posedge cost_clk) begin
@@ -629,8 +632,11 @@ module mde_cost
       case (decide_state)
         DECIDE_IDLE: begin
           if (start_decision) begin
-            decide_state <= DECIDE_SUM;
+            decide_state <= DECIDE_PAIR;
           end
+        end
+        DECIDE_PAIR: begin
+          decide_state <= DECIDE_SUM;
         end
         DECIDE_SUM: begin
           decide_state <= DECIDE_PARTITION;
@@ -647,12 +653,17 @@ module mde_cost
         end
       endcase
     end
+    if (decide_state == DECIDE_PAIR) begin
+      pair_sum[0] <= 21'(part_cost[1]) + 21'(part_cost[2]);
+      pair_sum[1] <= 21'(part_cost[3]) + 21'(part_cost[4]);
+      pair_sum[2] <= 21'(part_cost[5]) + 21'(part_cost[6]);
+      pair_sum[3] <= 21'(part_cost[7]) + 21'(part_cost[8]);
+    end
     if (decide_state == DECIDE_SUM) begin
       partition_cost[0] <= saturate(23'(part_cost[0]) + 23'(rate3));
-      partition_cost[1] <= saturate(23'(part_cost[1]) + 23'(part_cost[2]) + 23'(rate5));
-      partition_cost[2] <= saturate(23'(part_cost[3]) + 23'(part_cost[4]) + 23'(rate5));
-      partition_cost[3] <= saturate(23'(part_cost[5]) + 23'(part_cost[6]) + 23'(part_cost[7])
-                                    + 23'(part_cost[8]) + 23'(rate7));
+      partition_cost[1] <= saturate(23'(pair_sum[0]) + 23'(rate5));
+      partition_cost[2] <= saturate(23'(pair_sum[1]) + 23'(rate5));
+      partition_cost[3] <= saturate(23'(pair_sum[2]) + 23'(pair_sum[3]) + 23'(rate7));
       intra_cost        <= intra_ran ? saturate(23'(intra_sum) + 23'(rate5)) : COST_MAX;
       skip_final        <= skip_tested ? skip_cost : COST_MAX;
     end

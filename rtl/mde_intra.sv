@@ -301,6 +301,7 @@ module mde_intra
 
   // Chosen mode, registered before the set is taken for its job
   logic       choice_seen;
+  logic       choice_take;
   logic [1:0] choice_block_q;
   logic [2:0] choice_mode_q;
   logic [5:0] choice_qp_q;
@@ -309,8 +310,10 @@ module mde_intra
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       choice_seen <= 1'b0;
+      choice_take <= 1'b0;
     end else begin
       choice_seen <= choice_valid;
+      choice_take <= choice_seen;
     end
     if (choice_valid) begin
       choice_block_q <= choice_block;
@@ -319,7 +322,7 @@ module mde_intra
     end
   end
 
-  assign set_select = choice_seen ? choice_block_q : set_block;
+  assign set_select = (choice_seen || choice_take) ? choice_block_q : set_block;
 
   always_comb begin
     set_has_above = 1'b1;
@@ -357,6 +360,22 @@ module mde_intra
     endcase
   end
 
+  // Registered copy of the set. The broadcast, the DC value and the intra
+  // job read this copy, so the set multiplexer stays out of their paths.
+  logic [15:0][7:0] set_above_q;
+  logic [7:0][7:0]  set_left_q;
+  logic [7:0]       set_corner_q;
+  logic             set_has_above_q;
+  logic             set_has_left_q;
+
+  always_ff @(posedge clk) begin
+    set_above_q     <= set_above;
+    set_left_q      <= set_left;
+    set_corner_q    <= set_corner;
+    set_has_above_q <= set_has_above;
+    set_has_left_q  <= set_has_left;
+  end
+
   // DC value, registered because it sums sixteen pixels
   logic [10:0] sum_above;
   logic [10:0] sum_left;
@@ -366,20 +385,29 @@ module mde_intra
     logic [8:0] above_pair [4];
     logic [8:0] left_pair [4];
     for (int i = 0; i < 4; i++) begin
-      above_pair[i] = 9'(set_above[2*i]) + 9'(set_above[2*i+1]);
-      left_pair[i]  = 9'(set_left[2*i]) + 9'(set_left[2*i+1]);
+      above_pair[i] = 9'(set_above_q[2*i]) + 9'(set_above_q[2*i+1]);
+      left_pair[i]  = 9'(set_left_q[2*i]) + 9'(set_left_q[2*i+1]);
     end
     sum_above = (11'(above_pair[0]) + 11'(above_pair[1])) + (11'(above_pair[2]) + 11'(above_pair[3]));
     sum_left  = (11'(left_pair[0]) + 11'(left_pair[1])) + (11'(left_pair[2]) + 11'(left_pair[3]));
   end
 
+  logic [10:0] sum_above_q;
+  logic [10:0] sum_left_q;
+  logic        dc_above;
+  logic        dc_left;
+
   always_ff @(posedge clk) begin
-    if (set_has_above && set_has_left) begin
-      dc_value <= 8'((12'(sum_above) + 12'(sum_left) + 12'd8) >> 4);
-    end else if (set_has_above) begin
-      dc_value <= 8'((sum_above + 11'd4) >> 3);
-    end else if (set_has_left) begin
-      dc_value <= 8'((sum_left + 11'd4) >> 3);
+    sum_above_q <= sum_above;
+    sum_left_q  <= sum_left;
+    dc_above    <= set_has_above_q;
+    dc_left     <= set_has_left_q;
+    if (dc_above && dc_left) begin
+      dc_value <= 8'((12'(sum_above_q) + 12'(sum_left_q) + 12'd8) >> 4);
+    end else if (dc_above) begin
+      dc_value <= 8'((sum_above_q + 11'd4) >> 3);
+    end else if (dc_left) begin
+      dc_value <= 8'((sum_left_q + 11'd4) >> 3);
     end else begin
       dc_value <= 8'd128;
     end
@@ -392,13 +420,13 @@ module mde_intra
 
   always_comb begin
     for (int k = 0; k < 15; k++) begin
-      down_left[k] = smooth(set_above[k], set_above[k+1], set_above[(k + 2 > 15) ? 15 : k + 2]);
+      down_left[k] = smooth(set_above_q[k], set_above_q[k+1], set_above_q[(k + 2 > 15) ? 15 : k + 2]);
     end
     for (int i = 0; i < 8; i++) begin
-      edge_line[7 - i] = set_left[i];
-      edge_line[9 + i] = set_above[i];
+      edge_line[7 - i] = set_left_q[i];
+      edge_line[9 + i] = set_above_q[i];
     end
-    edge_line[8] = set_corner;
+    edge_line[8] = set_corner_q;
     for (int k = 0; k < 15; k++) begin
       down_right[k] = smooth(edge_line[k], edge_line[k+1], edge_line[k+2]);
     end
@@ -414,8 +442,8 @@ module mde_intra
       x = {intra_half, 2'(j)};
       diag = 4'(x) + 4'(intra_y);
       anti = 4'(x) + 4'd7 - 4'(intra_y);
-      intra_pix[8*j +: 8]       = set_above[x];
-      intra_pix[32 + 8*j +: 8]  = set_left[intra_y];
+      intra_pix[8*j +: 8]       = set_above_q[x];
+      intra_pix[32 + 8*j +: 8]  = set_left_q[intra_y];
       intra_pix[64 + 8*j +: 8]  = dc_value;
       intra_pix[96 + 8*j +: 8]  = down_left[diag];
       intra_pix[128 + 8*j +: 8] = down_right[anti];
@@ -424,14 +452,17 @@ module mde_intra
 
   // Loop progress of the loaded macroblock
   logic set_ready_next;
+  logic [1:0] set_ready_delay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       set_block      <= '0;
       set_ready_next <= 1'b0;
       set_ready      <= 1'b0;
+      set_ready_delay <= '0;
     end else begin
-      set_ready <= set_ready_next;
+      set_ready_delay <= {set_ready_delay[0], set_ready_next};
+      set_ready       <= set_ready_next && set_ready_delay[0] && set_ready_delay[1];
       if (load_accept) begin
         set_block      <= '0;
         set_ready_next <= 1'b0;
@@ -521,20 +552,20 @@ module mde_intra
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       intra_pending <= 1'b0;
-    end else if (choice_seen) begin
+    end else if (choice_take) begin
       intra_pending <= 1'b1;
     end else if (job_from_intra) begin
       intra_pending <= 1'b0;
     end
-    if (choice_seen) begin
+    if (choice_take) begin
       intra_block     <= choice_block_q;
       intra_mode      <= choice_mode_q;
       intra_qp        <= choice_qp_q;
-      intra_above     <= set_above;
-      intra_left      <= set_left;
-      intra_corner    <= set_corner;
-      intra_has_above <= set_has_above;
-      intra_has_left  <= set_has_left;
+      intra_above     <= set_above_q;
+      intra_left      <= set_left_q;
+      intra_corner    <= set_corner_q;
+      intra_has_above <= set_has_above_q;
+      intra_has_left  <= set_has_left_q;
     end
   end
 

@@ -45,6 +45,33 @@ module mde_lane
     return (sum_mid <<< 2) + near + far;
   endfunction
 
+  // Three taps of the vertical filter, with the fourth tap left to the
+  // caller. Fraction 0 only selects a tap, so it skips the adders.
+  function automatic logic signed [16:0] filter_tap3(
+    input logic [1:0]         frac,
+    input logic               reverse,
+    input logic signed [16:0] p0,
+    input logic signed [16:0] p1,
+    input logic signed [16:0] p2
+  );
+    logic signed [16:0] sum_mid;
+    logic signed [16:0] diff_mid;
+    logic signed [16:0] five_mid;
+    logic signed [16:0] side;
+    sum_mid = p1 + p2;
+    diff_mid = reverse ? (p2 - p1) : (p1 - p2);
+    five_mid = (sum_mid <<< 2) + sum_mid;
+    case (frac)
+      2'd1:    side = (diff_mid <<< 1) - p0;
+      2'd3:    side = -(diff_mid <<< 1) - p0;
+      default: side = -p0;
+    endcase
+    if (frac == 2'd0) begin
+      return reverse ? (p2 <<< 3) : (p1 <<< 3);
+    end
+    return five_mid + side;
+  endfunction
+
   // Stall register and lane clock
   logic stall_q;
   logic lane_clk;
@@ -262,9 +289,9 @@ module mde_lane
 
   always_ff @(posedge cache_clk) begin
     for (int j = 0; j < 4; j++) begin
-      partial[j] <= filter_tap4(next_frac_y, next_up,
+      partial[j] <= filter_tap3(next_frac_y, next_up,
                                 17'($signed(cache[4][j])), 17'($signed(cache[2][j])),
-                                17'($signed(cache[0][j])), 17'sd0);
+                                17'($signed(cache[0][j])));
     end
   end
 
