@@ -162,7 +162,6 @@ module mde_recon (
   logic [10:0] left_sum_next;
   logic [10:0] above_sum;
   logic [10:0] left_sum;
-  logic [11:0] both_sum;
   logic [7:0] dc_value;
   logic [7:0] source [17];
   logic [7:0] filtered [9];
@@ -195,11 +194,9 @@ module mde_recon (
     end
   end
 
-  assign both_sum = 12'(above_sum) + 12'(left_sum) + 12'd8;
-
   always_comb begin
     if (fill_above_avail && fill_left_avail) begin
-      dc_value = both_sum[11:4];
+      dc_value = 8'((12'(above_sum) + 12'(left_sum) + 12'd8) >> 4);
     end else if (fill_above_avail) begin
       dc_value = 8'((above_sum + 11'd4) >> 3);
     end else if (fill_left_avail) begin
@@ -217,7 +214,11 @@ module mde_recon (
     logic [7:0] turned;
     logic [7:0] shifted;
 
-    assign straight = index < 16 ? above[index] : above[15];
+    if (index < 16) begin : g_straight_above
+      assign straight = above[index];
+    end else begin : g_straight_repeat
+      assign straight = above[15];
+    end
 
     if (index < 8) begin : g_turned_above
       assign turned = above[7 - index];
@@ -244,10 +245,7 @@ module mde_recon (
 
   // Filter the edge
   for (genvar index = 0; index < 9; index++) begin : g_filtered
-    logic [9:0] sum;
-
-    assign sum = 10'(source[index]) + 10'({source[index + 1], 1'b0}) + 10'(source[index + 2]) + 10'd2;
-    assign filtered[index] = sum[9:2];
+    assign filtered[index] = 8'((10'(source[index]) + 10'({source[index + 1], 1'b0}) + 10'(source[index + 2]) + 10'd2) >> 2);
   end
 
   // Predict two rows
@@ -448,7 +446,6 @@ module mde_recon (
   // Fill register
 
   logic [63:0] fill_pred [2];
-  logic [2:0] fill_row [2];
   logic [7:0] fill_row_select [2];
   logic [1:0] fill_valid;
   logic [1:0] fill_transform;
@@ -473,7 +470,6 @@ module mde_recon (
     always_ff @(posedge clk) begin
       if (intra_go || vertical_valid) begin
         fill_pred[slot] <= intra_go ? intra_row[slot] : inter_row;
-        fill_row[slot] <= row_next;
         fill_row_select[slot] <= 8'b1 << row_next;
       end
     end
@@ -507,8 +503,8 @@ module mde_recon (
   logic output_bypass;
   logic [7:0] output_row;
   logic [2:0] output_index;
-  logic [4:0] inverse_rows_next;
-  logic [4:0] output_next;
+  logic [1:0] inverse_rows_next;
+  logic [2:0] output_next;
 
   always_comb begin
     if (fill_done) begin
@@ -529,8 +525,8 @@ module mde_recon (
   end
 
   // Decode the schedule a cycle ahead, so reads select from registers
-  assign inverse_rows_next = work_time_next - INVERSE_ROWS_START;
-  assign output_next = work_time_next - OUTPUT_START;
+  assign inverse_rows_next = 2'(work_time_next - INVERSE_ROWS_START);
+  assign output_next = 3'(work_time_next - OUTPUT_START);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -546,18 +542,18 @@ module mde_recon (
       forward_columns <= work_time_next < 5'd8;
       forward_column <= work_time_next < 5'd8 ? 8'b1 << work_time_next[2:0] : 8'd0;
       inverse_row_pair <= work_time_next >= INVERSE_ROWS_START && work_time_next < INVERSE_ROWS_START + 5'd4
-                          ? 4'b1 << inverse_rows_next[1:0] : 4'd0;
+                          ? 4'b1 << inverse_rows_next : 4'd0;
       inverse_column_pair <= work_time_next >= INVERSE_COLUMNS_START && work_time_next < INVERSE_COLUMNS_START + 5'd4
                              ? 4'b1 << (work_time_next[1:0] - 2'd1) : 4'd0;
       output_read <= work_time_next >= OUTPUT_START && work_time_next <= OUTPUT_LAST;
       output_end <= work_time_next == OUTPUT_LAST;
       output_bypass <= work_time_next == OUTPUT_START && !fill_done;
-      output_row <= work_time_next >= OUTPUT_START && work_time_next <= OUTPUT_LAST ? 8'b1 << output_next[2:0] : 8'd0;
+      output_row <= work_time_next >= OUTPUT_START && work_time_next <= OUTPUT_LAST ? 8'b1 << output_next : 8'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    output_index <= output_next[2:0];
+    output_index <= output_next;
   end
 
   //--------------------------------------------------------------------------
@@ -859,7 +855,7 @@ module mde_recon (
 
   for (genvar element = 0; element < 8; element++) begin : g_quantizer
     logic signed [11:0] value;
-    logic [24:0] product;
+    logic [9:0] level_next;
     logic [9:0] magnitude;
     logic [13:0] major;
     logic [13:0] middle;
@@ -880,12 +876,12 @@ module mde_recon (
     end
 
     // Quantize the magnitude
-    assign product = 25'(coefficient[element]) * 25'(quant_scale)
-                     + (coefficient_negative[element] ? 25'(quant_scale) : 25'd0) + 25'(quant_round);
+    assign level_next = 10'((25'(coefficient[element]) * 25'(quant_scale)
+                             + (coefficient_negative[element] ? 25'(quant_scale) : 25'd0) + 25'(quant_round)) >> 15);
 
     always_ff @(posedge clk) begin
       if (coefficient_valid) begin
-        level_high[element] <= product[24:15];
+        level_high[element] <= level_next;
         level_negative[element] <= coefficient_negative[element];
       end
     end
