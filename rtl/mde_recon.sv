@@ -557,153 +557,41 @@ module mde_recon (
   end
 
   //--------------------------------------------------------------------------
-  // Forward transform units
-  // Stage 1 takes sums and differences of mirrored inputs, with the
-  // prediction subtracted on the way. Stage 2 forms the even butterflies
-  // and the odd matrix in factors, 2(5a + d) + 3(3b + 2c) and the like,
-  // so that stage 3 adds no more than five terms.
+  // Transform units
 
+  logic [511:0] original_flat;
+  logic [511:0] prediction_flat;
+  logic [959:0] work_flat;
   logic forward_fill [2];
-  logic [7:0] forward_select [2];
   logic forward_columns_late;
-  logic signed [18:0] forward_out [2][8];
-
-  for (genvar unit = 0; unit < 2; unit++) begin : g_forward
-    logic signed [12:0] x [8];
-    logic signed [12:0] p [8];
-    logic signed [12:0] s [4];
-    logic signed [12:0] d [4];
-    logic signed [13:0] even [4];
-    logic signed [15:0] odd [8];
-    logic signed [18:0] round;
-    logic signed [18:0] y [8];
-    logic [63:0] original_row;
-    logic active;
-    logic fill_first;
-    logic fill_second;
-    logic columns_first;
-    logic columns_second;
-    logic [7:0] select_first;
-    logic [7:0] select_second;
-
-    // Select the original row of the fill, or a work array column
-    always_comb begin
-      original_row = '0;
-      for (int row = 0; row < 8; row++) begin
-        original_row = original_row | ({64{fill_row_select[unit][row]}} & original_copy[row]);
-      end
-    end
-
-    for (genvar element = 0; element < 8; element++) begin : g_input
-      logic signed [14:0] column_value;
-
-      always_comb begin
-        column_value = '0;
-        for (int column = 0; column < 8; column++) begin
-          column_value = column_value | ({15{forward_column[column]}} & work[element][column]);
-        end
-      end
-
-      if (unit == 0) begin : g_both
-        assign x[element] = fill_transform[unit] ? $signed({5'd0, original_row[8 * element +: 8]}) : 13'(column_value);
-      end else begin : g_fill_only
-        assign x[element] = $signed({5'd0, original_row[8 * element +: 8]});
-      end
-
-      assign p[element] = fill_transform[unit] ? $signed({5'd0, fill_pred[unit][8 * element +: 8]}) : 13'sd0;
-    end
-
-    assign active = fill_transform[unit] || (unit == 0 && forward_columns);
-
-    // Stage 1
-    always_ff @(posedge clk) begin
-      if (active) begin
-        for (int element = 0; element < 4; element++) begin
-          s[element] <= x[element] + x[7 - element] - p[element] - p[7 - element];
-          d[element] <= x[element] - x[7 - element] - p[element] + p[7 - element];
-        end
-      end
-    end
-
-    // Stage 2
-    always_ff @(posedge clk) begin
-      if (fill_first || columns_first) begin
-        even[0] <= 14'(s[0]) + 14'(s[3]);
-        even[1] <= 14'(s[1]) + 14'(s[2]);
-        even[2] <= 14'(s[0]) - 14'(s[3]);
-        even[3] <= 14'(s[1]) - 14'(s[2]);
-        odd[0] <= 16'sd5 * 16'(d[0]) + 16'(d[3]);
-        odd[1] <= 16'sd3 * 16'(d[1]) + 16'sd2 * 16'(d[2]);
-        odd[2] <= 16'sd3 * 16'(d[0]) - 16'sd2 * 16'(d[3]);
-        odd[3] <= 16'(d[1]) + 16'sd5 * 16'(d[2]);
-        odd[4] <= 16'sd2 * 16'(d[0]) + 16'sd3 * 16'(d[3]);
-        odd[5] <= 16'sd5 * 16'(d[1]) - 16'(d[2]);
-        odd[6] <= 16'(d[0]) - 16'sd5 * 16'(d[3]);
-        odd[7] <= 16'sd2 * 16'(d[1]) - 16'sd3 * 16'(d[2]);
-      end
-    end
-
-    // Stage 3, with the rounding of the pass
-    assign round = columns_second ? 19'sd32 : 19'sd4;
-    assign y[0] = (19'(even[0]) <<< 3) + (19'(even[1]) <<< 3) + round;
-    assign y[4] = (19'(even[0]) <<< 3) - (19'(even[1]) <<< 3) + round;
-    assign y[2] = 19'sd10 * 19'(even[2]) + 19'sd4 * 19'(even[3]) + round;
-    assign y[6] = 19'sd4 * 19'(even[2]) - 19'sd10 * 19'(even[3]) + round;
-    assign y[1] = 19'sd2 * 19'(odd[0]) + 19'sd3 * 19'(odd[1]) + round;
-    assign y[3] = 19'sd3 * 19'(odd[2]) - 19'sd2 * 19'(odd[3]) + round;
-    assign y[5] = 19'sd3 * 19'(odd[4]) - 19'sd2 * 19'(odd[5]) + round;
-    assign y[7] = 19'sd2 * 19'(odd[6]) - 19'sd3 * 19'(odd[7]) + round;
-
-    assign forward_out[unit] = y;
-
-    // Carry the pass along
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        fill_first <= 1'b0;
-        fill_second <= 1'b0;
-        columns_first <= 1'b0;
-        columns_second <= 1'b0;
-      end else begin
-        fill_first <= fill_transform[unit];
-        fill_second <= fill_first;
-        columns_first <= unit == 0 && forward_columns && !fill_transform[unit];
-        columns_second <= columns_first;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (active) begin
-        select_first <= fill_transform[unit] ? fill_row_select[unit] : forward_column;
-      end
-      if (fill_first || columns_first) begin
-        select_second <= select_first;
-      end
-    end
-
-    assign forward_fill[unit] = fill_second;
-    assign forward_select[unit] = select_second;
-
-    if (unit == 0) begin : g_columns_late
-      assign forward_columns_late = columns_second;
-    end
-  end
-
-  //--------------------------------------------------------------------------
-  // Inverse transform units
-  // Stage 1 forms the even parts and the factors of the odd matrix from a
-  // row or column of the work array. Stage 2 adds each output in one sum.
-
+  logic [7:0] forward_select [2];
+  logic [7:0][18:0] forward_out [2];
+  logic forward_columns_first;
   logic inverse_rows_stage;
   logic inverse_columns_stage;
   logic [3:0] inverse_stage_pair;
-  logic signed [20:0] inverse_out [2][8];
-  logic [7:0] rebuilt [2][8];
+  logic [7:0][14:0] inverse_row_result [2];
+  logic [7:0][7:0] rebuilt [2];
 
+  for (genvar row = 0; row < 8; row++) begin : g_flat
+    assign original_flat[64 * row +: 64] = original_copy[row];
+    assign prediction_flat[64 * row +: 64] = prediction[row];
+
+    for (genvar column = 0; column < 8; column++) begin : g_entry
+      assign work_flat[15 * (8 * row + column) +: 15] = work[row][column];
+    end
+  end
+
+  // Follow the passes through the units
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      forward_columns_first <= 1'b0;
+      forward_columns_late <= 1'b0;
       inverse_rows_stage <= 1'b0;
       inverse_columns_stage <= 1'b0;
     end else begin
+      forward_columns_first <= forward_columns && !fill_transform[0];
+      forward_columns_late <= forward_columns_first;
       inverse_rows_stage <= inverse_row_pair != 4'd0;
       inverse_columns_stage <= inverse_column_pair != 4'd0;
     end
@@ -713,81 +601,65 @@ module mde_recon (
     inverse_stage_pair <= inverse_row_pair | inverse_column_pair;
   end
 
-  for (genvar unit = 0; unit < 2; unit++) begin : g_inverse
-    logic signed [14:0] x [8];
-    logic signed [18:0] even [4];
-    logic signed [17:0] odd [8];
-    logic signed [18:0] round;
-    logic signed [20:0] bias [8];
-    logic signed [20:0] y [8];
-    logic active;
+  mde_recon_forward #(
+    .COLUMNS (1'b1)
+  ) u_forward_even (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .fill        (fill_transform[0]),
+    .fill_row    (fill_row_select[0]),
+    .original    (original_flat),
+    .prediction  (fill_pred[0]),
+    .columns     (forward_columns),
+    .column      (forward_column),
+    .work        (work_flat),
+    .fill_out    (forward_fill[0]),
+    .select_out  (forward_select[0]),
+    .result      (forward_out[0])
+  );
 
-    // Read a row or a column of the pair
-    for (genvar element = 0; element < 8; element++) begin : g_input
-      always_comb begin
-        x[element] = '0;
-        for (int pair = 0; pair < 4; pair++) begin
-          x[element] = x[element] | ({15{inverse_row_pair[pair]}} & work[2 * pair + unit][element])
-                       | ({15{inverse_column_pair[pair]}} & work[element][2 * pair + unit]);
-        end
-      end
-    end
+  mde_recon_forward #(
+    .COLUMNS (1'b0)
+  ) u_forward_odd (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .fill        (fill_transform[1]),
+    .fill_row    (fill_row_select[1]),
+    .original    (original_flat),
+    .prediction  (fill_pred[1]),
+    .columns     (1'b0),
+    .column      (8'd0),
+    .work        (work_flat),
+    .fill_out    (forward_fill[1]),
+    .select_out  (forward_select[1]),
+    .result      (forward_out[1])
+  );
 
-    assign active = inverse_row_pair != 4'd0 || inverse_column_pair != 4'd0;
-    assign round = inverse_column_pair != 4'd0 ? 19'sd32 : 19'sd4;
+  mde_recon_inverse #(
+    .UNIT (0)
+  ) u_inverse_even (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .row_pair    (inverse_row_pair),
+    .column_pair (inverse_column_pair),
+    .work        (work_flat),
+    .prediction  (prediction_flat),
+    .row_result  (inverse_row_result[0]),
+    .rebuilt     (rebuilt[0])
+  );
 
-    // Stage 1
-    always_ff @(posedge clk) begin
-      if (active) begin
-        even[0] <= (19'(x[0]) <<< 3) + (19'(x[4]) <<< 3) + round;
-        even[1] <= (19'(x[0]) <<< 3) - (19'(x[4]) <<< 3) + round;
-        even[2] <= 19'sd10 * 19'(x[2]) + 19'sd4 * 19'(x[6]);
-        even[3] <= 19'sd4 * 19'(x[2]) - 19'sd10 * 19'(x[6]);
-        odd[0] <= 18'sd5 * 18'(x[1]) + 18'(x[7]);
-        odd[1] <= 18'sd3 * 18'(x[3]) + 18'sd2 * 18'(x[5]);
-        odd[2] <= 18'sd3 * 18'(x[1]) - 18'sd2 * 18'(x[7]);
-        odd[3] <= 18'(x[3]) + 18'sd5 * 18'(x[5]);
-        odd[4] <= 18'sd2 * 18'(x[1]) + 18'sd3 * 18'(x[7]);
-        odd[5] <= 18'sd5 * 18'(x[3]) - 18'(x[5]);
-        odd[6] <= 18'(x[1]) - 18'sd5 * 18'(x[7]);
-        odd[7] <= 18'sd2 * 18'(x[3]) - 18'sd3 * 18'(x[5]);
-      end
-    end
-
-    // Fold the prediction into the inverse columns, scaled by the final shift
-    for (genvar element = 0; element < 8; element++) begin : g_bias
-      logic [7:0] pixel;
-
-      always_comb begin
-        pixel = '0;
-        for (int pair = 0; pair < 4; pair++) begin
-          pixel = pixel | ({8{inverse_stage_pair[pair]}} & prediction[element][8 * (2 * pair + unit) +: 8]);
-        end
-      end
-
-      assign bias[element] = inverse_columns_stage ? $signed({7'd0, pixel, 6'd0}) : 21'sd0;
-    end
-
-    // Stage 2
-    assign y[0] = 21'(even[0]) + 21'(even[2]) + 21'sd2 * 21'(odd[0]) + 21'sd3 * 21'(odd[1]) + bias[0];
-    assign y[7] = 21'(even[0]) + 21'(even[2]) - 21'sd2 * 21'(odd[0]) - 21'sd3 * 21'(odd[1]) + bias[7];
-    assign y[1] = 21'(even[1]) + 21'(even[3]) + 21'sd3 * 21'(odd[2]) - 21'sd2 * 21'(odd[3]) + bias[1];
-    assign y[6] = 21'(even[1]) + 21'(even[3]) - 21'sd3 * 21'(odd[2]) + 21'sd2 * 21'(odd[3]) + bias[6];
-    assign y[2] = 21'(even[1]) - 21'(even[3]) + 21'sd3 * 21'(odd[4]) - 21'sd2 * 21'(odd[5]) + bias[2];
-    assign y[5] = 21'(even[1]) - 21'(even[3]) - 21'sd3 * 21'(odd[4]) + 21'sd2 * 21'(odd[5]) + bias[5];
-    assign y[3] = 21'(even[0]) - 21'(even[2]) + 21'sd2 * 21'(odd[6]) - 21'sd3 * 21'(odd[7]) + bias[3];
-    assign y[4] = 21'(even[0]) - 21'(even[2]) - 21'sd2 * 21'(odd[6]) + 21'sd3 * 21'(odd[7]) + bias[4];
-
-    assign inverse_out[unit] = y;
-
-    // Clip the reconstructed pixels
-    for (genvar element = 0; element < 8; element++) begin : g_rebuilt
-      logic signed [14:0] fine;
-
-      assign fine = 15'(y[element] >>> 6);
-      assign rebuilt[unit][element] = fine[14] ? 8'd0 : fine[13:8] != 6'd0 ? 8'd255 : fine[7:0];
-    end
-  end
+  mde_recon_inverse #(
+    .UNIT (1)
+  ) u_inverse_odd (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .row_pair    (inverse_row_pair),
+    .column_pair (inverse_column_pair),
+    .work        (work_flat),
+    .prediction  (prediction_flat),
+    .row_result  (inverse_row_result[1]),
+    .rebuilt     (rebuilt[1])
+  );
 
   //--------------------------------------------------------------------------
   // Quantizer
@@ -798,12 +670,8 @@ module mde_recon (
   logic dequant_sixteen;
   logic [1:0] dequant_middle;
   logic [1:0] dequant_low;
-  logic [10:0] coefficient [8];
-  logic coefficient_negative [8];
   logic [7:0] coefficient_column;
   logic coefficient_valid;
-  logic [9:0] level_high [8];
-  logic level_negative [8];
   logic [7:0] level_column;
   logic level_valid;
   logic signed [11:0] dequantized [8];
@@ -854,53 +722,19 @@ module mde_recon (
   end
 
   for (genvar element = 0; element < 8; element++) begin : g_quantizer
-    logic signed [11:0] value;
-    logic [9:0] level_next;
-    logic [9:0] magnitude;
-    logic [13:0] major;
-    logic [13:0] middle;
-    logic [13:0] minor;
-    logic minor_negative;
-    logic signed [15:0] scaled;
-    logic signed [13:0] shifted;
-
-    // Keep the coefficient as sign and complement. For a negative value
-    // the complement is |c| - 1, so the quantizer adds one more scale.
-    assign value = 12'(forward_out[0][element] >>> 6);
-
-    always_ff @(posedge clk) begin
-      if (forward_columns_late) begin
-        coefficient[element] <= 11'(value[11] ? ~value : value);
-        coefficient_negative[element] <= value[11];
-      end
-    end
-
-    // Quantize the magnitude
-    assign level_next = 10'((25'(coefficient[element]) * 25'(quant_scale)
-                             + (coefficient_negative[element] ? 25'(quant_scale) : 25'd0) + 25'(quant_round)) >> 15);
-
-    always_ff @(posedge clk) begin
-      if (coefficient_valid) begin
-        level_high[element] <= level_next;
-        level_negative[element] <= coefficient_negative[element];
-      end
-    end
-
-    // Dequantize. The level shifted back left by qp / 6 is the product with
-    // its low qp / 6 bits cleared, so no shifter is needed. Each term of
-    // the scale is negated as its complement plus one.
-    assign magnitude = level_high[element] & level_mask;
-    assign major = dequant_sixteen ? {magnitude, 4'd0} : {1'b0, magnitude, 3'd0};
-    assign middle = dequant_middle == 2'd2 ? {2'd0, magnitude, 2'd0}
-                  : dequant_middle == 2'd1 ? {3'd0, magnitude, 1'b0} : 14'd0;
-    assign minor = dequant_low != 2'd0 ? {4'd0, magnitude} : 14'd0;
-    assign minor_negative = level_negative[element] ^ (dequant_low == 2'd2);
-    assign scaled = $signed({2'b00, major} ^ {16{level_negative[element]}})
-                    + $signed({2'b00, middle} ^ {16{level_negative[element]}})
-                    + $signed({2'b00, minor} ^ {16{minor_negative}})
-                    + 16'sd2 + 16'(level_negative[element]) + 16'(level_negative[element]) + 16'(minor_negative);
-    assign shifted = 14'(scaled >>> 2);
-    assign dequantized[element] = shifted > 14'sd2047 ? 12'sd2047 : shifted < -14'sd2048 ? -12'sd2048 : 12'(shifted);
+    mde_recon_quant u_quant (
+      .clk              (clk),
+      .load_coefficient (forward_columns_late),
+      .coefficient      (12'($signed(forward_out[0][element]) >>> 6)),
+      .load_level       (coefficient_valid),
+      .quant_scale      (quant_scale),
+      .quant_round      (quant_round),
+      .level_mask       (level_mask),
+      .dequant_sixteen  (dequant_sixteen),
+      .dequant_middle   (dequant_middle),
+      .dequant_low      (dequant_low),
+      .dequantized      (dequantized[element])
+    );
   end
 
   //--------------------------------------------------------------------------
@@ -930,8 +764,8 @@ module mde_recon (
       // row while the last inverse columns are written, after that row has
       // been taken, so rows win.
       assign row_value = ({15{skip_write}} & $signed({7'd0, fill_pred[row % 2][8 * column +: 8]}))
-                         | ({15{fill_write}} & 15'(forward_out[row % 2][column] >>> 3))
-                         | ({15{inverse_write}} & 15'(inverse_out[row % 2][column] >>> 3));
+                         | ({15{fill_write}} & 15'($signed(forward_out[row % 2][column]) >>> 3))
+                         | ({15{inverse_write}} & inverse_row_result[row % 2][column]);
       assign column_value = ({15{quant_write}} & 15'(dequantized[row]))
                             | ({15{column_write}} & $signed({7'd0, rebuilt[column % 2][row]}));
       assign value = skip_write || fill_write || inverse_write ? row_value : column_value;
