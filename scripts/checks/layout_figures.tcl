@@ -103,8 +103,11 @@ if {[catch {
     error "LAYOUT_STAGE is $stage, must be floorplan or tree"
   }
   foreach name {LAYOUT_ODB LAYOUT_SDC} {
-    if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
-      error "$name names no file"
+    if {![info exists ::env($name)]} {
+      error "$name is not set"
+    }
+    if {![file isfile $::env($name)]} {
+      error "$::env($name) does not exist"
     }
   }
   set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
@@ -215,7 +218,7 @@ if {[catch {
     set name LAYOUT_SPEF_[string toupper $corner]
     if {[info exists ::env($name)] && $::env($name) ne ""} {
       if {![file isfile $::env($name)]} {
-        error "$name names no file"
+        error "$::env($name) does not exist"
       }
       puts "layout_figures: reading $::env($name) for the $corner corner"
       read_spef -corner $corner $::env($name)
