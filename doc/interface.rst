@@ -472,6 +472,8 @@ Where requests meet
      - Words ``x`` and ``x+1`` are read before macroblock ``x`` starts, and
        word ``x`` is written after its reconstruction. The above-left values
        of macroblock ``x+1`` are held in registers when word ``x`` is read.
+       In frames of three macroblocks or fewer, a read of a word whose write
+       is still pending from a macroblock in flight waits for that write.
    * - Output FIFO push against ``dec_ready``
      - The FIFO holds four decisions. A decision is pushed whole, and the
        rounds stop while the FIFO could not take one more decision beyond

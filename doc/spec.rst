@@ -449,57 +449,81 @@ A lane takes one 4-pixel row of a 4x4 block each cycle. It walks the
 macroblock in two 8-pixel column strips, down the left strip and up the right
 one, and within each row it takes the left 4 pixels and then the right 4, so
 one 8-pixel word of the original store serves two cycles. A patch row is
-broadcast every second cycle, and each lane keeps the nine rows that its
-offsets can reach, so its window stays full at the turn. An inter round takes
-64 cycles plus the window fill. An intra round covers one 8x8 block in 16
-cycles.
+broadcast every second cycle. Each lane keeps six raw patch rows and, for
+each 4-pixel half, three rows already filtered horizontally, which together
+reach every row that offsets of -12 to 11 need. A strip therefore starts with
+six warm-up steps, and the window is full again at the turn. The five intra
+predictions of each step are formed once in ``mde_intra`` and broadcast with
+the patch row, and each lane takes the one of its job's mode.
+
+An inter round takes 76 cycles: two strips of six warm-up steps and 32 steps
+each. It takes 5 more to refill the window when the previous inter round read
+the other patch. An intra round covers one 8x8 block in 16 cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
      - ``LANES``
-     - Rounds, in issue order
+     - Rounds in issue order (cycles)
    * - Foreground
      - 4
-     - c0 step 1 (3 rounds, skip in the last), c1 step 1 (3), intra block 0
-       (2), c0 step 2 (1), intra block 1 (2), c0 step 2 (1), intra block 2
-       (2), c1 step 2 (1), intra block 3 (2), c1 step 2 (1)
+     - c0 step 1 (81, 76, 76, skip in the last), c1 step 1 (81, 76, 76),
+       then intra block ``k`` (16 and 16) before each step 2 round: c0 (81),
+       c0 (76), c1 (81), c1 (76)
    * - Foreground
      - 5
-     - c0 step 1 (2, skip in the last), c1 step 1 (2), intra block 0 (1), c0
-       step 2 (1), intra block 1 (1), c0 step 2 (1), intra block 2 (1), c1
-       step 2 (1), intra block 3 (1), c1 step 2 (1)
+     - c0 step 1 (81, 76, skip in the last), c1 step 1 (81, 76), then intra
+       block ``k`` (16) before each step 2 round: c0 (81), c0 (76), c1 (81),
+       c1 (76)
    * - Background
      - 4
-     - c0 step 1 (3 rounds, skip in the last)
+     - c0 step 1 (81, 76, 76, skip in the last)
    * - Background
      - 5
-     - c0 step 1 (2 rounds, skip in the last)
+     - c0 step 1 (81, 76, skip in the last)
 
-At 4 lanes an intra block takes two rounds, modes 0 to 3 and then mode 4.
-Lanes that have no job in a round are idle. Between intra blocks there is
-always an inter round, which covers the intra loop, so the loop term of the
-stall normally stays low.
+At 4 lanes an intra block takes two rounds, modes 0 to 3 and then mode 4,
+and the second is left out when mode 4 has no neighbors. Lanes that have no
+job in a round are idle. Between intra blocks there is always an inter
+round, which covers the intra loop, so the loop term of the stall normally
+stays low. After the round that holds the skip job, the sequencer may issue
+the next inter round before the skip cost is known, and it discards that
+round's results after an early skip. It never issues an intra round before
+the skip cost is known.
+
+The bench's workload run measures the steady-state interval between
+decisions:
 
 .. list-table::
    :header-rows: 1
 
    * - Class
      - ``LANES``
-     - Cycles per macroblock, measured
+     - Cycles per macroblock
      - Limit
    * - Foreground
      - 4
-     - see the run records
+     - 908
      - 1,000
    * - Background
      - 4
-     - see the run records
+     - 233
+     - 300
+   * - Foreground
+     - 5
+     - 692
+     - 800
+   * - Background
+     - 5
+     - 211
      - 300
 
-The exact cycle counts are measured by the testbench's workload run and
-recorded with the run that made them.
+The figures at 4 lanes come from the sign-off bench run recorded in the
+run records. The figures at 5 lanes come from a simulation of the same
+workload with ``LANES`` set to 5, which is not part of the sign-off
+configuration. A background macroblock at 5 lanes is paced by the release
+and refill of its patch bank rather than by its rounds.
 
 Intra loop
 ----------
@@ -574,7 +598,8 @@ A patch burst and a macroblock burst belong together when their tags are
 equal. Before a macroblock starts, the sequencer compares the tags of the
 oldest complete patch burst and the oldest complete macroblock. If they
 differ, the burst whose tag is behind (by the signed 4-bit difference) is
-discarded and the comparison is repeated. In normal traffic the tags always
+discarded and the comparison is repeated. At a difference of exactly 8 the
+macroblock burst is taken as the one behind. In normal traffic the tags always
 match. After a core reset that cut one stream later than the other, this
 discards whole bursts from the stream that is behind until both agree.
 
