@@ -41,20 +41,18 @@ module mde_recon (
   localparam logic [2:0] MODE_DOWN_LEFT = 3'd3;
   localparam logic [2:0] MODE_DOWN_RIGHT = 3'd4;
 
-  // Work array schedule, in cycles from the first forward column read.
-  // The quantizer writes column 7 at cycle 12, the inverse rows end at 17
-  // and the inverse columns at 22. The first output row is taken at cycle
-  // 21, with its last two pixels straight from the inverse units.
+  // Work array schedule in cycles from the first forward column read. The
+  // first output row is taken at cycle 21, its last two pixels straight
+  // from the inverse units.
   localparam logic [4:0] INVERSE_ROWS_START = 5'd12;
   localparam logic [4:0] INVERSE_COLUMNS_START = 5'd17;
   localparam logic [4:0] OUTPUT_START = 5'd21;
   localparam logic [4:0] OUTPUT_LAST = 5'd28;
   localparam logic [4:0] WORK_IDLE = 5'd31;
 
-  // Earliest points at which the next block may fill the array. Array row
-  // r is read out at cycle 21 + r. Intra pair p is written 4 + p cycles
-  // after the pairs start, and a patch row at least 6 cycles after its
-  // request register is set.
+  // Row r of the array is read out at cycle 21 + r, and the next block may
+  // write it only after that. Intra pair p lands 4 + p cycles after the
+  // pairs start, and a patch row at least 6 cycles after its request.
   localparam logic [4:0] INTRA_START = 5'd22;
   localparam logic [4:0] REQUEST_START = 5'd12;
 
@@ -66,8 +64,7 @@ module mde_recon (
 
   assign job_accept = job_valid && job_ready;
 
-  //--------------------------------------------------------------------------
-  // Original pixels
+  // Store the original pixels
 
   logic [63:0] original [8];
   logic [63:0] original_copy [8];
@@ -90,8 +87,7 @@ module mde_recon (
     end
   end
 
-  //--------------------------------------------------------------------------
-  // Job registers
+  // Latch the job
 
   logic [1:0] fill_kind;
   logic [1:0] fill_block;
@@ -153,8 +149,7 @@ module mde_recon (
     end
   end
 
-  //--------------------------------------------------------------------------
-  // Intra prediction
+  // Predict intra blocks
 
   logic [7:0] above [16];
   logic [7:0] left [8];
@@ -206,9 +201,9 @@ module mde_recon (
     end
   end
 
-  // Load the edge in scan order. Down-left and vertical take A[0..15] with
-  // A[15] repeated. Horizontal and down-right take A[7..0], Q, L[0..7], so
-  // that a shift by two pixels moves both predictions down two rows.
+  // Load the edge so that a shift by two pixels moves the prediction down
+  // two rows. Vertical and down-left take A[0..15] with A[15] repeated,
+  // horizontal and down-right take A[7..0], Q and L[0..7].
   for (genvar index = 0; index < 17; index++) begin : g_source
     logic [7:0] straight;
     logic [7:0] turned;
@@ -269,8 +264,7 @@ module mde_recon (
     end
   end
 
-  //--------------------------------------------------------------------------
-  // Patch requests
+  // Request patch rows
 
   logic [3:0] request_next;
   logic [1:0] outstanding;
@@ -320,8 +314,7 @@ module mde_recon (
     end
   end
 
-  //--------------------------------------------------------------------------
-  // Interpolation
+  // Interpolate inter blocks
 
   // Apply the vertical taps of one fraction to four filtered rows
   function automatic logic signed [16:0] vertical_taps(input logic [1:0] fraction, input logic signed [12:0] h0,
@@ -356,8 +349,8 @@ module mde_recon (
   logic [2:0] vertical_row;
   logic [63:0] inter_row;
 
-  // Keep the 11 columns that the taps of this block reach, as centre
-  // pixels and steps between neighbours, since three outputs share a step
+  // Keep the 11 columns that the taps reach, as centre pixels and the steps
+  // between neighbours that three outputs share
   assign patch_span = 88'(patch_rsp_pix >> {fill_column, 3'd0});
 
   always_ff @(posedge clk) begin
@@ -442,8 +435,7 @@ module mde_recon (
     end
   end
 
-  //--------------------------------------------------------------------------
-  // Fill register
+  // Hold two predicted rows
 
   logic [63:0] fill_pred [2];
   logic [7:0] fill_row_select [2];
@@ -477,8 +469,7 @@ module mde_recon (
     assign fill_transform[slot] = fill_valid[slot] && fill_kind != KIND_SKIP;
   end
 
-  //--------------------------------------------------------------------------
-  // Prediction store
+  // Keep the prediction for the inverse columns
 
   logic [63:0] prediction [8];
 
@@ -490,8 +481,7 @@ module mde_recon (
     end
   end
 
-  //--------------------------------------------------------------------------
-  // Work array and its schedule
+  // Schedule the work array
 
   logic signed [14:0] work [8][8];
   logic forward_columns;
@@ -556,8 +546,7 @@ module mde_recon (
     output_index <= output_next;
   end
 
-  //--------------------------------------------------------------------------
-  // Transform units
+  // Run the transform units
 
   logic [511:0] original_flat;
   logic [511:0] prediction_flat;
@@ -661,8 +650,7 @@ module mde_recon (
     .rebuilt     (rebuilt[1])
   );
 
-  //--------------------------------------------------------------------------
-  // Quantizer
+  // Quantize the forward columns
 
   logic [13:0] quant_scale;
   logic [22:0] quant_round;
@@ -737,8 +725,7 @@ module mde_recon (
     );
   end
 
-  //--------------------------------------------------------------------------
-  // Work array writes
+  // Write the work array
 
   for (genvar row = 0; row < 8; row++) begin : g_work_row
     logic skip_write;
@@ -760,9 +747,8 @@ module mde_recon (
       assign column_write = inverse_columns_stage && inverse_stage_pair[column / 2];
 
       // Writes of one kind never meet, so each kind is merged without
-      // priority. A row of the next block may land on the first output
-      // row while the last inverse columns are written, after that row has
-      // been taken, so rows win.
+      // priority. Rows win, because a row of the next block may land on the
+      // first output row as the last inverse columns are written.
       assign row_value = ({15{skip_write}} & $signed({7'd0, fill_pred[row % 2][8 * column +: 8]}))
                          | ({15{fill_write}} & 15'($signed(forward_out[row % 2][column]) >>> 3))
                          | ({15{inverse_write}} & inverse_row_result[row % 2][column]);
@@ -778,8 +764,7 @@ module mde_recon (
     end
   end
 
-  //--------------------------------------------------------------------------
-  // Work block sequence
+  // Start the next block
 
   logic [1:0] work_block;
   logic fill_last_transform;
@@ -795,8 +780,7 @@ module mde_recon (
     end
   end
 
-  //--------------------------------------------------------------------------
-  // Output rows
+  // Send the rows
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
