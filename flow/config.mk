@@ -42,6 +42,9 @@ export POST_SYNTH_TCL = $(MDE_ROOT)/flow/synth_checks.tcl
 export MDE_START_UTILIZATION = 54
 export MDE_OUTLINE = $(WORK_HOME)/outline.mk
 -include $(MDE_OUTLINE)
+# Drop the synthesis buffers at the floorplan, which also skips the flow's repair there.
+# That repair has no placement to go on and spends its time on threshold swaps that raise the SLVT share.
+export REMOVE_ABC_BUFFERS = 1
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(MDE_ROOT)/flow/pdn.tcl

@@ -74,6 +74,10 @@ def outline(synth_db, outline_file):
         if master.isBlock():
             macro_area += area_um2(block, master)
             continue
+
+        # Leave out the synthesis buffers, which the flow removes at the floorplan
+        if master.getName().startswith("BUF"):
+            continue
         cell_area += area_um2(block, master)
         match = re.match(r"DFFHQNx([123])_ASAP7_75t_(\w+)$", master.getName())
         if match:
@@ -208,7 +212,7 @@ def macros(floorplan_db, macro_db):
     rowabove = find_macro(block, "fakeram_256x128")
     nbr = find_macro(block, "fakeram_256x64")
 
-    # Split the core into lane columns and the hub
+    # Size the lane columns, which leave the hub in the middle
     areas = lane_areas(block)
     lanes = sorted(areas)
     utilization = float(setting("MDE_START_UTILIZATION")) / 100.0
@@ -221,7 +225,7 @@ def macros(floorplan_db, macro_db):
     print(f"macros: {len(lanes)} lanes, columns {microns(block, column):.2f} um wide, "
           f"hub from {microns(block, hub_west):.2f} to {microns(block, hub_east):.2f} um")
 
-    # Reference banks, flush north, pin edges facing the channel
+    # Place the reference banks flush north, pin edges facing the channel
     half_channel = dbu(block, CHANNEL / 2)
     bank_width = ref0.getMaster().getWidth()
     bank_height = ref0.getMaster().getHeight()
@@ -231,11 +235,11 @@ def macros(floorplan_db, macro_db):
         if pin_side(bank) != side:
             sys.exit(f"floorplan: {bank.getName()} has its pins on the {pin_side(bank)} side")
 
-    # Original store beside the east bank, pins facing the hub
+    # Place the original store beside the east bank, pins facing the hub
     orig_x = ref1.getBBox().xMax() + dbu(block, HALO)
     place(block, orig, orig_x, core.yMax() - orig.getMaster().getHeight(), "MY")
 
-    # Row-above store turned on its side, flush south, pins facing north
+    # Turn the row-above store on its side, flush south, pins facing north
     for orientation in ("R270", "R90", "MXR90", "MYR90"):
         place(block, rowabove, hub_west, core.yMin(), orientation)
         if pin_side(rowabove) == "north":
@@ -243,7 +247,7 @@ def macros(floorplan_db, macro_db):
     else:
         sys.exit("floorplan: no orientation puts the row-above store's pins north")
 
-    # Neighbor store at the hub's east edge, flush south, pins facing the hub
+    # Place the neighbor store at the hub's east edge, flush south, pins facing the hub
     place(block, nbr, hub_east - nbr.getMaster().getWidth(), core.yMin(), "R0")
 
     # Fix the memories and give them halos
@@ -292,27 +296,27 @@ def pins(pdn_db, floorplan_db):
     nbr = find_macro(block, "fakeram_256x64").getBBox()
     clearance = dbu(block, 2 * HALO)
 
-    # North, over the banks and clear of their pin edges and the channel
+    # Put the reference port over the banks, clear of their pin edges and the channel
     data_width = len(ports(r"ref_data\[\d+\]"))
     constrain(bus("ref_data", 0, data_width // 2 - 1), "top", ref0.xMin(), ref0.xMax() - clearance)
     constrain(bus("ref_data", data_width // 2, data_width - 1) + ports(r"ref_(valid|first|ready|tag\[\d+\])"),
               "top", ref1.xMin() + clearance, ref1.xMax())
 
-    # North, the clock and reset beside the original store, then the macroblock port
+    # Put the clock and reset beside the original store, then the macroblock port
     clock_start = orig.xMax() + clearance
     constrain(["core_clk", "core_rst_n"], "top", clock_start, clock_start + dbu(block, 2.0))
     mb_ports = ports(r"mb_\w+(\[\d+\])?")
     constrain(mb_ports, "top", clock_start + dbu(block, 4.0), clock_start + dbu(block, 4.0 + 0.4 * len(mb_ports)))
 
-    # South, between the row-above and neighbor stores over the output unit
+    # Put the decision port south, between the row-above and neighbor stores
     constrain(ports(r"dec_\w+(\[\d+\])?"), "bottom", rowabove.xMax() + clearance, nbr.xMin() - clearance)
 
-    # West, the register ring and scan
+    # Put the register ring and scan ports west
     west = ports(r"ring_\w+") + ports(r"cfg_\w+") + ports(r"scan_\w+(\[\d+\])?")
     design.evalTclString(f"set_io_pin_constraint -region left:* -pin_names {{{' '.join(west)}}}")
     print(f"pins: {len(west)} on the left edge")
 
-    # Place on the platform's pin layers, avoiding the grid
+    # Place the pins on the platform's pin layers, clear of the grid
     design.evalTclString("place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks")
     unplaced = [bterm.getName() for bterm in block.getBTerms()
                 if bterm.getFirstPinPlacementStatus() in ("NONE", "UNPLACED")]
