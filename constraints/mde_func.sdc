@@ -67,19 +67,23 @@ set_output_delay {*}$ring_outside -max 5000 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[8]}]
 
 # Resets
-# core_rst_n is asserted asynchronously and released through its own synchronizer, so it has no clock. Bound it to 943 ps, the functional core_clk period, and drop the hold check because the synchronizer takes care of the release.
+# core_rst_n is asserted asynchronously and released through its own synchronizer, so it has no clock. Bound it to 943 ps, the functional core_clk period.
 set_max_delay 943 -ignore_clock_latency -from [get_ports core_rst_n]
+# Drop its hold check, because the synchronizer takes care of the release.
 set_false_path -hold -from [get_ports core_rst_n]
 # ring_rst_n is handled the same way on ring_clk, so it is bounded to one ring_clk period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
+# Drop its hold check for the same reason.
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Ring to core crossing
-# The holding register (ring_clk) stays stable while its request is high, and core_clk copies it only after the request has passed a two-stage synchronizer, which takes at least two core_clk edges. Bound these paths to 943 ps, one functional core_clk period, so the data settles a cycle before the copy, and drop hold because no launch and capture edges are paired.
+# The holding register (ring_clk) stays stable while its request is high, and core_clk copies it only after the request has passed a two-stage synchronizer, which takes at least two core_clk edges. Bound these paths to 943 ps, one functional core_clk period, so the data settles a cycle before the copy.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Drop hold on the crossing, because no launch and capture edges are paired.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # Core to ring crossing
-# The acknowledge returns through a two-stage synchronizer on ring_clk. The same 943 ps bound keeps its latency well inside one ring_clk period of 10 ns, and hold is dropped for the same reason.
+# The acknowledge returns through a two-stage synchronizer on ring_clk. The same 943 ps bound keeps its latency well inside one ring_clk period of 10 ns.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Drop hold on the crossing for the same reason as above.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
