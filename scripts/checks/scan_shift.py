@@ -227,7 +227,7 @@ def main():
 
     # Read the samples
     outputs = {chain.index: [] for chain in chains}
-    probed = [[] for _ in probes]
+    probed = []
     done = False
     unread = []
     for line in simulated.stdout.splitlines():
@@ -238,8 +238,7 @@ def main():
                 continue
             for chain in chains:
                 outputs[chain.index].append(out[len(chains) - 1 - chain.index])
-            for number in range(len(probes)):
-                probed[number].append(values[len(probes) - 1 - number])
+            probed.append(values[::-1])
         elif line == "scan_shift: done":
             done = True
         elif not (line.startswith("scan_shift: shifting") or "$finish called" in line or not line.strip()):
@@ -256,7 +255,9 @@ def main():
         output = outputs[chain.index]
         broken = None
         for number, (owner, position, name, polarity) in enumerate(probes):
-            if owner is chain and broken is None and not follows(probed[number], inputs[chain.index], position, polarity):
+            if owner is not chain or broken is not None:
+                continue
+            if not follows([values[number] for values in probed], inputs[chain.index], position, polarity):
                 broken = (position, name)
         if follows(output, inputs[chain.index], chain.length, inversion):
             if broken is None:
