@@ -560,7 +560,7 @@ module mde_recon (
   logic inverse_columns_stage;
   logic [3:0] inverse_stage_pair;
   logic [7:0][14:0] inverse_row_result [2];
-  logic [7:0][7:0] rebuilt [2];
+  logic [7:0][14:0] inverse_column_result [2];
 
   for (genvar row = 0; row < 8; row++) begin : g_flat
     assign original_flat[64 * row +: 64] = original_copy[row];
@@ -633,8 +633,8 @@ module mde_recon (
     .column_pair (inverse_column_pair),
     .work        (work_flat),
     .prediction  (prediction_flat),
-    .row_result  (inverse_row_result[0]),
-    .rebuilt     (rebuilt[0])
+    .row_result    (inverse_row_result[0]),
+    .column_result (inverse_column_result[0])
   );
 
   mde_recon_inverse #(
@@ -646,8 +646,8 @@ module mde_recon (
     .column_pair (inverse_column_pair),
     .work        (work_flat),
     .prediction  (prediction_flat),
-    .row_result  (inverse_row_result[1]),
-    .rebuilt     (rebuilt[1])
+    .row_result    (inverse_row_result[1]),
+    .column_result (inverse_column_result[1])
   );
 
   // Quantize the forward columns
@@ -753,7 +753,7 @@ module mde_recon (
                          | ({15{fill_write}} & 15'($signed(forward_out[row % 2][column]) >>> 3))
                          | ({15{inverse_write}} & inverse_row_result[row % 2][column]);
       assign column_value = ({15{quant_write}} & 15'(dequantized[row]))
-                            | ({15{column_write}} & $signed({7'd0, rebuilt[column % 2][row]}));
+                            | ({15{column_write}} & inverse_column_result[column % 2][row]);
       assign value = skip_write || fill_write || inverse_write ? row_value : column_value;
 
       always_ff @(posedge clk) begin
@@ -792,24 +792,30 @@ module mde_recon (
     end
   end
 
+  // Clip a reconstructed pixel, which the array keeps unclipped so that
+  // the inverse columns write it a few gates earlier
+  function automatic logic [7:0] clip_pixel(input logic [14:0] value);
+    return value[14] ? 8'd0 : value[13:8] != 6'd0 ? 8'd255 : value[7:0];
+  endfunction
+
   // Take the first row's last two pixels from the inverse units, which
   // write them into the array in the same cycle
   for (genvar column = 0; column < 8; column++) begin : g_output
-    logic [7:0] pixel;
+    logic [14:0] value;
 
     always_comb begin
-      pixel = '0;
+      value = '0;
       for (int row = 0; row < 8; row++) begin
-        pixel = pixel | ({8{output_row[row]}} & work[row][column][7:0]);
+        value = value | ({15{output_row[row]}} & work[row][column]);
       end
     end
 
     always_ff @(posedge clk) begin
       if (output_read) begin
         if (column >= 6 && output_bypass) begin
-          rec_pix[8 * column +: 8] <= rebuilt[column % 2][0];
+          rec_pix[8 * column +: 8] <= clip_pixel(inverse_column_result[column % 2][0]);
         end else begin
-          rec_pix[8 * column +: 8] <= pixel;
+          rec_pix[8 * column +: 8] <= clip_pixel(value);
         end
       end
     end

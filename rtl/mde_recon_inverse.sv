@@ -10,7 +10,7 @@ module mde_recon_inverse #(
   input  logic [959:0]           work,
   input  logic [511:0]           prediction,
   output logic [7:0][14:0]       row_result,
-  output logic [7:0][7:0]        rebuilt
+  output logic [7:0][14:0]       column_result
 );
 
   logic signed [14:0] x [8];
@@ -95,13 +95,10 @@ module mde_recon_inverse #(
   assign y[3] = 21'(even[0]) - 21'(even[2]) + 21'sd2 * 21'(odd[6]) - 21'sd3 * 21'(odd[7]) + bias[3];
   assign y[4] = 21'(even[0]) - 21'(even[2]) - 21'sd2 * 21'(odd[6]) + 21'sd3 * 21'(odd[7]) + bias[4];
 
-  // Scale the rows, and clip the rebuilt pixels of the columns
+  // Scale the results of both passes
   for (genvar element = 0; element < 8; element++) begin : g_result
-    logic signed [14:0] fine;
-
     assign row_result[element] = 15'(y[element] >>> 3);
-    assign fine = 15'(y[element] >>> 6);
-    assign rebuilt[element] = fine[14] ? 8'd0 : fine[13:8] != 6'd0 ? 8'd255 : fine[7:0];
+    assign column_result[element] = 15'(y[element] >>> 6);
   end
 
 endmodule
