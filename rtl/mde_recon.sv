@@ -240,7 +240,8 @@ module mde_recon (
 
   // Filter the edge
   for (genvar index = 0; index < 9; index++) begin : g_filtered
-    assign filtered[index] = 8'((10'(source[index]) + 10'({source[index + 1], 1'b0}) + 10'(source[index + 2]) + 10'd2) >> 2);
+    assign filtered[index] = 8'((10'(source[index]) + 10'({source[index + 1], 1'b0}) + 10'(source[index + 2])
+                                 + 10'd2) >> 2);
   end
 
   // Predict two rows
@@ -329,11 +330,13 @@ module mde_recon (
 
     upper = fraction == 2'd2 ? 17'(h1) <<< 2 : fraction == 2'd3 ? 17'(h1) <<< 1 : 17'(h1) <<< 3;
     upper_fix = fraction == 2'd1 ? ~17'(h1) : fraction[1] ? 17'(h1) : 17'sd0;
-    lower = fraction == 2'd1 ? 17'(h2) <<< 1 : fraction == 2'd2 ? 17'(h2) <<< 2 : fraction == 2'd3 ? 17'(h2) <<< 3 : 17'sd0;
+    lower = fraction == 2'd1 ? 17'(h2) <<< 1 : fraction == 2'd2 ? 17'(h2) <<< 2
+          : fraction == 2'd3 ? 17'(h2) <<< 3 : 17'sd0;
     lower_fix = fraction == 2'd3 ? ~17'(h2) : fraction != 2'd0 ? 17'(h2) : 17'sd0;
     outer_top = fraction != 2'd0 ? 17'(h0) : 17'sd0;
     outer_bottom = fraction != 2'd0 ? 17'(h3) : 17'sd0;
-    return upper + upper_fix + 17'(fraction == 2'd1) + lower + lower_fix + 17'(fraction == 2'd3) - outer_top - outer_bottom;
+    return upper + upper_fix + 17'(fraction == 2'd1) + lower + lower_fix + 17'(fraction == 2'd3)
+           - outer_top - outer_bottom;
   endfunction
 
   logic [87:0] patch_span;
