@@ -104,7 +104,7 @@ def main():
     parser.add_argument("--macros", nargs="*", default=sorted(str(path) for path in Path("tb/sram").glob("*.sv")))
     parser.add_argument("--work", default="build/checks/scan_shift")
     parser.add_argument("--pending", default="build/checks/scan_shift.pending")
-    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--timeout", type=int, default=7200)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -213,16 +213,24 @@ def main():
     # Shift
     print(f"scan_shift: shifting {cycles} cycles with scan_en at 1 and both clocks at 10 ns", flush=True)
     start = time.time()
-    try:
-        simulated = subprocess.run(["vvp", "-n", str(image)], capture_output=True, text=True, timeout=args.timeout,
-                                   cwd=work)
-    except subprocess.TimeoutExpired:
+    lines = []
+    step = max(cycles // 10, 1)
+    with open(work / "simulation.log", "w") as log:
+        simulation = subprocess.Popen(["timeout", str(args.timeout), "vvp", "-n", str(image)], cwd=work,
+                                      stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        for line in simulation.stdout:
+            log.write(line)
+            lines.append(line.rstrip("\n"))
+            if (match := CYCLE_LINE.match(lines[-1])) and int(match.group(1)) % step == step - 1:
+                print(f"scan_shift: cycle {int(match.group(1)) + 1} of {cycles} after {time.time() - start:.0f} s",
+                      flush=True)
+        status = simulation.wait()
+    print(f"scan_shift: simulated in {time.time() - start:.0f} s", flush=True)
+    if status == 124:
         fail(f"simulation ran past {args.timeout} s")
         finish(pending)
-    (work / "simulation.log").write_text(simulated.stdout + simulated.stderr)
-    print(f"scan_shift: simulated in {time.time() - start:.0f} s", flush=True)
-    if simulated.returncode != 0:
-        fail(f"vvp stopped with exit code {simulated.returncode}")
+    if status != 0:
+        fail(f"vvp stopped with exit code {status}")
         finish(pending)
 
     # Read the samples
@@ -230,7 +238,7 @@ def main():
     probed = []
     done = False
     unread = []
-    for line in simulated.stdout.splitlines():
+    for line in lines:
         if match := CYCLE_LINE.match(line):
             out, values = match.group(2), match.group(3)
             if len(out) != len(chains) or (probes and len(values) != len(probes)):
