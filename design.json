@@ -15,6 +15,9 @@
     "rtl/mde_origbuf.sv",
     "rtl/mde_lane.sv",
     "rtl/mde_intra.sv",
+    "rtl/mde_recon_forward.sv",
+    "rtl/mde_recon_inverse.sv",
+    "rtl/mde_recon_quant.sv",
     "rtl/mde_recon.sv",
     "rtl/mde_cost.sv",
     "rtl/mde_out.sv",
@@ -23,12 +26,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "ring_clk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mde_tb",
@@ -40,7 +59,9 @@
       "tb/sram/fakeram_256x64.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 10,
     "plusargs": [
       "+test=workload",
@@ -57,9 +78,22 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/mde_model.py",
-  "macros": ["fakeram7_64x256", "fakeram7_128x64", "fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_128x64",
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mde_func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/mde_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
