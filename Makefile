@@ -2,8 +2,9 @@
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
+PLACED_ODB = build/flow/results/asap7/mde/base/3_place.odb
 
-.PHONY: all model model-test ci bench signoff early check-floorplan clean
+.PHONY: all model model-test bench function ci early signoff signoff-checks count clean
 
 all: model
 
@@ -14,11 +15,33 @@ model: model-test
 model-test:
 	$(PYTHON) model/test_model.py
 
-# Function checks on the RTL
+# Lock, design and testbench on the RTL
 bench:
 	$(SIGNOFF) run signoff/mde.toml --only lock,design,bench --out build/signoff-bench
 
+# Function checks that CI runs, mutants included
+function:
+	$(SIGNOFF) run signoff/mde.toml --only lock,design,bench,mutants --out build/signoff-function
+
+# Constraints and taps on the placed database
+early: place
+	$(SIGNOFF) run signoff/mde.toml --early $(PLACED_ODB)
+
+# Cell count at each lane count
+count:
+	scripts/count_cells.sh 4
+	scripts/count_cells.sh 5
+
+# Continuous integration
+ci: model-test function place early floorplan-check floorplan-check-bad check-bad-inputs
+
+# Whole sign-off run and the project's own checks
+signoff: final
+	-$(SIGNOFF) run signoff/mde.toml --out build/signoff-full
+	$(MAKE) checks
+
 -include flow/flow.mk
+include scripts/checks.mk
 
 clean:
 	rm -rf build/*

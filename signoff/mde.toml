@@ -19,6 +19,75 @@ sdc = ["constraints/mde_func.sdc"]
 name = "shift"
 sdc = ["constraints/mde_shift.sdc"]
 
+# Port budgets that the specification leaves to the implementation.
+# Functional scan ports carry half of the core period (ring chain: the ring budget).
+[[timing.port]]
+name = "scan_in[8]"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out[8]"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.471]
+output_ns = [0.0, 0.471]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# Shift at 100 MHz: half of the period at the scan ports, the functional budgets elsewhere
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "ref_*"
+modes = ["shift"]
+input_ns = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "mb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+input_ns = [0.0, 0.424]
+output_ns = [0.0, 0.424]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# Asynchronous resets, bounded by set_max_delay
+[[timing.port]]
+name = "*_rst_n"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_L"
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/sram/fakeram7_64x256.sv"]
