@@ -1,0 +1,41 @@
+Runs
+====
+
+One row a run that decided something. Slack is at the slow corner in
+``func``, in ps, from placement estimates unless the stage says otherwise.
+Area is standard-cell area after synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 16 9 11 8 9 8 12 20
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - ``39fa2bc``
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13,028 (4 lanes), 14,813 (5 lanes)
+     - ``r01_first_synthesis.rst``
+   * - r02
+     - ``a9c5f46``
+     - detailed placement
+     - -355.7
+     - -350,737
+     - not timed
+     - not routed
+     - not routed
+     - 21,308
+     - ``r02_trial_placement.rst``
