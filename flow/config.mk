@@ -27,9 +27,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(MDE_ROOT)/flow/rc.tcl
 export NUM_CORES ?= 8
 
+# Skip the flow's metric reports, which take minutes a stage at this size. The hooks report slack and run the checks.
+export SKIP_REPORT_METRICS = 1
+
 # Synthesis
 # The stock adder map and Yosys's own ABC pass give slower arithmetic at this period, so both are left out.
 export SYNTH_HDL_FRONTEND = slang
+
+# Keep every module, so that synthesis never merges the per-lane copies of the broadcast and stall registers
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
@@ -58,6 +63,8 @@ export POST_GLOBAL_PLACE_TCL = $(MDE_ROOT)/flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(MDE_ROOT)/flow/place_checks.tcl
 
 # Clock tree
+# Repair runs in POST_CTS_TCL, after the constraints are read again against the built tree.
+# The hold margin (ps) leaves room for what flat timing at the top adds to the block's own hold.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 export PRE_CTS_TCL = $(MDE_ROOT)/flow/cts_pre.tcl

@@ -27,3 +27,16 @@ foreach corner {slow fast} {
   puts "Corner $corner: setup WNS [format %.1f [worst_slack -max -corner $corner]] ps, TNS [format %.0f [total_negative_slack -max -corner $corner]] ps, hold WNS [format %.1f [worst_slack -min -corner $corner]] ps"
 }
 report_checks -corner slow -path_delay max -group_path_count 10 -format end
+
+# Report the SLVT share of the standard cells
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isEndCap] || [string match TAPCELL* [$master getName]]} continue
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+puts [format "SLVT cells: %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]

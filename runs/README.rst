@@ -27,7 +27,7 @@ Area is standard-cell area after synthesis.
      - n/a
      - n/a
      - n/a
-     - 13,028 (4 lanes), 14,813 (5 lanes)
+     - 13,036 (4 lanes), 14,821 (5 lanes)
      - ``r01_first_synthesis.rst``
    * - r02
      - ``a9c5f46``
