@@ -70,6 +70,17 @@ module mde_intra
     return 8'(sum >> 2);
   endfunction
 
+  // Place the right pixel of a reconstructed row in an edge column. The
+  // byte is merged under a mask, because a slice at a variable offset turns
+  // into a part-select at a negative offset in the Yosys netlist, and a
+  // simulation of that netlist in Verilator reads it at offset zero.
+  function automatic logic [63:0] with_edge_pixel(input logic [63:0] column, input logic [2:0] row,
+                                                  input logic [7:0] pixel);
+    logic [63:0] mask;
+    mask = 64'hff << {row, 3'd0};
+    return (column & ~mask) | ({8{pixel}} & mask);
+  endfunction
+
   // Stores
   logic         row_ce;
   logic         row_we;
@@ -261,13 +272,13 @@ module mde_intra
     if (rec_valid) begin
       case (rec_block)
         2'd0: begin
-          block0_right[8*rec_row +: 8] <= rec_pix[63:56];
+          block0_right <= with_edge_pixel(block0_right, rec_row, rec_pix[63:56]);
           if (rec_row == 3'd7) begin
             block0_bottom <= rec_pix;
           end
         end
         2'd1: begin
-          left_column[8*rec_row +: 8] <= rec_pix[63:56];
+          left_column[63:0] <= with_edge_pixel(left_column[63:0], rec_row, rec_pix[63:56]);
           if (rec_row == 3'd7) begin
             block1_bottom <= rec_pix;
             if (out_intra) begin
@@ -276,13 +287,13 @@ module mde_intra
           end
         end
         2'd2: begin
-          block2_right[8*rec_row +: 8] <= rec_pix[63:56];
+          block2_right <= with_edge_pixel(block2_right, rec_row, rec_pix[63:56]);
           if (rec_row == 3'd7) begin
             bottom_row[63:0] <= rec_pix;
           end
         end
         default: begin
-          left_column[64 + 8*rec_row +: 8] <= rec_pix[63:56];
+          left_column[127:64] <= with_edge_pixel(left_column[127:64], rec_row, rec_pix[63:56]);
           if (rec_row == 3'd7) begin
             bottom_row[127:64] <= rec_pix;
           end
