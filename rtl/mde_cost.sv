@@ -39,11 +39,6 @@ module mde_cost
 
   localparam int FIFO_DEPTH = 4;
 
-  // Saturate a sum to the cost width
-  function automatic logic [COST_BITS-1:0] saturate(input logic [COST_BITS+2:0] value);
-    return (value > (COST_BITS+3)'(COST_MAX)) ? COST_MAX : value[COST_BITS-1:0];
-  endfunction
-
   // Length of the signed Exp-Golomb code of a vector difference
   function automatic logic [4:0] se_bits(input logic signed [12:0] value);
     logic [12:0] magnitude;
@@ -429,8 +424,7 @@ module mde_cost
     end
   end
 
-  // Job stage 2: costs. The 16x16 cost saturates once, which equals
-  // saturating each sum because every term is positive.
+  // Job stage 2: costs
   job_meta_t   j2_meta;
   logic [19:0] j2_part [9];
   logic [19:0] j2_cost16;
@@ -444,11 +438,11 @@ module mde_cost
       j2_meta <= jr_meta;
     end
     for (int p = 0; p < 9; p++) begin
-      j2_part[p] <= saturate(23'(jr_part[p]) + 23'(jr_rate));
+      j2_part[p] <= jr_part[p] + 20'(jr_rate);
     end
-    j2_cost16 <= saturate(23'(jr_part[0]) + 23'(jr_rate) + 23'(rate3));
-    j2_skip   <= saturate(23'(jr_part[0]) + 23'(rate1));
-    j2_intra  <= saturate(23'(jr_part[0]) + 23'(jr_mode_rate));
+    j2_cost16 <= jr_part[0] + 20'(jr_rate) + rate3;
+    j2_skip   <= jr_part[0] + rate1;
+    j2_intra  <= jr_part[0] + jr_mode_rate;
   end
 
   // Job stage 3: keep the best of every part, first step and block
@@ -542,7 +536,7 @@ module mde_cost
         block_set <= 1'b0;
       end
       if (choice_q) begin
-        intra_sum <= saturate(23'(intra_sum) + 23'(block_cost));
+        intra_sum <= intra_sum + block_cost;
       end
     end
     for (int p = 0; p < 9; p++) begin
@@ -593,7 +587,7 @@ module mde_cost
   } decide_state_t;
 
   decide_state_t        decide_state;
-  logic [20:0]          pair_sum [4];
+  logic [COST_BITS-1:0] pair_sum [4];
   logic [COST_BITS-1:0] partition_cost [4];
   logic [1:0]           partition;
   logic [COST_BITS-1:0] inter_cost;
@@ -654,17 +648,17 @@ module mde_cost
       endcase
     end
     if (decide_state == DECIDE_PAIR) begin
-      pair_sum[0] <= 21'(part_cost[1]) + 21'(part_cost[2]);
-      pair_sum[1] <= 21'(part_cost[3]) + 21'(part_cost[4]);
-      pair_sum[2] <= 21'(part_cost[5]) + 21'(part_cost[6]);
-      pair_sum[3] <= 21'(part_cost[7]) + 21'(part_cost[8]);
+      pair_sum[0] <= part_cost[1] + part_cost[2];
+      pair_sum[1] <= part_cost[3] + part_cost[4];
+      pair_sum[2] <= part_cost[5] + part_cost[6];
+      pair_sum[3] <= part_cost[7] + part_cost[8];
     end
     if (decide_state == DECIDE_SUM) begin
-      partition_cost[0] <= saturate(23'(part_cost[0]) + 23'(rate3));
-      partition_cost[1] <= saturate(23'(pair_sum[0]) + 23'(rate5));
-      partition_cost[2] <= saturate(23'(pair_sum[1]) + 23'(rate5));
-      partition_cost[3] <= saturate(23'(pair_sum[2]) + 23'(pair_sum[3]) + 23'(rate7));
-      intra_cost        <= intra_ran ? saturate(23'(intra_sum) + 23'(rate5)) : COST_MAX;
+      partition_cost[0] <= part_cost[0] + rate3;
+      partition_cost[1] <= pair_sum[0] + rate5;
+      partition_cost[2] <= pair_sum[1] + rate5;
+      partition_cost[3] <= pair_sum[2] + pair_sum[3] + rate7;
+      intra_cost        <= intra_ran ? intra_sum + rate5 : COST_MAX;
       skip_final        <= skip_tested ? skip_cost : COST_MAX;
     end
     if (decide_state == DECIDE_PARTITION) begin
