@@ -60,7 +60,8 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish
 
 # Checks of the placed design against the floorplan and scan targets
-floorplan-check: $(FLOW_RESULTS)/3_place.odb
+# The check reads what the last run left and rebuilds nothing. A missing database fails it.
+floorplan-check:
 	$(FLOW_PYTHON) scripts/check_floorplan.py --settings flow/config.mk \
 		--floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_RESULTS)/3_place.odb \
 		--chains $(FLOW_WORK)/scan_chains.txt
