@@ -267,7 +267,7 @@ def macros(floorplan_db, macro_db):
     print(f"macros: written to {macro_db}")
 
 
-def pins(pdn_db, floorplan_db):
+def pins(pdn_db, floorplan_db, order_file):
     design = load(pdn_db)
     block = design.getBlock()
     die = block.getDieArea()
@@ -329,12 +329,38 @@ def pins(pdn_db, floorplan_db):
     design.writeDb(str(floorplan_db))
     print(f"pins: {len(block.getBTerms())} placed, written to {floorplan_db}")
 
+    # Write the pin order along each edge, west to east and south to north
+    rows = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                x = (box.xMin() + box.xMax()) // 2
+                y = (box.yMin() + box.yMax()) // 2
+                if y >= die.yMax() - dbu(block, 0.5):
+                    edge, position = "north", x
+                elif y <= die.yMin() + dbu(block, 0.5):
+                    edge, position = "south", x
+                elif x <= die.xMin() + dbu(block, 0.5):
+                    edge, position = "west", y
+                else:
+                    edge, position = "east", y
+                rows.append((edge, position, bterm.getName(), box.getTechLayer().getName(), x, y))
+    with open(order_file, "w") as out:
+        out.write("# Pin order of mde_top, written by flow/floorplan.py\n")
+        out.write("# edge port layer x_um y_um\n")
+        for edge, _, name, layer, x, y in sorted(rows):
+            out.write(f"{edge} {name} {layer} {microns(block, x):.3f} {microns(block, y):.3f}\n")
+    print(f"pins: order written to {order_file}")
+
 
 def main():
-    steps = {"outline": outline, "macros": macros, "pins": pins}
-    if len(sys.argv) != 4 or sys.argv[1] not in steps:
-        sys.exit("usage: floorplan.py outline|macros|pins INPUT_DB OUTPUT")
-    steps[sys.argv[1]](sys.argv[2], sys.argv[3])
+    steps = {"outline": (outline, 2), "macros": (macros, 2), "pins": (pins, 3)}
+    if len(sys.argv) < 2 or sys.argv[1] not in steps or len(sys.argv) != 2 + steps[sys.argv[1]][1]:
+        sys.exit("usage: floorplan.py outline SYNTH_DB OUTLINE_MK | macros IN_DB OUT_DB | pins IN_DB OUT_DB PIN_ORDER")
+    step, _ = steps[sys.argv[1]]
+    step(*sys.argv[2:])
 
 
 main()

@@ -34,7 +34,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.py f
 	$(ORFS) do-2_1_floorplan
 	$(FLOW_PYTHON) flow/floorplan.py macros $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_2_floorplan_macro.odb
 	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn
-	$(FLOW_PYTHON) flow/floorplan.py pins $(FLOW_RESULTS)/2_4_floorplan_pdn.odb $(FLOW_RESULTS)/2_floorplan.odb
+	$(FLOW_PYTHON) flow/floorplan.py pins $(FLOW_RESULTS)/2_4_floorplan_pdn.odb $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_WORK)/pin_order.txt
 	$(ORFS) do-2_floorplan.sdc
 
 place: $(FLOW_RESULTS)/3_place.odb
