@@ -58,6 +58,8 @@ export POST_PDN_TCL = $(MDE_ROOT)/flow/floorplan_checks.tcl
 
 # Placement
 export PLACE_DENSITY = 0.66
+# Timing-driven global placement stalled in its first resizer pass at this size (run r02), so placement is wirelength and routability driven.
+export GPL_TIMING_DRIVEN = 0
 export MDE_SCAN_CHAINS = $(WORK_HOME)/scan_chains.txt
 export POST_GLOBAL_PLACE_TCL = $(MDE_ROOT)/flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(MDE_ROOT)/flow/place_checks.tcl
