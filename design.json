@@ -73,7 +73,8 @@
       "+test=picture_edges",
       "+test=skip_edges",
       "+test=back_to_back",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=clipping"
     ]
   },
   "spec": "doc/spec.rst",

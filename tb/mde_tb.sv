@@ -772,10 +772,25 @@ module mde_tb;
     core_reset_begin();
     repeat (RESET_CYCLES / 2) @(negedge core_clk);
     sink_mode = SINK_READY;
-    ref_limit = mb_count;
     mb_limit = mb_count;
     repeat (RESET_CYCLES / 2) @(negedge core_clk);
     core_reset_end();
+
+    // Hold the patches of 40 back while the macroblock bursts run ahead into the free slots
+    play(param(6));
+    wait_decided(param(6) - 1);
+    while (mb_mb < param(6) + 2) begin
+      @(posedge core_clk);
+    end
+    repeat (200) @(posedge core_clk);
+    $display("[%0d] macroblock stream %0d whole bursts ahead of the patch stream (macroblock beat %0d)",
+             cycle, mb_mb - ref_mb, mb_beat);
+    if (mb_mb - ref_mb < 2 || ref_beat != 0) begin
+      fail("the macroblock stream is not two or more whole bursts ahead before the fourth reset");
+    end
+
+    // After the reset the pairing must discard every patch burst behind the first whole macroblock
+    core_reset_pulse();
     finish_run();
   endtask
 
@@ -973,7 +988,7 @@ module mde_tb;
       "tables": run_tables();
       "chain": run_chain();
       "mixed": run_mixed();
-      "workload", "picture_edges", "skip_edges", "back_to_back": run_stream();
+      "workload", "picture_edges", "skip_edges", "back_to_back", "clipping": run_stream();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
