@@ -39,3 +39,13 @@ Area is standard-cell area after synthesis.
      - not routed
      - 21,308
      - ``r02_trial_placement.rst``
+   * - r03
+     - ``b87e047``
+     - design repair after global placement
+     - -486.5
+     - -503,853
+     - not timed
+     - not routed
+     - not routed
+     - 20,899
+     - ``r03_placement.rst``
