@@ -33,6 +33,8 @@ Figures
      - 310 s
    * - Design repair
      - 2,065 s, 5,606 buffers in 1,223 nets, 737 cells resized
+   * - SLVT share of the standard cells
+     - 11.6% (18,568 of 160,704)
    * - Worst setup slack, slow corner, ``func``
      - -486.5 ps (3,399 failing endpoints)
 
