@@ -633,5 +633,42 @@ synchronized request. Both reset inputs are released through
 ``mde_reset_sync`` in their own domain. Inside the lanes the stall drives the
 enables of the lanes' clock gates.
 
-The floorplan, its sizes and the clock tree are derived in the integration
-notes and the run records as the layout is built.
+The outline is 4:1. Its core area is the synthesized standard-cell area,
+plus the expected growth from scan flops, plus the macros, divided by the
+starting utilization of 54%. At the last placed run (r03) that is (20,899 +
+1,728 + 5,580) um2 / 0.54 = 52,231 um2, so the core is 456.25 x 114.48 um.
+The outline is fixed at RTL freeze, which has not been declared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents and size
+   * - North middle
+     - ``u_ref0`` (mirrored) and ``u_ref1``, 33.25 x 46.80 um each, flush
+       with the north edge, their pin edges facing a channel of 20 um. Each
+       bank has 521 signal pins on that edge, and each SRAM input needs
+       about five hold buffers, so the channel holds only the read
+       multiplexers and those buffers. ``u_orig`` stands beside ``u_ref1``.
+   * - South
+     - ``u_rowabove`` turned to 84.00 x 16.72 um with its pins north, and
+       ``u_nbr`` (16.72 x 42.00 um), both flush with the south edge
+   * - Hub
+     - ``mde_recon``, ``mde_intra``, ``mde_cost``, ``mde_ctrl`` and, over the
+       ``dec_*`` pins, ``mde_out``
+   * - Either side of the hub
+     - The lanes as equal columns, half to the west and half to the east
+   * - West edge
+     - ``mde_ring`` beside the ``cfg_*`` pins
+
+Channels between macros are at least 14 um wide or closed by a placement
+blockage. A north input has 943 - 377 - 28 = 538 ps from its pin to the first
+register, and a south output has 943 - 424 - 28 = 491 ps from its register to
+the pin, less the clock-to-output time and the derates.
+
+``core_clk`` enters on the north edge beside ``u_orig``, clear of the
+reference channel. The tree is built for the registers, and the SRAM clock
+pins are hung on it afterwards at the same level, so that the skew over
+registers and macros stays within 80 ps. Clock wires are estimated on M5.
+LVT is the first flavour (registers and clock buffers), and SLVT is used only
+where timing repair needs it, at most 35% of the cells.
