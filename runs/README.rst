@@ -49,3 +49,13 @@ Area is standard-cell area after synthesis.
      - not routed
      - 20,899
      - ``r03_placement.rst``
+   * - r04
+     - ``ca5733f``
+     - RTL function checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r04_function.rst``
