@@ -42,6 +42,15 @@ The same RTL synthesized flat with the flow's ABC script (``SYNTH_HIERARCHICAL=0
 gave 153,073 cells, 142,487 of them logic cells, against 155,606 logic cells
 for the hierarchical netlist. The sign-off ceiling is 150,000.
 
+The flow's own placement report, in which the flow's constraints leave
+``scan_en`` free so that repair also sees the shift paths, gave -2,466.2 ps
+at the slow corner, set by the ``scan_en`` buffer chain, and -12.9 ps of
+hold at the fast corner with ideal clocks. The floorplan check
+(``scripts/check_floorplan.py``) passed on this database: macros in place
+and turned as planned, a 20.03 um reference channel, every port on its edge,
+and 9 scan chains (8 of 2,904 or 2,905 flops on ``core_clk``, 1 on
+``ring_clk``) covering all 23,433 scan flops.
+
 Failing endpoints by unit, from ``scripts/timing_triage.tcl`` on the resized
 database (estimated wires, ``scan_en`` held at 0):
 
