@@ -51,6 +51,10 @@ and turned as planned, a 20.03 um reference channel, every port on its edge,
 and 9 scan chains (8 of 2,904 or 2,905 flops on ``core_clk``, 1 on
 ``ring_clk``) covering all 23,433 scan flops.
 
+The sign-off command's early run on this database (``signoff run
+signoff/mde.toml --early``) passed lock, taps, sdc (21 of 21), constrained
+and exceptions over 95,578 timed endpoints.
+
 Failing endpoints by unit, from ``scripts/timing_triage.tcl`` on the resized
 database (estimated wires, ``scan_en`` held at 0):
 
