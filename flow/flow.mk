@@ -3,7 +3,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/mde/base
-FLOW_LOGS := $(FLOW_WORK)/logs/asap7/mde/base
 FLOW_THREADS := 8
 
 # Scan flops and the clock gate wrapper's cell are allowed, and DFFHQx4 is barred because it has no scan twin.
