@@ -8,7 +8,7 @@ source $::env(MDE_ROOT)/constraints/mde_func.sdc
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-# scan_en only changes between shift cycles of 10 ns, so it gets ten core_clk periods to reach every flop and clock gate.
-set_multicycle_path -setup 10 -from [get_ports scan_en]
-# Keep the hold check of scan_en at the launch edge to match.
-set_multicycle_path -hold 9 -from [get_ports scan_en]
+# scan_en only changes between shift cycles of 10 ns. Bound it to half a shift period in both clock domains, in place of the core_clk period and the crossing bound.
+set_max_delay 5000 -from [get_ports scan_en]
+# Drop its hold check, because sign-off holds scan_en constant in each mode.
+set_false_path -hold -from [get_ports scan_en]
