@@ -69,6 +69,13 @@ export POST_DETAIL_PLACE_TCL = $(MDE_ROOT)/flow/place_checks.tcl
 # The hold margin (ps) leaves room for what flat timing at the top adds to the block's own hold.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
+# Tree structure
+# BUFx12f drives the trunk along the 456 um long axis, and the leaves are clusters of at most 24 registers within 20 um,
+# which keeps a leaf net under about 30 fF so that a BUFx4 or larger meets the clock slew limit at the slow corner.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 20
+export CTS_BUF_DISTANCE = 60
 export PRE_CTS_TCL = $(MDE_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(MDE_ROOT)/flow/cts_post.tcl
 

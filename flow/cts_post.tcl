@@ -59,7 +59,12 @@ source $::env(MDE_SDC)
 estimate_parasitics -placement
 
 # Repair setup and hold
-repair_timing_helper
+# A routing trial sets MDE_HOLD_REPAIR_ONLY=1 to reach the router quickly on RTL that still misses setup by far.
+if {[info exists ::env(MDE_HOLD_REPAIR_ONLY)] && $::env(MDE_HOLD_REPAIR_ONLY)} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 global_connect
