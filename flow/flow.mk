@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 FLOW_PYTHON = openroad -python -no_splash -exit
 
-.PHONY: synth floorplan place cts route final floorplan-check floorplan-check-bad
+.PHONY: synth floorplan place cts grt route final floorplan-check floorplan-check-bad
 
 MDE_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
 
@@ -50,13 +50,19 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts
 
 route: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
-	$(ORFS) do-route
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+# Global routing is its own step, so that congestion and slack are judged before the detailed router starts.
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(FLOW_RESULTS)/6_final.odb
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 
 # Checks of the placed design against the floorplan and scan targets
 # The check reads what the last run left and rebuilds nothing. A missing database fails it.
