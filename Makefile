@@ -2,7 +2,7 @@
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
-PLACED_ODB = build/flow/results/asap7/mde/base/3_place.odb
+GLOBAL_PLACED_ODB = build/flow/results/asap7/mde/base/3_3_place_gp.odb
 
 .PHONY: all model model-test bench function ci early signoff signoff-checks count clean
 
@@ -23,9 +23,9 @@ bench:
 function:
 	$(SIGNOFF) run signoff/mde.toml --only lock,design,bench,mutants --out build/signoff-function
 
-# Constraints and taps on the placed database
-early: place
-	$(SIGNOFF) run signoff/mde.toml --early $(PLACED_ODB)
+# Constraints and taps on the globally placed database
+early: global-place
+	$(SIGNOFF) run signoff/mde.toml --early $(GLOBAL_PLACED_ODB) --out build/signoff-early
 
 # Cell count at each lane count
 count:
@@ -33,7 +33,10 @@ count:
 	scripts/count_cells.sh 5
 
 # Continuous integration
-ci: model-test function place early floorplan-check floorplan-check-bad check-bad-inputs
+# The function checks run beside synthesis and global placement.
+ci: model-test
+	$(MAKE) -j2 function global-place
+	$(MAKE) early floorplan-check floorplan-check-bad check-bad-inputs
 
 # Whole sign-off run and the project's own checks
 signoff: final

@@ -62,6 +62,7 @@ export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 0
 export MDE_SCAN_CHAINS = $(WORK_HOME)/scan_chains.txt
 export POST_GLOBAL_PLACE_TCL = $(MDE_ROOT)/flow/global_place_post.tcl
+export MDE_PLACE_REPAIR ?= 1
 export POST_DETAIL_PLACE_TCL = $(MDE_ROOT)/flow/place_checks.tcl
 
 # Clock tree

@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 FLOW_PYTHON = openroad -python -no_splash -exit
 
-.PHONY: synth floorplan place cts grt route final floorplan-check floorplan-check-bad
+.PHONY: synth floorplan global-place place cts grt route final floorplan-check floorplan-check-bad
 
 MDE_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
 
@@ -36,12 +36,17 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.py f
 	$(FLOW_PYTHON) flow/floorplan.py pins $(FLOW_RESULTS)/2_4_floorplan_pdn.odb $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_WORK)/pin_order.txt
 	$(ORFS) do-2_floorplan.sdc
 
-place: $(FLOW_RESULTS)/3_place.odb
+global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # Pins are placed with the floorplan, so the flow's own pin placement steps are left out.
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/global_place_post.tcl flow/scan_stitch.tcl flow/place_checks.tcl flow/checks.tcl
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/global_place_post.tcl flow/scan_stitch.tcl
 	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_2_place_iop.odb
-	$(ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) do-3_3_place_gp
+
+place: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/place_checks.tcl flow/checks.tcl
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
@@ -68,7 +73,7 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 # The check reads what the last run left and rebuilds nothing. A missing database fails it.
 floorplan-check:
 	$(FLOW_PYTHON) scripts/check_floorplan.py --settings flow/config.mk \
-		--floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_RESULTS)/3_place.odb \
+		--floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_RESULTS)/3_3_place_gp.odb \
 		--chains $(FLOW_WORK)/scan_chains.txt
 
 # Show the check rejecting settings that break the targets

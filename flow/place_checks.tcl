@@ -3,6 +3,16 @@
 source $::env(MDE_ROOT)/flow/checks.tcl
 mde_check_macros
 
+# Repair setup on the placed design
+# The flow repairs timing only after the clock tree. Repairing here lets placed slack be judged after repair, and leaves the tree's repair less to do.
+if {$::env(MDE_PLACE_REPAIR)} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns 100 -verbose
+  detailed_placement
+  optimize_mirroring
+}
+
 # Check legality
 # check_placement stops with an error on a violation, and older releases return a count instead.
 if {[catch {check_placement -verbose} violations] || ([string is integer -strict $violations] && $violations > 0)} {
