@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 GLOBAL_PLACED_ODB = build/flow/results/asap7/mde/base/3_3_place_gp.odb
 
-.PHONY: all model model-test bench function ci early signoff signoff-checks count clean
+.PHONY: all model model-test bench function ci early ir-sources signoff signoff-checks count clean
 
 all: model
 
@@ -38,8 +38,15 @@ ci: model-test
 	$(MAKE) -j2 function global-place
 	$(MAKE) early floorplan-check floorplan-check-bad check-bad-inputs
 
+# IR feed points from the final grid, held against the committed ones
+FINAL_ODB = build/flow/results/asap7/mde/base/6_final.odb
+
+ir-sources: $(FINAL_ODB)
+	openroad -python -no_splash -exit scripts/ir_sources.py $(FINAL_ODB) build/mde.power.toml
+	diff -u signoff/mde.power.toml build/mde.power.toml
+
 # Whole sign-off run and the project's own checks
-signoff: final
+signoff: final ir-sources views
 	-$(SIGNOFF) run signoff/mde.toml --out build/signoff-full
 	$(MAKE) checks
 

@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 FLOW_PYTHON = openroad -python -no_splash -exit
 
-.PHONY: synth floorplan global-place place cts grt route final floorplan-check floorplan-check-bad
+.PHONY: synth floorplan global-place place cts grt route final views floorplan-check floorplan-check-bad
 
 MDE_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
 
@@ -83,3 +83,22 @@ floorplan-check-bad:
 	else \
 		echo "check_floorplan rejected tests/cases/floorplan/bad_settings.mk as it must"; \
 	fi
+
+# Hand-off views
+# Each Liberty view is written in a session with one corner loaded, so that the fast view keeps the fast clock-to-output times.
+VIEWS := build/views
+
+views: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(VIEWS)
+	$(ORFS) do-generate_abstract CORNERS=slow
+	cp $(FLOW_RESULTS)/mde_top_slow.lib $(VIEWS)/mde_top_slow.lib
+	$(ORFS) do-generate_abstract CORNERS=fast
+	cp $(FLOW_RESULTS)/mde_top_fast.lib $(VIEWS)/mde_top_fast.lib
+	cp $(FLOW_RESULTS)/mde_top.lef $(VIEWS)/mde_top.lef
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/mde_top.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/mde_top.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/mde_top.spef
+	cp constraints/mde_func.sdc $(VIEWS)/mde_top_func.sdc
+	cp constraints/mde_shift.sdc $(VIEWS)/mde_top_shift.sdc
+	cp $(FLOW_WORK)/pin_order.txt $(VIEWS)/mde_top_pin_order.txt
+	@ls -l $(VIEWS)
