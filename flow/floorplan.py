@@ -15,7 +15,6 @@ CHANNEL = 20.0
 MIN_CHANNEL = 14.0
 HALO = 2.0
 CHANNEL_DENSITY = 40.0
-RING_WIDTH = 8.0
 LANE_PATTERN = re.compile(r"lane\\?\[(\d+)\\?\]")
 
 
@@ -120,23 +119,6 @@ def lane_areas(block):
     return areas
 
 
-def lane_of(inst):
-    match = LANE_PATTERN.search(inst.getName())
-    return int(match.group(1)) if match else None
-
-
-def make_region(design, block, name, box, members):
-    if not members:
-        sys.exit(f"floorplan: region {name} has no cells")
-    region = odb.dbRegion_create(block, name)
-    design.evalTclString(f"[[ord::get_db_block] findRegion {name}] setRegionType INCLUSIVE")
-    odb.dbBox_create(region, *box)
-    for inst in members:
-        region.addInst(inst)
-    print(f"macros: region {name} ({microns(block, box[0]):.2f}, {microns(block, box[1]):.2f}) to "
-          f"({microns(block, box[2]):.2f}, {microns(block, box[3]):.2f}) holds {len(members)} cells")
-
-
 def track_shift(block, layer_name, axis, coordinate, low_room, high_room):
     # Return the smallest shift that puts a coordinate on a track of the layer within the room given
     grid = block.findTrackGrid(block.getTech().findLayer(layer_name))
@@ -237,14 +219,7 @@ def macros(floorplan_db, macro_db):
     column = dbu(block, max(areas.values()) / utilization / microns(block, core_height))
     west_lanes = lanes[:(len(lanes) + 1) // 2]
     east_lanes = lanes[(len(lanes) + 1) // 2:]
-
-    # Size the ring's box at the middle of the west edge, beside its pins
-    ring = [inst for inst in block.getInsts() if inst.getName().startswith("u_ring")]
-    ring_area = sum(area_um2(block, inst.getMaster()) for inst in ring)
-    ring_width = dbu(block, RING_WIDTH)
-    ring_height = dbu(block, ring_area / utilization / RING_WIDTH)
-    ring_bottom = (core.yMin() + core.yMax() - ring_height) // 2
-    hub_west = core.xMin() + ring_width + column * len(west_lanes)
+    hub_west = core.xMin() + column * len(west_lanes)
     hub_east = core.xMax() - column * len(east_lanes)
     center = (hub_west + hub_east) // 2
     print(f"macros: {len(lanes)} lanes, columns {microns(block, column):.2f} um wide, "
@@ -287,18 +262,6 @@ def macros(floorplan_db, macro_db):
     channel_box = (ref0.getBBox().xMax(), ref0.getBBox().yMin(), ref1.getBBox().xMin(), ref1.getBBox().yMax())
     blockage(block, channel_box, CHANNEL_DENSITY)
     close_channels(block, memories, channel_box)
-
-    # Hold the ring at the west edge and each lane in its column
-    # The regions are inclusive, so repair buffers that join no group may still be placed inside them.
-    make_region(design, block, "ring", (core.xMin(), ring_bottom, core.xMin() + ring_width, ring_bottom + ring_height), ring)
-    for lane in lanes:
-        if lane in west_lanes:
-            x1 = core.xMin() + ring_width + column * west_lanes.index(lane)
-        else:
-            x1 = hub_east + column * east_lanes.index(lane)
-        members = [inst for inst in block.getInsts()
-                   if not inst.getMaster().isBlock() and lane_of(inst) == lane]
-        make_region(design, block, f"lane{lane}", (x1, core.yMin(), x1 + column, core.yMax()), members)
 
     design.writeDb(str(macro_db))
     print(f"macros: written to {macro_db}")
