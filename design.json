@@ -74,7 +74,8 @@
       "+test=skip_edges",
       "+test=back_to_back",
       "+test=mixed",
-      "+test=clipping"
+      "+test=clipping",
+      "+test=stalls"
     ]
   },
   "spec": "doc/spec.rst",

@@ -803,8 +803,32 @@ def clipping():
     return case
 
 
+# Background traffic behind a sink that takes one decision at a time. Noise
+# pixels make nearly every macroblock inter, so every final reconstruction, and
+# with it the refill of the patch bank, takes the same time.
+def stalls():
+    case = Case("stalls", 13)
+    rng = case.rng
+    width = 8
+    case.load(random_table(rng, width))
+    picture = Picture(rng)
+    for index in range(6 * width):
+        mb_y, mb_x = divmod(index, width)
+        motion = (rng.randint(-20, 20), rng.randint(-20, 20))
+        case.add(make_mb(case, picture, mb_x, mb_y, 0, "noise", motion))
+    case.param(0, "first macroblock whose last beat is held", 4)
+    case.param(1, "sink wait after each decision, cycles", 600)
+    case.param(2, "number of last-beat delays, one cycle apart", 12)
+    case.extra_cycles = 600 * len(case.mbs)
+    fields = case.decide()
+    inter = count_types(fields)["inter"]
+    print(f"stalls: {inter} of {len(fields)} macroblocks inter")
+    check(inter >= len(fields) * 3 // 4, "stalls: too few inter macroblocks")
+    return case
+
+
 RUNS = (workload, core_reset, ring_reset, backpressure, tables, chain, picture_edges, skip_edges,
-        back_to_back, mixed, clipping)
+        back_to_back, mixed, clipping, stalls)
 
 
 def main():

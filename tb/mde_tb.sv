@@ -31,6 +31,7 @@ module mde_tb;
   localparam int SINK_AFTER_VALID = 3;
   localparam int SINK_CUT         = 4;
   localparam int SINK_RANDOM      = 5;
+  localparam int SINK_SINGLE      = 6;
 
   // Ports
   logic         core_clk;
@@ -110,6 +111,8 @@ module mde_tb;
   int     sink_mode     = SINK_READY;
   int     sink_count    = 0;
   logic   sink_high     = 1'b1;
+  int     sink_gap      = 0;
+  int     sink_mark     = 0;
   logic [31:0] core_random = 32'h1;
   logic [31:0] ring_random = 32'h1;
 
@@ -120,6 +123,7 @@ module mde_tb;
   int mb_beat   = 0;
   int ref_limit = 0;
   int mb_limit  = 0;
+  int mb_held   = -1;
   logic ref_moved = 1'b1;
   logic mb_moved  = 1'b1;
 
@@ -468,6 +472,7 @@ module mde_tb;
     if (mb_valid && !mb_moved) begin
       mb_valid <= 1'b1;
     end else if (checks_armed && mb_mb < mb_count && (mb_beat > 0 || mb_mb < mb_limit)
+                 && !(mb_mb == mb_held && mb_beat == MB_BEATS - 1)
                  && (mb_gap == 0 || next_core_random() % 100 >= mb_gap)) begin
       if (mb_beat == 0) begin
         data = header0(mb_mb);
@@ -528,6 +533,18 @@ module mde_tb;
         end
         SINK_RANDOM: begin
           dec_ready <= next_core_random() % 100 < 70;
+        end
+        SINK_SINGLE: begin
+          if (sink_count > 0) begin
+            sink_count--;
+            sink_mark = dec_index;
+            dec_ready <= 1'b0;
+          end else if (dec_index != sink_mark) begin
+            sink_count = sink_gap;
+            dec_ready <= 1'b0;
+          end else begin
+            dec_ready <= 1'b1;
+          end
         end
         default: begin
           dec_ready <= 1'b1;
@@ -925,6 +942,33 @@ module mde_tb;
     finish_run();
   endtask
 
+  task automatic run_stalls();
+    int delay;
+    start_up();
+
+    // Fill the FIFO, then take one decision at a time, so that every
+    // macroblock start raises the output stall
+    sink_mode = SINK_SINGLE;
+    sink_gap = param(1);
+    sink_count = 2 * param(1);
+    mb_held = param(0);
+    play(mb_count);
+
+    // Hold each last macroblock beat for a swept delay after the patches are
+    // in. The start, and the stall with it, then moves across the row reads of
+    // the round in flight. Each delay is used twice, once for each patch bank.
+    for (int index = param(0); index < mb_count; index++) begin
+      while (ref_mb <= index) begin
+        @(posedge core_clk);
+      end
+      delay = (index / 2) % param(2);
+      repeat (delay) @(negedge core_clk);
+      $display("[%0d] last beat of macroblock %0d sent %0d cycles after its patches", cycle, index, delay);
+      mb_held = index + 1;
+    end
+    finish_run();
+  endtask
+
   task automatic run_stream();
     start_up();
     play(mb_count);
@@ -988,6 +1032,7 @@ module mde_tb;
       "tables": run_tables();
       "chain": run_chain();
       "mixed": run_mixed();
+      "stalls": run_stalls();
       "workload", "picture_edges", "skip_edges", "back_to_back", "clipping": run_stream();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
