@@ -59,3 +59,13 @@ Area is standard-cell area after synthesis.
      - n/a
      - n/a
      - ``r04_function.rst``
+   * - r05
+     - ``3e98e50``
+     - RTL function checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r05_function.rst``
