@@ -120,9 +120,31 @@ the probe build on all twelve runs and never occurred.
        round was issued three rounds earlier, and two whole rounds have run
        since, so it has always been costed by then.
 
-The closest pair of intra neighbor returns that the schedule permits, blocks
-1 and 2 of a top-left macroblock with one intra round each and the 76-cycle
-step-2 round between them, occurs in the ``clipping`` and ``workload`` runs.
+Intra loop
+----------
+
+Two intra neighbor returns are closest when they belong to blocks 1 and 2 of
+a macroblock in the left column. Only the 76-cycle step-2 round and the
+single intra round of block 2, which has no left neighbor, lie between them.
+This occurs in the ``clipping``, ``tables`` and ``workload`` runs. The probe build measured the loop on those runs and on
+``mixed``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Limit
+   * - Closest two intra block returns
+     - 92 cycles apart
+     -
+   * - Mode choice at ``mde_intra`` to the last reconstructed row
+     - 41 cycles at most
+     - 44 cycles, back in the neighbor set
+
+The edge registers of ``mde_intra`` take the last row one cycle later, so
+the loop has 2 cycles of margin. The bench cannot check this figure, because
+it is not seen at the ports.
 
 Not run here: gate-level simulation, equivalence and crossings, which need
 the final netlist.
