@@ -59,7 +59,7 @@ Area is standard-cell area after synthesis.
      - n/a
      - n/a
      - ``r04_function.rst``
-   * - r05
+   * - r06
      - ``3e98e50``
      - RTL function checks
      - n/a
@@ -68,4 +68,4 @@ Area is standard-cell area after synthesis.
      - n/a
      - n/a
      - n/a
-     - ``r05_function.rst``
+     - ``r06_function.rst``

@@ -51,7 +51,7 @@ Results
 
    * - Check
      - r04
-     - r05
+     - r06
    * - bench runs
      - 11
      - 12
