@@ -12,7 +12,7 @@ module mde_out (
   input  logic         dec_ready
 );
 
-  logic [255:0] slot [4];
+  logic [63:0]  slot [4][4];
   logic [1:0]   write_slot;
   logic [1:0]   read_slot;
   logic         read_beat;
@@ -20,11 +20,52 @@ module mde_out (
   logic         load;
   logic         pop;
   logic         retire;
+  logic         push_q;
+  logic [255:0] push_data_q;
+
+  logic [3:0][3:0] slot_write;
+
+  // Register the push at the FIFO
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_q <= 1'b0;
+    end else begin
+      push_q <= push;
+    end
+  end
+
+  // Decode the slot write a cycle early. The slot enables reach 1,024
+  // flops, so every quarter of a slot has its own enable flop, kept apart
+  // from its equal copies through synthesis.
+  for (genvar s = 0; s < 4; s++) begin : g_write
+    for (genvar q = 0; q < 4; q++) begin : g_copy
+      logic write_q;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          write_q <= 1'b0;
+        end else begin
+          write_q <= push && (write_slot == 2'(s));
+        end
+      end
+
+      assign slot_write[s][q] = write_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_data_q <= push_data;
+  end
 
   // Decision slots
-  always_ff @(posedge clk) begin
-    if (push) begin
-      slot[write_slot] <= push_data;
+  for (genvar s = 0; s < 4; s++) begin : g_slot
+    for (genvar q = 0; q < 4; q++) begin : g_quarter
+      always_ff @(posedge clk) begin
+        if (slot_write[s][q]) begin
+          slot[s][q] <= push_data_q[64*q +: 64];
+        end
+      end
     end
   end
 
@@ -57,11 +98,12 @@ module mde_out (
     if (!rst_n) begin
       beats <= 4'd0;
     end else begin
-      beats <= beats + {2'b00, push, 1'b0} - {3'b000, pop};
+      beats <= beats + {2'b00, push_q, 1'b0} - {3'b000, pop};
     end
   end
 
-  // Free decisions, counted when both beats of a slot have left
+  // Free decisions. A push counts at once, a cycle before its slot is
+  // written, so the sequencer's count of decisions in flight stays exact.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free <= 3'd4;
@@ -72,7 +114,7 @@ module mde_out (
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      dec_data <= read_beat ? slot[read_slot][255:128] : slot[read_slot][127:0];
+      dec_data <= {slot[read_slot][{read_beat, 1'b1}], slot[read_slot][{read_beat, 1'b0}]};
     end
   end
 
