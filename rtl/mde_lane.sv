@@ -145,57 +145,78 @@ module mde_lane
   end
 
   // Integer part of the offset selects the row and column
-  logic signed [4:0] dx_whole;
-  logic signed [4:0] dy_whole;
-  logic [2:0]        col_offset;
-  logic [2:0]        row_offset;
-  logic              job_intra;
+  logic job_intra;
 
-  assign dx_whole   = in_job.dx >>> 2;
-  assign dy_whole   = in_job.dy >>> 2;
-  assign col_offset = dx_whole[2:0] + 3'd3;
-  assign row_offset = dy_whole[2:0] + 3'd3;
-  assign job_intra  = (in_job.kind == JOB_INTRA);
+  assign job_intra = (in_job.kind == JOB_INTRA);
 
-  // Read the one window row this step adds to the filter. The selects are
-  // kept one-hot, which maps to much smaller multiplexers.
-  logic [3:0]   slot_sum;
-  logic [2:0]   read_slot;
-  logic [5:0]   slot_select;
-  logic [3:0]   group_select;
-  logic [5:0]   offset_select;
-  logic [191:0] read_row;
-  logic [119:0] read_group;
-  logic [55:0]  read_segment;
-  logic [55:0]  segment;
+  // Decode the window read from the step and the job as they enter, so the
+  // selects come straight from flops. A row select reaches 192 multiplexer
+  // inputs, so it has one copy for each 48-bit column group, and each of
+  // the 18 start pixels selects one 56-bit segment.
+  localparam int GROUPS = 4;
+  localparam int STARTS = 18;
 
-  assign slot_sum  = 4'(in_step.base) + 4'(row_offset);
-  assign read_slot = (slot_sum >= 4'd6) ? 3'(slot_sum - 4'd6) : slot_sum[2:0];
+  logic signed [4:0] enter_dx_whole;
+  logic signed [4:0] enter_dy_whole;
+  logic [2:0]        enter_col_offset;
+  logic [2:0]        enter_row_offset;
+  logic [3:0]        enter_slot_sum;
+  logic [2:0]        enter_slot;
+  logic [1:0]        enter_group;
+  logic [5:0]        enter_row_select;
+  logic [STARTS-1:0] enter_start_select;
+
+  assign enter_dx_whole   = job.dx >>> 2;
+  assign enter_dy_whole   = job.dy >>> 2;
+  assign enter_col_offset = enter_dx_whole[2:0] + 3'd3;
+  assign enter_row_offset = enter_dy_whole[2:0] + 3'd3;
+  assign enter_slot_sum   = 4'(step.base) + 4'(enter_row_offset);
+  assign enter_slot       = (enter_slot_sum >= 4'd6) ? 3'(enter_slot_sum - 4'd6) : enter_slot_sum[2:0];
+  assign enter_group      = {step.strip, step.half};
 
   always_comb begin
     for (int r = 0; r < WINDOW_ROWS; r++) begin
-      slot_select[r] = (read_slot == 3'(r));
+      enter_row_select[r] = (enter_slot == 3'(r));
     end
-    for (int g = 0; g < 4; g++) begin
-      group_select[g] = ({in_step.strip, in_step.half} == 2'(g));
-    end
-    for (int c = 0; c < 6; c++) begin
-      offset_select[c] = (col_offset == 3'(c));
+    for (int p = 0; p < STARTS; p++) begin
+      enter_start_select[p] = (enter_col_offset < 3'd6)
+                              && ((5'(enter_group) << 2) + 5'(enter_col_offset) == 5'(p));
     end
   end
 
+  logic [GROUPS-1:0][5:0] row_select;
+  logic [STARTS-1:0]      start_select;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_row_select
+    logic [5:0] select_q;
+
+    (* keep *)
+    always_ff @(posedge lane_clk) begin
+      select_q <= enter_row_select;
+    end
+
+    assign row_select[g] = select_q;
+  end
+
+  always_ff @(posedge lane_clk) begin
+    start_select <= enter_start_select;
+  end
+
+  // Read the one window row this step adds to the filter, then its 7 pixels
+  logic [191:0] read_row;
+  logic [55:0]  read_segment;
+  logic [55:0]  segment;
+
   always_comb begin
     read_row = '0;
-    for (int r = 0; r < WINDOW_ROWS; r++) begin
-      read_row = read_row | (window[r] & {192{slot_select[r]}});
-    end
-    read_group = '0;
-    for (int g = 0; g < 4; g++) begin
-      read_group = read_group | (120'(read_row >> (32 * g)) & {120{group_select[g]}});
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int r = 0; r < WINDOW_ROWS; r++) begin
+        read_row[48*g +: 48] = read_row[48*g +: 48] | (window[r][48*g +: 48] & {48{row_select[g][r]}});
+      end
     end
     read_segment = '0;
-    for (int c = 0; c < 6; c++) begin
-      read_segment = read_segment | (56'(read_group >> (8 * c)) & {56{offset_select[c]}});
+    for (int p = 0; p < STARTS; p++) begin
+      read_segment = read_segment | (56'(read_row >> (8 * p)) & {56{start_select[p]}});
     end
   end
 
