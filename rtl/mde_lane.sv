@@ -45,33 +45,6 @@ module mde_lane
     return (sum_mid <<< 2) + near + far;
   endfunction
 
-  // Three taps of the vertical filter, with the fourth tap left to the
-  // caller. Fraction 0 only selects a tap, so it skips the adders.
-  function automatic logic signed [16:0] filter_tap3(
-    input logic [1:0]         frac,
-    input logic               reverse,
-    input logic signed [16:0] p0,
-    input logic signed [16:0] p1,
-    input logic signed [16:0] p2
-  );
-    logic signed [16:0] sum_mid;
-    logic signed [16:0] diff_mid;
-    logic signed [16:0] five_mid;
-    logic signed [16:0] side;
-    sum_mid = p1 + p2;
-    diff_mid = reverse ? (p2 - p1) : (p1 - p2);
-    five_mid = (sum_mid <<< 2) + sum_mid;
-    case (frac)
-      2'd1:    side = (diff_mid <<< 1) - p0;
-      2'd3:    side = -(diff_mid <<< 1) - p0;
-      default: side = -p0;
-    endcase
-    if (frac == 2'd0) begin
-      return reverse ? (p2 <<< 3) : (p1 <<< 3);
-    end
-    return five_mid + side;
-  endfunction
-
   // Stall register and lane clock
   logic stall_q;
   logic lane_clk;
@@ -296,23 +269,74 @@ module mde_lane
     end
   end
 
-  // Filter vertically. The new row always takes tap -1 or 0, so the three
-  // cached taps of the next step of each half are summed one step early
-  // from the rows one place nearer the head of the cache, and the step
-  // itself only subtracts its new row.
-  logic [1:0]         next_frac_y;
-  logic               next_up;
-  logic signed [16:0] partial [4];
-  logic signed [16:0] vertical [4];
-
-  assign next_frac_y = s2_ctl.frac_y;
-  assign next_up     = s2_ctl.step.up;
+  // Weigh the two middle taps of the next step for each fraction, from
+  // the rows as they will stand in the cache after this shift
+  logic signed [16:0] taps_near [4];
+  logic signed [16:0] taps_far [4];
+  logic signed [16:0] taps_even [4];
 
   always_ff @(posedge cache_clk) begin
     for (int j = 0; j < 4; j++) begin
-      partial[j] <= filter_tap3(next_frac_y, next_up,
-                                17'($signed(cache[4][j])), 17'($signed(cache[2][j])),
-                                17'($signed(cache[0][j])));
+      logic signed [16:0] upper;
+      logic signed [16:0] lower;
+      upper = 17'($signed(cache[1][j]));
+      lower = 17'(s2_row[j]);
+      taps_near[j] <= (upper <<< 3) - upper + (lower <<< 1) + lower;
+      taps_far[j]  <= (upper <<< 1) + upper + (lower <<< 3) - lower;
+      taps_even[j] <= (upper <<< 2) + upper + (lower <<< 2) + lower;
+    end
+  end
+
+  // Copy the vertical phase for each column, because it selects every bit
+  // of the four filters
+  logic [3:0][1:0] next_frac_y;
+  logic [3:0]      next_up;
+
+  for (genvar j = 0; j < 4; j++) begin : g_phase
+    logic [1:0] frac_q;
+    logic       up_q;
+
+    (* keep *)
+    always_ff @(posedge lane_clk) begin
+      if (!rst_n) begin
+        frac_q <= '0;
+        up_q   <= 1'b0;
+      end else begin
+        frac_q <= s1_ctl.frac_y;
+        up_q   <= s1_ctl.step.up;
+      end
+    end
+
+    assign next_frac_y[j] = frac_q;
+    assign next_up[j]     = up_q;
+  end
+
+  // Filter vertically. The new row always takes tap -1 or 0, so the three
+  // cached taps of the next step of each half are summed one step early
+  // from the rows one place nearer the head of the cache, and the step
+  // itself only subtracts its new row. The upward walk applies the taps in
+  // the opposite order.
+  logic signed [16:0] partial [4];
+  logic signed [16:0] vertical [4];
+
+  always_ff @(posedge cache_clk) begin
+    for (int j = 0; j < 4; j++) begin
+      logic signed [16:0] weighted;
+      case ({next_frac_y[j], next_up[j]})
+        3'b010:  weighted = taps_near[j];
+        3'b011:  weighted = taps_far[j];
+        3'b110:  weighted = taps_far[j];
+        3'b111:  weighted = taps_near[j];
+        3'b100:  weighted = taps_even[j];
+        3'b101:  weighted = taps_even[j];
+        3'b001:  weighted = 17'($signed(cache[0][j])) <<< 3;
+        default: weighted = 17'($signed(cache[2][j])) <<< 3;
+      endcase
+      if (next_frac_y[j] == 2'd0) begin
+        partial[j] <= weighted;
+      end else begin
+        partial[j] <= weighted - 17'($signed(cache[4][j]));
+      end
     end
   end
 
