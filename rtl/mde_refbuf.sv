@@ -79,8 +79,9 @@ module mde_refbuf (
   );
 
   // Broadcast register of the round rows, or of the intra predictions
-  logic       bcast_clk;
-  logic [0:0] read_bank_q;
+  localparam int GROUPS = 4;
+
+  logic bcast_clk;
 
   mde_clock_gate u_bcast_gate (
     .clk         (clk),
@@ -89,35 +90,60 @@ module mde_refbuf (
     .gated_clk   (bcast_clk)
   );
 
-  always_ff @(posedge clk) begin
-    if (round_read) begin
-      read_bank_q <= round_bank;
+  // Copy the bank selects for each 48-bit group of the read multiplexers,
+  // which sit in the channel between the banks
+  logic [GROUPS-1:0] read_bank_q;
+  logic [GROUPS-1:0] recon_read_q;
+  logic [GROUPS-1:0] recon_bank_q;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_select
+    logic read_bank_copy;
+    logic recon_read_copy;
+    logic recon_bank_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (round_read) begin
+        read_bank_copy <= round_bank;
+      end
     end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        recon_read_copy <= 1'b0;
+      end else begin
+        recon_read_copy <= patch_req_valid && patch_req_ready;
+      end
+      recon_bank_copy <= recon_bank;
+    end
+
+    assign read_bank_q[g]  = read_bank_copy;
+    assign recon_read_q[g] = recon_read_copy;
+    assign recon_bank_q[g] = recon_bank_copy;
   end
 
   always_ff @(posedge bcast_clk) begin
-    if (intra_step) begin
-      lane_row_pix <= {32'd0, intra_pix};
-    end else begin
-      lane_row_pix <= read_bank_q ? bank_rdata[1][191:0] : bank_rdata[0][191:0];
+    for (int g = 0; g < GROUPS; g++) begin
+      if (intra_step) begin
+        lane_row_pix[48*g +: 48] <= 48'({32'd0, intra_pix} >> (48 * g));
+      end else begin
+        lane_row_pix[48*g +: 48] <= read_bank_q[g] ? bank_rdata[1][48*g +: 48] : bank_rdata[0][48*g +: 48];
+      end
     end
   end
 
   // Second read register for the final reconstruction
-  logic       recon_read_q;
-  logic [0:0] recon_bank_q;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      recon_read_q    <= 1'b0;
       patch_rsp_valid <= 1'b0;
     end else begin
-      recon_read_q    <= patch_req_valid && patch_req_ready;
-      patch_rsp_valid <= recon_read_q;
+      patch_rsp_valid <= recon_read_q[0];
     end
-    recon_bank_q <= recon_bank;
-    if (recon_read_q) begin
-      patch_rsp_pix <= recon_bank_q ? bank_rdata[1][191:0] : bank_rdata[0][191:0];
+    for (int g = 0; g < GROUPS; g++) begin
+      if (recon_read_q[g]) begin
+        patch_rsp_pix[48*g +: 48] <= recon_bank_q[g] ? bank_rdata[1][48*g +: 48] : bank_rdata[0][48*g +: 48];
+      end
     end
   end
 
