@@ -98,7 +98,6 @@ module mde_recon (
   logic [2:0] fill_qp_rem;
   logic [1:0] fill_fraction_x;
   logic [1:0] fill_fraction_y;
-  logic [3:0] fill_column;
   logic [4:0] fill_first_row;
   logic [3:0] qp_div;
   logic [5:0] qp_six;
@@ -126,7 +125,6 @@ module mde_recon (
       fill_qp_rem <= 3'(job_qp - qp_six);
       fill_fraction_x <= job_dx[1:0];
       fill_fraction_y <= job_dy[1:0];
-      fill_column <= 4'({job_block[0], 3'd3} + 5'(job_dx >>> 2));
       fill_first_row <= {job_block[1], 3'd3} + 5'(job_dy >>> 2);
     end
   end
@@ -353,8 +351,28 @@ module mde_recon (
   logic [63:0] inter_row;
 
   // Keep the 11 columns that the taps reach, as centre pixels and the steps
-  // between neighbours that three outputs share
-  assign patch_span = 88'(patch_rsp_pix >> {fill_column, 3'd0});
+  // between neighbours that three outputs share. The column offset selects
+  // every bit of the shifter, so each group of three span pixels has its
+  // own copy.
+  for (genvar group = 0; group < 4; group++) begin : g_span
+    logic [3:0]  column_q;
+    logic [87:0] shifted;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (job_accept) begin
+        column_q <= 4'({job_block[0], 3'd3} + 5'(job_dx >>> 2));
+      end
+    end
+
+    assign shifted = 88'(patch_rsp_pix >> {column_q, 3'd0});
+
+    if (group < 3) begin : g_three
+      assign patch_span[24 * group +: 24] = shifted[24 * group +: 24];
+    end else begin : g_last
+      assign patch_span[87:72] = shifted[87:72];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -362,6 +380,25 @@ module mde_recon (
     end else begin
       window_valid <= response;
     end
+  end
+
+  // Copy the row shift for each column of the filtered rows, because it
+  // enables all 416 flops of the row stack
+  logic [7:0] stack_shift;
+
+  for (genvar column = 0; column < 8; column++) begin : g_stack_shift
+    logic shift_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        shift_q <= 1'b0;
+      end else begin
+        shift_q <= response;
+      end
+    end
+
+    assign stack_shift[column] = shift_q;
   end
 
   for (genvar index = 0; index < 10; index++) begin : g_step
@@ -390,12 +427,14 @@ module mde_recon (
   end
 
   // Hold the last four filtered rows
-  always_ff @(posedge clk) begin
-    if (window_valid) begin
-      stack[0] <= stack[1];
-      stack[1] <= stack[2];
-      stack[2] <= stack[3];
-      stack[3] <= horizontal;
+  for (genvar column = 0; column < 8; column++) begin : g_stack
+    always_ff @(posedge clk) begin
+      if (stack_shift[column]) begin
+        stack[0][column] <= stack[1][column];
+        stack[1][column] <= stack[2][column];
+        stack[2][column] <= stack[3][column];
+        stack[3][column] <= horizontal[column];
+      end
     end
   end
 
@@ -549,6 +588,41 @@ module mde_recon (
     output_index <= output_next;
   end
 
+  // Copy the pair selects for each half of each inverse unit, where every
+  // bit selects 120 work array entries, and decode their enable from the
+  // same count
+  logic [1:0][1:0][3:0] unit_row_pair;
+  logic [1:0][1:0][3:0] unit_column_pair;
+  logic [1:0][1:0]      unit_active;
+
+  for (genvar unit = 0; unit < 2; unit++) begin : g_unit_select
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic [3:0] row_q;
+      logic [3:0] column_q;
+      logic       active_q;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          row_q    <= '0;
+          column_q <= '0;
+          active_q <= 1'b0;
+        end else begin
+          row_q <= work_time_next >= INVERSE_ROWS_START && work_time_next < INVERSE_ROWS_START + 5'd4
+                   ? 4'b1 << inverse_rows_next : 4'd0;
+          column_q <= work_time_next >= INVERSE_COLUMNS_START && work_time_next < INVERSE_COLUMNS_START + 5'd4
+                      ? 4'b1 << (work_time_next[1:0] - 2'd1) : 4'd0;
+          active_q <= work_time_next >= INVERSE_ROWS_START && work_time_next < INVERSE_COLUMNS_START + 5'd4
+                      && !(work_time_next >= INVERSE_ROWS_START + 5'd4 && work_time_next < INVERSE_COLUMNS_START);
+        end
+      end
+
+      assign unit_row_pair[unit][half]    = row_q;
+      assign unit_column_pair[unit][half] = column_q;
+      assign unit_active[unit][half]      = active_q;
+    end
+  end
+
   // Run the transform units
 
   logic [511:0] original_flat;
@@ -632,8 +706,9 @@ module mde_recon (
   ) u_inverse_even (
     .clk         (clk),
     .rst_n       (rst_n),
-    .row_pair    (inverse_row_pair),
-    .column_pair (inverse_column_pair),
+    .row_pair    (unit_row_pair[0]),
+    .column_pair (unit_column_pair[0]),
+    .active      (unit_active[0]),
     .work        (work_flat),
     .prediction  (prediction_flat),
     .row_result    (inverse_row_result[0]),
@@ -645,8 +720,9 @@ module mde_recon (
   ) u_inverse_odd (
     .clk         (clk),
     .rst_n       (rst_n),
-    .row_pair    (inverse_row_pair),
-    .column_pair (inverse_column_pair),
+    .row_pair    (unit_row_pair[1]),
+    .column_pair (unit_column_pair[1]),
+    .active      (unit_active[1]),
     .work        (work_flat),
     .prediction  (prediction_flat),
     .row_result    (inverse_row_result[1]),
@@ -655,7 +731,6 @@ module mde_recon (
 
   // Quantize the forward columns
 
-  logic [13:0] quant_scale;
   logic [22:0] quant_round;
   logic [9:0] level_mask;
   logic dequant_sixteen;
@@ -664,21 +739,12 @@ module mde_recon (
   logic [7:0] coefficient_column;
   logic coefficient_valid;
   logic [7:0] level_column;
-  logic level_valid;
   logic signed [11:0] dequantized [8];
 
   // Take the block's constants when it enters the work array. DQ is split
   // into 8 or 16, plus 0, 2 or 4, plus 0, 1 or -1.
   always_ff @(posedge clk) begin
     if (fill_done) begin
-      case (fill_qp_rem)
-        3'd0: quant_scale <= 14'd13107;
-        3'd1: quant_scale <= 14'd11916;
-        3'd2: quant_scale <= 14'd10082;
-        3'd3: quant_scale <= 14'd9362;
-        3'd4: quant_scale <= 14'd8192;
-        default: quant_scale <= 14'd7282;
-      endcase
       case (fill_qp_rem)
         3'd0: {dequant_sixteen, dequant_middle, dequant_low} <= {1'b0, 2'd2, 2'd0};
         3'd1: {dequant_sixteen, dequant_middle, dequant_low} <= {1'b0, 2'd2, 2'd1};
@@ -693,13 +759,35 @@ module mde_recon (
     end
   end
 
+  // Give each pair of quantizers its own copy of the scale, which feeds
+  // every partial product of their multipliers
+  logic [3:0][13:0] quant_scale_pair;
+
+  for (genvar pair = 0; pair < 4; pair++) begin : g_scale
+    logic [13:0] scale_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (fill_done) begin
+        case (fill_qp_rem)
+          3'd0: scale_q <= 14'd13107;
+          3'd1: scale_q <= 14'd11916;
+          3'd2: scale_q <= 14'd10082;
+          3'd3: scale_q <= 14'd9362;
+          3'd4: scale_q <= 14'd8192;
+          default: scale_q <= 14'd7282;
+        endcase
+      end
+    end
+
+    assign quant_scale_pair[pair] = scale_q;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       coefficient_valid <= 1'b0;
-      level_valid <= 1'b0;
     end else begin
       coefficient_valid <= forward_columns_late;
-      level_valid <= coefficient_valid;
     end
   end
 
@@ -718,7 +806,7 @@ module mde_recon (
       .load_coefficient (forward_columns_late),
       .coefficient      (12'($signed(forward_out[0][element]) >>> 6)),
       .load_level       (coefficient_valid),
-      .quant_scale      (quant_scale),
+      .quant_scale      (quant_scale_pair[element / 2]),
       .quant_round      (quant_round),
       .level_mask       (level_mask),
       .dequant_sixteen  (dequant_sixteen),
@@ -726,6 +814,25 @@ module mde_recon (
       .dequant_low      (dequant_low),
       .dequantized      (dequantized[element])
     );
+  end
+
+  // Copy the level write for each row of the work array, where it reaches
+  // the enables and the input multiplexers of 120 flops
+  logic [7:0] level_row_valid;
+
+  for (genvar row = 0; row < 8; row++) begin : g_level_valid
+    logic valid_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= coefficient_valid;
+      end
+    end
+
+    assign level_row_valid[row] = valid_q;
   end
 
   // Write the work array
@@ -746,7 +853,7 @@ module mde_recon (
       logic signed [14:0] column_value;
       logic signed [14:0] value;
 
-      assign quant_write = level_valid && level_column[column];
+      assign quant_write = level_row_valid[row] && level_column[column];
       assign column_write = inverse_columns_stage && inverse_stage_pair[column / 2];
 
       // Writes of one kind never meet, so each kind is merged without

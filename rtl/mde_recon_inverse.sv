@@ -5,8 +5,9 @@ module mde_recon_inverse #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic [3:0]             row_pair,
-  input  logic [3:0]             column_pair,
+  input  logic [1:0][3:0]        row_pair,
+  input  logic [1:0][3:0]        column_pair,
+  input  logic [1:0]             active,
   input  logic [959:0]           work,
   input  logic [511:0]           prediction,
   output logic [7:0][14:0]       row_result,
@@ -19,9 +20,8 @@ module mde_recon_inverse #(
   logic signed [18:0] round;
   logic signed [20:0] bias [8];
   logic signed [20:0] y [8];
-  logic active;
   logic columns_late;
-  logic [3:0] pair_late;
+  logic [1:0][3:0] pair_late;
 
   // Read row or column UNIT of the pair
   for (genvar element = 0; element < 8; element++) begin : g_input
@@ -30,24 +30,28 @@ module mde_recon_inverse #(
     always_comb begin
       value = '0;
       for (int pair = 0; pair < 4; pair++) begin
-        value = value | ({15{row_pair[pair]}} & work[15 * (8 * (2 * pair + UNIT) + element) +: 15])
-                | ({15{column_pair[pair]}} & work[15 * (8 * element + 2 * pair + UNIT) +: 15]);
+        value = value | ({15{row_pair[element / 4][pair]}} & work[15 * (8 * (2 * pair + UNIT) + element) +: 15])
+                | ({15{column_pair[element / 4][pair]}} & work[15 * (8 * element + 2 * pair + UNIT) +: 15]);
       end
     end
 
     assign x[element] = $signed(value);
   end
 
-  assign active = row_pair != 4'd0 || column_pair != 4'd0;
-  assign round = column_pair != 4'd0 ? 19'sd32 : 19'sd4;
+  assign round = column_pair[0] != 4'd0 ? 19'sd32 : 19'sd4;
 
   // Form the even parts and the factors of the odd matrix
   always_ff @(posedge clk) begin
-    if (active) begin
+    if (active[0]) begin
       even[0] <= (19'(x[0]) <<< 3) + (19'(x[4]) <<< 3) + round;
       even[1] <= (19'(x[0]) <<< 3) - (19'(x[4]) <<< 3) + round;
       even[2] <= 19'sd10 * 19'(x[2]) + 19'sd4 * 19'(x[6]);
       even[3] <= 19'sd4 * 19'(x[2]) - 19'sd10 * 19'(x[6]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (active[1]) begin
       odd[0] <= 18'sd5 * 18'(x[1]) + 18'(x[7]);
       odd[1] <= 18'sd3 * 18'(x[3]) + 18'sd2 * 18'(x[5]);
       odd[2] <= 18'sd3 * 18'(x[1]) - 18'sd2 * 18'(x[7]);
@@ -63,12 +67,16 @@ module mde_recon_inverse #(
     if (!rst_n) begin
       columns_late <= 1'b0;
     end else begin
-      columns_late <= column_pair != 4'd0;
+      columns_late <= column_pair[0] != 4'd0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    pair_late <= row_pair | column_pair;
+  // Keep the pair for the bias, one copy for each half of the outputs
+  for (genvar half = 0; half < 2; half++) begin : g_pair_late
+    (* keep *)
+    always_ff @(posedge clk) begin
+      pair_late[half] <= row_pair[half] | column_pair[half];
+    end
   end
 
   // Fold the prediction into the columns, scaled by the final shift
@@ -78,7 +86,7 @@ module mde_recon_inverse #(
     always_comb begin
       pixel = '0;
       for (int pair = 0; pair < 4; pair++) begin
-        pixel = pixel | ({8{pair_late[pair]}} & prediction[64 * element + 8 * (2 * pair + UNIT) +: 8]);
+        pixel = pixel | ({8{pair_late[element / 4][pair]}} & prediction[64 * element + 8 * (2 * pair + UNIT) +: 8]);
       end
     end
 
