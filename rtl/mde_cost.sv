@@ -58,17 +58,26 @@ module mde_cost
     return 12'(full) <<< 2;
   endfunction
 
-  // Median of three
+  // Median of three, with every comparison made in parallel
   function automatic logic signed [11:0] median3(
     input logic signed [11:0] a,
     input logic signed [11:0] b,
     input logic signed [11:0] c
   );
-    logic signed [11:0] low;
-    logic signed [11:0] high;
-    low = (a < b) ? a : b;
-    high = (a < b) ? b : a;
-    return (high < c) ? high : ((low > c) ? low : c);
+    logic a_below_b;
+    logic a_below_c;
+    logic b_below_c;
+    logic c_below_a;
+    logic c_below_b;
+    a_below_b = (a < b);
+    a_below_c = (a < c);
+    b_below_c = (b < c);
+    c_below_a = (c < a);
+    c_below_b = (c < b);
+    if (a_below_b) begin
+      return b_below_c ? b : (c_below_a ? a : c);
+    end
+    return a_below_c ? a : (c_below_b ? b : c);
   endfunction
 
   // Cost registers freeze with the rest of the round pipeline
@@ -601,18 +610,22 @@ module mde_cost
   assign start_decision = j2_meta.valid && (decide_state == DECIDE_IDLE)
                        && (j2_meta.mb_end || (is_skip && (j2_skip <= 20'(skip_limit))));
 
-  // Lowest partition cost, the lower index on a tie
+  // Lowest partition cost, the lower index on a tie. Every pair is
+  // compared in parallel, and the pair winners only select results.
   always_comb begin
-    logic [1:0]           low01;
-    logic [1:0]           low23;
-    logic [COST_BITS-1:0] cost01;
-    logic [COST_BITS-1:0] cost23;
-    low01  = (partition_cost[1] < partition_cost[0]) ? 2'd1 : 2'd0;
-    cost01 = (partition_cost[1] < partition_cost[0]) ? partition_cost[1] : partition_cost[0];
-    low23  = (partition_cost[3] < partition_cost[2]) ? 2'd3 : 2'd2;
-    cost23 = (partition_cost[3] < partition_cost[2]) ? partition_cost[3] : partition_cost[2];
-    pick_partition = (cost23 < cost01) ? low23 : low01;
-    pick_inter     = (cost23 < cost01) ? cost23 : cost01;
+    logic       one_below_zero;
+    logic       three_below_two;
+    logic       second_wins;
+    one_below_zero  = (partition_cost[1] < partition_cost[0]);
+    three_below_two = (partition_cost[3] < partition_cost[2]);
+    case ({three_below_two, one_below_zero})
+      2'b00:   second_wins = (partition_cost[2] < partition_cost[0]);
+      2'b01:   second_wins = (partition_cost[2] < partition_cost[1]);
+      2'b10:   second_wins = (partition_cost[3] < partition_cost[0]);
+      default: second_wins = (partition_cost[3] < partition_cost[1]);
+    endcase
+    pick_partition = second_wins ? {1'b1, three_below_two} : {1'b0, one_below_zero};
+    pick_inter     = partition_cost[pick_partition];
   end
 
   always_ff @(posedge cost_clk) begin
