@@ -70,9 +70,9 @@ module mde_ctrl
   output logic                    orig_capture,
   output logic [2:0]              orig_row,
   // intra step one stage before the broadcast
-  output logic                    intra_step,
-  output logic [2:0]              intra_y,
-  output logic                    intra_half,
+  output logic [3:0]              intra_step,
+  output logic [3:0][2:0]         intra_y,
+  output logic [3:0]              intra_half,
   // lane broadcast
   output logic [5:0]              lane_row_write,
   output lane_step_t              lane_step,
@@ -614,32 +614,48 @@ module mde_ctrl
 
   // One stage for the row read, then the broadcast registers
   lane_step_t d1_step;
-  logic [2:0] d1_y;
   logic [5:0] d1_row_write;
-  logic       d1_intra;
   lane_job_t [LANES-1:0] d1_jobs;
 
   always_ff @(posedge seq_clk) begin
     if (!rst_n) begin
       d1_step        <= '0;
       d1_row_write   <= '0;
-      d1_intra       <= 1'b0;
       lane_step      <= '0;
       lane_row_write <= '0;
     end else begin
       d1_step        <= step_now;
       d1_row_write   <= row_on ? 6'(1 << (row_index % 5'd6)) : 6'd0;
-      d1_intra       <= walk_active && walk_intra && step_on;
       lane_step      <= d1_step;
       lane_row_write <= d1_row_write;
     end
-    d1_y      <= step_y[2:0];
     d1_jobs   <= walk_jobs;
     lane_jobs <= d1_jobs;
   end
 
-  assign intra_step = d1_intra;
-  assign intra_y    = d1_y;
-  assign intra_half = d1_step.half;
+  // Copy the intra step for each 48-bit group of the broadcast register,
+  // and its position for each pixel of the predictions, where it selects
+  // among the smoothed edge pixels
+  for (genvar j = 0; j < 4; j++) begin : g_intra_position
+    logic       step_q;
+    logic [2:0] y_q;
+    logic       half_q;
+
+    (* keep *)
+    always_ff @(posedge seq_clk) begin
+      if (!rst_n) begin
+        step_q <= 1'b0;
+        half_q <= 1'b0;
+      end else begin
+        step_q <= walk_active && walk_intra && step_on;
+        half_q <= step_now.half;
+      end
+      y_q <= step_y[2:0];
+    end
+
+    assign intra_step[j] = step_q;
+    assign intra_y[j]    = y_q;
+    assign intra_half[j] = half_q;
+  end
 
 endmodule

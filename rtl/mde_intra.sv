@@ -19,8 +19,8 @@ module mde_intra
   output logic          set_ready,
   output logic [1:0]    set_block,
   // predictions of the five modes for one broadcast step
-  input  logic [2:0]    intra_y,
-  input  logic          intra_half,
+  input  logic [3:0][2:0] intra_y,
+  input  logic [3:0]    intra_half,
   output logic [159:0]  intra_pix,
   // chosen intra modes and decisions
   input  logic          choice_valid,
@@ -450,11 +450,11 @@ module mde_intra
       logic [2:0] x;
       logic [3:0] diag;
       logic [3:0] anti;
-      x = {intra_half, 2'(j)};
-      diag = 4'(x) + 4'(intra_y);
-      anti = 4'(x) + 4'd7 - 4'(intra_y);
+      x = {intra_half[j], 2'(j)};
+      diag = 4'(x) + 4'(intra_y[j]);
+      anti = 4'(x) + 4'd7 - 4'(intra_y[j]);
       intra_pix[8*j +: 8]       = set_above_q[x];
-      intra_pix[32 + 8*j +: 8]  = set_left_q[intra_y];
+      intra_pix[32 + 8*j +: 8]  = set_left_q[intra_y[j]];
       intra_pix[64 + 8*j +: 8]  = dc_value;
       intra_pix[96 + 8*j +: 8]  = down_left[diag];
       intra_pix[128 + 8*j +: 8] = down_right[anti];

@@ -79,9 +79,22 @@ module mde_recon (
       end
     end
 
-    // Copy at acceptance, because the next block may be written at once
+    // Copy at acceptance, because the next block may be written at once.
+    // Each row has its own copy of the ready flop, because acceptance
+    // enables all 512 flops of the copy.
+    logic ready_q;
+
+    (* keep *)
     always_ff @(posedge clk) begin
-      if (job_accept) begin
+      if (!rst_n) begin
+        ready_q <= 1'b0;
+      end else begin
+        ready_q <= !job_accept && (!fill_active || fill_done);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (job_valid && ready_q) begin
         original_copy[row] <= original[row];
       end
     end

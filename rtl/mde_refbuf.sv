@@ -15,7 +15,7 @@ module mde_refbuf (
   input  logic [0:0]   round_bank,
   input  logic [5:0]   round_addr,
   // intra predictions of the step one stage before the broadcast
-  input  logic         intra_step,
+  input  logic [3:0]   intra_step,
   input  logic [159:0] intra_pix,
   output logic [191:0] lane_row_pix,
   // patch rows of the final reconstruction
@@ -125,7 +125,7 @@ module mde_refbuf (
 
   always_ff @(posedge bcast_clk) begin
     for (int g = 0; g < GROUPS; g++) begin
-      if (intra_step) begin
+      if (intra_step[g]) begin
         lane_row_pix[48*g +: 48] <= 48'({32'd0, intra_pix} >> (48 * g));
       end else begin
         lane_row_pix[48*g +: 48] <= read_bank_q[g] ? bank_rdata[1][48*g +: 48] : bank_rdata[0][48*g +: 48];

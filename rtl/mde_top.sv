@@ -148,9 +148,9 @@ module mde_top
   logic                  orig_step;
   logic                  orig_capture;
   logic [2:0]            orig_row;
-  logic                  intra_step;
-  logic [2:0]            intra_y;
-  logic                  intra_half;
+  logic [3:0]            intra_step;
+  logic [3:0][2:0]       intra_y;
+  logic [3:0]            intra_half;
   logic [5:0]            lane_row_write;
   lane_step_t            lane_step;
   lane_job_t [LANES-1:0] lane_jobs;
