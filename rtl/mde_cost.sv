@@ -702,6 +702,8 @@ module mde_cost
   logic [3:0][11:0]   block_vec_y;
   logic [127:0]       beat0;
   logic [127:0]       beat1;
+  logic [3:0][11:0]   inter_vec_x;
+  logic [3:0][11:0]   inter_vec_y;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -737,17 +739,28 @@ module mde_cost
         record.cands[k]    = cand;
         record.offset_x[k] = dx;
         record.offset_y[k] = dy;
-        if (cand) begin
-          block_vec_x[k] = quarter(cur.cand1_x) + 12'($signed(dx));
-          block_vec_y[k] = quarter(cur.cand1_y) + 12'($signed(dy));
-        end else begin
-          block_vec_x[k] = quarter(cur.cand0_x) + 12'($signed(dx));
-          block_vec_y[k] = quarter(cur.cand0_y) + 12'($signed(dy));
-        end
+        block_vec_x[k]     = inter_vec_x[k];
+        block_vec_y[k]     = inter_vec_y[k];
       end else begin
         record.modes[k] = modes[k];
       end
       record.vectors[k] = {block_vec_y[k], block_vec_x[k]};
+    end
+  end
+
+  // Add the inter vectors while the type is decided, so the push cycle
+  // only selects them
+  always_ff @(posedge cost_clk) begin
+    if (decide_state == DECIDE_TYPE) begin
+      for (int k = 0; k < 4; k++) begin
+        if (part_cand[block_part[k]]) begin
+          inter_vec_x[k] <= quarter(cur.cand1_x) + 12'($signed(part_dx[block_part[k]]));
+          inter_vec_y[k] <= quarter(cur.cand1_y) + 12'($signed(part_dy[block_part[k]]));
+        end else begin
+          inter_vec_x[k] <= quarter(cur.cand0_x) + 12'($signed(part_dx[block_part[k]]));
+          inter_vec_y[k] <= quarter(cur.cand0_y) + 12'($signed(part_dy[block_part[k]]));
+        end
+      end
     end
   end
 
