@@ -43,11 +43,7 @@ module mde_out (
 
       (* keep *)
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          write_q <= 1'b0;
-        end else begin
-          write_q <= push && (write_slot == 2'(s));
-        end
+        write_q <= push && (write_slot == 2'(s));
       end
 
       assign slot_write[s][q] = write_q;
@@ -112,9 +108,27 @@ module mde_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      dec_data <= {slot[read_slot][{read_beat, 1'b1}], slot[read_slot][{read_beat, 1'b0}]};
+  // Copy the read position for each 32-bit group of the output register,
+  // where it selects among the eight slot quarters
+  for (genvar g = 0; g < 4; g++) begin : g_read
+    logic [1:0] slot_q;
+    logic       beat_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_q <= 2'd0;
+        beat_q <= 1'b0;
+      end else if (pop) begin
+        slot_q <= slot_q + {1'b0, beat_q};
+        beat_q <= !beat_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pop) begin
+        dec_data[32*g +: 32] <= slot[slot_q][{beat_q, 1'(g / 2)}][32*(g % 2) +: 32];
+      end
     end
   end
 
