@@ -643,14 +643,9 @@ module mde_ctrl
 
     (* keep *)
     always_ff @(posedge seq_clk) begin
-      if (!rst_n) begin
-        step_q <= 1'b0;
-        half_q <= 1'b0;
-      end else begin
-        step_q <= walk_active && walk_intra && step_on;
-        half_q <= step_now.half;
-      end
-      y_q <= step_y[2:0];
+      step_q <= walk_active && walk_intra && step_on;
+      half_q <= step_now.half;
+      y_q    <= step_y[2:0];
     end
 
     assign intra_step[j] = step_q;

@@ -298,13 +298,8 @@ module mde_lane
 
     (* keep *)
     always_ff @(posedge lane_clk) begin
-      if (!rst_n) begin
-        frac_q <= '0;
-        up_q   <= 1'b0;
-      end else begin
-        frac_q <= s1_ctl.frac_y;
-        up_q   <= s1_ctl.step.up;
-      end
+      frac_q <= s1_ctl.frac_y;
+      up_q   <= s1_ctl.step.up;
     end
 
     assign next_frac_y[j] = frac_q;

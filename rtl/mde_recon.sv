@@ -404,11 +404,7 @@ module mde_recon (
 
     (* keep *)
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        shift_q <= 1'b0;
-      end else begin
-        shift_q <= response;
-      end
+      shift_q <= response;
     end
 
     assign stack_shift[column] = shift_q;
@@ -616,18 +612,12 @@ module mde_recon (
 
       (* keep *)
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          row_q    <= '0;
-          column_q <= '0;
-          active_q <= 1'b0;
-        end else begin
-          row_q <= work_time_next >= INVERSE_ROWS_START && work_time_next < INVERSE_ROWS_START + 5'd4
-                   ? 4'b1 << inverse_rows_next : 4'd0;
-          column_q <= work_time_next >= INVERSE_COLUMNS_START && work_time_next < INVERSE_COLUMNS_START + 5'd4
-                      ? 4'b1 << (work_time_next[1:0] - 2'd1) : 4'd0;
-          active_q <= work_time_next >= INVERSE_ROWS_START && work_time_next < INVERSE_COLUMNS_START + 5'd4
-                      && !(work_time_next >= INVERSE_ROWS_START + 5'd4 && work_time_next < INVERSE_COLUMNS_START);
-        end
+        row_q <= work_time_next >= INVERSE_ROWS_START && work_time_next < INVERSE_ROWS_START + 5'd4
+                 ? 4'b1 << inverse_rows_next : 4'd0;
+        column_q <= work_time_next >= INVERSE_COLUMNS_START && work_time_next < INVERSE_COLUMNS_START + 5'd4
+                    ? 4'b1 << (work_time_next[1:0] - 2'd1) : 4'd0;
+        active_q <= work_time_next >= INVERSE_ROWS_START && work_time_next < INVERSE_COLUMNS_START + 5'd4
+                    && !(work_time_next >= INVERSE_ROWS_START + 5'd4 && work_time_next < INVERSE_COLUMNS_START);
       end
 
       assign unit_row_pair[unit][half]    = row_q;
@@ -838,11 +828,7 @@ module mde_recon (
 
     (* keep *)
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        valid_q <= 1'b0;
-      end else begin
-        valid_q <= coefficient_valid;
-      end
+      valid_q <= coefficient_valid;
     end
 
     assign level_row_valid[row] = valid_q;

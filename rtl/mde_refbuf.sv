@@ -110,11 +110,7 @@ module mde_refbuf (
 
     (* keep *)
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        recon_read_copy <= 1'b0;
-      end else begin
-        recon_read_copy <= patch_req_valid && patch_req_ready;
-      end
+      recon_read_copy <= patch_req_valid && patch_req_ready;
       recon_bank_copy <= recon_bank;
     end
 
@@ -134,11 +130,15 @@ module mde_refbuf (
   end
 
   // Second read register for the final reconstruction
+  logic recon_read_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      patch_rsp_valid <= 1'b0;
+      recon_read_valid <= 1'b0;
+      patch_rsp_valid  <= 1'b0;
     end else begin
-      patch_rsp_valid <= recon_read_q[0];
+      recon_read_valid <= patch_req_valid && patch_req_ready;
+      patch_rsp_valid  <= recon_read_valid;
     end
     for (int g = 0; g < GROUPS; g++) begin
       if (recon_read_q[g]) begin
