@@ -36,6 +36,7 @@ module mde_intra
   input  logic          copy_done,
   // reconstruction jobs
   output logic          job_valid,
+  output logic [7:0]    job_valid_row,
   input  logic          job_ready,
   output logic [1:0]    job_kind,
   output logic [1:0]    job_block,
@@ -701,6 +702,26 @@ module mde_intra
   logic [1:0] kind_fifo;
 
   assign out_intra = kind_fifo[0];
+
+  // Copy the job valid flop for each row of the reconstruction's original
+  // copy, which acceptance loads as a whole. The copies need no reset,
+  // because job_ready clears them in the second cycle after reset, long
+  // before a job can be offered, and a stray load of the idle copy is
+  // harmless.
+  for (genvar row = 0; row < 8; row++) begin : g_job_valid
+    logic valid_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (job_from_intra || job_from_final) begin
+        valid_q <= 1'b1;
+      end else if (job_ready) begin
+        valid_q <= 1'b0;
+      end
+    end
+
+    assign job_valid_row[row] = valid_q;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -8,6 +8,7 @@ module mde_recon (
   input  logic [1:0]         orig_wr_mask,
   input  logic [63:0]        orig_wr_pix,
   input  logic               job_valid,
+  input  logic [7:0]         job_valid_row,
   output logic               job_ready,
   input  logic [1:0]         job_kind,
   input  logic [1:0]         job_block,
@@ -80,8 +81,8 @@ module mde_recon (
     end
 
     // Copy at acceptance, because the next block may be written at once.
-    // Each row has its own copy of the ready flop, because acceptance
-    // enables all 512 flops of the copy.
+    // Each row has its own copies of the valid and ready flops, because
+    // acceptance enables all 512 flops of the copy.
     logic ready_q;
 
     (* keep *)
@@ -94,7 +95,7 @@ module mde_recon (
     end
 
     always_ff @(posedge clk) begin
-      if (job_valid && ready_q) begin
+      if (job_valid_row[row] && ready_q) begin
         original_copy[row] <= original[row];
       end
     end

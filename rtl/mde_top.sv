@@ -326,6 +326,7 @@ module mde_top
   logic         decision_valid;
   decision_t    decision;
   logic         job_valid;
+  logic [7:0]   job_valid_row;
   logic         job_ready;
   logic [1:0]   job_kind;
   logic [1:0]   job_block;
@@ -372,6 +373,7 @@ module mde_top
     .copy_block       (copy_block),
     .copy_done        (copy_done),
     .job_valid        (job_valid),
+    .job_valid_row    (job_valid_row),
     .job_ready        (job_ready),
     .job_kind         (job_kind),
     .job_block        (job_block),
@@ -407,6 +409,7 @@ module mde_top
     .orig_wr_mask    (orig_wr_mask),
     .orig_wr_pix     (orig_wr_pix),
     .job_valid       (job_valid),
+    .job_valid_row   (job_valid_row),
     .job_ready       (job_ready),
     .job_kind        (job_kind),
     .job_block       (job_block),
