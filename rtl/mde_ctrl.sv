@@ -221,7 +221,11 @@ module mde_ctrl
   assign load_above_right = new_ctx.has_above_right;
   assign load_left        = new_ctx.has_left;
   assign start_now        = (start_state == START_READY) && !mb_busy && !hold_q;
-  assign ctx_load         = ctx_load_q && !hold_q;
+
+  // Only mde_cost takes the context load, and its clock stops with the
+  // hold, so the load carries no hold term. That keeps the hold off the
+  // enables of the whole next context.
+  assign ctx_load = ctx_load_q;
 
   always_ff @(posedge seq_clk) begin
     if (!rst_n) begin
@@ -414,8 +418,11 @@ module mde_ctrl
   end
 
   assign round_issue = mb_busy && !mb_stop && round_ready && walk_free;
-  assign round_push  = round_issue && !hold_q;
-  assign round_out   = next_round;
+
+  // Only the round queue of mde_cost takes the push, and it stops with the
+  // hold on its own
+  assign round_push = round_issue;
+  assign round_out  = next_round;
 
   // Step through the schedule
   always_ff @(posedge seq_clk) begin
