@@ -70,9 +70,9 @@ module mde_ctrl
   output logic                    orig_capture,
   output logic [2:0]              orig_row,
   // intra step one stage before the broadcast
-  output logic                    intra_step,
-  output logic [2:0]              intra_y,
-  output logic                    intra_half,
+  output logic [3:0]              intra_step,
+  output logic [3:0][2:0]         intra_y,
+  output logic [3:0]              intra_half,
   // lane broadcast
   output logic [5:0]              lane_row_write,
   output lane_step_t              lane_step,
@@ -221,7 +221,11 @@ module mde_ctrl
   assign load_above_right = new_ctx.has_above_right;
   assign load_left        = new_ctx.has_left;
   assign start_now        = (start_state == START_READY) && !mb_busy && !hold_q;
-  assign ctx_load         = ctx_load_q && !hold_q;
+
+  // Only mde_cost takes the context load, and its clock stops with the
+  // hold, so the load carries no hold term. That keeps the hold off the
+  // enables of the whole next context.
+  assign ctx_load = ctx_load_q;
 
   always_ff @(posedge seq_clk) begin
     if (!rst_n) begin
@@ -414,8 +418,11 @@ module mde_ctrl
   end
 
   assign round_issue = mb_busy && !mb_stop && round_ready && walk_free;
-  assign round_push  = round_issue && !hold_q;
-  assign round_out   = next_round;
+
+  // Only the round queue of mde_cost takes the push, and it stops with the
+  // hold on its own
+  assign round_push = round_issue;
+  assign round_out  = next_round;
 
   // Step through the schedule
   always_ff @(posedge seq_clk) begin
@@ -614,32 +621,43 @@ module mde_ctrl
 
   // One stage for the row read, then the broadcast registers
   lane_step_t d1_step;
-  logic [2:0] d1_y;
   logic [5:0] d1_row_write;
-  logic       d1_intra;
   lane_job_t [LANES-1:0] d1_jobs;
 
   always_ff @(posedge seq_clk) begin
     if (!rst_n) begin
       d1_step        <= '0;
       d1_row_write   <= '0;
-      d1_intra       <= 1'b0;
       lane_step      <= '0;
       lane_row_write <= '0;
     end else begin
       d1_step        <= step_now;
       d1_row_write   <= row_on ? 6'(1 << (row_index % 5'd6)) : 6'd0;
-      d1_intra       <= walk_active && walk_intra && step_on;
       lane_step      <= d1_step;
       lane_row_write <= d1_row_write;
     end
-    d1_y      <= step_y[2:0];
     d1_jobs   <= walk_jobs;
     lane_jobs <= d1_jobs;
   end
 
-  assign intra_step = d1_intra;
-  assign intra_y    = d1_y;
-  assign intra_half = d1_step.half;
+  // Copy the intra step for each 48-bit group of the broadcast register,
+  // and its position for each pixel of the predictions, where it selects
+  // among the smoothed edge pixels
+  for (genvar j = 0; j < 4; j++) begin : g_intra_position
+    logic       step_q;
+    logic [2:0] y_q;
+    logic       half_q;
+
+    (* keep *)
+    always_ff @(posedge seq_clk) begin
+      step_q <= walk_active && walk_intra && step_on;
+      half_q <= step_now.half;
+      y_q    <= step_y[2:0];
+    end
+
+    assign intra_step[j] = step_q;
+    assign intra_y[j]    = y_q;
+    assign intra_half[j] = half_q;
+  end
 
 endmodule

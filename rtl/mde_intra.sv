@@ -19,8 +19,8 @@ module mde_intra
   output logic          set_ready,
   output logic [1:0]    set_block,
   // predictions of the five modes for one broadcast step
-  input  logic [2:0]    intra_y,
-  input  logic          intra_half,
+  input  logic [3:0][2:0] intra_y,
+  input  logic [3:0]    intra_half,
   output logic [159:0]  intra_pix,
   // chosen intra modes and decisions
   input  logic          choice_valid,
@@ -36,6 +36,7 @@ module mde_intra
   input  logic          copy_done,
   // reconstruction jobs
   output logic          job_valid,
+  output logic [7:0]    job_valid_row,
   input  logic          job_ready,
   output logic [1:0]    job_kind,
   output logic [1:0]    job_block,
@@ -450,11 +451,11 @@ module mde_intra
       logic [2:0] x;
       logic [3:0] diag;
       logic [3:0] anti;
-      x = {intra_half, 2'(j)};
-      diag = 4'(x) + 4'(intra_y);
-      anti = 4'(x) + 4'd7 - 4'(intra_y);
+      x = {intra_half[j], 2'(j)};
+      diag = 4'(x) + 4'(intra_y[j]);
+      anti = 4'(x) + 4'd7 - 4'(intra_y[j]);
       intra_pix[8*j +: 8]       = set_above_q[x];
-      intra_pix[32 + 8*j +: 8]  = set_left_q[intra_y];
+      intra_pix[32 + 8*j +: 8]  = set_left_q[intra_y[j]];
       intra_pix[64 + 8*j +: 8]  = dc_value;
       intra_pix[96 + 8*j +: 8]  = down_left[diag];
       intra_pix[128 + 8*j +: 8] = down_right[anti];
@@ -701,6 +702,26 @@ module mde_intra
   logic [1:0] kind_fifo;
 
   assign out_intra = kind_fifo[0];
+
+  // Copy the job valid flop for each row of the reconstruction's original
+  // copy, which acceptance loads as a whole. The copies need no reset,
+  // because job_ready clears them in the second cycle after reset, long
+  // before a job can be offered, and a stray load of the idle copy is
+  // harmless.
+  for (genvar row = 0; row < 8; row++) begin : g_job_valid
+    logic valid_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (job_from_intra || job_from_final) begin
+        valid_q <= 1'b1;
+      end else if (job_ready) begin
+        valid_q <= 1'b0;
+      end
+    end
+
+    assign job_valid_row[row] = valid_q;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

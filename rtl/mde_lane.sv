@@ -45,33 +45,6 @@ module mde_lane
     return (sum_mid <<< 2) + near + far;
   endfunction
 
-  // Three taps of the vertical filter, with the fourth tap left to the
-  // caller. Fraction 0 only selects a tap, so it skips the adders.
-  function automatic logic signed [16:0] filter_tap3(
-    input logic [1:0]         frac,
-    input logic               reverse,
-    input logic signed [16:0] p0,
-    input logic signed [16:0] p1,
-    input logic signed [16:0] p2
-  );
-    logic signed [16:0] sum_mid;
-    logic signed [16:0] diff_mid;
-    logic signed [16:0] five_mid;
-    logic signed [16:0] side;
-    sum_mid = p1 + p2;
-    diff_mid = reverse ? (p2 - p1) : (p1 - p2);
-    five_mid = (sum_mid <<< 2) + sum_mid;
-    case (frac)
-      2'd1:    side = (diff_mid <<< 1) - p0;
-      2'd3:    side = -(diff_mid <<< 1) - p0;
-      default: side = -p0;
-    endcase
-    if (frac == 2'd0) begin
-      return reverse ? (p2 <<< 3) : (p1 <<< 3);
-    end
-    return five_mid + side;
-  endfunction
-
   // Stall register and lane clock
   logic stall_q;
   logic lane_clk;
@@ -145,57 +118,78 @@ module mde_lane
   end
 
   // Integer part of the offset selects the row and column
-  logic signed [4:0] dx_whole;
-  logic signed [4:0] dy_whole;
-  logic [2:0]        col_offset;
-  logic [2:0]        row_offset;
-  logic              job_intra;
+  logic job_intra;
 
-  assign dx_whole   = in_job.dx >>> 2;
-  assign dy_whole   = in_job.dy >>> 2;
-  assign col_offset = dx_whole[2:0] + 3'd3;
-  assign row_offset = dy_whole[2:0] + 3'd3;
-  assign job_intra  = (in_job.kind == JOB_INTRA);
+  assign job_intra = (in_job.kind == JOB_INTRA);
 
-  // Read the one window row this step adds to the filter. The selects are
-  // kept one-hot, which maps to much smaller multiplexers.
-  logic [3:0]   slot_sum;
-  logic [2:0]   read_slot;
-  logic [5:0]   slot_select;
-  logic [3:0]   group_select;
-  logic [5:0]   offset_select;
-  logic [191:0] read_row;
-  logic [119:0] read_group;
-  logic [55:0]  read_segment;
-  logic [55:0]  segment;
+  // Decode the window read from the step and the job as they enter, so the
+  // selects come straight from flops. A row select reaches 192 multiplexer
+  // inputs, so it has one copy for each 48-bit column group, and each of
+  // the 18 start pixels selects one 56-bit segment.
+  localparam int GROUPS = 4;
+  localparam int STARTS = 18;
 
-  assign slot_sum  = 4'(in_step.base) + 4'(row_offset);
-  assign read_slot = (slot_sum >= 4'd6) ? 3'(slot_sum - 4'd6) : slot_sum[2:0];
+  logic signed [4:0] enter_dx_whole;
+  logic signed [4:0] enter_dy_whole;
+  logic [2:0]        enter_col_offset;
+  logic [2:0]        enter_row_offset;
+  logic [3:0]        enter_slot_sum;
+  logic [2:0]        enter_slot;
+  logic [1:0]        enter_group;
+  logic [5:0]        enter_row_select;
+  logic [STARTS-1:0] enter_start_select;
+
+  assign enter_dx_whole   = job.dx >>> 2;
+  assign enter_dy_whole   = job.dy >>> 2;
+  assign enter_col_offset = enter_dx_whole[2:0] + 3'd3;
+  assign enter_row_offset = enter_dy_whole[2:0] + 3'd3;
+  assign enter_slot_sum   = 4'(step.base) + 4'(enter_row_offset);
+  assign enter_slot       = (enter_slot_sum >= 4'd6) ? 3'(enter_slot_sum - 4'd6) : enter_slot_sum[2:0];
+  assign enter_group      = {step.strip, step.half};
 
   always_comb begin
     for (int r = 0; r < WINDOW_ROWS; r++) begin
-      slot_select[r] = (read_slot == 3'(r));
+      enter_row_select[r] = (enter_slot == 3'(r));
     end
-    for (int g = 0; g < 4; g++) begin
-      group_select[g] = ({in_step.strip, in_step.half} == 2'(g));
-    end
-    for (int c = 0; c < 6; c++) begin
-      offset_select[c] = (col_offset == 3'(c));
+    for (int p = 0; p < STARTS; p++) begin
+      enter_start_select[p] = (enter_col_offset < 3'd6)
+                              && ((5'(enter_group) << 2) + 5'(enter_col_offset) == 5'(p));
     end
   end
 
+  logic [GROUPS-1:0][5:0] row_select;
+  logic [STARTS-1:0]      start_select;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_row_select
+    logic [5:0] select_q;
+
+    (* keep *)
+    always_ff @(posedge lane_clk) begin
+      select_q <= enter_row_select;
+    end
+
+    assign row_select[g] = select_q;
+  end
+
+  always_ff @(posedge lane_clk) begin
+    start_select <= enter_start_select;
+  end
+
+  // Read the one window row this step adds to the filter, then its 7 pixels
+  logic [191:0] read_row;
+  logic [55:0]  read_segment;
+  logic [55:0]  segment;
+
   always_comb begin
     read_row = '0;
-    for (int r = 0; r < WINDOW_ROWS; r++) begin
-      read_row = read_row | (window[r] & {192{slot_select[r]}});
-    end
-    read_group = '0;
-    for (int g = 0; g < 4; g++) begin
-      read_group = read_group | (120'(read_row >> (32 * g)) & {120{group_select[g]}});
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int r = 0; r < WINDOW_ROWS; r++) begin
+        read_row[48*g +: 48] = read_row[48*g +: 48] | (window[r][48*g +: 48] & {48{row_select[g][r]}});
+      end
     end
     read_segment = '0;
-    for (int c = 0; c < 6; c++) begin
-      read_segment = read_segment | (56'(read_group >> (8 * c)) & {56{offset_select[c]}});
+    for (int p = 0; p < STARTS; p++) begin
+      read_segment = read_segment | (56'(read_row >> (8 * p)) & {56{start_select[p]}});
     end
   end
 
@@ -275,23 +269,69 @@ module mde_lane
     end
   end
 
-  // Filter vertically. The new row always takes tap -1 or 0, so the three
-  // cached taps of the next step of each half are summed one step early
-  // from the rows one place nearer the head of the cache, and the step
-  // itself only subtracts its new row.
-  logic [1:0]         next_frac_y;
-  logic               next_up;
-  logic signed [16:0] partial [4];
-  logic signed [16:0] vertical [4];
-
-  assign next_frac_y = s2_ctl.frac_y;
-  assign next_up     = s2_ctl.step.up;
+  // Weigh the two middle taps of the next step for each fraction, from
+  // the rows as they will stand in the cache after this shift
+  logic signed [16:0] taps_near [4];
+  logic signed [16:0] taps_far [4];
+  logic signed [16:0] taps_even [4];
 
   always_ff @(posedge cache_clk) begin
     for (int j = 0; j < 4; j++) begin
-      partial[j] <= filter_tap3(next_frac_y, next_up,
-                                17'($signed(cache[4][j])), 17'($signed(cache[2][j])),
-                                17'($signed(cache[0][j])));
+      logic signed [16:0] upper;
+      logic signed [16:0] lower;
+      upper = 17'($signed(cache[1][j]));
+      lower = 17'(s2_row[j]);
+      taps_near[j] <= (upper <<< 3) - upper + (lower <<< 1) + lower;
+      taps_far[j]  <= (upper <<< 1) + upper + (lower <<< 3) - lower;
+      taps_even[j] <= (upper <<< 2) + upper + (lower <<< 2) + lower;
+    end
+  end
+
+  // Copy the vertical phase for each column, because it selects every bit
+  // of the four filters
+  logic [3:0][1:0] next_frac_y;
+  logic [3:0]      next_up;
+
+  for (genvar j = 0; j < 4; j++) begin : g_phase
+    logic [1:0] frac_q;
+    logic       up_q;
+
+    (* keep *)
+    always_ff @(posedge lane_clk) begin
+      frac_q <= s1_ctl.frac_y;
+      up_q   <= s1_ctl.step.up;
+    end
+
+    assign next_frac_y[j] = frac_q;
+    assign next_up[j]     = up_q;
+  end
+
+  // Filter vertically. The new row always takes tap -1 or 0, so the three
+  // cached taps of the next step of each half are summed one step early
+  // from the rows one place nearer the head of the cache, and the step
+  // itself only subtracts its new row. The upward walk applies the taps in
+  // the opposite order.
+  logic signed [16:0] partial [4];
+  logic signed [16:0] vertical [4];
+
+  always_ff @(posedge cache_clk) begin
+    for (int j = 0; j < 4; j++) begin
+      logic signed [16:0] weighted;
+      case ({next_frac_y[j], next_up[j]})
+        3'b010:  weighted = taps_near[j];
+        3'b011:  weighted = taps_far[j];
+        3'b110:  weighted = taps_far[j];
+        3'b111:  weighted = taps_near[j];
+        3'b100:  weighted = taps_even[j];
+        3'b101:  weighted = taps_even[j];
+        3'b001:  weighted = 17'($signed(cache[0][j])) <<< 3;
+        default: weighted = 17'($signed(cache[2][j])) <<< 3;
+      endcase
+      if (next_frac_y[j] == 2'd0) begin
+        partial[j] <= weighted;
+      end else begin
+        partial[j] <= weighted - 17'($signed(cache[4][j]));
+      end
     end
   end
 
