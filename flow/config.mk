@@ -67,9 +67,9 @@ export POST_DETAIL_PLACE_TCL = $(MDE_ROOT)/flow/place_checks.tcl
 
 # Clock tree
 # Repair runs in POST_CTS_TCL, after the constraints are read again against the built tree.
-# The hold margin (ps) leaves room for what flat timing at the top adds to the block's own hold.
+# The hold margin (ps) leaves room for what flat timing at the top adds to the block's own hold, about 4 to 6 ps.
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 # Tree structure
 # BUFx12f drives the trunk along the 456 um long axis, and the leaves are clusters of at most 24 registers within 20 um,
 # which keeps a leaf net under about 30 fF so that a BUFx4 or larger meets the clock slew limit at the slow corner.

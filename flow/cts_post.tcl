@@ -58,6 +58,10 @@ set ::clock_tree_built 1
 source $::env(MDE_SDC)
 estimate_parasitics -placement
 
+# Free the delay cells for hold repair
+# The platform bars every *xp* cell and so the HB delay cells, which leaves BUFx2 as the only hold buffer at about a third of HB4's delay.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
 # Repair setup and hold
 # A routing trial sets MDE_HOLD_REPAIR_ONLY=1 to reach the router quickly on RTL that still misses setup by far.
 if {[info exists ::env(MDE_HOLD_REPAIR_ONLY)] && $::env(MDE_HOLD_REPAIR_ONLY)} {
