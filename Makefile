@@ -19,9 +19,9 @@ model-test:
 bench:
 	$(SIGNOFF) run signoff/mde.toml --only lock,design,bench --out build/signoff-bench
 
-# Function checks that CI runs, mutants included
+# Function checks that CI runs, mutants and coverage included
 function:
-	$(SIGNOFF) run signoff/mde.toml --only lock,design,bench,mutants --out build/signoff-function
+	$(SIGNOFF) run signoff/mde.toml --only lock,design,bench,mutants,coverage --out build/signoff-function
 
 # Constraints and taps on the globally placed database
 early: global-place

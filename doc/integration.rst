@@ -9,10 +9,9 @@ interface document. These notes give what the chip needs around it.
 Outline and pins
 ----------------
 
-The outline follows the synthesized area at 54% starting utilization and a
-4:1 aspect ratio, and it is fixed at RTL freeze. The last placed run (r02 in
-the run records) had a core of 460.67 x 115.02 um inside a die of 462.83 x
-117.18 um. The outline is not frozen yet.
+The outline is fixed at RTL freeze. The die is 468.288 x 118.260 um with the
+core at (1.080, 1.080) to (467.208, 117.180) um, from the synthesized area of
+run r07 at 54% starting utilization and a 4:1 aspect ratio.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +49,11 @@ Power
 The block's grid has M1 and M2 rails, M5 and M6 straps and M7 straps that
 carry its ``VDD`` and ``VSS`` pins. M8 and M9 belong to the chip's grid. For
 IR analysis the block is fed where the chip's M8 straps cross its M7 straps.
-The assumed M8 pitch is 50 um for each rail. The block's own static drop has
+The assumed M8 straps run east to west at a pitch of 50 um for each rail, VDD
+12.5 um and VSS 37.5 um above the core's lower edge. That gives 129 VDD and
+86 VSS feed points on the block's 43 M7 straps of each net, which
+``scripts/ir_sources.py`` writes into ``signoff/mde.power.toml`` and ``make
+ir-sources`` holds against the final grid. The block's own static drop has
 not been measured yet. Its grid is designed for about 1.5% of the supply,
 half of the 3% limit, so that the chip's grid can take the rest.
 

@@ -635,9 +635,14 @@ enables of the lanes' clock gates.
 
 The outline is 4:1. Its core area is the synthesized standard-cell area,
 plus the expected growth from scan flops, plus the macros, divided by the
-starting utilization of 54%. At the last placed run (r03) that is (20,899 +
-1,728 + 5,580) um2 / 0.54 = 52,231 um2, so the core is 456.25 x 114.48 um.
-The outline is fixed at RTL freeze, which has not been declared.
+starting utilization of 54%. At RTL freeze (run r07) that is (21,805 + 1,837
++ 5,580) um2 / 0.54 = 54,117 um2, so the core is 466.13 x 116.10 um and the
+die, with a 1.08 um margin on each side, is 468.29 x 118.26 um. The outline
+is fixed from that run on and is written into the flow settings.
+
+The RTL is frozen at commit ``5462e57``, the RTL of run r07. From then on an
+RTL change needs a reason from a report, a review or a failing test, and its
+commit states that reason.
 
 .. list-table::
    :header-rows: 1
@@ -653,13 +658,20 @@ The outline is fixed at RTL freeze, which has not been declared.
    * - South
      - ``u_rowabove`` turned to 84.00 x 16.72 um with its pins north, and
        ``u_nbr`` (16.72 x 42.00 um), both flush with the south edge
-   * - Hub
-     - ``mde_recon``, ``mde_intra``, ``mde_cost``, ``mde_ctrl`` and, over the
-       ``dec_*`` pins, ``mde_out``
-   * - Either side of the hub
-     - The lanes as equal columns, half to the west and half to the east
-   * - West edge
-     - ``mde_ring`` beside the ``cfg_*`` pins
+   * - Standard cells
+     - Placed by connectivity around the macros. ``mde_recon`` (about 45% of
+       the cells) fills the west part with ``mde_intra`` at the west end,
+       ``mde_refbuf`` and ``mde_in`` stand at the channel, the lanes take the
+       middle east of the channel, and ``mde_cost``, ``mde_out`` and
+       ``mde_ring`` the east part
+
+The lanes are not held in columns either side of the hub. The hub is about
+four times the size that the first plan assumed, so end columns would stand
+about 200 um from the reference channel, beyond the 160 um that the
+broadcast registers can reach in one cycle. Inclusive placement regions were
+also ignored by the global placer (run r05b). ``mde_ring`` stays next to the
+table that its holding register loads, because only the one-bit ``cfg_*``
+ports cross to the west edge while 64 bits cross to the table.
 
 Channels between macros are at least 14 um wide or closed by a placement
 blockage. A north input has 943 - 377 - 28 = 538 ps from its pin to the first

@@ -43,10 +43,10 @@ export ABC_CLOCK_PERIOD_IN_PS := $(shell sed -n 's/^create_clock .*-period \([0-
 export POST_SYNTH_TCL = $(MDE_ROOT)/flow/synth_checks.tcl
 
 # Floorplan
-# The outline comes from the synthesized area, computed by floorplan.py into the build folder.
+# Outline frozen with the RTL, from the synthesized area of run r07 at 54% starting utilization and 4:1
 export MDE_START_UTILIZATION = 54
-export MDE_OUTLINE = $(WORK_HOME)/outline.mk
--include $(MDE_OUTLINE)
+export DIE_AREA = 0 0 468.288 118.260
+export CORE_AREA = 1.080 1.080 467.208 117.180
 # Drop the synthesis buffers at the floorplan, which also skips the flow's repair there.
 # That repair has no placement to go on and spends its time on threshold swaps that raise the SLVT share.
 export REMOVE_ABC_BUFFERS = 1

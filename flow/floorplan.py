@@ -1,6 +1,5 @@
 # Cliffrose-MDE floorplan
 
-import math
 import re
 import sys
 from pathlib import Path
@@ -9,8 +8,6 @@ import odb
 from openroad import Design, Tech
 
 ROOT = Path(__file__).resolve().parent.parent
-ASPECT = 4.0
-CORE_MARGIN = 1.08
 CHANNEL = 20.0
 MIN_CHANNEL = 14.0
 HALO = 2.0
@@ -56,11 +53,7 @@ def find_macro(block, master_name, instance_pattern=None):
     return found[0]
 
 
-def snap(value, step):
-    return round(value / step) * step
-
-
-def outline(synth_db, outline_file):
+def outline(synth_db):
     design = load(synth_db)
     block = design.getBlock()
     db = design.getDb()
@@ -84,27 +77,12 @@ def outline(synth_db, outline_file):
             scan_master = db.findMaster(f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}")
             scan_growth += area_um2(block, scan_master) - area_um2(block, master)
 
-    # Size the core at the starting utilization
-    utilization = float(setting("MDE_START_UTILIZATION")) / 100.0
-    core_area = (cell_area + scan_growth + macro_area) / utilization
-    site = block.getRows()[0].getSite() if block.getRows() else None
-    site_width = 0.054 if site is None else microns(block, site.getWidth())
-    row_height = 0.27 if site is None else microns(block, site.getHeight())
-    height = snap(math.sqrt(core_area / ASPECT), 2 * row_height)
-    width = snap(core_area / height, site_width)
-
-    # Write the outline
-    die_width = width + 2 * CORE_MARGIN
-    die_height = height + 2 * CORE_MARGIN
-    Path(outline_file).write_text(
-        "# Outline from flow/floorplan.py, computed from the synthesized area\n"
-        f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}\n"
-        f"export CORE_AREA = {CORE_MARGIN:.3f} {CORE_MARGIN:.3f} "
-        f"{CORE_MARGIN + width:.3f} {CORE_MARGIN + height:.3f}\n")
-
+    # Report the starting utilization that the frozen core gives
+    x1, y1, x2, y2 = (float(value) for value in setting("CORE_AREA").split())
+    core_area = (x2 - x1) * (y2 - y1)
+    utilization = 100.0 * (cell_area + scan_growth + macro_area) / core_area
     print(f"outline: standard cells {cell_area:.1f} um2, scan growth {scan_growth:.1f} um2, macros {macro_area:.1f} um2")
-    print(f"outline: core {width:.2f} x {height:.2f} um ({width * height:.0f} um2) at {100 * utilization:.0f}% start utilization")
-    print(f"outline: die {die_width:.2f} x {die_height:.2f} um, written to {outline_file}")
+    print(f"outline: frozen core {x2 - x1:.2f} x {y2 - y1:.2f} um ({core_area:.0f} um2), starting utilization {utilization:.1f}%")
 
 
 def lane_areas(block):
@@ -356,9 +334,9 @@ def pins(pdn_db, floorplan_db, order_file):
 
 
 def main():
-    steps = {"outline": (outline, 2), "macros": (macros, 2), "pins": (pins, 3)}
+    steps = {"outline": (outline, 1), "macros": (macros, 2), "pins": (pins, 3)}
     if len(sys.argv) < 2 or sys.argv[1] not in steps or len(sys.argv) != 2 + steps[sys.argv[1]][1]:
-        sys.exit("usage: floorplan.py outline SYNTH_DB OUTLINE_MK | macros IN_DB OUT_DB | pins IN_DB OUT_DB PIN_ORDER")
+        sys.exit("usage: floorplan.py outline SYNTH_DB | macros IN_DB OUT_DB | pins IN_DB OUT_DB PIN_ORDER")
     step, _ = steps[sys.argv[1]]
     step(*sys.argv[2:])
 

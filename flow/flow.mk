@@ -29,7 +29,7 @@ $(FLOW_RESULTS)/1_synth.odb: $(MDE_FILES) constraints/mde_func.sdc constraints/m
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.py flow/pdn.tcl flow/scan_swap.tcl flow/floorplan_checks.tcl flow/checks.tcl
-	$(FLOW_PYTHON) flow/floorplan.py outline $(FLOW_RESULTS)/1_synth.odb $(FLOW_WORK)/outline.mk
+	$(FLOW_PYTHON) flow/floorplan.py outline $(FLOW_RESULTS)/1_synth.odb
 	$(ORFS) do-2_1_floorplan
 	$(FLOW_PYTHON) flow/floorplan.py macros $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_2_floorplan_macro.odb
 	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn

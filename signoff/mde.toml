@@ -1,6 +1,6 @@
 # Cliffrose-MDE sign-off configuration
 
-include = "signoff/mde.limits.toml"
+include = ["signoff/mde.limits.toml", "signoff/mde.power.toml"]
 design = "design.json"
 patience = 4
 
