@@ -7,9 +7,10 @@ FLOW_THREADS := 8
 
 # Scan flops and the clock gate wrapper's cell are allowed, and DFFHQx4 is barred because it has no scan twin.
 # The platform overwrites this list, so it must go on make's command line.
+# The flow's stage targets have no order between them, so its make always runs one job at a time.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
 	NUM_CORES=$(FLOW_THREADS) \
