@@ -62,13 +62,14 @@ estimate_parasitics -placement
 # The platform bars every *xp* cell and so the HB delay cells, which leaves BUFx2 as the only hold buffer at about a third of HB4's delay.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
-# Repair setup and hold
-# A routing trial sets MDE_HOLD_REPAIR_ONLY=1 to reach the router quickly on RTL that still misses setup by far.
-# Its hold repair may then worsen setup, and it stops after 9,000 iterations, because the trial run stalled at -75.6 ps of hold TNS while it kept adding buffers.
+# Repair setup, then hold
+# Hold repair stops after 9,000 iterations, because the routing trial's repair stalled at -75.6 ps of hold TNS while it kept adding buffers.
+# A routing trial sets MDE_HOLD_REPAIR_ONLY=1 to reach the router quickly on RTL that still misses setup by far, and its hold repair may then worsen setup.
 if {[info exists ::env(MDE_HOLD_REPAIR_ONLY)] && $::env(MDE_HOLD_REPAIR_ONLY)} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -max_iterations 9000 -verbose
 } else {
-  repair_timing_helper
+  repair_timing_helper -setup
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 9000 -verbose
 }
 detailed_placement
 check_placement -verbose
