@@ -217,13 +217,13 @@ def macros(floorplan_db, macro_db):
     orig_x = ref1.getBBox().xMax() + dbu(block, HALO)
     place(block, orig, orig_x, core.yMax() - orig.getMaster().getHeight(), "MY")
 
-    # Turn the row-above store on its side, flush south, pins facing north
-    for orientation in ("R270", "R90", "MXR90", "MYR90"):
-        place(block, rowabove, hub_west, core.yMin(), orientation)
-        if pin_side(rowabove) == "north":
-            break
-    else:
-        sys.exit("floorplan: no orientation puts the row-above store's pins north")
+    # Stand the row-above store upright at the hub's west edge, flush south, pins facing the hub
+    # The core is taller than the store, so it is not turned. Turned, its M4 pins had no access point in the routing trial.
+    if rowabove.getMaster().getHeight() > core_height:
+        sys.exit("floorplan: the row-above store is taller than the core")
+    place(block, rowabove, hub_west, core.yMin(), "MY")
+    if pin_side(rowabove) != "east":
+        sys.exit(f"floorplan: the row-above store has its pins on the {pin_side(rowabove)} side")
 
     # Place the neighbor store at the hub's east edge, flush south, pins facing the hub
     place(block, nbr, hub_east - nbr.getMaster().getWidth(), core.yMin(), "R0")

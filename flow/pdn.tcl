@@ -22,17 +22,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The default via arrays put V6 cuts 34 nm apart where the rule wants 45, so the cut pitch is set by hand.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Upright memories
+# Memory grids
 # Their M4 supply stripes run east to west under the core's M5 straps, which land on them directly.
 define_pdn_grid -name upright_memories -voltage_domains CORE -macro -default -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid upright_memories -layers {M4 M5}
-
-# Turned row-above store
-# Turned on its side, the store's M4 supply stripes run north to south beside the core's M5 straps and never cross them.
-# M5 landings therefore lie on every fourth stripe pair, and M6 straps cross the landings.
-define_pdn_grid -name turned_memory -voltage_domains CORE -macro -default -orient {R90 R270 MXR90 MYR90} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid turned_memory -layer M5 -width 0.12 -spacing 0.264 -pitch 3.072 -offset 0 -starts_with GROUND
-add_pdn_stripe -grid turned_memory -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
-add_pdn_connect -grid turned_memory -layers {M4 M5}
-add_pdn_connect -grid turned_memory -layers {M5 M6}
-add_pdn_connect -grid turned_memory -layers {M6 M7} -cut_pitch {0.34 0.08}

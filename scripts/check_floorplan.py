@@ -142,8 +142,8 @@ def check_macros(block, memories):
             check(gap * block.getDbUnitsPerMicron() <= tolerance, f"{key} store is flush with the south core edge ({gap:.3f} um off)")
     if "rowabove" in memories:
         rowabove = memories["rowabove"]
-        check(rowabove.getOrient() in ROTATED, f"row-above store is turned ({rowabove.getOrient()})")
-        check(pin_side(rowabove) == "north", f"row-above store has its pins on the {pin_side(rowabove)} side, must be north")
+        check(rowabove.getOrient() not in ROTATED, f"row-above store stands upright ({rowabove.getOrient()})")
+        check(pin_side(rowabove) == "east", f"row-above store has its pins on the {pin_side(rowabove)} side, must face the hub (east)")
     channel = None
     if "ref0" in memories and "ref1" in memories:
         west, east = memories["ref0"].getBBox(), memories["ref1"].getBBox()
