@@ -73,10 +73,10 @@ export HOLD_SLACK_MARGIN = 10
 # Tree structure
 # BUFx12f drives the trunk along the 456 um long axis, and the leaves are clusters of at most 24 registers within 20 um,
 # which keeps a leaf net under about 30 fF so that a BUFx4 or larger meets the clock slew limit at the slow corner.
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 24
-export CTS_CLUSTER_DIAMETER = 20
-export CTS_BUF_DISTANCE = 60
+# Clock gates get as many buffer levels above them as the registers beside them, because the routing trial's 116.6 ps
+# of skew ran from an ungated lane register to one behind a row clock gate. CTS_ARGS replaces the single settings.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -distance_between_buffers 60 \
+	-sink_clustering_size 24 -sink_clustering_max_diameter 20 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export PRE_CTS_TCL = $(MDE_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(MDE_ROOT)/flow/cts_post.tcl
 
