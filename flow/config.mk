@@ -83,3 +83,6 @@ export POST_CTS_TCL = $(MDE_ROOT)/flow/cts_post.tcl
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Timing is repaired after placement and after the tree, so the global router's own repair is left out.
+# On 170,000 cells it would repair setup from the start again, and its hold repair can stall as the tree's did in run r05.
+export SKIP_INCREMENTAL_REPAIR = 1
