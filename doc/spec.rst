@@ -532,9 +532,48 @@ After the mode of intra block ``k`` is chosen, ``mde_recon`` predicts it,
 transforms, quantizes, dequantizes, inverse transforms and clips, and its
 right column, bottom row and corner pixel must be back in ``mde_intra``'s
 neighbor set within 44 cycles of the mode choice. The loop cannot be spread
-across macroblocks. The transform datapath handles two rows or two columns a
-cycle, and the original pixels of the block are captured from the broadcast
-during its intra round.
+across macroblocks. The original pixels of the block are captured from the
+broadcast during its intra round. The prediction, the forward rows and both
+inverse passes handle two rows or two columns a cycle, and the forward
+columns, with quantization and dequantization, one column a cycle.
+
+``mde_recon`` does not read the block out row by row. In the cycle after the
+last inverse column pair it sends the block's right column and bottom row to
+``mde_intra`` as one edge beat, and the edge registers take the beat in the
+next cycle. The table counts from the cycle in which ``choice_valid`` is
+asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Ends at
+   * - Mode choice registered, job issued and accepted
+     - 4
+     - 4
+   * - Prediction, two rows a cycle, and forward rows
+     - 8
+     - 12
+   * - Forward columns, quantization and dequantization
+     - 12
+     - 24
+   * - Inverse rows
+     - 5
+     - 29
+   * - Inverse columns and the edge beat
+     - 5
+     - 34
+   * - Edge registers and neighbor set register
+     - 2
+     - 36
+   * - Broadcast register of the lanes
+     - 1
+     - 37
+
+A bench monitor measured 34 cycles from the mode choice to the edge beat in
+every intra block of the ``clipping``, ``tables``, ``workload`` and ``mixed``
+runs, so the edge reaches the lanes 37 cycles after the choice.
 
 Stall
 -----

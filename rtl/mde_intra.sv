@@ -54,9 +54,8 @@ module mde_intra
   input  logic          patch_rsp_valid,
   input  logic          rec_valid,
   input  logic [1:0]    rec_block,
-  input  logic [2:0]    rec_row,
-  input  logic [63:0]   rec_pix,
-  input  logic          rec_last,
+  input  logic [63:0]   rec_right,
+  input  logic [63:0]   rec_bottom,
   // stores released for refill
   output logic          bank_release,
   output logic [0:0]    release_bank,
@@ -69,17 +68,6 @@ module mde_intra
     logic [9:0] sum;
     sum = 10'(a) + {1'b0, b, 1'b0} + 10'(c) + 10'd2;
     return 8'(sum >> 2);
-  endfunction
-
-  // Place the right pixel of a reconstructed row in an edge column. The
-  // byte is merged under a mask, because a slice at a variable offset turns
-  // into a part-select at a negative offset in the Yosys netlist, and a
-  // simulation of that netlist in Verilator reads it at offset zero.
-  function automatic logic [63:0] with_edge_pixel(input logic [63:0] column, input logic [2:0] row,
-                                                  input logic [7:0] pixel);
-    logic [63:0] mask;
-    mask = 64'hff << {row, 3'd0};
-    return (column & ~mask) | ({8{pixel}} & mask);
   endfunction
 
   // Stores
@@ -273,31 +261,23 @@ module mde_intra
     if (rec_valid) begin
       case (rec_block)
         2'd0: begin
-          block0_right <= with_edge_pixel(block0_right, rec_row, rec_pix[63:56]);
-          if (rec_row == 3'd7) begin
-            block0_bottom <= rec_pix;
-          end
+          block0_right  <= rec_right;
+          block0_bottom <= rec_bottom;
         end
         2'd1: begin
-          left_column[63:0] <= with_edge_pixel(left_column[63:0], rec_row, rec_pix[63:56]);
-          if (rec_row == 3'd7) begin
-            block1_bottom <= rec_pix;
-            if (out_intra) begin
-              left_corner <= left_column[63:56];
-            end
+          left_column[63:0] <= rec_right;
+          block1_bottom     <= rec_bottom;
+          if (out_intra) begin
+            left_corner <= left_column[63:56];
           end
         end
         2'd2: begin
-          block2_right <= with_edge_pixel(block2_right, rec_row, rec_pix[63:56]);
-          if (rec_row == 3'd7) begin
-            bottom_row[63:0] <= rec_pix;
-          end
+          block2_right     <= rec_right;
+          bottom_row[63:0] <= rec_bottom;
         end
         default: begin
-          left_column[127:64] <= with_edge_pixel(left_column[127:64], rec_row, rec_pix[63:56]);
-          if (rec_row == 3'd7) begin
-            bottom_row[127:64] <= rec_pix;
-          end
+          left_column[127:64] <= rec_right;
+          bottom_row[127:64]  <= rec_bottom;
         end
       endcase
     end
@@ -478,7 +458,7 @@ module mde_intra
       if (load_accept) begin
         set_block      <= '0;
         set_ready_next <= 1'b0;
-      end else if (rec_valid && rec_last && out_intra && rec_block != 2'd3) begin
+      end else if (rec_valid && out_intra && rec_block != 2'd3) begin
         set_block      <= rec_block + 2'd1;
         set_ready_next <= 1'b1;
       end else if (set_block == 2'd0 && open_count == 2'd1 && !final_busy && load_state == LOAD_IDLE) begin
@@ -733,11 +713,11 @@ module mde_intra
       end else if (job_ready) begin
         job_valid <= 1'b0;
       end
-      jobs_out <= jobs_out + 2'(job_taken) - 2'(rec_valid && rec_last);
+      jobs_out <= jobs_out + 2'(job_taken) - 2'(rec_valid);
     end
-    if (job_taken && (jobs_out == 2'd0 || (jobs_out == 2'd1 && rec_valid && rec_last))) begin
+    if (job_taken && (jobs_out == 2'd0 || (jobs_out == 2'd1 && rec_valid))) begin
       kind_fifo[0] <= job_kind_is_intra;
-    end else if (rec_valid && rec_last) begin
+    end else if (rec_valid) begin
       kind_fifo[0] <= kind_fifo[1];
     end
     if (job_taken) begin

@@ -28,9 +28,8 @@ module mde_recon (
   input  logic [191:0]       patch_rsp_pix,
   output logic               rec_valid,
   output logic [1:0]         rec_block,
-  output logic [2:0]         rec_row,
-  output logic [63:0]        rec_pix,
-  output logic               rec_last
+  output logic [63:0]        rec_right,
+  output logic [63:0]        rec_bottom
 );
 
   localparam logic [1:0] KIND_INTRA = 2'd0;
@@ -43,17 +42,16 @@ module mde_recon (
   localparam logic [2:0] MODE_DOWN_RIGHT = 3'd4;
 
   // Work array schedule in cycles from the first forward column read. The
-  // first output row is taken at cycle 21, its last two pixels straight
-  // from the inverse units.
+  // edge is taken at cycle 21, its last two columns straight from the
+  // inverse units.
   localparam logic [4:0] INVERSE_ROWS_START = 5'd12;
   localparam logic [4:0] INVERSE_COLUMNS_START = 5'd17;
   localparam logic [4:0] OUTPUT_START = 5'd21;
-  localparam logic [4:0] OUTPUT_LAST = 5'd28;
   localparam logic [4:0] WORK_IDLE = 5'd31;
 
-  // Row r of the array is read out at cycle 21 + r, and the next block may
-  // write it only after that. Intra pair p lands 4 + p cycles after the
-  // pairs start, and a patch row at least 6 cycles after its request.
+  // The next block may write a row of the array only after the edge has
+  // been taken. Intra pair p lands 4 + p cycles after the pairs start, and
+  // a patch row at least 6 cycles after its request.
   localparam logic [4:0] INTRA_START = 5'd22;
   localparam logic [4:0] REQUEST_START = 5'd12;
 
@@ -541,12 +539,8 @@ module mde_recon (
   logic [3:0] inverse_row_pair;
   logic [3:0] inverse_column_pair;
   logic output_read;
-  logic output_end;
   logic output_bypass;
-  logic [7:0] output_row;
-  logic [2:0] output_index;
   logic [1:0] inverse_rows_next;
-  logic [2:0] output_next;
 
   always_comb begin
     if (fill_done) begin
@@ -568,7 +562,6 @@ module mde_recon (
 
   // Decode the schedule a cycle ahead, so reads select from registers
   assign inverse_rows_next = 2'(work_time_next - INVERSE_ROWS_START);
-  assign output_next = 3'(work_time_next - OUTPUT_START);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -577,9 +570,7 @@ module mde_recon (
       inverse_row_pair <= '0;
       inverse_column_pair <= '0;
       output_read <= 1'b0;
-      output_end <= 1'b0;
       output_bypass <= 1'b0;
-      output_row <= '0;
     end else begin
       forward_columns <= work_time_next < 5'd8;
       forward_column <= work_time_next < 5'd8 ? 8'b1 << work_time_next[2:0] : 8'd0;
@@ -587,15 +578,9 @@ module mde_recon (
                           ? 4'b1 << inverse_rows_next : 4'd0;
       inverse_column_pair <= work_time_next >= INVERSE_COLUMNS_START && work_time_next < INVERSE_COLUMNS_START + 5'd4
                              ? 4'b1 << (work_time_next[1:0] - 2'd1) : 4'd0;
-      output_read <= work_time_next >= OUTPUT_START && work_time_next <= OUTPUT_LAST;
-      output_end <= work_time_next == OUTPUT_LAST;
+      output_read <= work_time_next == OUTPUT_START;
       output_bypass <= work_time_next == OUTPUT_START && !fill_done;
-      output_row <= work_time_next >= OUTPUT_START && work_time_next <= OUTPUT_LAST ? 8'b1 << output_next : 8'd0;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    output_index <= output_next;
   end
 
   // Copy the pair selects for each half of each inverse unit, where every
@@ -890,15 +875,13 @@ module mde_recon (
     end
   end
 
-  // Send the rows
+  // Send the edge
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rec_valid <= 1'b0;
-      rec_last <= 1'b0;
     end else begin
       rec_valid <= output_read;
-      rec_last <= output_end;
     end
   end
 
@@ -908,25 +891,24 @@ module mde_recon (
     return value[14] ? 8'd0 : value[13:8] != 6'd0 ? 8'd255 : value[7:0];
   endfunction
 
-  // Take the first row's last two pixels from the inverse units, which
-  // write them into the array in the same cycle
-  for (genvar column = 0; column < 8; column++) begin : g_output
-    logic [14:0] value;
+  // Take the last two columns from the inverse units, which write them into
+  // the array in the same cycle. A skip block has them in the array.
+  for (genvar index = 0; index < 8; index++) begin : g_output
+    logic [14:0] right_value;
+    logic [14:0] bottom_value;
 
-    always_comb begin
-      value = '0;
-      for (int row = 0; row < 8; row++) begin
-        value = value | ({15{output_row[row]}} & work[row][column]);
-      end
+    assign right_value = output_bypass ? inverse_column_result[1][index] : work[index][7];
+
+    if (index >= 6) begin : g_bottom_bypass
+      assign bottom_value = output_bypass ? inverse_column_result[index % 2][7] : work[7][index];
+    end else begin : g_bottom_array
+      assign bottom_value = work[7][index];
     end
 
     always_ff @(posedge clk) begin
       if (output_read) begin
-        if (column >= 6 && output_bypass) begin
-          rec_pix[8 * column +: 8] <= clip_pixel(inverse_column_result[column % 2][0]);
-        end else begin
-          rec_pix[8 * column +: 8] <= clip_pixel(value);
-        end
+        rec_right[8 * index +: 8] <= clip_pixel(right_value);
+        rec_bottom[8 * index +: 8] <= clip_pixel(bottom_value);
       end
     end
   end
@@ -934,7 +916,6 @@ module mde_recon (
   always_ff @(posedge clk) begin
     if (output_read) begin
       rec_block <= work_block;
-      rec_row <= output_index;
     end
   end
 

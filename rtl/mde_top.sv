@@ -341,9 +341,8 @@ module mde_top
   logic [4:0]   job_dy;
   logic         rec_valid;
   logic [1:0]   rec_block;
-  logic [2:0]   rec_row;
-  logic [63:0]  rec_pix;
-  logic         rec_last;
+  logic [63:0]  rec_right;
+  logic [63:0]  rec_bottom;
 
   mde_intra u_intra (
     .clk              (core_clk),
@@ -391,9 +390,8 @@ module mde_top
     .patch_rsp_valid  (patch_rsp_valid),
     .rec_valid        (rec_valid),
     .rec_block        (rec_block),
-    .rec_row          (rec_row),
-    .rec_pix          (rec_pix),
-    .rec_last         (rec_last),
+    .rec_right        (rec_right),
+    .rec_bottom       (rec_bottom),
     .bank_release     (bank_release),
     .release_bank     (release_bank),
     .slot_release     (slot_release),
@@ -429,9 +427,8 @@ module mde_top
     .patch_rsp_pix   (patch_rsp_pix),
     .rec_valid       (rec_valid),
     .rec_block       (rec_block),
-    .rec_row         (rec_row),
-    .rec_pix         (rec_pix),
-    .rec_last        (rec_last)
+    .rec_right       (rec_right),
+    .rec_bottom      (rec_bottom)
   );
 
   // Costs and decisions
