@@ -535,12 +535,15 @@ neighbor set within 44 cycles of the mode choice. The loop cannot be spread
 across macroblocks. The original pixels of the block are captured from the
 broadcast during its intra round. The prediction, the forward rows and both
 inverse passes handle two rows or two columns a cycle, and the forward
-columns, with quantization and dequantization, one column a cycle.
+columns, with quantization and dequantization, one column a cycle. Each
+inverse pass takes four register stages (operand select, butterflies, the
+low ten bits and the rest of each sum, and the final carry), and the
+dequantized coefficient is registered before it is written back.
 
-``mde_recon`` does not read the block out row by row. In the cycle after the
-last inverse column pair it sends the block's right column and bottom row to
-``mde_intra`` as one edge beat, and the edge registers take the beat in the
-next cycle. The table counts from the cycle in which ``choice_valid`` is
+``mde_recon`` does not read the block out row by row. When the last inverse
+column pair leaves the units, it registers the block's right column and
+bottom row and sends them to ``mde_intra`` as one edge beat, and the edge
+registers take the beat in the next cycle. The table counts from the cycle in which ``choice_valid`` is
 asserted.
 
 .. list-table::
@@ -550,30 +553,30 @@ asserted.
      - Cycles
      - Ends at
    * - Mode choice registered, job issued and accepted
-     - 4
-     - 4
+     - 2
+     - 2
    * - Prediction, two rows a cycle, and forward rows
      - 8
-     - 12
+     - 10
    * - Forward columns, quantization and dequantization
-     - 12
-     - 24
+     - 13
+     - 23
    * - Inverse rows
-     - 5
-     - 29
+     - 7
+     - 30
    * - Inverse columns and the edge beat
-     - 5
-     - 34
+     - 7
+     - 37
    * - Edge registers and neighbor set register
      - 2
-     - 36
+     - 39
    * - Broadcast register of the lanes
      - 1
-     - 37
+     - 40
 
-A bench monitor measured 34 cycles from the mode choice to the edge beat in
+A bench monitor measured 37 cycles from the mode choice to the edge beat in
 every intra block of the ``clipping``, ``tables``, ``workload`` and ``mixed``
-runs, so the edge reaches the lanes 37 cycles after the choice.
+runs, so the edge reaches the lanes 40 cycles after the choice.
 
 Stall
 -----

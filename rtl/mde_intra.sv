@@ -293,7 +293,6 @@ module mde_intra
 
   // Chosen mode, registered before the set is taken for its job
   logic       choice_seen;
-  logic       choice_take;
   logic [1:0] choice_block_q;
   logic [2:0] choice_mode_q;
   logic [5:0] choice_qp_q;
@@ -302,10 +301,8 @@ module mde_intra
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       choice_seen <= 1'b0;
-      choice_take <= 1'b0;
     end else begin
       choice_seen <= choice_valid;
-      choice_take <= choice_seen;
     end
     if (choice_valid) begin
       choice_block_q <= choice_block;
@@ -314,7 +311,7 @@ module mde_intra
     end
   end
 
-  assign set_select = (choice_seen || choice_take) ? choice_block_q : set_block;
+  assign set_select = choice_seen ? choice_block_q : set_block;
 
   always_comb begin
     set_has_above = 1'b1;
@@ -528,7 +525,9 @@ module mde_intra
     end
   end
 
-  // Intra job of a chosen mode
+  // Intra job of a chosen mode. The job is offered in the cycle after the
+  // choice when the port is free, and its neighbors are taken from the set
+  // multiplexer in that cycle.
   logic        intra_pending;
   logic [1:0]  intra_block;
   logic [2:0]  intra_mode;
@@ -544,20 +543,20 @@ module mde_intra
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       intra_pending <= 1'b0;
-    end else if (choice_take) begin
+    end else if (choice_seen && !job_from_intra) begin
       intra_pending <= 1'b1;
     end else if (job_from_intra) begin
       intra_pending <= 1'b0;
     end
-    if (choice_take) begin
+    if (choice_seen) begin
       intra_block     <= choice_block_q;
       intra_mode      <= choice_mode_q;
       intra_qp        <= choice_qp_q;
-      intra_above     <= set_above_q;
-      intra_left      <= set_left_q;
-      intra_corner    <= set_corner_q;
-      intra_has_above <= set_has_above_q;
-      intra_has_left  <= set_has_left_q;
+      intra_above     <= set_above;
+      intra_left      <= set_left;
+      intra_corner    <= set_corner;
+      intra_has_above <= set_has_above;
+      intra_has_left  <= set_has_left;
     end
   end
 
@@ -584,8 +583,8 @@ module mde_intra
 
   assign job_taken      = job_valid && job_ready;
   assign final_busy     = (final_state != FINAL_IDLE) || (queue_count != 2'd0);
-  assign job_from_intra = intra_pending && !job_valid && (jobs_out == 2'd0);
-  assign job_from_final = (final_state == FINAL_JOB) && final_copied && !intra_pending && !job_valid;
+  assign job_from_intra = (choice_seen || intra_pending) && !job_valid && (jobs_out == 2'd0);
+  assign job_from_final = (final_state == FINAL_JOB) && final_copied && !choice_seen && !intra_pending && !job_valid;
   assign copy_req       = (final_state == FINAL_JOB) && !final_copied;
   assign copy_slot      = head.slot;
   assign copy_block     = final_block;
@@ -726,9 +725,9 @@ module mde_intra
     if (job_from_intra) begin
       job_kind_is_intra <= 1'b1;
       job_kind          <= RECON_INTRA;
-      job_block         <= intra_block;
-      job_qp            <= intra_qp;
-      job_mode          <= intra_mode;
+      job_block         <= intra_pending ? intra_block : choice_block_q;
+      job_qp            <= intra_pending ? intra_qp : choice_qp_q;
+      job_mode          <= intra_pending ? intra_mode : choice_mode_q;
       job_dx            <= '0;
       job_dy            <= '0;
     end else if (job_from_final) begin

@@ -44,16 +44,16 @@ module mde_recon (
   // Work array schedule in cycles from the first forward column read. The
   // edge is taken at cycle 21, its last two columns straight from the
   // inverse units.
-  localparam logic [4:0] INVERSE_ROWS_START = 5'd12;
-  localparam logic [4:0] INVERSE_COLUMNS_START = 5'd17;
-  localparam logic [4:0] OUTPUT_START = 5'd21;
+  localparam logic [4:0] INVERSE_ROWS_START = 5'd13;
+  localparam logic [4:0] INVERSE_COLUMNS_START = 5'd20;
+  localparam logic [4:0] OUTPUT_START = 5'd26;
   localparam logic [4:0] WORK_IDLE = 5'd31;
 
   // The next block may write a row of the array only after the edge has
   // been taken. Intra pair p lands 4 + p cycles after the pairs start, and
   // a patch row at least 6 cycles after its request.
-  localparam logic [4:0] INTRA_START = 5'd22;
-  localparam logic [4:0] REQUEST_START = 5'd12;
+  localparam logic [4:0] INTRA_START = 5'd27;
+  localparam logic [4:0] REQUEST_START = 5'd17;
 
   logic job_accept;
   logic fill_active;
@@ -541,6 +541,7 @@ module mde_recon (
   logic output_read;
   logic output_bypass;
   logic [1:0] inverse_rows_next;
+  logic [1:0] inverse_columns_next;
 
   always_comb begin
     if (fill_done) begin
@@ -562,6 +563,7 @@ module mde_recon (
 
   // Decode the schedule a cycle ahead, so reads select from registers
   assign inverse_rows_next = 2'(work_time_next - INVERSE_ROWS_START);
+  assign inverse_columns_next = 2'(work_time_next - INVERSE_COLUMNS_START);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -577,7 +579,7 @@ module mde_recon (
       inverse_row_pair <= work_time_next >= INVERSE_ROWS_START && work_time_next < INVERSE_ROWS_START + 5'd4
                           ? 4'b1 << inverse_rows_next : 4'd0;
       inverse_column_pair <= work_time_next >= INVERSE_COLUMNS_START && work_time_next < INVERSE_COLUMNS_START + 5'd4
-                             ? 4'b1 << (work_time_next[1:0] - 2'd1) : 4'd0;
+                             ? 4'b1 << inverse_columns_next : 4'd0;
       output_read <= work_time_next == OUTPUT_START;
       output_bypass <= work_time_next == OUTPUT_START && !fill_done;
     end
@@ -601,7 +603,7 @@ module mde_recon (
         row_q <= work_time_next >= INVERSE_ROWS_START && work_time_next < INVERSE_ROWS_START + 5'd4
                  ? 4'b1 << inverse_rows_next : 4'd0;
         column_q <= work_time_next >= INVERSE_COLUMNS_START && work_time_next < INVERSE_COLUMNS_START + 5'd4
-                    ? 4'b1 << (work_time_next[1:0] - 2'd1) : 4'd0;
+                    ? 4'b1 << inverse_columns_next : 4'd0;
         active_q <= work_time_next >= INVERSE_ROWS_START && work_time_next < INVERSE_COLUMNS_START + 5'd4
                     && !(work_time_next >= INVERSE_ROWS_START + 5'd4 && work_time_next < INVERSE_COLUMNS_START);
       end
@@ -622,9 +624,9 @@ module mde_recon (
   logic [7:0] forward_select [2];
   logic [7:0][18:0] forward_out [2];
   logic forward_columns_first;
-  logic inverse_rows_stage;
-  logic inverse_columns_stage;
-  logic [3:0] inverse_stage_pair;
+  logic [2:0] inverse_rows_stage;
+  logic [2:0] inverse_columns_stage;
+  logic [3:0] inverse_stage_pair [3];
   logic [7:0][14:0] inverse_row_result [2];
   logic [7:0][14:0] inverse_column_result [2];
 
@@ -642,18 +644,20 @@ module mde_recon (
     if (!rst_n) begin
       forward_columns_first <= 1'b0;
       forward_columns_late <= 1'b0;
-      inverse_rows_stage <= 1'b0;
-      inverse_columns_stage <= 1'b0;
+      inverse_rows_stage <= '0;
+      inverse_columns_stage <= '0;
     end else begin
       forward_columns_first <= forward_columns && !fill_transform[0];
       forward_columns_late <= forward_columns_first;
-      inverse_rows_stage <= inverse_row_pair != 4'd0;
-      inverse_columns_stage <= inverse_column_pair != 4'd0;
+      inverse_rows_stage <= {inverse_rows_stage[1:0], inverse_row_pair != 4'd0};
+      inverse_columns_stage <= {inverse_columns_stage[1:0], inverse_column_pair != 4'd0};
     end
   end
 
   always_ff @(posedge clk) begin
-    inverse_stage_pair <= inverse_row_pair | inverse_column_pair;
+    inverse_stage_pair[0] <= inverse_row_pair | inverse_column_pair;
+    inverse_stage_pair[1] <= inverse_stage_pair[0];
+    inverse_stage_pair[2] <= inverse_stage_pair[1];
   end
 
   mde_recon_forward #(
@@ -728,6 +732,8 @@ module mde_recon (
   logic [7:0] coefficient_column;
   logic coefficient_valid;
   logic [7:0] level_column;
+  logic level_valid;
+  logic [7:0] result_column;
   logic signed [11:0] dequantized [8];
 
   // Take the block's constants when it enters the work array. DQ is split
@@ -775,8 +781,10 @@ module mde_recon (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       coefficient_valid <= 1'b0;
+      level_valid <= 1'b0;
     end else begin
       coefficient_valid <= forward_columns_late;
+      level_valid <= coefficient_valid;
     end
   end
 
@@ -786,6 +794,9 @@ module mde_recon (
     end
     if (coefficient_valid) begin
       level_column <= coefficient_column;
+    end
+    if (level_valid) begin
+      result_column <= level_column;
     end
   end
 
@@ -801,6 +812,7 @@ module mde_recon (
       .dequant_sixteen  (dequant_sixteen),
       .dequant_middle   (dequant_middle),
       .dequant_low      (dequant_low),
+      .load_result      (level_valid),
       .dequantized      (dequantized[element])
     );
   end
@@ -814,7 +826,7 @@ module mde_recon (
 
     (* keep *)
     always_ff @(posedge clk) begin
-      valid_q <= coefficient_valid;
+      valid_q <= level_valid;
     end
 
     assign level_row_valid[row] = valid_q;
@@ -829,7 +841,7 @@ module mde_recon (
 
     assign skip_write = fill_valid[row % 2] && fill_kind == KIND_SKIP && fill_row_select[row % 2][row];
     assign fill_write = forward_fill[row % 2] && forward_select[row % 2][row];
-    assign inverse_write = inverse_rows_stage && inverse_stage_pair[row / 2];
+    assign inverse_write = inverse_rows_stage[2] && inverse_stage_pair[2][row / 2];
 
     for (genvar column = 0; column < 8; column++) begin : g_work_column
       logic quant_write;
@@ -838,8 +850,8 @@ module mde_recon (
       logic signed [14:0] column_value;
       logic signed [14:0] value;
 
-      assign quant_write = level_row_valid[row] && level_column[column];
-      assign column_write = inverse_columns_stage && inverse_stage_pair[column / 2];
+      assign quant_write = level_row_valid[row] && result_column[column];
+      assign column_write = inverse_columns_stage[2] && inverse_stage_pair[2][column / 2];
 
       // Writes of one kind never meet, so each kind is merged without
       // priority. Rows win, because a row of the next block may land on the

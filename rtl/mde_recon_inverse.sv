@@ -18,10 +18,15 @@ module mde_recon_inverse #(
   logic signed [18:0] even [4];
   logic signed [17:0] odd [8];
   logic signed [18:0] round;
-  logic signed [20:0] bias [8];
-  logic signed [20:0] y [8];
-  logic columns_late;
-  logic [1:0][3:0] pair_late;
+  logic [1:0] active_first;
+  logic [1:0] active_second;
+  logic columns_first;
+  logic columns_second;
+  logic [1:0][3:0] pair_first;
+  logic [1:0][3:0] pair_second;
+  logic [12:0] low [8];
+  logic [10:0] high [8];
+  logic [20:0] y [8];
 
   // Read row or column UNIT of the pair
   for (genvar element = 0; element < 8; element++) begin : g_input
@@ -35,14 +40,33 @@ module mde_recon_inverse #(
       end
     end
 
-    assign x[element] = $signed(value);
+    always_ff @(posedge clk) begin
+      if (active[element / 4]) begin
+        x[element] <= $signed(value);
+      end
+    end
   end
 
-  assign round = column_pair[0] != 4'd0 ? 19'sd32 : 19'sd4;
+  // Carry the pass through the stages
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_first <= '0;
+      active_second <= '0;
+      columns_first <= 1'b0;
+      columns_second <= 1'b0;
+    end else begin
+      active_first <= active;
+      active_second <= active_first;
+      columns_first <= column_pair[0] != 4'd0;
+      columns_second <= columns_first;
+    end
+  end
+
+  assign round = columns_first ? 19'sd32 : 19'sd4;
 
   // Form the even parts and the factors of the odd matrix
   always_ff @(posedge clk) begin
-    if (active[0]) begin
+    if (active_first[0]) begin
       even[0] <= (19'(x[0]) <<< 3) + (19'(x[4]) <<< 3) + round;
       even[1] <= (19'(x[0]) <<< 3) - (19'(x[4]) <<< 3) + round;
       even[2] <= 19'sd10 * 19'(x[2]) + 19'sd4 * 19'(x[6]);
@@ -51,7 +75,7 @@ module mde_recon_inverse #(
   end
 
   always_ff @(posedge clk) begin
-    if (active[1]) begin
+    if (active_first[1]) begin
       odd[0] <= 18'sd5 * 18'(x[1]) + 18'(x[7]);
       odd[1] <= 18'sd3 * 18'(x[3]) + 18'sd2 * 18'(x[5]);
       odd[2] <= 18'sd3 * 18'(x[1]) - 18'sd2 * 18'(x[7]);
@@ -63,50 +87,93 @@ module mde_recon_inverse #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      columns_late <= 1'b0;
-    end else begin
-      columns_late <= column_pair[0] != 4'd0;
-    end
-  end
-
   // Keep the pair for the bias, one copy for each half of the outputs
   for (genvar half = 0; half < 2; half++) begin : g_pair_late
+    always_ff @(posedge clk) begin
+      pair_first[half] <= row_pair[half] | column_pair[half];
+    end
+
     (* keep *)
     always_ff @(posedge clk) begin
-      pair_late[half] <= row_pair[half] | column_pair[half];
+      pair_second[half] <= pair_first[half];
     end
   end
 
-  // Fold the prediction into the columns, scaled by the final shift
-  for (genvar element = 0; element < 8; element++) begin : g_bias
-    logic [7:0] pixel;
+  // Sum each output as six terms, the low ten bits apart from the rest, so
+  // that no carry runs through all 21 bits in one cycle. A subtracted term
+  // is added as its complement, and its one is added to the low part.
+  logic [20:0] even_term [4];
+  logic [20:0] odd_once [8];
+  logic [20:0] odd_twice [8];
 
+  for (genvar index = 0; index < 4; index++) begin : g_even_term
+    assign even_term[index] = 21'(even[index]);
+  end
+
+  for (genvar index = 0; index < 8; index++) begin : g_odd_term
+    assign odd_once[index] = 21'(odd[index]);
+    assign odd_twice[index] = 21'(odd[index]) << 1;
+  end
+
+  for (genvar element = 0; element < 8; element++) begin : g_sum
+    logic [7:0] pixel;
+    logic [20:0] bias;
+    logic [20:0] term [6];
+    logic [1:0] ones;
+
+    // Fold the prediction into the columns, scaled by the final shift
     always_comb begin
       pixel = '0;
       for (int pair = 0; pair < 4; pair++) begin
-        pixel = pixel | ({8{pair_late[element / 4][pair]}} & prediction[64 * element + 8 * (2 * pair + UNIT) +: 8]);
+        pixel = pixel | ({8{pair_second[element / 4][pair]}} & prediction[64 * element + 8 * (2 * pair + UNIT) +: 8]);
       end
     end
 
-    assign bias[element] = columns_late ? $signed({7'd0, pixel, 6'd0}) : 21'sd0;
-  end
+    assign bias = columns_second ? {7'd0, pixel, 6'd0} : 21'd0;
 
-  // Add each output in one sum
-  assign y[0] = 21'(even[0]) + 21'(even[2]) + 21'sd2 * 21'(odd[0]) + 21'sd3 * 21'(odd[1]) + bias[0];
-  assign y[7] = 21'(even[0]) + 21'(even[2]) - 21'sd2 * 21'(odd[0]) - 21'sd3 * 21'(odd[1]) + bias[7];
-  assign y[1] = 21'(even[1]) + 21'(even[3]) + 21'sd3 * 21'(odd[2]) - 21'sd2 * 21'(odd[3]) + bias[1];
-  assign y[6] = 21'(even[1]) + 21'(even[3]) - 21'sd3 * 21'(odd[2]) + 21'sd2 * 21'(odd[3]) + bias[6];
-  assign y[2] = 21'(even[1]) - 21'(even[3]) + 21'sd3 * 21'(odd[4]) - 21'sd2 * 21'(odd[5]) + bias[2];
-  assign y[5] = 21'(even[1]) - 21'(even[3]) - 21'sd3 * 21'(odd[4]) + 21'sd2 * 21'(odd[5]) + bias[5];
-  assign y[3] = 21'(even[0]) - 21'(even[2]) + 21'sd2 * 21'(odd[6]) - 21'sd3 * 21'(odd[7]) + bias[3];
-  assign y[4] = 21'(even[0]) - 21'(even[2]) - 21'sd2 * 21'(odd[6]) + 21'sd3 * 21'(odd[7]) + bias[4];
+    if (element == 0) begin : g_y0
+      assign term = '{even_term[0], even_term[2], odd_twice[0], odd_twice[1], odd_once[1], bias};
+      assign ones = 2'd0;
+    end else if (element == 7) begin : g_y7
+      assign term = '{even_term[0], even_term[2], ~odd_twice[0], ~odd_twice[1], ~odd_once[1], bias};
+      assign ones = 2'd3;
+    end else if (element == 1) begin : g_y1
+      assign term = '{even_term[1], even_term[3], odd_twice[2], odd_once[2], ~odd_twice[3], bias};
+      assign ones = 2'd1;
+    end else if (element == 6) begin : g_y6
+      assign term = '{even_term[1], even_term[3], ~odd_twice[2], ~odd_once[2], odd_twice[3], bias};
+      assign ones = 2'd2;
+    end else if (element == 2) begin : g_y2
+      assign term = '{even_term[1], ~even_term[3], odd_twice[4], odd_once[4], ~odd_twice[5], bias};
+      assign ones = 2'd2;
+    end else if (element == 5) begin : g_y5
+      assign term = '{even_term[1], ~even_term[3], ~odd_twice[4], ~odd_once[4], odd_twice[5], bias};
+      assign ones = 2'd3;
+    end else if (element == 3) begin : g_y3
+      assign term = '{even_term[0], ~even_term[2], odd_twice[6], ~odd_twice[7], ~odd_once[7], bias};
+      assign ones = 2'd3;
+    end else begin : g_y4
+      assign term = '{even_term[0], ~even_term[2], ~odd_twice[6], odd_twice[7], odd_once[7], bias};
+      assign ones = 2'd2;
+    end
+
+    always_ff @(posedge clk) begin
+      if (active_second[element / 4]) begin
+        low[element] <= 13'(term[0][9:0]) + 13'(term[1][9:0]) + 13'(term[2][9:0]) + 13'(term[3][9:0])
+                        + 13'(term[4][9:0]) + 13'(term[5][9:0]) + 13'(ones);
+        high[element] <= term[0][20:10] + term[1][20:10] + term[2][20:10] + term[3][20:10] + term[4][20:10]
+                         + term[5][20:10];
+      end
+    end
+
+    // Carry the low part into the rest
+    assign y[element] = {high[element] + 11'(low[element][12:10]), low[element][9:0]};
+  end
 
   // Scale the results of both passes
   for (genvar element = 0; element < 8; element++) begin : g_result
-    assign row_result[element] = 15'(y[element] >>> 3);
-    assign column_result[element] = 15'(y[element] >>> 6);
+    assign row_result[element] = y[element][17:3];
+    assign column_result[element] = y[element][20:6];
   end
 
 endmodule

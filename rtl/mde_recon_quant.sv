@@ -11,6 +11,7 @@ module mde_recon_quant (
   input  logic               dequant_sixteen,
   input  logic [1:0]         dequant_middle,
   input  logic [1:0]         dequant_low,
+  input  logic               load_result,
   output logic signed [11:0] dequantized
 );
 
@@ -60,6 +61,11 @@ module mde_recon_quant (
                   + $signed({2'b00, minor} ^ {16{minor_negative}})
                   + 16'sd2 + 16'(level_negative) + 16'(level_negative) + 16'(minor_negative);
   assign shifted = 14'(scaled >>> 2);
-  assign dequantized = shifted > 14'sd2047 ? 12'sd2047 : shifted < -14'sd2048 ? -12'sd2048 : 12'(shifted);
+
+  always_ff @(posedge clk) begin
+    if (load_result) begin
+      dequantized <= shifted > 14'sd2047 ? 12'sd2047 : shifted < -14'sd2048 ? -12'sd2048 : 12'(shifted);
+    end
+  end
 
 endmodule
