@@ -537,8 +537,9 @@ broadcast during its intra round. The prediction, the forward rows and both
 inverse passes handle two rows or two columns a cycle, and the forward
 columns, with quantization and dequantization, one column a cycle. Each
 inverse pass takes four register stages (operand select, butterflies, the
-low ten bits and the rest of each sum, and the final carry), and the
-dequantized coefficient is registered before it is written back.
+low ten bits and the rest of each sum, and the final carry). The forward
+columns select their work array column a cycle ahead, and the dequantized
+coefficient is registered before it is written back.
 
 ``mde_recon`` does not read the block out row by row. When the last inverse
 column pair leaves the units, it registers the block's right column and
@@ -559,24 +560,24 @@ asserted.
      - 8
      - 10
    * - Forward columns, quantization and dequantization
-     - 13
-     - 23
+     - 14
+     - 24
    * - Inverse rows
      - 7
-     - 30
+     - 31
    * - Inverse columns and the edge beat
      - 7
-     - 37
+     - 38
    * - Edge registers and neighbor set register
      - 2
-     - 39
+     - 40
    * - Broadcast register of the lanes
      - 1
-     - 40
+     - 41
 
-A bench monitor measured 37 cycles from the mode choice to the edge beat in
+A bench monitor measured 38 cycles from the mode choice to the edge beat in
 every intra block of the ``clipping``, ``tables``, ``workload`` and ``mixed``
-runs, so the edge reaches the lanes 40 cycles after the choice.
+runs, so the edge reaches the lanes 41 cycles after the choice.
 
 Stall
 -----

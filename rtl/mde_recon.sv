@@ -44,16 +44,16 @@ module mde_recon (
   // Work array schedule in cycles from the first forward column read. The
   // edge is taken at cycle 21, its last two columns straight from the
   // inverse units.
-  localparam logic [4:0] INVERSE_ROWS_START = 5'd13;
-  localparam logic [4:0] INVERSE_COLUMNS_START = 5'd20;
-  localparam logic [4:0] OUTPUT_START = 5'd26;
+  localparam logic [4:0] INVERSE_ROWS_START = 5'd14;
+  localparam logic [4:0] INVERSE_COLUMNS_START = 5'd21;
+  localparam logic [4:0] OUTPUT_START = 5'd27;
   localparam logic [4:0] WORK_IDLE = 5'd31;
 
   // The next block may write a row of the array only after the edge has
   // been taken. Intra pair p lands 4 + p cycles after the pairs start, and
   // a patch row at least 6 cycles after its request.
-  localparam logic [4:0] INTRA_START = 5'd27;
-  localparam logic [4:0] REQUEST_START = 5'd17;
+  localparam logic [4:0] INTRA_START = 5'd28;
+  localparam logic [4:0] REQUEST_START = 5'd18;
 
   logic job_accept;
   logic fill_active;
@@ -327,10 +327,12 @@ module mde_recon (
 
   // Interpolate inter blocks
 
-  // Apply the vertical taps of one fraction to four filtered rows
-  function automatic logic signed [16:0] vertical_taps(input logic [1:0] fraction, input logic signed [12:0] h0,
-                                                       input logic signed [12:0] h1, input logic signed [12:0] h2,
-                                                       input logic signed [12:0] h3);
+  // Give the terms of the vertical taps of one fraction on four filtered
+  // rows. The outer taps are subtracted, so they come complemented, and the
+  // two ones that this takes go with the constant.
+  function automatic logic [5:0][16:0] vertical_terms(input logic [1:0] fraction, input logic signed [12:0] h0,
+                                                      input logic signed [12:0] h1, input logic signed [12:0] h2,
+                                                      input logic signed [12:0] h3);
     logic signed [16:0] upper;
     logic signed [16:0] upper_fix;
     logic signed [16:0] lower;
@@ -345,8 +347,7 @@ module mde_recon (
     lower_fix = fraction == 2'd3 ? ~17'(h2) : fraction != 2'd0 ? 17'(h2) : 17'sd0;
     outer_top = fraction != 2'd0 ? 17'(h0) : 17'sd0;
     outer_bottom = fraction != 2'd0 ? 17'(h3) : 17'sd0;
-    return upper + upper_fix + 17'(fraction == 2'd1) + lower + lower_fix + 17'(fraction == 2'd3)
-           - outer_top - outer_bottom;
+    return {upper, upper_fix, lower, lower_fix, ~outer_top, ~outer_bottom};
   endfunction
 
   logic [87:0] patch_span;
@@ -357,9 +358,14 @@ module mde_recon (
   logic signed [12:0] stack [4][8];
   logic stack_valid;
   logic [3:0] stack_rows;
+  logic [10:0] vertical_low [8];
+  logic [8:0] vertical_high [8];
+  logic vertical_sum_valid;
+  logic [2:0] vertical_sum_row;
   logic signed [16:0] vertical [8];
   logic vertical_valid;
   logic [2:0] vertical_row;
+  logic [2:0] vertical_ones;
   logic [63:0] inter_row;
 
   // Keep the 11 columns that the taps reach, as centre pixels and the steps
@@ -449,10 +455,12 @@ module mde_recon (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stack_valid <= 1'b0;
+      vertical_sum_valid <= 1'b0;
       vertical_valid <= 1'b0;
     end else begin
       stack_valid <= window_valid;
-      vertical_valid <= stack_valid && stack_rows >= 4'd4;
+      vertical_sum_valid <= stack_valid && stack_rows >= 4'd4;
+      vertical_valid <= vertical_sum_valid;
     end
   end
 
@@ -464,14 +472,31 @@ module mde_recon (
     end
   end
 
-  // Filter the columns
+  // Filter the columns. The low eight bits of each sum are added apart from
+  // the rest, and their carry is added in the next cycle, so that no carry
+  // runs through all 17 bits in one cycle.
+  assign vertical_ones = 3'd2 + 3'(fill_fraction_y == 2'd1) + 3'(fill_fraction_y == 2'd3);
+
   for (genvar column = 0; column < 8; column++) begin : g_vertical
+    logic [5:0][16:0] term;
     logic signed [10:0] scaled;
+
+    assign term = vertical_terms(fill_fraction_y, stack[0][column], stack[1][column], stack[2][column],
+                                 stack[3][column]);
 
     always_ff @(posedge clk) begin
       if (stack_valid) begin
-        vertical[column] <= vertical_taps(fill_fraction_y, stack[0][column], stack[1][column], stack[2][column],
-                                          stack[3][column]);
+        vertical_low[column] <= 11'(term[0][7:0]) + 11'(term[1][7:0]) + 11'(term[2][7:0]) + 11'(term[3][7:0])
+                                + 11'(term[4][7:0]) + 11'(term[5][7:0]) + 11'(vertical_ones);
+        vertical_high[column] <= term[0][16:8] + term[1][16:8] + term[2][16:8] + term[3][16:8] + term[4][16:8]
+                                 + term[5][16:8];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (vertical_sum_valid) begin
+        vertical[column] <= $signed({vertical_high[column] + 9'(vertical_low[column][10:8]),
+                                     vertical_low[column][7:0]});
       end
     end
 
@@ -481,7 +506,10 @@ module mde_recon (
 
   always_ff @(posedge clk) begin
     if (stack_valid) begin
-      vertical_row <= 3'(stack_rows - 4'd4);
+      vertical_sum_row <= 3'(stack_rows - 4'd4);
+    end
+    if (vertical_sum_valid) begin
+      vertical_row <= vertical_sum_row;
     end
   end
 
@@ -621,6 +649,7 @@ module mde_recon (
   logic [959:0] work_flat;
   logic forward_fill [2];
   logic forward_columns_late;
+  logic forward_columns_read;
   logic [7:0] forward_select [2];
   logic [7:0][18:0] forward_out [2];
   logic forward_columns_first;
@@ -642,12 +671,14 @@ module mde_recon (
   // Follow the passes through the units
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      forward_columns_read <= 1'b0;
       forward_columns_first <= 1'b0;
       forward_columns_late <= 1'b0;
       inverse_rows_stage <= '0;
       inverse_columns_stage <= '0;
     end else begin
-      forward_columns_first <= forward_columns && !fill_transform[0];
+      forward_columns_read <= forward_columns && !fill_transform[0];
+      forward_columns_first <= forward_columns_read && !fill_transform[0];
       forward_columns_late <= forward_columns_first;
       inverse_rows_stage <= {inverse_rows_stage[1:0], inverse_row_pair != 4'd0};
       inverse_columns_stage <= {inverse_columns_stage[1:0], inverse_column_pair != 4'd0};

@@ -27,13 +27,16 @@ module mde_recon_forward #(
   logic [63:0] original_row;
   logic active;
   logic columns_in;
+  logic columns_read;
+  logic [7:0] column_read;
+  logic signed [12:0] column_x [8];
   logic fill_first;
   logic columns_first;
   logic columns_last;
   logic [7:0] select_first;
 
   assign columns_in = COLUMNS && columns && !fill;
-  assign active = fill || columns_in;
+  assign active = fill || columns_read;
 
   // Select the original row of the fill
   always_comb begin
@@ -43,7 +46,7 @@ module mde_recon_forward #(
     end
   end
 
-  // Select a work array column, or the row less its prediction
+  // Select a work array column a cycle ahead, or the row less its prediction
   for (genvar element = 0; element < 8; element++) begin : g_input
     logic [14:0] column_value;
 
@@ -54,8 +57,14 @@ module mde_recon_forward #(
       end
     end
 
+    always_ff @(posedge clk) begin
+      if (columns_in) begin
+        column_x[element] <= $signed(column_value[12:0]);
+      end
+    end
+
     if (COLUMNS) begin : g_both
-      assign x[element] = fill ? $signed({5'd0, original_row[8 * element +: 8]}) : $signed(column_value[12:0]);
+      assign x[element] = fill ? $signed({5'd0, original_row[8 * element +: 8]}) : column_x[element];
     end else begin : g_fill_only
       assign x[element] = $signed({5'd0, original_row[8 * element +: 8]});
     end
@@ -107,19 +116,24 @@ module mde_recon_forward #(
     if (!rst_n) begin
       fill_first <= 1'b0;
       fill_out <= 1'b0;
+      columns_read <= 1'b0;
       columns_first <= 1'b0;
       columns_last <= 1'b0;
     end else begin
       fill_first <= fill;
       fill_out <= fill_first;
-      columns_first <= columns_in;
+      columns_read <= columns_in;
+      columns_first <= columns_read && !fill;
       columns_last <= columns_first;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (columns_in) begin
+      column_read <= column;
+    end
     if (active) begin
-      select_first <= fill ? fill_row : column;
+      select_first <= fill ? fill_row : column_read;
     end
     if (fill_first || columns_first) begin
       select_out <= select_first;
