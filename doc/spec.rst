@@ -535,17 +535,35 @@ neighbor set within 44 cycles of the mode choice. The loop cannot be spread
 across macroblocks. The original pixels of the block are captured from the
 broadcast during its intra round. The prediction, the forward rows and both
 inverse passes handle two rows or two columns a cycle, and the forward
-columns, with quantization and dequantization, one column a cycle. Each
-inverse pass takes four register stages (operand select, butterflies, the
-low ten bits and the rest of each sum, and the final carry). The forward
-columns select their work array column a cycle ahead, and the dequantized
-coefficient is registered before it is written back.
+columns, with quantization and dequantization, one column a cycle.
+
+The arithmetic is cut into stages of about 650 ps of logic at SS. A sum
+wider than about 16 bits is added as its low bits and the rest in one
+cycle, and the carry between them is added in the next, because a carry
+chain over the whole width does not fit in one stage. The quantizer reduces
+its partial products to a sum and a carry vector in one cycle and finishes
+the product in the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Register stages
+   * - Forward transform, each pass
+     - column select (columns only), mirrored sums, butterflies, split output
+       sums
+   * - Quantizer and dequantizer
+     - magnitude, partial product reduction, level, dequantized value, write
+   * - Inverse transform, each pass
+     - operand select, butterflies, split output sums, write
+   * - Interpolator
+     - horizontal taps, split vertical sums, vertical taps, prediction
 
 ``mde_recon`` does not read the block out row by row. When the last inverse
 column pair leaves the units, it registers the block's right column and
 bottom row and sends them to ``mde_intra`` as one edge beat, and the edge
-registers take the beat in the next cycle. The table counts from the cycle in which ``choice_valid`` is
-asserted.
+registers take the beat in the next cycle. The table counts from the cycle
+in which ``choice_valid`` is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -557,27 +575,29 @@ asserted.
      - 2
      - 2
    * - Prediction, two rows a cycle, and forward rows
-     - 8
-     - 10
+     - 9
+     - 11
    * - Forward columns, quantization and dequantization
-     - 14
-     - 24
+     - 16
+     - 27
    * - Inverse rows
      - 7
-     - 31
+     - 34
    * - Inverse columns and the edge beat
      - 7
-     - 38
+     - 41
    * - Edge registers and neighbor set register
      - 2
-     - 40
+     - 43
    * - Broadcast register of the lanes
      - 1
-     - 41
+     - 44
 
-A bench monitor measured 38 cycles from the mode choice to the edge beat in
+A bench monitor measured 41 cycles from the mode choice to the edge beat in
 every intra block of the ``clipping``, ``tables``, ``workload`` and ``mixed``
-runs, so the edge reaches the lanes 41 cycles after the choice.
+runs, so the edge reaches the lanes 44 cycles after the choice and the loop
+has no spare cycle. A register added anywhere in the loop must be paid for
+with a cycle taken out elsewhere.
 
 Stall
 -----

@@ -42,18 +42,18 @@ module mde_recon (
   localparam logic [2:0] MODE_DOWN_RIGHT = 3'd4;
 
   // Work array schedule in cycles from the first forward column read. The
-  // edge is taken at cycle 21, its last two columns straight from the
+  // edge is taken at cycle 29, its last two columns straight from the
   // inverse units.
-  localparam logic [4:0] INVERSE_ROWS_START = 5'd14;
-  localparam logic [4:0] INVERSE_COLUMNS_START = 5'd21;
-  localparam logic [4:0] OUTPUT_START = 5'd27;
+  localparam logic [4:0] INVERSE_ROWS_START = 5'd16;
+  localparam logic [4:0] INVERSE_COLUMNS_START = 5'd23;
+  localparam logic [4:0] OUTPUT_START = 5'd29;
   localparam logic [4:0] WORK_IDLE = 5'd31;
 
   // The next block may write a row of the array only after the edge has
   // been taken. Intra pair p lands 4 + p cycles after the pairs start, and
   // a patch row at least 6 cycles after its request.
-  localparam logic [4:0] INTRA_START = 5'd28;
-  localparam logic [4:0] REQUEST_START = 5'd18;
+  localparam logic [4:0] INTRA_START = 5'd30;
+  localparam logic [4:0] REQUEST_START = 5'd20;
 
   logic job_accept;
   logic fill_active;
@@ -485,12 +485,10 @@ module mde_recon (
                                  stack[3][column]);
 
     always_ff @(posedge clk) begin
-      if (stack_valid) begin
-        vertical_low[column] <= 11'(term[0][7:0]) + 11'(term[1][7:0]) + 11'(term[2][7:0]) + 11'(term[3][7:0])
-                                + 11'(term[4][7:0]) + 11'(term[5][7:0]) + 11'(vertical_ones);
-        vertical_high[column] <= term[0][16:8] + term[1][16:8] + term[2][16:8] + term[3][16:8] + term[4][16:8]
-                                 + term[5][16:8];
-      end
+      vertical_low[column] <= 11'(term[0][7:0]) + 11'(term[1][7:0]) + 11'(term[2][7:0]) + 11'(term[3][7:0])
+                              + 11'(term[4][7:0]) + 11'(term[5][7:0]) + 11'(vertical_ones);
+      vertical_high[column] <= term[0][16:8] + term[1][16:8] + term[2][16:8] + term[3][16:8] + term[4][16:8]
+                               + term[5][16:8];
     end
 
     always_ff @(posedge clk) begin
@@ -516,19 +514,26 @@ module mde_recon (
   // Hold two predicted rows
 
   logic [63:0] fill_pred [2];
+  logic [63:0] fill_original [2];
   logic [7:0] fill_row_select [2];
   logic [1:0] fill_valid;
   logic [1:0] fill_transform;
 
+  // Mark the rows that go through the forward unit in a flop of their own,
+  // because the mark selects the inputs of both forward units
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_valid <= 2'b00;
+      fill_transform <= 2'b00;
     end else if (intra_go) begin
       fill_valid <= 2'b11;
+      fill_transform <= {2{fill_kind != KIND_SKIP}};
     end else if (vertical_valid) begin
       fill_valid <= vertical_row[0] ? 2'b10 : 2'b01;
+      fill_transform <= (vertical_row[0] ? 2'b10 : 2'b01) & {2{fill_kind != KIND_SKIP}};
     end else begin
       fill_valid <= 2'b00;
+      fill_transform <= 2'b00;
     end
   end
 
@@ -540,11 +545,10 @@ module mde_recon (
     always_ff @(posedge clk) begin
       if (intra_go || vertical_valid) begin
         fill_pred[slot] <= intra_go ? intra_row[slot] : inter_row;
+        fill_original[slot] <= original_copy[row_next];
         fill_row_select[slot] <= 8'b1 << row_next;
       end
     end
-
-    assign fill_transform[slot] = fill_valid[slot] && fill_kind != KIND_SKIP;
   end
 
   // Keep the prediction for the inverse columns
@@ -614,17 +618,14 @@ module mde_recon (
   end
 
   // Copy the pair selects for each half of each inverse unit, where every
-  // bit selects 120 work array entries, and decode their enable from the
-  // same count
+  // bit selects 120 work array entries
   logic [1:0][1:0][3:0] unit_row_pair;
   logic [1:0][1:0][3:0] unit_column_pair;
-  logic [1:0][1:0]      unit_active;
 
   for (genvar unit = 0; unit < 2; unit++) begin : g_unit_select
     for (genvar half = 0; half < 2; half++) begin : g_half
       logic [3:0] row_q;
       logic [3:0] column_q;
-      logic       active_q;
 
       (* keep *)
       always_ff @(posedge clk) begin
@@ -632,24 +633,21 @@ module mde_recon (
                  ? 4'b1 << inverse_rows_next : 4'd0;
         column_q <= work_time_next >= INVERSE_COLUMNS_START && work_time_next < INVERSE_COLUMNS_START + 5'd4
                     ? 4'b1 << inverse_columns_next : 4'd0;
-        active_q <= work_time_next >= INVERSE_ROWS_START && work_time_next < INVERSE_COLUMNS_START + 5'd4
-                    && !(work_time_next >= INVERSE_ROWS_START + 5'd4 && work_time_next < INVERSE_COLUMNS_START);
       end
 
       assign unit_row_pair[unit][half]    = row_q;
       assign unit_column_pair[unit][half] = column_q;
-      assign unit_active[unit][half]      = active_q;
     end
   end
 
   // Run the transform units
 
-  logic [511:0] original_flat;
   logic [511:0] prediction_flat;
   logic [959:0] work_flat;
   logic forward_fill [2];
   logic forward_columns_late;
   logic forward_columns_read;
+  logic forward_columns_second;
   logic [7:0] forward_select [2];
   logic [7:0][18:0] forward_out [2];
   logic forward_columns_first;
@@ -660,7 +658,6 @@ module mde_recon (
   logic [7:0][14:0] inverse_column_result [2];
 
   for (genvar row = 0; row < 8; row++) begin : g_flat
-    assign original_flat[64 * row +: 64] = original_copy[row];
     assign prediction_flat[64 * row +: 64] = prediction[row];
 
     for (genvar column = 0; column < 8; column++) begin : g_entry
@@ -673,13 +670,15 @@ module mde_recon (
     if (!rst_n) begin
       forward_columns_read <= 1'b0;
       forward_columns_first <= 1'b0;
+      forward_columns_second <= 1'b0;
       forward_columns_late <= 1'b0;
       inverse_rows_stage <= '0;
       inverse_columns_stage <= '0;
     end else begin
       forward_columns_read <= forward_columns && !fill_transform[0];
       forward_columns_first <= forward_columns_read && !fill_transform[0];
-      forward_columns_late <= forward_columns_first;
+      forward_columns_second <= forward_columns_first;
+      forward_columns_late <= forward_columns_second;
       inverse_rows_stage <= {inverse_rows_stage[1:0], inverse_row_pair != 4'd0};
       inverse_columns_stage <= {inverse_columns_stage[1:0], inverse_column_pair != 4'd0};
     end
@@ -698,7 +697,7 @@ module mde_recon (
     .rst_n       (rst_n),
     .fill        (fill_transform[0]),
     .fill_row    (fill_row_select[0]),
-    .original    (original_flat),
+    .original    (fill_original[0]),
     .prediction  (fill_pred[0]),
     .columns     (forward_columns),
     .column      (forward_column),
@@ -715,7 +714,7 @@ module mde_recon (
     .rst_n       (rst_n),
     .fill        (fill_transform[1]),
     .fill_row    (fill_row_select[1]),
-    .original    (original_flat),
+    .original    (fill_original[1]),
     .prediction  (fill_pred[1]),
     .columns     (1'b0),
     .column      (8'd0),
@@ -732,7 +731,6 @@ module mde_recon (
     .rst_n       (rst_n),
     .row_pair    (unit_row_pair[0]),
     .column_pair (unit_column_pair[0]),
-    .active      (unit_active[0]),
     .work        (work_flat),
     .prediction  (prediction_flat),
     .row_result    (inverse_row_result[0]),
@@ -746,7 +744,6 @@ module mde_recon (
     .rst_n       (rst_n),
     .row_pair    (unit_row_pair[1]),
     .column_pair (unit_column_pair[1]),
-    .active      (unit_active[1]),
     .work        (work_flat),
     .prediction  (prediction_flat),
     .row_result    (inverse_row_result[1]),
@@ -763,6 +760,8 @@ module mde_recon (
   logic [7:0] coefficient_column;
   logic coefficient_valid;
   logic [7:0] level_column;
+  logic product_valid;
+  logic [7:0] product_column;
   logic level_valid;
   logic [7:0] result_column;
   logic signed [11:0] dequantized [8];
@@ -812,10 +811,12 @@ module mde_recon (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       coefficient_valid <= 1'b0;
+      product_valid <= 1'b0;
       level_valid <= 1'b0;
     end else begin
       coefficient_valid <= forward_columns_late;
-      level_valid <= coefficient_valid;
+      product_valid <= coefficient_valid;
+      level_valid <= product_valid;
     end
   end
 
@@ -826,8 +827,11 @@ module mde_recon (
     if (coefficient_valid) begin
       level_column <= coefficient_column;
     end
+    if (product_valid) begin
+      product_column <= level_column;
+    end
     if (level_valid) begin
-      result_column <= level_column;
+      result_column <= product_column;
     end
   end
 
@@ -836,14 +840,12 @@ module mde_recon (
       .clk              (clk),
       .load_coefficient (forward_columns_late),
       .coefficient      (12'($signed(forward_out[0][element]) >>> 6)),
-      .load_level       (coefficient_valid),
       .quant_scale      (quant_scale_pair[element / 2]),
       .quant_round      (quant_round),
       .level_mask       (level_mask),
       .dequant_sixteen  (dequant_sixteen),
       .dequant_middle   (dequant_middle),
       .dequant_low      (dequant_low),
-      .load_result      (level_valid),
       .dequantized      (dequantized[element])
     );
   end

@@ -7,7 +7,7 @@ module mde_recon_forward #(
   input  logic                   rst_n,
   input  logic                   fill,
   input  logic [7:0]             fill_row,
-  input  logic [511:0]           original,
+  input  logic [63:0]            original,
   input  logic [63:0]            prediction,
   input  logic                   columns,
   input  logic [7:0]             column,
@@ -23,28 +23,23 @@ module mde_recon_forward #(
   logic signed [12:0] d [4];
   logic signed [13:0] even [4];
   logic signed [15:0] odd [8];
-  logic signed [18:0] round;
-  logic [63:0] original_row;
+  logic [18:0] round;
   logic active;
   logic columns_in;
   logic columns_read;
   logic [7:0] column_read;
   logic signed [12:0] column_x [8];
   logic fill_first;
+  logic fill_second;
   logic columns_first;
-  logic columns_last;
+  logic columns_second;
   logic [7:0] select_first;
+  logic [7:0] select_second;
+  logic [10:0] low [8];
+  logic [9:0] high [8];
 
   assign columns_in = COLUMNS && columns && !fill;
   assign active = fill || columns_read;
-
-  // Select the original row of the fill
-  always_comb begin
-    original_row = '0;
-    for (int row = 0; row < 8; row++) begin
-      original_row = original_row | ({64{fill_row[row]}} & original[64 * row +: 64]);
-    end
-  end
 
   // Select a work array column a cycle ahead, or the row less its prediction
   for (genvar element = 0; element < 8; element++) begin : g_input
@@ -58,15 +53,13 @@ module mde_recon_forward #(
     end
 
     always_ff @(posedge clk) begin
-      if (columns_in) begin
-        column_x[element] <= $signed(column_value[12:0]);
-      end
+      column_x[element] <= $signed(column_value[12:0]);
     end
 
     if (COLUMNS) begin : g_both
-      assign x[element] = fill ? $signed({5'd0, original_row[8 * element +: 8]}) : column_x[element];
+      assign x[element] = fill ? $signed({5'd0, original[8 * element +: 8]}) : column_x[element];
     end else begin : g_fill_only
-      assign x[element] = $signed({5'd0, original_row[8 * element +: 8]});
+      assign x[element] = $signed({5'd0, original[8 * element +: 8]});
     end
 
     assign p[element] = fill ? $signed({5'd0, prediction[8 * element +: 8]}) : 13'sd0;
@@ -74,57 +67,99 @@ module mde_recon_forward #(
 
   // Add and subtract mirrored inputs
   always_ff @(posedge clk) begin
-    if (active) begin
-      for (int element = 0; element < 4; element++) begin
-        s[element] <= x[element] + x[7 - element] - p[element] - p[7 - element];
-        d[element] <= x[element] - x[7 - element] - p[element] + p[7 - element];
-      end
+    for (int element = 0; element < 4; element++) begin
+      s[element] <= x[element] + x[7 - element] - p[element] - p[7 - element];
+      d[element] <= x[element] - x[7 - element] - p[element] + p[7 - element];
     end
   end
 
   // Form the even butterflies and the factors of the odd matrix
   always_ff @(posedge clk) begin
-    if (fill_first || columns_first) begin
-      even[0] <= 14'(s[0]) + 14'(s[3]);
-      even[1] <= 14'(s[1]) + 14'(s[2]);
-      even[2] <= 14'(s[0]) - 14'(s[3]);
-      even[3] <= 14'(s[1]) - 14'(s[2]);
-      odd[0] <= 16'sd5 * 16'(d[0]) + 16'(d[3]);
-      odd[1] <= 16'sd3 * 16'(d[1]) + 16'sd2 * 16'(d[2]);
-      odd[2] <= 16'sd3 * 16'(d[0]) - 16'sd2 * 16'(d[3]);
-      odd[3] <= 16'(d[1]) + 16'sd5 * 16'(d[2]);
-      odd[4] <= 16'sd2 * 16'(d[0]) + 16'sd3 * 16'(d[3]);
-      odd[5] <= 16'sd5 * 16'(d[1]) - 16'(d[2]);
-      odd[6] <= 16'(d[0]) - 16'sd5 * 16'(d[3]);
-      odd[7] <= 16'sd2 * 16'(d[1]) - 16'sd3 * 16'(d[2]);
-    end
+    even[0] <= 14'(s[0]) + 14'(s[3]);
+    even[1] <= 14'(s[1]) + 14'(s[2]);
+    even[2] <= 14'(s[0]) - 14'(s[3]);
+    even[3] <= 14'(s[1]) - 14'(s[2]);
+    odd[0] <= 16'sd5 * 16'(d[0]) + 16'(d[3]);
+    odd[1] <= 16'sd3 * 16'(d[1]) + 16'sd2 * 16'(d[2]);
+    odd[2] <= 16'sd3 * 16'(d[0]) - 16'sd2 * 16'(d[3]);
+    odd[3] <= 16'(d[1]) + 16'sd5 * 16'(d[2]);
+    odd[4] <= 16'sd2 * 16'(d[0]) + 16'sd3 * 16'(d[3]);
+    odd[5] <= 16'sd5 * 16'(d[1]) - 16'(d[2]);
+    odd[6] <= 16'(d[0]) - 16'sd5 * 16'(d[3]);
+    odd[7] <= 16'sd2 * 16'(d[1]) - 16'sd3 * 16'(d[2]);
   end
 
-  // Finish the outputs with the rounding of the pass
-  assign round = columns_last ? 19'sd32 : 19'sd4;
-  assign result[0] = (19'(even[0]) <<< 3) + (19'(even[1]) <<< 3) + round;
-  assign result[4] = (19'(even[0]) <<< 3) - (19'(even[1]) <<< 3) + round;
-  assign result[2] = 19'sd10 * 19'(even[2]) + 19'sd4 * 19'(even[3]) + round;
-  assign result[6] = 19'sd4 * 19'(even[2]) - 19'sd10 * 19'(even[3]) + round;
-  assign result[1] = 19'sd2 * 19'(odd[0]) + 19'sd3 * 19'(odd[1]) + round;
-  assign result[3] = 19'sd3 * 19'(odd[2]) - 19'sd2 * 19'(odd[3]) + round;
-  assign result[5] = 19'sd3 * 19'(odd[4]) - 19'sd2 * 19'(odd[5]) + round;
-  assign result[7] = 19'sd2 * 19'(odd[6]) - 19'sd3 * 19'(odd[7]) + round;
+  // Sum each output with the rounding of the pass, the low nine bits apart
+  // from the rest. A subtracted term is added as its complement, and its
+  // one is added to the low part.
+  logic [18:0] even_term [4];
+  logic [18:0] odd_term [8];
+
+  for (genvar index = 0; index < 4; index++) begin : g_even_term
+    assign even_term[index] = 19'(even[index]);
+  end
+
+  for (genvar index = 0; index < 8; index++) begin : g_odd_term
+    assign odd_term[index] = 19'(odd[index]);
+  end
+
+  assign round = columns_second ? 19'd32 : 19'd4;
+
+  for (genvar element = 0; element < 8; element++) begin : g_sum
+    logic [18:0] term [3];
+    logic [1:0] ones;
+
+    if (element == 0) begin : g_result0
+      assign term = '{even_term[0] << 3, even_term[1] << 3, 19'd0};
+      assign ones = 2'd0;
+    end else if (element == 4) begin : g_result4
+      assign term = '{even_term[0] << 3, ~(even_term[1] << 3), 19'd0};
+      assign ones = 2'd1;
+    end else if (element == 2) begin : g_result2
+      assign term = '{even_term[2] << 3, even_term[2] << 1, even_term[3] << 2};
+      assign ones = 2'd0;
+    end else if (element == 6) begin : g_result6
+      assign term = '{even_term[2] << 2, ~(even_term[3] << 3), ~(even_term[3] << 1)};
+      assign ones = 2'd2;
+    end else if (element == 1) begin : g_result1
+      assign term = '{odd_term[0] << 1, odd_term[1] << 1, odd_term[1]};
+      assign ones = 2'd0;
+    end else if (element == 3) begin : g_result3
+      assign term = '{odd_term[2] << 1, odd_term[2], ~(odd_term[3] << 1)};
+      assign ones = 2'd1;
+    end else if (element == 5) begin : g_result5
+      assign term = '{odd_term[4] << 1, odd_term[4], ~(odd_term[5] << 1)};
+      assign ones = 2'd1;
+    end else begin : g_result7
+      assign term = '{odd_term[6] << 1, ~(odd_term[7] << 1), ~odd_term[7]};
+      assign ones = 2'd2;
+    end
+
+    always_ff @(posedge clk) begin
+      low[element] <= 11'(term[0][8:0]) + 11'(term[1][8:0]) + 11'(term[2][8:0]) + 11'(round[8:0]) + 11'(ones);
+      high[element] <= term[0][18:9] + term[1][18:9] + term[2][18:9] + round[18:9];
+    end
+
+    // Carry the low part into the rest
+    assign result[element] = {high[element] + 10'(low[element][10:9]), low[element][8:0]};
+  end
 
   // Carry the pass along
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_first <= 1'b0;
+      fill_second <= 1'b0;
       fill_out <= 1'b0;
       columns_read <= 1'b0;
       columns_first <= 1'b0;
-      columns_last <= 1'b0;
+      columns_second <= 1'b0;
     end else begin
       fill_first <= fill;
-      fill_out <= fill_first;
+      fill_second <= fill_first;
+      fill_out <= fill_second;
       columns_read <= columns_in;
       columns_first <= columns_read && !fill;
-      columns_last <= columns_first;
+      columns_second <= columns_first;
     end
   end
 
@@ -136,7 +171,10 @@ module mde_recon_forward #(
       select_first <= fill ? fill_row : column_read;
     end
     if (fill_first || columns_first) begin
-      select_out <= select_first;
+      select_second <= select_first;
+    end
+    if (fill_second || columns_second) begin
+      select_out <= select_second;
     end
   end
 

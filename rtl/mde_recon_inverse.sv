@@ -7,7 +7,6 @@ module mde_recon_inverse #(
   input  logic                   rst_n,
   input  logic [1:0][3:0]        row_pair,
   input  logic [1:0][3:0]        column_pair,
-  input  logic [1:0]             active,
   input  logic [959:0]           work,
   input  logic [511:0]           prediction,
   output logic [7:0][14:0]       row_result,
@@ -18,8 +17,6 @@ module mde_recon_inverse #(
   logic signed [18:0] even [4];
   logic signed [17:0] odd [8];
   logic signed [18:0] round;
-  logic [1:0] active_first;
-  logic [1:0] active_second;
   logic columns_first;
   logic columns_second;
   logic [1:0][3:0] pair_first;
@@ -41,22 +38,16 @@ module mde_recon_inverse #(
     end
 
     always_ff @(posedge clk) begin
-      if (active[element / 4]) begin
-        x[element] <= $signed(value);
-      end
+      x[element] <= $signed(value);
     end
   end
 
   // Carry the pass through the stages
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active_first <= '0;
-      active_second <= '0;
       columns_first <= 1'b0;
       columns_second <= 1'b0;
     end else begin
-      active_first <= active;
-      active_second <= active_first;
       columns_first <= column_pair[0] != 4'd0;
       columns_second <= columns_first;
     end
@@ -66,25 +57,21 @@ module mde_recon_inverse #(
 
   // Form the even parts and the factors of the odd matrix
   always_ff @(posedge clk) begin
-    if (active_first[0]) begin
-      even[0] <= (19'(x[0]) <<< 3) + (19'(x[4]) <<< 3) + round;
-      even[1] <= (19'(x[0]) <<< 3) - (19'(x[4]) <<< 3) + round;
-      even[2] <= 19'sd10 * 19'(x[2]) + 19'sd4 * 19'(x[6]);
-      even[3] <= 19'sd4 * 19'(x[2]) - 19'sd10 * 19'(x[6]);
-    end
+    even[0] <= (19'(x[0]) <<< 3) + (19'(x[4]) <<< 3) + round;
+    even[1] <= (19'(x[0]) <<< 3) - (19'(x[4]) <<< 3) + round;
+    even[2] <= 19'sd10 * 19'(x[2]) + 19'sd4 * 19'(x[6]);
+    even[3] <= 19'sd4 * 19'(x[2]) - 19'sd10 * 19'(x[6]);
   end
 
   always_ff @(posedge clk) begin
-    if (active_first[1]) begin
-      odd[0] <= 18'sd5 * 18'(x[1]) + 18'(x[7]);
-      odd[1] <= 18'sd3 * 18'(x[3]) + 18'sd2 * 18'(x[5]);
-      odd[2] <= 18'sd3 * 18'(x[1]) - 18'sd2 * 18'(x[7]);
-      odd[3] <= 18'(x[3]) + 18'sd5 * 18'(x[5]);
-      odd[4] <= 18'sd2 * 18'(x[1]) + 18'sd3 * 18'(x[7]);
-      odd[5] <= 18'sd5 * 18'(x[3]) - 18'(x[5]);
-      odd[6] <= 18'(x[1]) - 18'sd5 * 18'(x[7]);
-      odd[7] <= 18'sd2 * 18'(x[3]) - 18'sd3 * 18'(x[5]);
-    end
+    odd[0] <= 18'sd5 * 18'(x[1]) + 18'(x[7]);
+    odd[1] <= 18'sd3 * 18'(x[3]) + 18'sd2 * 18'(x[5]);
+    odd[2] <= 18'sd3 * 18'(x[1]) - 18'sd2 * 18'(x[7]);
+    odd[3] <= 18'(x[3]) + 18'sd5 * 18'(x[5]);
+    odd[4] <= 18'sd2 * 18'(x[1]) + 18'sd3 * 18'(x[7]);
+    odd[5] <= 18'sd5 * 18'(x[3]) - 18'(x[5]);
+    odd[6] <= 18'(x[1]) - 18'sd5 * 18'(x[7]);
+    odd[7] <= 18'sd2 * 18'(x[3]) - 18'sd3 * 18'(x[5]);
   end
 
   // Keep the pair for the bias, one copy for each half of the outputs
@@ -158,12 +145,10 @@ module mde_recon_inverse #(
     end
 
     always_ff @(posedge clk) begin
-      if (active_second[element / 4]) begin
-        low[element] <= 13'(term[0][9:0]) + 13'(term[1][9:0]) + 13'(term[2][9:0]) + 13'(term[3][9:0])
-                        + 13'(term[4][9:0]) + 13'(term[5][9:0]) + 13'(ones);
-        high[element] <= term[0][20:10] + term[1][20:10] + term[2][20:10] + term[3][20:10] + term[4][20:10]
-                         + term[5][20:10];
-      end
+      low[element] <= 13'(term[0][9:0]) + 13'(term[1][9:0]) + 13'(term[2][9:0]) + 13'(term[3][9:0])
+                      + 13'(term[4][9:0]) + 13'(term[5][9:0]) + 13'(ones);
+      high[element] <= term[0][20:10] + term[1][20:10] + term[2][20:10] + term[3][20:10] + term[4][20:10]
+                       + term[5][20:10];
     end
 
     // Carry the low part into the rest

@@ -4,19 +4,23 @@ module mde_recon_quant (
   input  logic               clk,
   input  logic               load_coefficient,
   input  logic signed [11:0] coefficient,
-  input  logic               load_level,
   input  logic [13:0]        quant_scale,
   input  logic [22:0]        quant_round,
   input  logic [9:0]         level_mask,
   input  logic               dequant_sixteen,
   input  logic [1:0]         dequant_middle,
   input  logic [1:0]         dequant_low,
-  input  logic               load_result,
   output logic signed [11:0] dequantized
 );
 
   logic [10:0] magnitude_low;
   logic negative;
+  logic [24:0] product_sum;
+  logic [24:0] product_carry;
+  logic product_negative;
+  logic [15:0] low_total;
+  logic [9:0] high_total;
+  logic [9:0] high_total_plus;
   logic [9:0] level_next;
   logic [9:0] level_high;
   logic level_negative;
@@ -27,6 +31,7 @@ module mde_recon_quant (
   logic minor_negative;
   logic signed [15:0] scaled;
   logic signed [13:0] shifted;
+  logic signed [13:0] shifted_q;
 
   // Keep the coefficient as sign and complement. For a negative value the
   // complement is |c| - 1, so the product takes one more scale.
@@ -37,15 +42,56 @@ module mde_recon_quant (
     end
   end
 
-  // Quantize the magnitude
-  assign level_next = 10'((25'(magnitude_low) * 25'(quant_scale) + (negative ? 25'(quant_scale) : 25'd0)
-                           + 25'(quant_round)) >> 15);
+  // Add three vectors into a sum and a carry vector
+  function automatic logic [1:0][24:0] compress(input logic [24:0] a, input logic [24:0] b, input logic [24:0] c);
+    return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
+  endfunction
+
+  // Reduce the partial products of the quantizer to a sum and a carry
+  // vector. The reduction is written out, because a product that synthesis
+  // builds itself ends in a carry chain over all 25 bits in the same cycle.
+  logic [24:0] operand [13];
+  logic [1:0][24:0] first [4];
+  logic [1:0][24:0] second [3];
+  logic [1:0][24:0] third [2];
+  logic [1:0][24:0] fourth;
+  logic [1:0][24:0] last;
+
+  for (genvar index = 0; index < 11; index++) begin : g_partial
+    assign operand[index] = magnitude_low[index] ? 25'(quant_scale) << index : 25'd0;
+  end
+
+  assign operand[11] = negative ? 25'(quant_scale) : 25'd0;
+  assign operand[12] = 25'(quant_round);
+
+  for (genvar index = 0; index < 4; index++) begin : g_first
+    assign first[index] = compress(operand[3 * index], operand[3 * index + 1], operand[3 * index + 2]);
+  end
+
+  assign second[0] = compress(first[0][0], first[0][1], first[1][0]);
+  assign second[1] = compress(first[1][1], first[2][0], first[2][1]);
+  assign second[2] = compress(first[3][0], first[3][1], operand[12]);
+  assign third[0] = compress(second[0][0], second[0][1], second[1][0]);
+  assign third[1] = compress(second[1][1], second[2][0], second[2][1]);
+  assign fourth = compress(third[0][0], third[0][1], third[1][0]);
+  assign last = compress(fourth[0], fourth[1], third[1][1]);
 
   always_ff @(posedge clk) begin
-    if (load_level) begin
-      level_high <= level_next;
-      level_negative <= negative;
-    end
+    product_sum <= last[0];
+    product_carry <= last[1];
+    product_negative <= negative;
+  end
+
+  // Finish the product as level = product >> 15, with the upper bits
+  // summed for either carry out of the lower ones
+  assign low_total = {1'b0, product_sum[14:0]} + {1'b0, product_carry[14:0]};
+  assign high_total = product_sum[24:15] + product_carry[24:15];
+  assign high_total_plus = product_sum[24:15] + product_carry[24:15] + 10'd1;
+  assign level_next = low_total[15] ? high_total_plus : high_total;
+
+  always_ff @(posedge clk) begin
+    level_high <= level_next;
+    level_negative <= product_negative;
   end
 
   // Dequantize. The level shifted back left by qp / 6 is the product with
@@ -62,10 +108,11 @@ module mde_recon_quant (
                   + 16'sd2 + 16'(level_negative) + 16'(level_negative) + 16'(minor_negative);
   assign shifted = 14'(scaled >>> 2);
 
+  // Register the product before the clip, which goes with the write
   always_ff @(posedge clk) begin
-    if (load_result) begin
-      dequantized <= shifted > 14'sd2047 ? 12'sd2047 : shifted < -14'sd2048 ? -12'sd2048 : 12'(shifted);
-    end
+    shifted_q <= shifted;
   end
+
+  assign dequantized = shifted_q > 14'sd2047 ? 12'sd2047 : shifted_q < -14'sd2048 ? -12'sd2048 : 12'(shifted_q);
 
 endmodule
