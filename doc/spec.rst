@@ -508,7 +508,7 @@ decisions:
      - 1,000
    * - Background
      - 4
-     - 233
+     - 237
      - 300
    * - Foreground
      - 5
@@ -519,8 +519,7 @@ decisions:
      - 211
      - 300
 
-The figures at 4 lanes come from the sign-off bench run recorded in the
-run records. The figures at 5 lanes come from a simulation of the same
+The figures at 4 lanes come from the bench's ``workload`` run. The figures at 5 lanes come from a simulation of the same
 workload with ``LANES`` set to 5, which is not part of the sign-off
 configuration. A background macroblock at 5 lanes is paced by the release
 and refill of its patch bank rather than by its rounds.
@@ -537,12 +536,13 @@ broadcast during its intra round. The prediction, the forward rows and both
 inverse passes handle two rows or two columns a cycle, and the forward
 columns, with quantization and dequantization, one column a cycle.
 
-The arithmetic is cut into stages of about 650 ps of logic at SS. A sum
-wider than about 16 bits is added as its low bits and the rest in one
+The arithmetic is cut into stages that aim at about 650 ps of logic at SS.
+A sum wider than about 16 bits is added as its low bits and the rest in one
 cycle, and the carry between them is added in the next, because a carry
 chain over the whole width does not fit in one stage. The quantizer reduces
 its partial products to a sum and a carry vector in one cycle and finishes
-the product in the next.
+the product in the next. Pipeline registers whose value is used exactly once
+have no load enable.
 
 .. list-table::
    :header-rows: 1
@@ -553,7 +553,8 @@ the product in the next.
      - column select (columns only), mirrored sums, butterflies, split output
        sums
    * - Quantizer and dequantizer
-     - magnitude, partial product reduction, level, dequantized value, write
+     - magnitude, partial product reduction, level, split dequantized sum,
+       clip and write
    * - Inverse transform, each pass
      - operand select, butterflies, split output sums, write
    * - Interpolator
@@ -562,8 +563,10 @@ the product in the next.
 ``mde_recon`` does not read the block out row by row. When the last inverse
 column pair leaves the units, it registers the block's right column and
 bottom row and sends them to ``mde_intra`` as one edge beat, and the edge
-registers take the beat in the next cycle. The table counts from the cycle
-in which ``choice_valid`` is asserted.
+registers take the beat in the next cycle. The inverse column pass writes
+back only columns 0 to 5 of the bottom row, which the edge reads from the
+work array, and the rest of the edge comes straight from the units. The
+table counts from the cycle in which ``choice_valid`` is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -593,11 +596,11 @@ in which ``choice_valid`` is asserted.
      - 1
      - 44
 
-A bench monitor measured 41 cycles from the mode choice to the edge beat in
-every intra block of the ``clipping``, ``tables``, ``workload`` and ``mixed``
-runs, so the edge reaches the lanes 44 cycles after the choice and the loop
-has no spare cycle. A register added anywhere in the loop must be paid for
-with a cycle taken out elsewhere.
+In simulation the loop took 41 cycles from the mode choice to the edge beat
+in every intra block of the ``clipping``, ``tables``, ``workload`` and
+``mixed`` runs, so the edge reaches the lanes 44 cycles after the choice and
+the loop has no spare cycle. A register added anywhere in the loop must be
+paid for with a cycle taken out elsewhere.
 
 Stall
 -----

@@ -349,8 +349,8 @@ module mde_intra
     endcase
   end
 
-  // Registered copy of the set. The broadcast, the DC value and the intra
-  // job read this copy, so the set multiplexer stays out of their paths.
+  // Registered copy of the set. The broadcast and the DC value read this
+  // copy, so the set multiplexer stays out of their paths.
   logic [15:0][7:0] set_above_q;
   logic [7:0][7:0]  set_left_q;
   logic [7:0]       set_corner_q;

@@ -288,9 +288,11 @@ module mde_recon (
   assign response = patch_rsp_valid;
   assign outstanding_after = outstanding + {1'b0, request_fire} - {1'b0, response};
 
-  // Request patch row m only once array row m - 3 will be free on arrival
+  // Request patch row m only once array row m - 3 will be free on arrival.
+  // A request opens only while none is waiting, so that the grant of the
+  // read port stays out of this decision.
   assign request_open = fill_active && fill_kind != KIND_INTRA && request_next < 4'd11
-                        && outstanding_after < 2'd2 && !(patch_req_valid && !patch_req_ready)
+                        && !patch_req_valid && outstanding - {1'b0, response} < 2'd2
                         && (request_next < 4'd3 || work_time >= REQUEST_START + 5'(request_next));
 
   always_ff @(posedge clk) begin
@@ -884,11 +886,17 @@ module mde_recon (
       logic signed [14:0] value;
 
       assign quant_write = level_row_valid[row] && result_column[column];
-      assign column_write = inverse_columns_stage[2] && inverse_stage_pair[2][column / 2];
+      // Write back only the inverse columns that the edge reads from the
+      // array. The rest of the bottom row and the right column are taken
+      // straight from the inverse units.
+      if (row == 7 && column < 6) begin : g_column_write
+        assign column_write = inverse_columns_stage[2] && inverse_stage_pair[2][column / 2];
+      end else begin : g_no_column_write
+        assign column_write = 1'b0;
+      end
 
       // Writes of one kind never meet, so each kind is merged without
-      // priority. Rows win, because a row of the next block may land on the
-      // first output row as the last inverse columns are written.
+      // priority. Rows win where a row and a column write would meet.
       assign row_value = ({15{skip_write}} & $signed({7'd0, fill_pred[row % 2][8 * column +: 8]}))
                          | ({15{fill_write}} & 15'($signed(forward_out[row % 2][column]) >>> 3))
                          | ({15{inverse_write}} & inverse_row_result[row % 2][column]);

@@ -19,8 +19,8 @@ module mde_recon_inverse #(
   logic signed [18:0] round;
   logic columns_first;
   logic columns_second;
-  logic [1:0][3:0] pair_first;
-  logic [1:0][3:0] pair_second;
+  logic [3:0] pair_first;
+  logic [3:0] pair_second;
   logic [12:0] low [8];
   logic [10:0] high [8];
   logic [20:0] y [8];
@@ -74,16 +74,10 @@ module mde_recon_inverse #(
     odd[7] <= 18'sd2 * 18'(x[3]) - 18'sd3 * 18'(x[5]);
   end
 
-  // Keep the pair for the bias, one copy for each half of the outputs
-  for (genvar half = 0; half < 2; half++) begin : g_pair_late
-    always_ff @(posedge clk) begin
-      pair_first[half] <= row_pair[half] | column_pair[half];
-    end
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      pair_second[half] <= pair_first[half];
-    end
+  // Keep the column pair for the bias
+  always_ff @(posedge clk) begin
+    pair_first <= column_pair[1];
+    pair_second <= pair_first;
   end
 
   // Sum each output as six terms, the low ten bits apart from the rest, so
@@ -108,12 +102,20 @@ module mde_recon_inverse #(
     logic [20:0] term [6];
     logic [1:0] ones;
 
-    // Fold the prediction into the columns, scaled by the final shift
-    always_comb begin
-      pixel = '0;
-      for (int pair = 0; pair < 4; pair++) begin
-        pixel = pixel | ({8{pair_second[element / 4][pair]}} & prediction[64 * element + 8 * (2 * pair + UNIT) +: 8]);
+    // Fold the prediction into the columns, scaled by the final shift. Of a
+    // column only the bottom row is used, and all of column 7, so the other
+    // rows take the prediction of column 7 or none.
+    if (element == 7) begin : g_bottom
+      always_comb begin
+        pixel = '0;
+        for (int pair = 0; pair < 4; pair++) begin
+          pixel = pixel | ({8{pair_second[pair]}} & prediction[64 * element + 8 * (2 * pair + UNIT) +: 8]);
+        end
       end
+    end else if (UNIT == 1) begin : g_right
+      assign pixel = {8{pair_second[3]}} & prediction[64 * element + 56 +: 8];
+    end else begin : g_unused
+      assign pixel = 8'd0;
     end
 
     assign bias = columns_second ? {7'd0, pixel, 6'd0} : 21'd0;

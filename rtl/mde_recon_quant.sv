@@ -30,8 +30,11 @@ module mde_recon_quant (
   logic [13:0] minor;
   logic minor_negative;
   logic signed [15:0] scaled;
+  logic [15:0] scaled_term [3];
+  logic [2:0] scaled_ones;
+  logic [9:0] scaled_low;
+  logic [7:0] scaled_high;
   logic signed [13:0] shifted;
-  logic signed [13:0] shifted_q;
 
   // Keep the coefficient as sign and complement. For a negative value the
   // complement is |c| - 1, so the product takes one more scale.
@@ -103,16 +106,20 @@ module mde_recon_quant (
                 : dequant_middle == 2'd1 ? {3'd0, magnitude, 1'b0} : 14'd0;
   assign minor = dequant_low != 2'd0 ? {4'd0, magnitude} : 14'd0;
   assign minor_negative = level_negative ^ (dequant_low == 2'd2);
-  assign scaled = $signed({2'b00, major} ^ {16{level_negative}}) + $signed({2'b00, middle} ^ {16{level_negative}})
-                  + $signed({2'b00, minor} ^ {16{minor_negative}})
-                  + 16'sd2 + 16'(level_negative) + 16'(level_negative) + 16'(minor_negative);
-  assign shifted = 14'(scaled >>> 2);
+  assign scaled_term[0] = {2'b00, major} ^ {16{level_negative}};
+  assign scaled_term[1] = {2'b00, middle} ^ {16{level_negative}};
+  assign scaled_term[2] = {2'b00, minor} ^ {16{minor_negative}};
+  assign scaled_ones = 3'd2 + 3'(level_negative) + 3'(level_negative) + 3'(minor_negative);
 
-  // Register the product before the clip, which goes with the write
+  // Sum the low eight bits apart from the rest, and add their carry with
+  // the clip as the value is written
   always_ff @(posedge clk) begin
-    shifted_q <= shifted;
+    scaled_low <= 10'(scaled_term[0][7:0]) + 10'(scaled_term[1][7:0]) + 10'(scaled_term[2][7:0]) + 10'(scaled_ones);
+    scaled_high <= scaled_term[0][15:8] + scaled_term[1][15:8] + scaled_term[2][15:8];
   end
 
-  assign dequantized = shifted_q > 14'sd2047 ? 12'sd2047 : shifted_q < -14'sd2048 ? -12'sd2048 : 12'(shifted_q);
+  assign scaled = $signed({scaled_high + 8'(scaled_low[9:8]), scaled_low[7:0]});
+  assign shifted = 14'(scaled >>> 2);
+  assign dequantized = shifted > 14'sd2047 ? 12'sd2047 : shifted < -14'sd2048 ? -12'sd2048 : 12'(shifted);
 
 endmodule
