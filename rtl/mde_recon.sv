@@ -108,7 +108,6 @@ module mde_recon (
   logic fill_left_avail;
   logic [3:0] fill_qp_div;
   logic [2:0] fill_qp_rem;
-  logic [1:0] fill_fraction_x;
   logic [1:0] fill_fraction_y;
   logic [4:0] fill_first_row;
   logic [3:0] qp_div;
@@ -135,7 +134,6 @@ module mde_recon (
       fill_left_avail <= job_left_avail;
       fill_qp_div <= qp_div;
       fill_qp_rem <= 3'(job_qp - qp_six);
-      fill_fraction_x <= job_dx[1:0];
       fill_fraction_y <= job_dy[1:0];
       fill_first_row <= {job_block[1], 3'd3} + 5'(job_dy >>> 2);
     end
@@ -433,13 +431,23 @@ module mde_recon (
     end
   end
 
-  // Filter the row as 8b + (b - a) - (d - c) + 2f (c - b)
+  // Filter the row as 8b + (b - a) - (d - c) + 2f (c - b). Each column
+  // has its own copy of the fraction, which selects every tap.
   for (genvar column = 0; column < 8; column++) begin : g_horizontal
+    logic [1:0] fraction;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (job_accept) begin
+        fraction <= job_dx[1:0];
+      end
+    end
+
     assign horizontal[column] = $signed({2'b00, centre[column], 3'd0})
-                                + (fill_fraction_x != 2'd0 ? 13'(step[column]) : 13'sd0)
-                                - (fill_fraction_x != 2'd0 ? 13'(step[column + 2]) : 13'sd0)
-                                + (fill_fraction_x[0] ? 13'(step[column + 1]) <<< 1 : 13'sd0)
-                                + (fill_fraction_x[1] ? 13'(step[column + 1]) <<< 2 : 13'sd0);
+                                + (fraction != 2'd0 ? 13'(step[column]) : 13'sd0)
+                                - (fraction != 2'd0 ? 13'(step[column + 2]) : 13'sd0)
+                                + (fraction[0] ? 13'(step[column + 1]) <<< 1 : 13'sd0)
+                                + (fraction[1] ? 13'(step[column + 1]) <<< 2 : 13'sd0);
   end
 
   // Hold the last four filtered rows
@@ -480,11 +488,19 @@ module mde_recon (
   assign vertical_ones = 3'd2 + 3'(fill_fraction_y == 2'd1) + 3'(fill_fraction_y == 2'd3);
 
   for (genvar column = 0; column < 8; column++) begin : g_vertical
+    logic [1:0] fraction;
     logic [5:0][16:0] term;
     logic signed [10:0] scaled;
 
-    assign term = vertical_terms(fill_fraction_y, stack[0][column], stack[1][column], stack[2][column],
-                                 stack[3][column]);
+    // Copy the fraction for each column, as for the row taps
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (job_accept) begin
+        fraction <= job_dy[1:0];
+      end
+    end
+
+    assign term = vertical_terms(fraction, stack[0][column], stack[1][column], stack[2][column], stack[3][column]);
 
     always_ff @(posedge clk) begin
       vertical_low[column] <= 11'(term[0][7:0]) + 11'(term[1][7:0]) + 11'(term[2][7:0]) + 11'(term[3][7:0])
