@@ -516,7 +516,7 @@ decisions:
      - 800
    * - Background
      - 5
-     - 211
+     - 220
      - 300
 
 The figures at 4 lanes come from the bench's ``workload`` run. The figures at 5 lanes come from a simulation of the same

@@ -50,7 +50,7 @@ module mde_recon (
   localparam logic [4:0] WORK_IDLE = 5'd31;
 
   // The next block may write a row of the array only after the edge has
-  // been taken. Intra pair p lands 4 + p cycles after the pairs start, and
+  // been taken. Intra pair p lands 5 + p cycles after the pairs start, and
   // a patch row at least 6 cycles after its request.
   localparam logic [4:0] INTRA_START = 5'd30;
   localparam logic [4:0] REQUEST_START = 5'd20;
