@@ -54,9 +54,8 @@ module mde_intra
   input  logic          patch_rsp_valid,
   input  logic          rec_valid,
   input  logic [1:0]    rec_block,
-  input  logic [2:0]    rec_row,
-  input  logic [63:0]   rec_pix,
-  input  logic          rec_last,
+  input  logic [63:0]   rec_right,
+  input  logic [63:0]   rec_bottom,
   // stores released for refill
   output logic          bank_release,
   output logic [0:0]    release_bank,
@@ -69,17 +68,6 @@ module mde_intra
     logic [9:0] sum;
     sum = 10'(a) + {1'b0, b, 1'b0} + 10'(c) + 10'd2;
     return 8'(sum >> 2);
-  endfunction
-
-  // Place the right pixel of a reconstructed row in an edge column. The
-  // byte is merged under a mask, because a slice at a variable offset turns
-  // into a part-select at a negative offset in the Yosys netlist, and a
-  // simulation of that netlist in Verilator reads it at offset zero.
-  function automatic logic [63:0] with_edge_pixel(input logic [63:0] column, input logic [2:0] row,
-                                                  input logic [7:0] pixel);
-    logic [63:0] mask;
-    mask = 64'hff << {row, 3'd0};
-    return (column & ~mask) | ({8{pixel}} & mask);
   endfunction
 
   // Stores
@@ -273,31 +261,23 @@ module mde_intra
     if (rec_valid) begin
       case (rec_block)
         2'd0: begin
-          block0_right <= with_edge_pixel(block0_right, rec_row, rec_pix[63:56]);
-          if (rec_row == 3'd7) begin
-            block0_bottom <= rec_pix;
-          end
+          block0_right  <= rec_right;
+          block0_bottom <= rec_bottom;
         end
         2'd1: begin
-          left_column[63:0] <= with_edge_pixel(left_column[63:0], rec_row, rec_pix[63:56]);
-          if (rec_row == 3'd7) begin
-            block1_bottom <= rec_pix;
-            if (out_intra) begin
-              left_corner <= left_column[63:56];
-            end
+          left_column[63:0] <= rec_right;
+          block1_bottom     <= rec_bottom;
+          if (out_intra) begin
+            left_corner <= left_column[63:56];
           end
         end
         2'd2: begin
-          block2_right <= with_edge_pixel(block2_right, rec_row, rec_pix[63:56]);
-          if (rec_row == 3'd7) begin
-            bottom_row[63:0] <= rec_pix;
-          end
+          block2_right     <= rec_right;
+          bottom_row[63:0] <= rec_bottom;
         end
         default: begin
-          left_column[127:64] <= with_edge_pixel(left_column[127:64], rec_row, rec_pix[63:56]);
-          if (rec_row == 3'd7) begin
-            bottom_row[127:64] <= rec_pix;
-          end
+          left_column[127:64] <= rec_right;
+          bottom_row[127:64]  <= rec_bottom;
         end
       endcase
     end
@@ -313,7 +293,6 @@ module mde_intra
 
   // Chosen mode, registered before the set is taken for its job
   logic       choice_seen;
-  logic       choice_take;
   logic [1:0] choice_block_q;
   logic [2:0] choice_mode_q;
   logic [5:0] choice_qp_q;
@@ -322,10 +301,8 @@ module mde_intra
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       choice_seen <= 1'b0;
-      choice_take <= 1'b0;
     end else begin
       choice_seen <= choice_valid;
-      choice_take <= choice_seen;
     end
     if (choice_valid) begin
       choice_block_q <= choice_block;
@@ -334,7 +311,7 @@ module mde_intra
     end
   end
 
-  assign set_select = (choice_seen || choice_take) ? choice_block_q : set_block;
+  assign set_select = choice_seen ? choice_block_q : set_block;
 
   always_comb begin
     set_has_above = 1'b1;
@@ -372,8 +349,8 @@ module mde_intra
     endcase
   end
 
-  // Registered copy of the set. The broadcast, the DC value and the intra
-  // job read this copy, so the set multiplexer stays out of their paths.
+  // Registered copy of the set. The broadcast and the DC value read this
+  // copy, so the set multiplexer stays out of their paths.
   logic [15:0][7:0] set_above_q;
   logic [7:0][7:0]  set_left_q;
   logic [7:0]       set_corner_q;
@@ -478,7 +455,7 @@ module mde_intra
       if (load_accept) begin
         set_block      <= '0;
         set_ready_next <= 1'b0;
-      end else if (rec_valid && rec_last && out_intra && rec_block != 2'd3) begin
+      end else if (rec_valid && out_intra && rec_block != 2'd3) begin
         set_block      <= rec_block + 2'd1;
         set_ready_next <= 1'b1;
       end else if (set_block == 2'd0 && open_count == 2'd1 && !final_busy && load_state == LOAD_IDLE) begin
@@ -548,7 +525,9 @@ module mde_intra
     end
   end
 
-  // Intra job of a chosen mode
+  // Intra job of a chosen mode. The job is offered in the cycle after the
+  // choice when the port is free, and its neighbors are taken from the set
+  // multiplexer in that cycle.
   logic        intra_pending;
   logic [1:0]  intra_block;
   logic [2:0]  intra_mode;
@@ -564,20 +543,20 @@ module mde_intra
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       intra_pending <= 1'b0;
-    end else if (choice_take) begin
+    end else if (choice_seen && !job_from_intra) begin
       intra_pending <= 1'b1;
     end else if (job_from_intra) begin
       intra_pending <= 1'b0;
     end
-    if (choice_take) begin
+    if (choice_seen) begin
       intra_block     <= choice_block_q;
       intra_mode      <= choice_mode_q;
       intra_qp        <= choice_qp_q;
-      intra_above     <= set_above_q;
-      intra_left      <= set_left_q;
-      intra_corner    <= set_corner_q;
-      intra_has_above <= set_has_above_q;
-      intra_has_left  <= set_has_left_q;
+      intra_above     <= set_above;
+      intra_left      <= set_left;
+      intra_corner    <= set_corner;
+      intra_has_above <= set_has_above;
+      intra_has_left  <= set_has_left;
     end
   end
 
@@ -604,8 +583,8 @@ module mde_intra
 
   assign job_taken      = job_valid && job_ready;
   assign final_busy     = (final_state != FINAL_IDLE) || (queue_count != 2'd0);
-  assign job_from_intra = intra_pending && !job_valid && (jobs_out == 2'd0);
-  assign job_from_final = (final_state == FINAL_JOB) && final_copied && !intra_pending && !job_valid;
+  assign job_from_intra = (choice_seen || intra_pending) && !job_valid && (jobs_out == 2'd0);
+  assign job_from_final = (final_state == FINAL_JOB) && final_copied && !choice_seen && !intra_pending && !job_valid;
   assign copy_req       = (final_state == FINAL_JOB) && !final_copied;
   assign copy_slot      = head.slot;
   assign copy_block     = final_block;
@@ -733,11 +712,11 @@ module mde_intra
       end else if (job_ready) begin
         job_valid <= 1'b0;
       end
-      jobs_out <= jobs_out + 2'(job_taken) - 2'(rec_valid && rec_last);
+      jobs_out <= jobs_out + 2'(job_taken) - 2'(rec_valid);
     end
-    if (job_taken && (jobs_out == 2'd0 || (jobs_out == 2'd1 && rec_valid && rec_last))) begin
+    if (job_taken && (jobs_out == 2'd0 || (jobs_out == 2'd1 && rec_valid))) begin
       kind_fifo[0] <= job_kind_is_intra;
-    end else if (rec_valid && rec_last) begin
+    end else if (rec_valid) begin
       kind_fifo[0] <= kind_fifo[1];
     end
     if (job_taken) begin
@@ -746,9 +725,9 @@ module mde_intra
     if (job_from_intra) begin
       job_kind_is_intra <= 1'b1;
       job_kind          <= RECON_INTRA;
-      job_block         <= intra_block;
-      job_qp            <= intra_qp;
-      job_mode          <= intra_mode;
+      job_block         <= intra_pending ? intra_block : choice_block_q;
+      job_qp            <= intra_pending ? intra_qp : choice_qp_q;
+      job_mode          <= intra_pending ? intra_mode : choice_mode_q;
       job_dx            <= '0;
       job_dy            <= '0;
     end else if (job_from_final) begin

@@ -28,9 +28,8 @@ module mde_recon (
   input  logic [191:0]       patch_rsp_pix,
   output logic               rec_valid,
   output logic [1:0]         rec_block,
-  output logic [2:0]         rec_row,
-  output logic [63:0]        rec_pix,
-  output logic               rec_last
+  output logic [63:0]        rec_right,
+  output logic [63:0]        rec_bottom
 );
 
   localparam logic [1:0] KIND_INTRA = 2'd0;
@@ -43,19 +42,18 @@ module mde_recon (
   localparam logic [2:0] MODE_DOWN_RIGHT = 3'd4;
 
   // Work array schedule in cycles from the first forward column read. The
-  // first output row is taken at cycle 21, its last two pixels straight
-  // from the inverse units.
-  localparam logic [4:0] INVERSE_ROWS_START = 5'd12;
-  localparam logic [4:0] INVERSE_COLUMNS_START = 5'd17;
-  localparam logic [4:0] OUTPUT_START = 5'd21;
-  localparam logic [4:0] OUTPUT_LAST = 5'd28;
+  // edge is taken at cycle 29, its last two columns straight from the
+  // inverse units.
+  localparam logic [4:0] INVERSE_ROWS_START = 5'd16;
+  localparam logic [4:0] INVERSE_COLUMNS_START = 5'd23;
+  localparam logic [4:0] OUTPUT_START = 5'd29;
   localparam logic [4:0] WORK_IDLE = 5'd31;
 
-  // Row r of the array is read out at cycle 21 + r, and the next block may
-  // write it only after that. Intra pair p lands 4 + p cycles after the
-  // pairs start, and a patch row at least 6 cycles after its request.
-  localparam logic [4:0] INTRA_START = 5'd22;
-  localparam logic [4:0] REQUEST_START = 5'd12;
+  // The next block may write a row of the array only after the edge has
+  // been taken. Intra pair p lands 5 + p cycles after the pairs start, and
+  // a patch row at least 6 cycles after its request.
+  localparam logic [4:0] INTRA_START = 5'd30;
+  localparam logic [4:0] REQUEST_START = 5'd20;
 
   logic job_accept;
   logic fill_active;
@@ -110,7 +108,6 @@ module mde_recon (
   logic fill_left_avail;
   logic [3:0] fill_qp_div;
   logic [2:0] fill_qp_rem;
-  logic [1:0] fill_fraction_x;
   logic [1:0] fill_fraction_y;
   logic [4:0] fill_first_row;
   logic [3:0] qp_div;
@@ -137,7 +134,6 @@ module mde_recon (
       fill_left_avail <= job_left_avail;
       fill_qp_div <= qp_div;
       fill_qp_rem <= 3'(job_qp - qp_six);
-      fill_fraction_x <= job_dx[1:0];
       fill_fraction_y <= job_dy[1:0];
       fill_first_row <= {job_block[1], 3'd3} + 5'(job_dy >>> 2);
     end
@@ -290,9 +286,11 @@ module mde_recon (
   assign response = patch_rsp_valid;
   assign outstanding_after = outstanding + {1'b0, request_fire} - {1'b0, response};
 
-  // Request patch row m only once array row m - 3 will be free on arrival
+  // Request patch row m only once array row m - 3 will be free on arrival.
+  // A request opens only while none is waiting, so that the grant of the
+  // read port stays out of this decision.
   assign request_open = fill_active && fill_kind != KIND_INTRA && request_next < 4'd11
-                        && outstanding_after < 2'd2 && !(patch_req_valid && !patch_req_ready)
+                        && !patch_req_valid && outstanding - {1'b0, response} < 2'd2
                         && (request_next < 4'd3 || work_time >= REQUEST_START + 5'(request_next));
 
   always_ff @(posedge clk) begin
@@ -329,10 +327,12 @@ module mde_recon (
 
   // Interpolate inter blocks
 
-  // Apply the vertical taps of one fraction to four filtered rows
-  function automatic logic signed [16:0] vertical_taps(input logic [1:0] fraction, input logic signed [12:0] h0,
-                                                       input logic signed [12:0] h1, input logic signed [12:0] h2,
-                                                       input logic signed [12:0] h3);
+  // Give the terms of the vertical taps of one fraction on four filtered
+  // rows. The outer taps are subtracted, so they come complemented, and the
+  // two ones that this takes go with the constant.
+  function automatic logic [5:0][16:0] vertical_terms(input logic [1:0] fraction, input logic signed [12:0] h0,
+                                                      input logic signed [12:0] h1, input logic signed [12:0] h2,
+                                                      input logic signed [12:0] h3);
     logic signed [16:0] upper;
     logic signed [16:0] upper_fix;
     logic signed [16:0] lower;
@@ -347,8 +347,7 @@ module mde_recon (
     lower_fix = fraction == 2'd3 ? ~17'(h2) : fraction != 2'd0 ? 17'(h2) : 17'sd0;
     outer_top = fraction != 2'd0 ? 17'(h0) : 17'sd0;
     outer_bottom = fraction != 2'd0 ? 17'(h3) : 17'sd0;
-    return upper + upper_fix + 17'(fraction == 2'd1) + lower + lower_fix + 17'(fraction == 2'd3)
-           - outer_top - outer_bottom;
+    return {upper, upper_fix, lower, lower_fix, ~outer_top, ~outer_bottom};
   endfunction
 
   logic [87:0] patch_span;
@@ -359,9 +358,14 @@ module mde_recon (
   logic signed [12:0] stack [4][8];
   logic stack_valid;
   logic [3:0] stack_rows;
+  logic [10:0] vertical_low [8];
+  logic [8:0] vertical_high [8];
+  logic vertical_sum_valid;
+  logic [2:0] vertical_sum_row;
   logic signed [16:0] vertical [8];
   logic vertical_valid;
   logic [2:0] vertical_row;
+  logic [2:0] vertical_ones;
   logic [63:0] inter_row;
 
   // Keep the 11 columns that the taps reach, as centre pixels and the steps
@@ -427,13 +431,23 @@ module mde_recon (
     end
   end
 
-  // Filter the row as 8b + (b - a) - (d - c) + 2f (c - b)
+  // Filter the row as 8b + (b - a) - (d - c) + 2f (c - b). Each column
+  // has its own copy of the fraction, which selects every tap.
   for (genvar column = 0; column < 8; column++) begin : g_horizontal
+    logic [1:0] fraction;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (job_accept) begin
+        fraction <= job_dx[1:0];
+      end
+    end
+
     assign horizontal[column] = $signed({2'b00, centre[column], 3'd0})
-                                + (fill_fraction_x != 2'd0 ? 13'(step[column]) : 13'sd0)
-                                - (fill_fraction_x != 2'd0 ? 13'(step[column + 2]) : 13'sd0)
-                                + (fill_fraction_x[0] ? 13'(step[column + 1]) <<< 1 : 13'sd0)
-                                + (fill_fraction_x[1] ? 13'(step[column + 1]) <<< 2 : 13'sd0);
+                                + (fraction != 2'd0 ? 13'(step[column]) : 13'sd0)
+                                - (fraction != 2'd0 ? 13'(step[column + 2]) : 13'sd0)
+                                + (fraction[0] ? 13'(step[column + 1]) <<< 1 : 13'sd0)
+                                + (fraction[1] ? 13'(step[column + 1]) <<< 2 : 13'sd0);
   end
 
   // Hold the last four filtered rows
@@ -451,10 +465,12 @@ module mde_recon (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stack_valid <= 1'b0;
+      vertical_sum_valid <= 1'b0;
       vertical_valid <= 1'b0;
     end else begin
       stack_valid <= window_valid;
-      vertical_valid <= stack_valid && stack_rows >= 4'd4;
+      vertical_sum_valid <= stack_valid && stack_rows >= 4'd4;
+      vertical_valid <= vertical_sum_valid;
     end
   end
 
@@ -466,14 +482,37 @@ module mde_recon (
     end
   end
 
-  // Filter the columns
+  // Filter the columns. The low eight bits of each sum are added apart from
+  // the rest, and their carry is added in the next cycle, so that no carry
+  // runs through all 17 bits in one cycle.
+  assign vertical_ones = 3'd2 + 3'(fill_fraction_y == 2'd1) + 3'(fill_fraction_y == 2'd3);
+
   for (genvar column = 0; column < 8; column++) begin : g_vertical
+    logic [1:0] fraction;
+    logic [5:0][16:0] term;
     logic signed [10:0] scaled;
 
+    // Copy the fraction for each column, as for the row taps
+    (* keep *)
     always_ff @(posedge clk) begin
-      if (stack_valid) begin
-        vertical[column] <= vertical_taps(fill_fraction_y, stack[0][column], stack[1][column], stack[2][column],
-                                          stack[3][column]);
+      if (job_accept) begin
+        fraction <= job_dy[1:0];
+      end
+    end
+
+    assign term = vertical_terms(fraction, stack[0][column], stack[1][column], stack[2][column], stack[3][column]);
+
+    always_ff @(posedge clk) begin
+      vertical_low[column] <= 11'(term[0][7:0]) + 11'(term[1][7:0]) + 11'(term[2][7:0]) + 11'(term[3][7:0])
+                              + 11'(term[4][7:0]) + 11'(term[5][7:0]) + 11'(vertical_ones);
+      vertical_high[column] <= term[0][16:8] + term[1][16:8] + term[2][16:8] + term[3][16:8] + term[4][16:8]
+                               + term[5][16:8];
+    end
+
+    always_ff @(posedge clk) begin
+      if (vertical_sum_valid) begin
+        vertical[column] <= $signed({vertical_high[column] + 9'(vertical_low[column][10:8]),
+                                     vertical_low[column][7:0]});
       end
     end
 
@@ -483,26 +522,36 @@ module mde_recon (
 
   always_ff @(posedge clk) begin
     if (stack_valid) begin
-      vertical_row <= 3'(stack_rows - 4'd4);
+      vertical_sum_row <= 3'(stack_rows - 4'd4);
+    end
+    if (vertical_sum_valid) begin
+      vertical_row <= vertical_sum_row;
     end
   end
 
   // Hold two predicted rows
 
   logic [63:0] fill_pred [2];
+  logic [63:0] fill_original [2];
   logic [7:0] fill_row_select [2];
   logic [1:0] fill_valid;
   logic [1:0] fill_transform;
 
+  // Mark the rows that go through the forward unit in a flop of their own,
+  // because the mark selects the inputs of both forward units
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_valid <= 2'b00;
+      fill_transform <= 2'b00;
     end else if (intra_go) begin
       fill_valid <= 2'b11;
+      fill_transform <= {2{fill_kind != KIND_SKIP}};
     end else if (vertical_valid) begin
       fill_valid <= vertical_row[0] ? 2'b10 : 2'b01;
+      fill_transform <= (vertical_row[0] ? 2'b10 : 2'b01) & {2{fill_kind != KIND_SKIP}};
     end else begin
       fill_valid <= 2'b00;
+      fill_transform <= 2'b00;
     end
   end
 
@@ -514,11 +563,10 @@ module mde_recon (
     always_ff @(posedge clk) begin
       if (intra_go || vertical_valid) begin
         fill_pred[slot] <= intra_go ? intra_row[slot] : inter_row;
+        fill_original[slot] <= original_copy[row_next];
         fill_row_select[slot] <= 8'b1 << row_next;
       end
     end
-
-    assign fill_transform[slot] = fill_valid[slot] && fill_kind != KIND_SKIP;
   end
 
   // Keep the prediction for the inverse columns
@@ -541,12 +589,9 @@ module mde_recon (
   logic [3:0] inverse_row_pair;
   logic [3:0] inverse_column_pair;
   logic output_read;
-  logic output_end;
   logic output_bypass;
-  logic [7:0] output_row;
-  logic [2:0] output_index;
   logic [1:0] inverse_rows_next;
-  logic [2:0] output_next;
+  logic [1:0] inverse_columns_next;
 
   always_comb begin
     if (fill_done) begin
@@ -568,7 +613,7 @@ module mde_recon (
 
   // Decode the schedule a cycle ahead, so reads select from registers
   assign inverse_rows_next = 2'(work_time_next - INVERSE_ROWS_START);
-  assign output_next = 3'(work_time_next - OUTPUT_START);
+  assign inverse_columns_next = 2'(work_time_next - INVERSE_COLUMNS_START);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -577,74 +622,60 @@ module mde_recon (
       inverse_row_pair <= '0;
       inverse_column_pair <= '0;
       output_read <= 1'b0;
-      output_end <= 1'b0;
       output_bypass <= 1'b0;
-      output_row <= '0;
     end else begin
       forward_columns <= work_time_next < 5'd8;
       forward_column <= work_time_next < 5'd8 ? 8'b1 << work_time_next[2:0] : 8'd0;
       inverse_row_pair <= work_time_next >= INVERSE_ROWS_START && work_time_next < INVERSE_ROWS_START + 5'd4
                           ? 4'b1 << inverse_rows_next : 4'd0;
       inverse_column_pair <= work_time_next >= INVERSE_COLUMNS_START && work_time_next < INVERSE_COLUMNS_START + 5'd4
-                             ? 4'b1 << (work_time_next[1:0] - 2'd1) : 4'd0;
-      output_read <= work_time_next >= OUTPUT_START && work_time_next <= OUTPUT_LAST;
-      output_end <= work_time_next == OUTPUT_LAST;
+                             ? 4'b1 << inverse_columns_next : 4'd0;
+      output_read <= work_time_next == OUTPUT_START;
       output_bypass <= work_time_next == OUTPUT_START && !fill_done;
-      output_row <= work_time_next >= OUTPUT_START && work_time_next <= OUTPUT_LAST ? 8'b1 << output_next : 8'd0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    output_index <= output_next;
-  end
-
   // Copy the pair selects for each half of each inverse unit, where every
-  // bit selects 120 work array entries, and decode their enable from the
-  // same count
+  // bit selects 120 work array entries
   logic [1:0][1:0][3:0] unit_row_pair;
   logic [1:0][1:0][3:0] unit_column_pair;
-  logic [1:0][1:0]      unit_active;
 
   for (genvar unit = 0; unit < 2; unit++) begin : g_unit_select
     for (genvar half = 0; half < 2; half++) begin : g_half
       logic [3:0] row_q;
       logic [3:0] column_q;
-      logic       active_q;
 
       (* keep *)
       always_ff @(posedge clk) begin
         row_q <= work_time_next >= INVERSE_ROWS_START && work_time_next < INVERSE_ROWS_START + 5'd4
                  ? 4'b1 << inverse_rows_next : 4'd0;
         column_q <= work_time_next >= INVERSE_COLUMNS_START && work_time_next < INVERSE_COLUMNS_START + 5'd4
-                    ? 4'b1 << (work_time_next[1:0] - 2'd1) : 4'd0;
-        active_q <= work_time_next >= INVERSE_ROWS_START && work_time_next < INVERSE_COLUMNS_START + 5'd4
-                    && !(work_time_next >= INVERSE_ROWS_START + 5'd4 && work_time_next < INVERSE_COLUMNS_START);
+                    ? 4'b1 << inverse_columns_next : 4'd0;
       end
 
       assign unit_row_pair[unit][half]    = row_q;
       assign unit_column_pair[unit][half] = column_q;
-      assign unit_active[unit][half]      = active_q;
     end
   end
 
   // Run the transform units
 
-  logic [511:0] original_flat;
   logic [511:0] prediction_flat;
   logic [959:0] work_flat;
   logic forward_fill [2];
   logic forward_columns_late;
+  logic forward_columns_read;
+  logic forward_columns_second;
   logic [7:0] forward_select [2];
   logic [7:0][18:0] forward_out [2];
   logic forward_columns_first;
-  logic inverse_rows_stage;
-  logic inverse_columns_stage;
-  logic [3:0] inverse_stage_pair;
+  logic [2:0] inverse_rows_stage;
+  logic [2:0] inverse_columns_stage;
+  logic [3:0] inverse_stage_pair [3];
   logic [7:0][14:0] inverse_row_result [2];
   logic [7:0][14:0] inverse_column_result [2];
 
   for (genvar row = 0; row < 8; row++) begin : g_flat
-    assign original_flat[64 * row +: 64] = original_copy[row];
     assign prediction_flat[64 * row +: 64] = prediction[row];
 
     for (genvar column = 0; column < 8; column++) begin : g_entry
@@ -655,20 +686,26 @@ module mde_recon (
   // Follow the passes through the units
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      forward_columns_read <= 1'b0;
       forward_columns_first <= 1'b0;
+      forward_columns_second <= 1'b0;
       forward_columns_late <= 1'b0;
-      inverse_rows_stage <= 1'b0;
-      inverse_columns_stage <= 1'b0;
+      inverse_rows_stage <= '0;
+      inverse_columns_stage <= '0;
     end else begin
-      forward_columns_first <= forward_columns && !fill_transform[0];
-      forward_columns_late <= forward_columns_first;
-      inverse_rows_stage <= inverse_row_pair != 4'd0;
-      inverse_columns_stage <= inverse_column_pair != 4'd0;
+      forward_columns_read <= forward_columns && !fill_transform[0];
+      forward_columns_first <= forward_columns_read && !fill_transform[0];
+      forward_columns_second <= forward_columns_first;
+      forward_columns_late <= forward_columns_second;
+      inverse_rows_stage <= {inverse_rows_stage[1:0], inverse_row_pair != 4'd0};
+      inverse_columns_stage <= {inverse_columns_stage[1:0], inverse_column_pair != 4'd0};
     end
   end
 
   always_ff @(posedge clk) begin
-    inverse_stage_pair <= inverse_row_pair | inverse_column_pair;
+    inverse_stage_pair[0] <= inverse_row_pair | inverse_column_pair;
+    inverse_stage_pair[1] <= inverse_stage_pair[0];
+    inverse_stage_pair[2] <= inverse_stage_pair[1];
   end
 
   mde_recon_forward #(
@@ -678,7 +715,7 @@ module mde_recon (
     .rst_n       (rst_n),
     .fill        (fill_transform[0]),
     .fill_row    (fill_row_select[0]),
-    .original    (original_flat),
+    .original    (fill_original[0]),
     .prediction  (fill_pred[0]),
     .columns     (forward_columns),
     .column      (forward_column),
@@ -695,7 +732,7 @@ module mde_recon (
     .rst_n       (rst_n),
     .fill        (fill_transform[1]),
     .fill_row    (fill_row_select[1]),
-    .original    (original_flat),
+    .original    (fill_original[1]),
     .prediction  (fill_pred[1]),
     .columns     (1'b0),
     .column      (8'd0),
@@ -712,7 +749,6 @@ module mde_recon (
     .rst_n       (rst_n),
     .row_pair    (unit_row_pair[0]),
     .column_pair (unit_column_pair[0]),
-    .active      (unit_active[0]),
     .work        (work_flat),
     .prediction  (prediction_flat),
     .row_result    (inverse_row_result[0]),
@@ -726,7 +762,6 @@ module mde_recon (
     .rst_n       (rst_n),
     .row_pair    (unit_row_pair[1]),
     .column_pair (unit_column_pair[1]),
-    .active      (unit_active[1]),
     .work        (work_flat),
     .prediction  (prediction_flat),
     .row_result    (inverse_row_result[1]),
@@ -743,6 +778,10 @@ module mde_recon (
   logic [7:0] coefficient_column;
   logic coefficient_valid;
   logic [7:0] level_column;
+  logic product_valid;
+  logic [7:0] product_column;
+  logic level_valid;
+  logic [7:0] result_column;
   logic signed [11:0] dequantized [8];
 
   // Take the block's constants when it enters the work array. DQ is split
@@ -790,8 +829,12 @@ module mde_recon (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       coefficient_valid <= 1'b0;
+      product_valid <= 1'b0;
+      level_valid <= 1'b0;
     end else begin
       coefficient_valid <= forward_columns_late;
+      product_valid <= coefficient_valid;
+      level_valid <= product_valid;
     end
   end
 
@@ -802,6 +845,12 @@ module mde_recon (
     if (coefficient_valid) begin
       level_column <= coefficient_column;
     end
+    if (product_valid) begin
+      product_column <= level_column;
+    end
+    if (level_valid) begin
+      result_column <= product_column;
+    end
   end
 
   for (genvar element = 0; element < 8; element++) begin : g_quantizer
@@ -809,7 +858,6 @@ module mde_recon (
       .clk              (clk),
       .load_coefficient (forward_columns_late),
       .coefficient      (12'($signed(forward_out[0][element]) >>> 6)),
-      .load_level       (coefficient_valid),
       .quant_scale      (quant_scale_pair[element / 2]),
       .quant_round      (quant_round),
       .level_mask       (level_mask),
@@ -829,7 +877,7 @@ module mde_recon (
 
     (* keep *)
     always_ff @(posedge clk) begin
-      valid_q <= coefficient_valid;
+      valid_q <= level_valid;
     end
 
     assign level_row_valid[row] = valid_q;
@@ -844,7 +892,7 @@ module mde_recon (
 
     assign skip_write = fill_valid[row % 2] && fill_kind == KIND_SKIP && fill_row_select[row % 2][row];
     assign fill_write = forward_fill[row % 2] && forward_select[row % 2][row];
-    assign inverse_write = inverse_rows_stage && inverse_stage_pair[row / 2];
+    assign inverse_write = inverse_rows_stage[2] && inverse_stage_pair[2][row / 2];
 
     for (genvar column = 0; column < 8; column++) begin : g_work_column
       logic quant_write;
@@ -853,12 +901,18 @@ module mde_recon (
       logic signed [14:0] column_value;
       logic signed [14:0] value;
 
-      assign quant_write = level_row_valid[row] && level_column[column];
-      assign column_write = inverse_columns_stage && inverse_stage_pair[column / 2];
+      assign quant_write = level_row_valid[row] && result_column[column];
+      // Write back only the inverse columns that the edge reads from the
+      // array. The rest of the bottom row and the right column are taken
+      // straight from the inverse units.
+      if (row == 7 && column < 6) begin : g_column_write
+        assign column_write = inverse_columns_stage[2] && inverse_stage_pair[2][column / 2];
+      end else begin : g_no_column_write
+        assign column_write = 1'b0;
+      end
 
       // Writes of one kind never meet, so each kind is merged without
-      // priority. Rows win, because a row of the next block may land on the
-      // first output row as the last inverse columns are written.
+      // priority. Rows win where a row and a column write would meet.
       assign row_value = ({15{skip_write}} & $signed({7'd0, fill_pred[row % 2][8 * column +: 8]}))
                          | ({15{fill_write}} & 15'($signed(forward_out[row % 2][column]) >>> 3))
                          | ({15{inverse_write}} & inverse_row_result[row % 2][column]);
@@ -890,15 +944,13 @@ module mde_recon (
     end
   end
 
-  // Send the rows
+  // Send the edge
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rec_valid <= 1'b0;
-      rec_last <= 1'b0;
     end else begin
       rec_valid <= output_read;
-      rec_last <= output_end;
     end
   end
 
@@ -908,25 +960,24 @@ module mde_recon (
     return value[14] ? 8'd0 : value[13:8] != 6'd0 ? 8'd255 : value[7:0];
   endfunction
 
-  // Take the first row's last two pixels from the inverse units, which
-  // write them into the array in the same cycle
-  for (genvar column = 0; column < 8; column++) begin : g_output
-    logic [14:0] value;
+  // Take the last two columns from the inverse units, which write them into
+  // the array in the same cycle. A skip block has them in the array.
+  for (genvar index = 0; index < 8; index++) begin : g_output
+    logic [14:0] right_value;
+    logic [14:0] bottom_value;
 
-    always_comb begin
-      value = '0;
-      for (int row = 0; row < 8; row++) begin
-        value = value | ({15{output_row[row]}} & work[row][column]);
-      end
+    assign right_value = output_bypass ? inverse_column_result[1][index] : work[index][7];
+
+    if (index >= 6) begin : g_bottom_bypass
+      assign bottom_value = output_bypass ? inverse_column_result[index % 2][7] : work[7][index];
+    end else begin : g_bottom_array
+      assign bottom_value = work[7][index];
     end
 
     always_ff @(posedge clk) begin
       if (output_read) begin
-        if (column >= 6 && output_bypass) begin
-          rec_pix[8 * column +: 8] <= clip_pixel(inverse_column_result[column % 2][0]);
-        end else begin
-          rec_pix[8 * column +: 8] <= clip_pixel(value);
-        end
+        rec_right[8 * index +: 8] <= clip_pixel(right_value);
+        rec_bottom[8 * index +: 8] <= clip_pixel(bottom_value);
       end
     end
   end
@@ -934,7 +985,6 @@ module mde_recon (
   always_ff @(posedge clk) begin
     if (output_read) begin
       rec_block <= work_block;
-      rec_row <= output_index;
     end
   end
 
