@@ -132,6 +132,7 @@ puts $chain_file "# chain INDEX clock CLOCK scan_in PORT scan_out PORT length FL
 puts $chain_file "# Then each flop in shift order, nearest scan_in first: POSITION INSTANCE POLARITY"
 puts $chain_file "# Every scan hop goes from QN to SI, so a flop at an odd position holds the scan_in bit inverted (POLARITY 1)."
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set enable_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set index 0
 foreach entry $chains {
   lassign $entry clock members
@@ -196,6 +197,31 @@ foreach entry $chains {
     [$buffer findITerm Y] connect $port_net
   }
 
+  # Drive the scan enables of each run of 32 flops from a buffer of their own
+  # Left on one net, the 25,000 scan enable pins made the resizer's design repair take over an hour on its Steiner estimates.
+  set group 0
+  for {set first 0} {$first < [llength $order]} {incr first 32} {
+    set members [lrange $order $first [expr {$first + 31}]]
+    set enable_net [[[lindex $members 0] findITerm SE] getNet]
+    set buffer [odb::dbInst_create $block $enable_master "scan_enable_buffer_${index}_$group"]
+    set x 0
+    set y 0
+    foreach flop $members {
+      lassign [$flop getLocation] flop_x flop_y
+      incr x $flop_x
+      incr y $flop_y
+    }
+    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    set group_net [odb::dbNet_create $block "scan_enable_${index}_$group"]
+    [$buffer findITerm A] connect $enable_net
+    [$buffer findITerm Y] connect $group_net
+    foreach flop $members {
+      [$flop findITerm SE] connect $group_net
+    }
+    incr group
+  }
+
   # Describe the chain
   set length [llength $order]
   puts $chain_file "chain $index clock $clock scan_in scan_in\[$index\] scan_out scan_out\[$index\] length $length inversions $length"
@@ -204,7 +230,7 @@ foreach entry $chains {
     puts $chain_file "$position [$flop getName] [expr {$position % 2}]"
     incr position
   }
-  puts "Scan stitch: chain $index on $clock, $length flops in $passes passes"
+  puts "Scan stitch: chain $index on $clock, $length flops in $passes passes, $group scan enable buffers"
   incr index
 }
 close $chain_file
