@@ -5,6 +5,7 @@ import math
 import random
 import re
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -805,20 +806,31 @@ def clipping():
 
 # Background traffic behind a sink that takes one decision at a time. Noise
 # pixels make nearly every macroblock inter, so every final reconstruction, and
-# with it the refill of the patch bank, takes the same time.
+# with it the refill of the patch bank, takes the same time. The first 48
+# macroblocks are repeated at later positions to keep the pixel and patch sets
+# within the bench arrays.
 def stalls():
     case = Case("stalls", 13)
     rng = case.rng
     width = 8
+    first = 8
+    delays = 100
     case.load(random_table(rng, width))
     picture = Picture(rng)
-    for index in range(6 * width):
+    pool = []
+    for index in range(first + 3 * 2 * delays):
         mb_y, mb_x = divmod(index, width)
-        motion = (rng.randint(-20, 20), rng.randint(-20, 20))
-        case.add(make_mb(case, picture, mb_x, mb_y, 0, "noise", motion))
-    case.param(0, "first macroblock whose last beat is held", 4)
-    case.param(1, "sink wait after each decision, cycles", 600)
-    case.param(2, "number of last-beat delays, one cycle apart", 12)
+        if index < 6 * width:
+            motion = (rng.randint(-20, 20), rng.randint(-20, 20))
+            pool.append(make_mb(case, picture, mb_x, mb_y, 0, "noise", motion))
+            case.add(pool[-1])
+        else:
+            case.add(replace(pool[index % len(pool)], tag=case.next_tag(), mb_x=mb_x, mb_y=mb_y, frame_start=0))
+    case.param(0, "first macroblock whose last beat is held", first)
+    case.param(1, "sink wait after each decision, cycles", 400)
+    case.param(2, "number of swept release delays, one cycle apart", delays)
+    case.param(3, "shortest swept release delay, cycles", 135)
+    case.param(4, "release delay between swept macroblocks, cycles", 350)
     case.extra_cycles = 600 * len(case.mbs)
     fields = case.decide()
     inter = count_types(fields)["inter"]

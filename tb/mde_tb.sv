@@ -944,6 +944,8 @@ module mde_tb;
 
   task automatic run_stalls();
     int delay;
+    int sweep;
+    int taken;
     start_up();
 
     // Fill the FIFO, then take one decision at a time, so that every
@@ -954,17 +956,31 @@ module mde_tb;
     mb_held = param(0);
     play(mb_count);
 
-    // Hold each last macroblock beat for a swept delay after the patches are
-    // in. The start, and the stall with it, then moves across the row reads of
-    // the round in flight. Each delay is used twice, once for each patch bank.
+    // Release each last macroblock beat a set delay after the sink takes a
+    // decision. Every third macroblock gets a swept delay, so that its start,
+    // and the stall with it, moves across the last round of the macroblock in
+    // flight. The two macroblocks between get a long delay, so that the
+    // decision ahead is pushed before their stall and the next patches are in
+    // before the swept release. Each swept delay is used on both banks.
+    taken = dec_index;
     for (int index = param(0); index < mb_count; index++) begin
-      while (ref_mb <= index) begin
+      while (dec_index == taken) begin
         @(posedge core_clk);
       end
-      delay = (index / 2) % param(2);
+      if ((index - param(0)) % 3 == 1) begin
+        sweep = (index - param(0)) / 3;
+        delay = param(3) + (sweep / 2) % param(2);
+      end else begin
+        delay = param(4);
+      end
       repeat (delay) @(negedge core_clk);
-      $display("[%0d] last beat of macroblock %0d sent %0d cycles after its patches", cycle, index, delay);
+      while (ref_mb <= index) begin
+        @(negedge core_clk);
+      end
+      $display("[%0d] last beat of macroblock %0d sent %0d cycles after decision %0d was taken",
+               cycle, index, delay, dec_index - 1);
       mb_held = index + 1;
+      taken = dec_index;
     end
     finish_run();
   endtask
