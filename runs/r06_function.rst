@@ -146,5 +146,64 @@ The edge registers of ``mde_intra`` take the last row one cycle later, so
 the loop has 2 cycles of margin. The bench cannot check this figure, because
 it is not seen at the ports.
 
+After the reconstruction pipeline
+---------------------------------
+
+The pipelined ``mde_recon`` frees a patch bank later, so the next patches
+came in only after the last round in flight had ended. On commit ``795c8eb``
+a probe build found one stall start after a row read in the ``stalls`` run,
+and the ``u_ref1`` enable mutant (mutant 18 of the current draw) survived.
+The header reads of a start use the ``u_orig`` cycles between the round
+reads, so the stall follows a row read only where ``u_orig`` is idle, at the
+start of a round and at the turn between its strips. The run now releases
+every third last beat 135 to 234 cycles after the sink takes a decision, each
+delay on both banks, which spans the whole last round with about 20 cycles to
+spare on each side. The two macroblocks between are released after 350
+cycles, so the decision ahead is pushed before their stall and the next
+patches are in before the swept release. The run repeats its 48 noise
+macroblocks to 608, and the sink waits 400 cycles.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 40 s
+   PASS  mutants      2 of 2 items passed, 362 s
+   18,all,caught,test=stalls,rtl/mde_sram_64x256.sv:12: u_refbuf.u_ref1.ce stuck at 1 at pin ce_in of u_refbuf.u_ref1.u_macro
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``795c8eb``
+     - ``647ea19``
+   * - stall starts after a row read, probe build (bank 0, bank 1)
+     - 0, 1
+     - 8, 8
+   * - mutants, all
+     - 27 of 30
+     - 28 of 30
+   * - mutants, control
+     - 17 of 20
+     - 17 of 20
+   * - coverage, lines
+     - 99.90% (2,043 of 2,045)
+     - 99.90% (2,043 of 2,045)
+   * - coverage, branches
+     - 99.12% (897 of 905)
+     - 99.12% (897 of 905)
+   * - simulation of the 12 runs
+     - 9.8 s
+     - 13.3 s
+
+With the enable held at 1 from the start, decision 143 is the first to
+differ. With it held only after 130 us, decision 359 differs, at the turn of
+the round. Survivors 5, 97 and 108 are mutants 4, 98 and 109 of the table
+above. Survivor 91 also writes block 2's bottom row into the high half of
+``bottom_row``, which block 3 writes again, as for mutant 91 above. Survivor
+0 flips bit 8 of a carry in the first third-level compressor of quantizer 2.
+A sweep of every ``qp`` and 12-bit coefficient changes a level at eight
+``qp`` values only (1, 2, 5, 11, 17, 23, 29 and 35), and none of the 1,939
+pairs of ``qp`` and vertical frequency 2 coefficient that the model gives in
+the 12 runs is among them.
+
 Not run here: gate-level simulation, equivalence and crossings, which need
 the final netlist.
