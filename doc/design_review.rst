@@ -118,3 +118,45 @@ is the bench's ``+test`` value.
      - ``dec_ready`` is not registered at the boundary and controls the
        output register directly.
      - ``backpressure`` run with a sink that waits for ``dec_valid``
+
+Changes from the layout runs
+----------------------------
+
+The layout runs changed three parts of the plan. These changes have not had
+a review of their own yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The turned ``u_rowabove`` had no access point on its M4 pins, and
+       global routing stopped (DRT-0073).
+     - high
+     - The core is 116 um tall, so the store stands upright at the hub's
+       west edge with its pins facing the hub, on the common memory grid.
+     - layout run r05, pin access trial on the floorplan of r07
+   * - L2
+     - Lane columns at both ends of the core would stand about 200 um from
+       the reference channel, because the hub is about four times its
+       planned size, and the placer ignored inclusive regions.
+     - medium
+     - The lanes and ``mde_ring`` are placed by connectivity. Only the
+       macros and pins are fixed.
+     - runs r05 and r05b
+   * - L3
+     - ``mde_recon``'s forward and inverse stages had about 1,040 ps of
+       logic, so setup failed by 460 ps at placement, and the intra loop
+       had no spare cycle for pipeline registers.
+     - high
+     - The right column and bottom row leave as one edge beat instead of an
+       8-row readout, and the seven cycles gained pay for pipeline
+       registers. The edge reaches the lanes 44 cycles after the mode
+       choice, exactly the limit, and the DC value derived from it two
+       cycles later.
+     - runs r05 and r08, bench runs ``clipping``, ``tables`` and ``workload``

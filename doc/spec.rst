@@ -722,11 +722,13 @@ commit states that reason.
        about five hold buffers, so the channel holds only the read
        multiplexers and those buffers. ``u_orig`` stands beside ``u_ref1``.
    * - South
-     - ``u_rowabove`` turned to 84.00 x 16.72 um with its pins north, and
-       ``u_nbr`` (16.72 x 42.00 um), both flush with the south edge
+     - ``u_rowabove`` (16.72 x 84.00 um) upright at the hub's west edge with
+       its pins facing the hub, and ``u_nbr`` (16.72 x 42.00 um) at the hub's
+       east edge, both flush with the south edge
    * - Standard cells
-     - Placed by connectivity around the macros. ``mde_recon`` (about 45% of
-       the cells) fills the west part with ``mde_intra`` at the west end,
+     - Placed by connectivity around the macros (run r08). ``mde_recon``
+       (about 45% of the cells) fills the west part on both sides of
+       ``u_rowabove``, ``mde_intra`` lies beside the store's pins,
        ``mde_refbuf`` and ``mde_in`` stand at the channel, the lanes take the
        middle east of the channel, and ``mde_cost``, ``mde_out`` and
        ``mde_ring`` the east part
@@ -743,6 +745,14 @@ Channels between macros are at least 14 um wide or closed by a placement
 blockage. A north input has 943 - 377 - 28 = 538 ps from its pin to the first
 register, and a south output has 943 - 424 - 28 = 491 ps from its register to
 the pin, less the clock-to-output time and the derates.
+
+The power grid has M1 and M2 rails on every row (0.54 um pitch), M5 straps
+(0.12 um wide) and M6 straps (0.288 um wide) every 5.4 um, and M7 straps
+(0.544 um wide) every 10.8 um, which carry the block's ``VDD`` and ``VSS``
+pins. Every memory stands upright, so its M4 supply stripes run east to west
+under the core's M5 straps, which land on them directly. The chip feeds the
+M7 straps from its M8 straps, and the integration notes give the feed points
+that the IR analysis assumes.
 
 ``core_clk`` enters on the north edge beside ``u_orig``, clear of the
 reference channel. The tree is built for the registers, and the SRAM clock

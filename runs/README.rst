@@ -59,6 +59,26 @@ Area is standard-cell area after synthesis.
      - n/a
      - n/a
      - ``r04_function.rst``
+   * - r05
+     - ``eb9c3ea``
+     - clock tree, stopped at the router's pin access
+     - -515.9 (tree)
+     - n/a
+     - 9.2 (slow), -10.8 (fast)
+     - not routed
+     - not routed
+     - 21,607
+     - ``r05_layout_trial.rst``
+   * - r05b
+     - ``eb9c3ea``
+     - global placement with lane regions
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 21,607
+     - ``r05_layout_trial.rst``
    * - r06
      - ``3e98e50``
      - RTL function checks
@@ -69,3 +89,23 @@ Area is standard-cell area after synthesis.
      - n/a
      - n/a
      - ``r06_function.rst``
+   * - r07
+     - ``5462e57``
+     - synthesis and two unfinished placements, outline frozen
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 21,805
+     - ``r07_freeze_synthesis.rst``
+   * - r08
+     - ``795c8eb``
+     - detailed placement with setup repair
+     - -1.1
+     - -6
+     - 25.2 (slow)
+     - not routed
+     - not routed
+     - 22,064
+     - ``r08_layout.rst``
