@@ -101,11 +101,11 @@ Area is standard-cell area after synthesis.
      - ``r07_freeze_synthesis.rst``
    * - r08
      - ``795c8eb``
-     - detailed placement with setup repair
-     - -1.1
-     - -6
-     - 25.2 (slow)
-     - not routed
+     - global routing (placement: WNS -1.1, TNS -6)
+     - -114.0
+     - -11,149
+     - -88.5 (fast)
+     - 0
      - not routed
      - 22,064
      - ``r08_layout.rst``

@@ -82,3 +82,72 @@ moved from ``mde_recon`` (-461.9 ps) to ``mde_cost`` (-243.2 ps), and the
 setup repair after placement did the rest. The design repair fell from 29 to 9 minutes once the 25,028 scan enable
 pins no longer hung on one net: the resizer had spent most of its time on
 Steiner estimates of that net.
+
+Clock tree
+----------
+
+The tree was built with level balancing above the clock gates (commit
+``a68d3c5``), then setup was repaired, then hold with a bound of 9,000
+iterations.
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 187 endpoints with setup violations.
+   [INFO RSZ-0046] Found 11653 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 1303 hold buffers.
+   Corner slow after the tree: setup WNS -9.2 ps, hold WNS -37.6 ps
+   Corner fast after the tree: setup WNS 159.6 ps, hold WNS -37.4 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``make check-layout`` on ``4_cts.odb``, placement parasitics)
+     - r05
+     - r08
+   * - ``core_clk`` skew, slow corner (limit 80 ps)
+     - 116.6 ps
+     - 200.9 ps
+   * - ``core_clk`` skew, fast corner
+     - 69.1 ps
+     - 119.2 ps
+   * - Insertion delay, slow corner, mean and max
+     - 373.6 and 422.7 ps
+     - 425.5 and 473.3 ps
+   * - Buffer levels
+     - 5 to 9
+     - 4 to 11
+   * - Hold buffers
+     - 12,040
+     - 1,303
+
+The level balancing made the skew worse, not better. The earliest sink is
+``u_nbr``'s clock pin, hung on an ungated leaf, and the latest a register
+behind ``mde_cost``'s clock gate, whose gate adds about 60 ps at the slow
+corner and sits two buffer levels deeper than ``mde_ctrl``'s gate. The
+worst hold path after the tree is a scan hop from ``u_ctrl/phase_slot[1]``
+to ``u_cost/fifo[0][32]``, whose clocks arrive 80 ps apart. In ``func`` 523
+endpoints fail hold at the fast corner, almost all of them scan inputs,
+whose hold check stands whether ``scan_en`` is 0 or 1. The hold repair
+stopped on these endpoints: it kept adding buffers elsewhere without
+changing their slack, and its bound then ended it with 1,303 buffers.
+
+Global routing
+--------------
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1216084        510364           41.97%             0 /  0 /  0
+   M3             1714188        583699           34.05%             0 /  0 /  0
+   M4             1322579        322958           24.42%             0 /  0 /  0
+   Total          7381586       1644247           22.27%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1256957 um
+
+Pin access took 15 minutes and found every macro pin, the upright
+``u_rowabove`` included. With global-route parasitics, ``func`` gives setup
+WNS -114.0 ps (436 endpoints, TNS -11.1 ns) at the slow corner and hold WNS
+-88.5 ps (470 endpoints) at the fast corner. The worst setup paths end in
+``mde_recon``'s forward unit, and the worst hold path runs between two
+``mde_recon`` registers whose clocks arrive 239 and 413 ps after the edge.
+Both come from the clock tree's skew rather than from the logic.
