@@ -81,8 +81,9 @@ is the bench's ``+test`` value.
    * - R10
      - Rotated, ``fakeram_256x128`` has no ready grid or pin access.
      - low
-     - A macro grid of its own and a routed trial of its pins.
-     - first routed floorplan
+     - A macro grid of its own and a routed trial of its pins. The trial
+       failed (L1), and the store now stands upright.
+     - layout run r05, global routing of r08
    * - S1
      - A core reset with the next macroblock's patches already accepted
        leaves patches and macroblocks paired off by one, with no error.
