@@ -151,3 +151,25 @@ WNS -114.0 ps (436 endpoints, TNS -11.1 ns) at the slow corner and hold WNS
 ``mde_recon``'s forward unit, and the worst hold path runs between two
 ``mde_recon`` registers whose clocks arrive 239 and 413 ps after the edge.
 Both come from the clock tree's skew rather than from the logic.
+
+Detailed routing
+----------------
+
+The detailed router took 18 GB at the start of its first pass and 47 GB at
+80% of it, on 12 threads, with 29,067 violations open at that point. The
+machine has 48 GB, so a swap file outside the project was added while it
+ran. Its result is not in this record.
+
+Next
+----
+
+- Bring the skew under 80 ps. Of the register clock pins, 98% arrive
+  between 358 and 468 ps at the slow corner, and the SRAM pins at about 272
+  ps. The early leaves (ungated lane and ``mde_ctrl`` leaves, and the leaves
+  that carry the SRAM pins) need delay in front of their sinks after the
+  tree is built, and the SRAM pins belong on leaves near the median arrival.
+- Give scan hops between clock gate domains a delay cell at stitching, so
+  that hold repair is left with the few hops it can fix.
+- Run the detailed router with fewer threads or on a machine with more
+  memory.
+- Bring the hierarchical synthesis under 150,000 logic cells.
