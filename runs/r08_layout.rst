@@ -121,7 +121,10 @@ iterations.
      - 12,040
      - 1,303
 
-The level balancing made the skew worse, not better. The earliest sink is
+The level balancing did not help. The same placement with the settings of
+r05, without level balancing, gave 205.9 ps at the slow corner in a tree-only
+trial, so the skew comes from this design's gated branches, not from that
+setting. The earliest sink is
 ``u_nbr``'s clock pin, hung on an ungated leaf, and the latest a register
 behind ``mde_cost``'s clock gate, whose gate adds about 60 ps at the slow
 corner and sits two buffer levels deeper than ``mde_ctrl``'s gate. The
