@@ -159,9 +159,18 @@ Detailed routing
 ----------------
 
 The detailed router took 18 GB at the start of its first pass and 47 GB at
-80% of it, on 12 threads, with 29,067 violations open at that point. The
-machine has 48 GB, so a swap file outside the project was added while it
-ran. Its result is not in this record.
+80% of it, on 12 threads. The machine has 48 GB, so a swap file outside the
+project was added while it ran. The first pass ended after 65 minutes:
+
+.. code-block:: text
+
+   Completing 100% with 35957 violations.
+   [INFO DRT-0199]   Number of violations = 57328.
+   [INFO DRT-0267] cpu time = 11:36:31, elapsed time = 01:04:53, memory = 46264.69 (MB), peak = 47730.96 (MB)
+
+The optimization passes that follow had not finished when this record was
+written, so the routed violation count, the final report and the GDS are not
+in it.
 
 Next
 ----
