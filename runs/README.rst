@@ -101,11 +101,11 @@ Area is standard-cell area after synthesis.
      - ``r07_freeze_synthesis.rst``
    * - r08
      - ``795c8eb``
-     - global routing (placement: WNS -1.1, TNS -6)
-     - -114.0
+     - detailed routing, stopped in its second pass (placement: WNS -1.1, TNS -6)
+     - -114.0 (global route)
      - -11,149
      - -88.5 (fast)
      - 0
-     - not routed
+     - 42,597 (stopped)
      - 22,064
      - ``r08_layout.rst``

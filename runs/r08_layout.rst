@@ -168,9 +168,10 @@ project was added while it ran. The first pass ended after 65 minutes:
    [INFO DRT-0199]   Number of violations = 57328.
    [INFO DRT-0267] cpu time = 11:36:31, elapsed time = 01:04:53, memory = 46264.69 (MB), peak = 47730.96 (MB)
 
-The optimization passes that follow had not finished when this record was
-written, so the routed violation count, the final report and the GDS are not
-in it.
+The first optimization pass brought the count to 42,597 at 30% of its
+area after 20 minutes, with the machine 14 GB into swap. At that rate the
+passes would have run past the end of the working session, so the run was
+stopped there. There is no routed database, final report or GDS from it.
 
 Next
 ----
