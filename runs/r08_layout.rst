@@ -181,6 +181,11 @@ Next
   ps. The early leaves (ungated lane and ``mde_ctrl`` leaves, and the leaves
   that carry the SRAM pins) need delay in front of their sinks after the
   tree is built, and the SRAM pins belong on leaves near the median arrival.
+  A tree-only trial on this run's ``4_cts.odb``, with a script that was not
+  kept, put clock buffers in front of whole early leaf nets: 621 buffers in
+  front of 464 of 1,472 leaves gave 237.2 ps, because some of those nets also
+  feed clock gates, whose branches were then delayed too. The delay has to
+  go in front of the register and SRAM pins alone.
 - Give scan hops between clock gate domains a delay cell at stitching, so
   that hold repair is left with the few hops it can fix.
 - Run the detailed router with fewer threads or on a machine with more
