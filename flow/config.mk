@@ -77,6 +77,12 @@ export HOLD_SLACK_MARGIN = 10
 # of skew ran from an ungated lane register to one behind a row clock gate. CTS_ARGS replaces the single settings.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -distance_between_buffers 60 \
 	-sink_clustering_size 24 -sink_clustering_max_diameter 20 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Sink balancing after the tree (flow/cts_balance.tcl): sinks more than the window (ps) before the latest one get a
+# BUFx4 a round while they lack more than half a step (ps), about the delay of a BUFx4 and its wire at the slow corner.
+export MDE_BALANCE_WINDOW = 40
+export MDE_BALANCE_STEP = 30
+export MDE_BALANCE_ROUNDS = 10
+export MDE_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL = $(MDE_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(MDE_ROOT)/flow/cts_post.tcl
 
@@ -86,3 +92,7 @@ export MAX_ROUTING_LAYER = M7
 # Timing is repaired after placement and after the tree, so the global router's own repair is left out.
 # On 170,000 cells it would repair setup from the start again, and its hold repair can stall as the tree's did in run r05.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(MDE_ROOT)/flow/grt_pre.tcl
+# The detailed router stops after its first three passes. Run r08's first pass alone took 65 minutes, and a run
+# has to reach its GDS and sign-off within one working session; the passes left out leave their violations open.
+export DETAILED_ROUTE_END_ITERATION = 3

@@ -58,6 +58,12 @@ set ::clock_tree_built 1
 source $::env(MDE_SDC)
 estimate_parasitics -placement
 
+# Bring the early register and SRAM clock pins up to the late ones
+source $::env(MDE_ROOT)/flow/cts_balance.tcl
+# and read the constraints again, since the registers' mean arrival has moved
+source $::env(MDE_SDC)
+estimate_parasitics -placement
+
 # Free the delay cells for hold repair
 # The platform bars every *xp* cell and so the HB delay cells, which leaves BUFx2 as the only hold buffer at about a third of HB4's delay.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]

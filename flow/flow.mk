@@ -4,17 +4,20 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/mde/base
 FLOW_THREADS := 8
+# The detailed router's memory grows with its threads: 47.7 GB on 12 threads in run r08, on a 48 GB machine.
+ROUTE_THREADS := 10
 
 # Scan flops and the clock gate wrapper's cell are allowed, and DFFHQx4 is barred because it has no scan twin.
 # The platform overwrites this list, so it must go on make's command line.
 # The flow's stage targets have no order between them, so its make always runs one job at a time.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_THREADS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
-	NUM_CORES=$(FLOW_THREADS) \
-	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	NUM_CORES=
+ORFS = $(ORFS_THREADS)$(FLOW_THREADS)
 FLOW_PYTHON = openroad -python -no_splash -exit
 
 .PHONY: synth floorplan global-place place cts grt route final views floorplan-check floorplan-check-bad
@@ -63,7 +66,8 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_THREADS)$(ROUTE_THREADS) do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(FLOW_RESULTS)/6_final.odb
 
