@@ -107,3 +107,5 @@ views: $(FLOW_RESULTS)/6_final.odb
 	cp constraints/mde_shift.sdc $(VIEWS)/mde_top_shift.sdc
 	cp $(FLOW_WORK)/pin_order.txt $(VIEWS)/mde_top_pin_order.txt
 	@ls -l $(VIEWS)
+
+include flow/eco.mk

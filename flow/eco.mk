@@ -1,0 +1,40 @@
+# Routed ECO stage
+
+# The ECO writes 5_route.odb of its own flow variant, which the flow then finishes as usual.
+ECO_CONFIG ?= $(CURDIR)/flow/config.mk
+ECO_WORK ?= $(FLOW_WORK)
+ECO_INPUT ?= $(FLOW_RESULTS)
+ECO_RESULTS ?= $(ECO_WORK)/results/asap7/mde/eco
+
+ORFS_ECO = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ECO_CONFIG) \
+	WORK_HOME=$(abspath $(ECO_WORK)) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	FLOW_VARIANT=eco \
+	NUM_CORES=
+
+.PHONY: eco do-eco do-eco-finish eco-test
+
+eco: $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_INPUT)/5_route.odb $(ECO_INPUT)/5_route.sdc flow/eco_extract.tcl flow/eco.tcl
+	$(MAKE) --no-print-directory do-eco
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
+	$(MAKE) --no-print-directory do-eco-finish
+
+# Extraction takes a session of its own, because it rewrites the wires and the router then finds broken nets (DRT-0206).
+# The ECO session runs on the router's threads, since detailed routing sets its memory.
+do-eco:
+	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_eco_input.spef
+	$(ORFS_ECO)$(FLOW_THREADS) MDE_ECO_INPUT=$(abspath $(ECO_INPUT)) \
+		RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract run
+	$(ORFS_ECO)$(ROUTE_THREADS) MDE_ECO_INPUT=$(abspath $(ECO_INPUT)) \
+		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco run
+
+do-eco-finish:
+	$(ORFS_ECO)$(FLOW_THREADS) do-finish do-gds
+
+# ECO test on ORFS's gcd with a tight clock
+eco-test:
+	tests/cases/eco/run_gcd.sh

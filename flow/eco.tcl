@@ -1,0 +1,206 @@
+# Routed ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# Check the inputs
+# A missing file must stop the stage, never leave the flow to finish from an older database.
+set input_odb $::env(MDE_ECO_INPUT)/5_route.odb
+set input_sdc $::env(MDE_ECO_INPUT)/5_route.sdc
+set input_spef $::env(RESULTS_DIR)/5_eco_input.spef
+foreach path [list $input_odb $input_sdc $input_spef $::env(MDE_SDC) $::env(RCX_RULES)] {
+  if {![file readable $path]} {
+    error "ECO input $path is missing"
+  }
+}
+if {[file normalize $::env(MDE_ECO_INPUT)] eq [file normalize $::env(RESULTS_DIR)]} {
+  error "ECO input and output are both in $::env(RESULTS_DIR)"
+}
+puts "ECO on $input_odb with [thread_count] threads"
+
+# Read the routed design
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $input_odb
+log_cmd read_sdc $input_sdc
+set ::clock_tree_built 1
+log_cmd source $::env(MDE_SDC)
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Load the stored guides as global routes
+# Without them the router takes its routes from the detailed wires, and the resizer then stops with RSZ-0074 on nets whose wires give a broken tree.
+if {![grt::have_routes]} {
+  error "ECO input $input_odb holds no global routing guides"
+}
+
+# Free the delay cells for hold repair
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# Read the extracted input at every corner
+# The one extraction serves both timing corners, since ASAP7 has one set of RC rules.
+# Each corner reads the SPEF on its own, because one read_spef for all corners left hold at the fast corner off.
+proc mde_read_spef {spef} {
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $spef
+  }
+}
+
+# Slack and electrical checks
+# report_check_types runs ahead of the counts, because the fanout count alone crashes in CheckFanouts::check.
+proc mde_report_slack {when} {
+  report_check_types -max_fanout
+  foreach corner $::env(CORNERS) {
+    puts [format "ECO %s, %s corner: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $when $corner \
+      [sta::worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  puts [format "ECO %s: %d setup and %d hold endpoints failing, %d slew, %d capacitance and %d fanout violations" $when \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+
+# Estimate before reading the SPEF, so that repair_design estimates its new nets by Steiner trees (EST-0027 otherwise)
+estimate_parasitics -placement
+mde_read_spef $input_spef
+mde_report_slack before
+
+# Remove the fill cells
+remove_fillers
+
+# Record every cell and the pins of every net
+set block [ord::get_db_block]
+proc mde_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set masters_before [dict create]
+set locations_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set locations_before [$inst getName] [$inst getLocation]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [mde_net_pins $net]
+  }
+}
+
+# Start incremental routing with the flow's layer settings
+source_env_var_if_exists FASTROUTE_TCL
+source_step_tcl PRE GLOBAL_ROUTE
+log_cmd global_route -start_incremental
+
+# Repair electrical rules, setup and hold
+# repair_timing switches to the routed source, so the nets that it changes are estimated from their incremental global routes.
+repair_design_helper
+repair_timing_helper -setup
+log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 9000 -verbose
+
+# Sort the cells into new, resized and unchanged
+set added {}
+set resized {}
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    lappend added $inst
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend unchanged $inst
+  }
+}
+set removed [expr {[dict size $masters_before] - [llength [$block getInsts]] + [llength $added]}]
+puts "ECO cells: [llength $added] added, [llength $resized] resized, $removed removed"
+
+# Legalize the new and resized cells only
+# Locking the unchanged cells keeps their routes valid. They are set back to PLACED afterwards.
+foreach inst $unchanged {
+  $inst setPlacementStatus LOCKED
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set locked_failed [catch {log_cmd detailed_placement} message]
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+
+# Legalize again with every cell free where the new cells found no room
+# Cells that move then have their nets routed again like any other changed net.
+if {$locked_failed} {
+  puts "ECO legalization around locked cells failed ($message), legalizing with every cell free"
+  log_cmd detailed_placement
+}
+check_placement -verbose
+set moved 0
+foreach inst $unchanged {
+  if {[$inst getLocation] ne [dict get $locations_before [$inst getName]]} {
+    incr moved
+  }
+}
+puts "ECO cells moved by legalization: $moved"
+
+# Destroy the wires of nets whose pins changed or moved
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [mde_net_pins $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "ECO nets to route again: $rerouted"
+
+# Route the changed nets
+log_cmd global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$route_args
+if {![design_is_routed]} {
+  error "ECO left unrouted nets"
+}
+set drc_report [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
+puts "ECO routing violations: [regexp -all {violation type} [read $drc_report]]"
+close $drc_report
+puts "ECO antenna violations: [check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log]"
+
+# Fill and connect
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+
+# Extract the result for the report
+# This comes after the database is written, because extraction rewrites the wires and drops their patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco_result.spef
+mde_read_spef $::env(RESULTS_DIR)/5_eco_result.spef
+mde_report_slack after
+puts "ECO cells: [llength $added] added, [llength $resized] resized, $removed removed"
