@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# ECO test on gcd
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+case_dir=$root/tests/cases/eco
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+work=${ECO_TEST_WORK:-$root/build/eco_gcd}
+threads=${ECO_TEST_THREADS:-4}
+base=$work/results/asap7/gcd/base
+eco=$work/results/asap7/gcd/eco
+eco_args=(ECO_CONFIG=$case_dir/gcd.mk ECO_WORK=$work ECO_RESULTS=$eco FLOW_THREADS=$threads ROUTE_THREADS=$threads)
+mkdir -p "$work"
+
+# Route gcd without timing repair
+echo "Routing gcd in $work (log route.log)"
+start=$(date +%s)
+make -j1 --no-print-directory -f "$flow_home/Makefile" DESIGN_CONFIG="$case_dir/gcd.mk" \
+  WORK_HOME="$work" NUM_CORES="$threads" route > "$work/route.log" 2>&1
+echo "Routed in $(( $(date +%s) - start )) s"
+
+# Run the ECO and finish
+echo "Running the ECO (log eco.log)"
+start=$(date +%s)
+make -C "$root" --no-print-directory do-eco "${eco_args[@]}" ECO_INPUT="$base" > "$work/eco.log" 2>&1
+echo "ECO done in $(( $(date +%s) - start )) s"
+grep '^ECO' "$work/logs/asap7/gcd/eco/5_eco.log"
+echo "Finishing from the ECO database (log finish.log)"
+start=$(date +%s)
+make -C "$root" --no-print-directory do-eco-finish "${eco_args[@]}" ECO_INPUT="$base" > "$work/finish.log" 2>&1
+echo "Finished in $(( $(date +%s) - start )) s"
+for file in 6_final.odb 6_final.gds 6_final.spef; do
+  test -s "$eco/$file" || { echo "FAIL: $eco/$file is missing"; exit 1; }
+done
+
+# Check that the ECO fails loudly on bad inputs
+expect_failure() {
+  local name=$1
+  shift
+  echo "Running the ECO with $name"
+  if make -C "$root" --no-print-directory do-eco "${eco_args[@]}" "$@" > "$work/bad.log" 2>&1; then
+    echo "FAIL: the ECO passed with $name"
+    exit 1
+  fi
+  grep -m1 'ECO input' "$work/bad.log" || { echo "FAIL: no input error in bad.log"; exit 1; }
+  if [ -e "$eco/5_route.odb" ]; then
+    echo "FAIL: $eco/5_route.odb was left behind"
+    exit 1
+  fi
+}
+expect_failure "a missing database" ECO_INPUT="$work/missing"
+expect_failure "a missing constraint file" ECO_INPUT="$base" MDE_SDC="$case_dir/missing.sdc"
+echo "ECO test passed"
