@@ -39,7 +39,7 @@ ci: model-test
 	$(MAKE) early floorplan-check floorplan-check-bad check-bad-inputs
 
 # IR feed points from the final grid, held against the committed ones
-FINAL_ODB = build/flow/results/asap7/mde/base/6_final.odb
+FINAL_ODB = build/flow/results/asap7/mde/eco/6_final.odb
 
 ir-sources: $(FINAL_ODB)
 	openroad -python -no_splash -exit scripts/ir_sources.py $(FINAL_ODB) build/mde.power.toml

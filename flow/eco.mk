@@ -17,6 +17,8 @@ ORFS_ECO = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 eco: $(ECO_RESULTS)/6_final.odb
 
+$(ECO_INPUT)/5_route.sdc: $(ECO_INPUT)/5_route.odb
+
 $(ECO_RESULTS)/5_route.odb: $(ECO_INPUT)/5_route.odb $(ECO_INPUT)/5_route.sdc flow/eco_extract.tcl flow/eco.tcl
 	$(MAKE) --no-print-directory do-eco
 

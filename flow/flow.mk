@@ -69,10 +69,10 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS_THREADS)$(ROUTE_THREADS) do-5_2_route
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-final: $(FLOW_RESULTS)/6_final.odb
+# The final database is the routed ECO's, so the flow finishes in the variant eco.
+include flow/eco.mk
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
-	$(ORFS) do-finish do-gds
+final: $(ECO_RESULTS)/6_final.odb
 
 # Checks of the placed design against the floorplan and scan targets
 # The check reads what the last run left and rebuilds nothing. A missing database fails it.
@@ -93,19 +93,17 @@ floorplan-check-bad:
 # Each Liberty view is written in a session with one corner loaded, so that the fast view keeps the fast clock-to-output times.
 VIEWS := build/views
 
-views: $(FLOW_RESULTS)/6_final.odb
+views: $(ECO_RESULTS)/6_final.odb
 	mkdir -p $(VIEWS)
-	$(ORFS) do-generate_abstract CORNERS=slow
-	cp $(FLOW_RESULTS)/mde_top_slow.lib $(VIEWS)/mde_top_slow.lib
-	$(ORFS) do-generate_abstract CORNERS=fast
-	cp $(FLOW_RESULTS)/mde_top_fast.lib $(VIEWS)/mde_top_fast.lib
-	cp $(FLOW_RESULTS)/mde_top.lef $(VIEWS)/mde_top.lef
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/mde_top.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/mde_top.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/mde_top.spef
+	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=slow
+	cp $(ECO_RESULTS)/mde_top_slow.lib $(VIEWS)/mde_top_slow.lib
+	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=fast
+	cp $(ECO_RESULTS)/mde_top_fast.lib $(VIEWS)/mde_top_fast.lib
+	cp $(ECO_RESULTS)/mde_top.lef $(VIEWS)/mde_top.lef
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/mde_top.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/mde_top.v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/mde_top.spef
 	cp constraints/mde_func.sdc $(VIEWS)/mde_top_func.sdc
 	cp constraints/mde_shift.sdc $(VIEWS)/mde_top_shift.sdc
 	cp $(FLOW_WORK)/pin_order.txt $(VIEWS)/mde_top_pin_order.txt
 	@ls -l $(VIEWS)
-
-include flow/eco.mk

@@ -5,6 +5,7 @@ CHECKS_OPENROAD ?= openroad -no_splash -exit -threads 4
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECKS_WORK := build/checks
 CHECKS_RESULTS ?= build/flow/results/asap7/mde/base
+CHECKS_FINAL ?= build/flow/results/asap7/mde/eco
 CHECKS_CASES := tests/cases/checks
 CHECKS_CASE_WORK := $(CHECKS_WORK)/cases
 
@@ -19,7 +20,7 @@ check-four-state:
 
 # Shift through every chain of the stitched design
 # Give CHECKS_SCAN_ODB to simulate the netlist of a database instead of the flow's final netlist.
-CHECKS_SCAN_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
+CHECKS_SCAN_NETLIST ?= $(CHECKS_FINAL)/6_final.v
 CHECKS_SCAN_ODB ?=
 CHECKS_SCAN_CHAINS ?= build/flow/scan_chains.txt
 CHECKS_SCAN_DESIGN = $(if $(CHECKS_SCAN_ODB),--odb $(CHECKS_SCAN_ODB),--netlist $(CHECKS_SCAN_NETLIST))
@@ -31,9 +32,9 @@ check-scan-shift:
 # Utilization of the floorplan, then skew, insertion delay and SLVT share of the clock tree
 # ASAP7 has one set of RC rules, so the flow's single SPEF serves both corners.
 CHECKS_FLOORPLAN_ODB ?= $(CHECKS_RESULTS)/2_floorplan.odb
-CHECKS_LAYOUT_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+CHECKS_LAYOUT_ODB ?= $(CHECKS_FINAL)/6_final.odb
 CHECKS_LAYOUT_SDC ?= constraints/mde_func.sdc
-CHECKS_SPEF_SLOW ?= $(wildcard $(CHECKS_RESULTS)/6_final.spef)
+CHECKS_SPEF_SLOW ?= $(wildcard $(CHECKS_FINAL)/6_final.spef)
 CHECKS_SPEF_FAST ?= $(CHECKS_SPEF_SLOW)
 
 check-layout:
