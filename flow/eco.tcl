@@ -21,8 +21,6 @@ puts "ECO on $input_odb with [thread_count] threads"
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $input_odb
 log_cmd read_sdc $input_sdc
-set ::clock_tree_built 1
-log_cmd source $::env(MDE_SDC)
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
   source $::env(LAYER_PARASITICS_FILE)
@@ -66,6 +64,11 @@ proc mde_report_slack {when} {
 # Estimate before reading the SPEF, so that repair_design estimates its new nets by Steiner trees (EST-0027 otherwise)
 estimate_parasitics -placement
 mde_read_spef $input_spef
+
+# Read the constraints again on the routed clock tree, so that port budgets count from the registers' routed mean arrival
+set ::clock_tree_built 1
+log_cmd source $::env(MDE_SDC)
+set_propagated_clock [all_clocks]
 mde_report_slack before
 
 # Remove the fill cells

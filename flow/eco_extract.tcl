@@ -1,5 +1,6 @@
 # Routed parasitics for the ECO
 
+# Check the input
 set input_odb $::env(MDE_ECO_INPUT)/5_route.odb
 foreach path [list $input_odb $::env(RCX_RULES)] {
   if {![file readable $path]} {
@@ -7,6 +8,7 @@ foreach path [list $input_odb $::env(RCX_RULES)] {
   }
 }
 
+# Extract the routed wires
 read_db $input_odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
