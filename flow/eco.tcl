@@ -158,11 +158,14 @@ foreach inst $unchanged {
 puts "ECO cells moved by legalization: $moved"
 
 # Destroy the wires of nets whose pins changed or moved
+# MDE_ECO_REROUTE_ALL=1 destroys every signal wire and keeps the guides. Use it when the router stops with DRT-1231
+# (a pin without access point) on a net that the ECO did not touch.
+set reroute_all [env_var_equals MDE_ECO_REROUTE_ALL 1]
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [mde_net_pins $net]} continue
+  if {!$reroute_all && [dict exists $pins_before $name] && [dict get $pins_before $name] eq [mde_net_pins $net]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
