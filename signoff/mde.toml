@@ -6,8 +6,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/mde/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mde/base/6_final.odb"
-gds = "build/flow/results/asap7/mde/base/6_final.gds"
+odb = "build/flow/results/asap7/mde/eco/6_final.odb"
+gds = "build/flow/results/asap7/mde/eco/6_final.gds"
 
 # functional mode, scan_en held at 0
 [[mode]]
