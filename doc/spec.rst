@@ -756,7 +756,12 @@ that the IR analysis assumes.
 
 ``core_clk`` enters on the north edge beside ``u_orig``, clear of the
 reference channel. The tree is built for the registers, and the SRAM clock
-pins are hung on it afterwards at the same level, so that the skew over
-registers and macros stays within 80 ps. Clock wires are estimated on M5.
+pins are hung on it afterwards. The tree builder clocks the registers behind
+the clock gates up to 200 ps after the ungated ones (run r08), so every
+register or SRAM clock pin that arrives more than 40 ps before the latest
+sink then gets BUFx4 clock buffers in front of it, one a round, until it
+lacks less than 15 ps. A clock gate never gets one, because its own
+registers are the late ones. The skew over registers and macros must stay
+within 80 ps. Clock wires are estimated on M5.
 LVT is the first flavour (registers and clock buffers), and SLVT is used only
 where timing repair needs it, at most 35% of the cells.

@@ -109,3 +109,13 @@ Area is standard-cell area after synthesis.
      - 42,597 (stopped)
      - 22,064
      - ``r08_layout.rst``
+   * - r09
+     - ``795c8eb``
+     - detailed routing bounded to three passes, GDS and whole sign-off run (see record)
+     - -101.9 (global route)
+     - -13,577
+     - -42.9 (fast)
+     - 0
+     - 48,182 after the first pass
+     - 22,064
+     - ``r09_whole_run.rst``

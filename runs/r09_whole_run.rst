@@ -1,0 +1,136 @@
+Run r09: balanced clock sinks and the first whole sign-off run
+===============================================================
+
+Run r09 takes the frozen design through the clock tree, routing, GDS and the
+whole sign-off run. It was made by ``make signoff`` in a clean checkout of
+``6612962`` (RTL ``795c8eb``). The stages up to detailed placement have the
+same inputs as in run r08, so their databases were taken from r08's build
+and dated ahead of the checkout, and ``make`` started at the clock tree.
+
+Clock tree
+----------
+
+The tree builder gave the same tree as in r08. Sink balancing
+(``flow/cts_balance.tcl``) then put 728 BUFx4 in front of early register and
+SRAM clock pins, never in front of a clock gate, in five rounds of about a
+minute each:
+
+.. code-block:: text
+
+   Clock balancing: 1472 core_clk leaf nets, sinks from 272.5 to 473.3 ps
+   Clock balancing round 1: 549 buffers, sinks from 341.2 to 468.5 ps
+   Clock balancing round 2: 151 buffers, sinks from 366.8 to 468.5 ps
+   Clock balancing round 3: 23 buffers, sinks from 392.3 to 468.5 ps
+   Clock balancing round 4: 4 buffers, sinks from 417.8 to 468.5 ps
+   Clock balancing round 5: 1 buffers, sinks from 418.3 to 468.5 ps
+
+A first version planned each leaf's whole chain from a fixed step of 22 ps
+and overshot, since a BUFx4 with its wire takes nearer 30 ps at the slow
+corner: on r08's tree it left 104.0 ps, with ``u_nbr``'s SRAM pin now the
+latest sink. The version kept adds one buffer a round and reads the
+arrivals again. The resizer's ``insert_buffer`` updated timing after every
+buffer (a few dozen took several minutes), so the script edits the database
+directly and the buffers are legalized with the repair buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``make check-layout`` on ``4_cts.odb``, placement parasitics)
+     - r08
+     - r09
+   * - ``core_clk`` skew, slow corner (limit 80 ps)
+     - 200.9 ps
+     - 50.1 ps
+   * - ``core_clk`` skew, fast corner
+     - 119.2 ps
+     - 38.8 ps
+   * - Insertion delay, slow corner, mean and max
+     - 425.5 and 473.3 ps
+     - 437.4 and 468.5 ps
+   * - Setup WNS after repair, slow corner
+     - -9.2 ps
+     - -8.6 ps
+   * - Hold WNS after repair, fast corner
+     - -37.6 ps
+     - -5.3 ps
+   * - Hold buffers
+     - 1,303
+     - 10,699
+   * - Placed utilization
+     -
+     - 58.8%
+
+With the skew gone, the hold repair no longer stalls at -37 ps on scan hops
+between gated domains. It found 11,173 endpoints inside the 10 ps margin
+and inserted about one buffer for each. From its 4,800th iteration on, WNS
+and TNS stood at -5.9 ps and -30.9 ps on a few scan inputs of ``mde_in``
+while it kept inserting buffers for endpoints inside the margin.
+
+Global routing
+--------------
+
+Global routing reserved more of M2 to M4 than the platform's quarter
+(``flow/grt_pre.tcl``) and ended without overflow. Demand moved up from M2
+and M3 to M4 to M6:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              807051        400157           49.58%             0 /  0 /  0
+   M3             1313057        522898           39.82%             0 /  0 /  0
+   M4             1183111        385938           32.62%             0 /  0 /  0
+   M5             1486437        168840           11.36%             0 /  0 /  0
+   M6             1025736        153727           14.99%             0 /  0 /  0
+   M7             1038080         11297            1.09%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1261022 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer demand (GCell tracks)
+     - r08
+     - r09
+   * - M2
+     - 510,364
+     - 400,157
+   * - M3
+     - 583,699
+     - 522,898
+   * - M4 to M7
+     - 550,184
+     - 719,802
+
+With global-route parasitics, ``func`` gives setup WNS -101.9 ps at the slow
+corner (512 endpoints, TNS -13.6 ns) and hold WNS -42.9 ps at the fast corner
+(62 endpoints). The clock sinks, which the balancing had brought within
+50.1 ps on placement estimates, spread from 425 to 563 ps at the slow corner
+on these parasitics, with 183 sinks after 500 ps. The latest ones hang on
+leaves such as ``clkbuf_leaf_65_core_clk_regs``, a BUFx8 at x = 93 um whose
+25 sinks reach from x = 66 to 101 um, so about 27 um of leaf wire that the
+clock's M5 estimate priced low. The worst hold path runs from that region's
+``u_recon/work`` registers to ``u_recon/u_forward_even``, whose clocks
+arrive 129 ps apart at the fast corner. The tree builder made that leaf, not
+the repair: its sinks stood at the same places before the tree.
+
+Detailed routing
+----------------
+
+The router ran on 10 threads and was bounded to three passes. Its first pass
+took 72 minutes and ended with 48,182 violations, against 57,328 in r08. M2
+still holds most of them, 32,518 against 39,136 in r08:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 48182.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing      110      0    929      0   2034      0    474      0    150      0     10      0      0
+   Recheck             65      0  11385      0   6867      0   1364      0    162      0     15      0      2
+   Short                0      1   3159     97    634     25    430     31    169      2     47      2      0
+   eolKeepOut           0      0  14916      0    980      0    791      0     69      0      6      0      0
+   [INFO DRT-0267] cpu time = 10:33:04, elapsed time = 01:11:52, memory = 46954.91 (MB), peak = 47751.38 (MB)
+
+Memory did not fall with the thread count: 47.8 GB on 10 threads against
+47.7 GB on 12 in r08. The machine has 48 GB, so the router ran partly from
+swap (a swap file outside the project), which slowed its second pass to
+about 80 minutes. The second pass brought the count to 13,398 at 80% of the
+die.
