@@ -111,7 +111,7 @@ Area is standard-cell area after synthesis.
      - ``r08_layout.rst``
    * - r09
      - ``795c8eb``
-     - detailed routing bounded to three passes, GDS and whole sign-off run (see record)
+     - detailed routing bounded to four passes, GDS and whole sign-off run (see record)
      - -101.9 (global route)
      - -13,577
      - -42.9 (fast)

@@ -115,7 +115,7 @@ the repair: its sinks stood at the same places before the tree.
 Detailed routing
 ----------------
 
-The router ran on 10 threads and was bounded to three passes. Its first pass
+The router ran on 10 threads and was bounded to four passes (iterations 0 to 3). Its first pass
 took 72 minutes and ended with 48,182 violations, against 57,328 in r08. M2
 still holds most of them, 32,518 against 39,136 in r08:
 
@@ -132,5 +132,20 @@ still holds most of them, 32,518 against 39,136 in r08:
 Memory did not fall with the thread count: 47.8 GB on 10 threads against
 47.7 GB on 12 in r08. The machine has 48 GB, so the router ran partly from
 swap (a swap file outside the project), which slowed its second pass to
-about 80 minutes. The second pass brought the count to 13,398 at 80% of the
-die.
+about 80 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Time
+   * - 0
+     - 48,182
+     - 72 min
+   * - 1
+     - 5,781
+     - 82 min
+   * - 2
+     - 3,824
+     - 46 min
