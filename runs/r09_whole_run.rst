@@ -149,3 +149,20 @@ about 80 minutes.
    * - 2
      - 3,824
      - 46 min
+   * - 3
+     - 88
+     - 25 min
+
+The router took 3 hours 44 minutes in all and left 88 violations, on M1 to
+M4 and none above, with 948,693 um of wire:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 88.
+   Viol/Layer          M1     M2     M3     V3     M4
+   CutSpcTbl            0      0      0      1      0
+   EOL                  0      4      0      0      0
+   Metal Spacing        0      1      8      0      0
+   Recheck              1     17     21      0      4
+   Short                0      2      5      0      0
+   eolKeepOut           0     24      0      0      0
