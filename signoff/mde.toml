@@ -110,3 +110,29 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by the layout flow, so the RTL and the synthesized netlist have no chains"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_ring.acknowledge"]
+reason = "ring handshake, each bit through a two-stage mde_sync in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.holding"]
+to = ["u_ring.pending_table"]
+reason = "the holding register is stable while the request is high, and core_clk loads it only under the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.rst_out_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through mde_reset_sync on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.meta", "u_ring_reset.rst_out_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through mde_reset_sync on ring_clk"
