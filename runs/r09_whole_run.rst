@@ -199,7 +199,8 @@ said it was still open. Those rows are now removed.
    * - structure, placement, macros, grid, equiv, gatesim, power, ir,
        corners, parasitics, antenna
      - fail (row)
-     - ASAP7 has no antenna rules
+     - static IR drop 1.81% on VDD and 2.89% on VSS (limit 3%), fed at
+       the assumed M8 crossings. ASAP7 has no antenna rules
    * - drc
      - fail (row)
      - the deck ran on 113 of the die's 564 windows and found no judged
