@@ -205,6 +205,14 @@ said it was still open. Those rows are now removed.
      - fail (row)
      - the deck ran on 113 of the die's 564 windows and found no judged
        marker
+   * - sdc, constrained, exceptions
+     - fail (row)
+     - the constraint audit took an hour
+   * - clocks
+     - open
+     - skew and the other clock items pass. Clock slew at TT is over the
+       60 ps limit on 60 of 26,339 clock pins, worst 131.3 ps at
+       ``u_ring/staging[32]`` on ``ring_clk``
    * - crossings
      - open
      - 70 crossings had no entry in the configuration. The four entries
@@ -230,10 +238,9 @@ said it was still open. Those rows are now removed.
      - 3,221 of 24,975 registers' next states differ from the RTL where
        the proof is incomplete, and 1,594 RTL registers have no partner
 
-At the time of this record the run was still auditing the constraints
-(``sdc``, ``constrained``, ``exceptions``) and judging ``routing`` and
-``clocks``, so those checks and the verdict line are not given here, and
-their pending rows stand as before.
+At the time of this record the run was still judging ``routing`` (the
+router's own DRC in tiles) and had not printed its verdict line, so neither
+is given here, and the routing row of the pending list stands as before.
 
 What failed or went unchecked
 -----------------------------
