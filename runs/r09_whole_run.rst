@@ -242,8 +242,10 @@ At the time of this record the run was still judging ``routing`` (the
 router's own DRC in tiles) and had not printed its verdict line, so neither
 is given here, and the routing row of the pending list stands as before.
 The project's own checks (``make checks``) were started beside it. Their
-shift simulation through every chain of r09's final netlist had reached
-cycle 2,997 of 3,331 without a result, so the scan shift row stands too.
+shift simulation through every chain of r09's final netlist passed: eight
+chains of 3,267 flops on ``core_clk`` and one of 196 on ``ring_clk``, each
+with the expected inversions. The layout figures on the extracted database
+were still being measured.
 
 What failed or went unchecked
 -----------------------------
