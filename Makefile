@@ -46,8 +46,11 @@ ir-sources: $(FINAL_ODB)
 	diff -u signoff/mde.power.toml build/mde.power.toml
 
 # Whole sign-off run and the project's own checks
+# Give SIGNOFF_RUN_FLAGS=--record to write the run's figures to runs/signoff.csv.
+SIGNOFF_RUN_FLAGS ?=
+
 signoff: final ir-sources views
-	-$(SIGNOFF) run signoff/mde.toml --out build/signoff-full
+	-$(SIGNOFF) run signoff/mde.toml --out build/signoff-full $(SIGNOFF_RUN_FLAGS)
 	$(MAKE) checks
 
 -include flow/flow.mk
