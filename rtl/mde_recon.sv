@@ -373,8 +373,11 @@ module mde_recon (
   // every bit of the shifter, so each group of three span pixels has its
   // own copy.
   for (genvar group = 0; group < 4; group++) begin : g_span
-    logic [3:0]  column_q;
-    logic [87:0] shifted;
+    logic [3:0]   column_q;
+    logic [191:0] by_eight;
+    logic [191:0] by_four;
+    logic [191:0] by_two;
+    logic [87:0]  shifted;
 
     (* keep *)
     always_ff @(posedge clk) begin
@@ -383,7 +386,12 @@ module mde_recon (
       end
     end
 
-    assign shifted = 88'(patch_rsp_pix >> {column_q, 3'd0});
+    // Shift by the large steps first, so that each group's copy of the
+    // shifter narrows towards its own 24 bits
+    assign by_eight = column_q[3] ? patch_rsp_pix >> 64 : patch_rsp_pix;
+    assign by_four = column_q[2] ? by_eight >> 32 : by_eight;
+    assign by_two = column_q[1] ? by_four >> 16 : by_four;
+    assign shifted = 88'(column_q[0] ? by_two >> 8 : by_two);
 
     if (group < 3) begin : g_three
       assign patch_span[24 * group +: 24] = shifted[24 * group +: 24];
@@ -560,10 +568,12 @@ module mde_recon (
 
     assign row_next = intra_go ? {intra_pair[1:0], 1'(slot)} : vertical_row;
 
+    // Each slot only ever carries rows of its own parity, so it reads
+    // those four rows of the copy
     always_ff @(posedge clk) begin
       if (intra_go || vertical_valid) begin
         fill_pred[slot] <= intra_go ? intra_row[slot] : inter_row;
-        fill_original[slot] <= original_copy[row_next];
+        fill_original[slot] <= original_copy[{row_next[2:1], 1'(slot)}];
         fill_row_select[slot] <= 8'b1 << row_next;
       end
     end
@@ -571,12 +581,22 @@ module mde_recon (
 
   // Keep the prediction for the inverse columns
 
-  logic [63:0] prediction [8];
+  logic [63:0] prediction_bottom;
+  logic [6:0][7:0] prediction_right;
 
-  for (genvar row = 0; row < 8; row++) begin : g_prediction
+  // Keep only the bottom row and the right column, the pixels that the
+  // inverse columns add back. The units are kept apart in synthesis, so
+  // the other rows would stay as flops that nothing reads.
+  always_ff @(posedge clk) begin
+    if (fill_transform[1] && fill_row_select[1][7]) begin
+      prediction_bottom <= fill_pred[1];
+    end
+  end
+
+  for (genvar row = 0; row < 7; row++) begin : g_prediction
     always_ff @(posedge clk) begin
       if (fill_transform[row % 2] && fill_row_select[row % 2][row]) begin
-        prediction[row] <= fill_pred[row % 2];
+        prediction_right[row] <= fill_pred[row % 2][63:56];
       end
     end
   end
@@ -660,7 +680,6 @@ module mde_recon (
 
   // Run the transform units
 
-  logic [511:0] prediction_flat;
   logic [959:0] work_flat;
   logic forward_fill [2];
   logic forward_columns_late;
@@ -676,8 +695,6 @@ module mde_recon (
   logic [7:0][14:0] inverse_column_result [2];
 
   for (genvar row = 0; row < 8; row++) begin : g_flat
-    assign prediction_flat[64 * row +: 64] = prediction[row];
-
     for (genvar column = 0; column < 8; column++) begin : g_entry
       assign work_flat[15 * (8 * row + column) +: 15] = work[row][column];
     end
@@ -750,7 +767,8 @@ module mde_recon (
     .row_pair    (unit_row_pair[0]),
     .column_pair (unit_column_pair[0]),
     .work        (work_flat),
-    .prediction  (prediction_flat),
+    .bottom      (prediction_bottom),
+    .right       (prediction_right),
     .row_result    (inverse_row_result[0]),
     .column_result (inverse_column_result[0])
   );
@@ -763,7 +781,8 @@ module mde_recon (
     .row_pair    (unit_row_pair[1]),
     .column_pair (unit_column_pair[1]),
     .work        (work_flat),
-    .prediction  (prediction_flat),
+    .bottom      (prediction_bottom),
+    .right       (prediction_right),
     .row_result    (inverse_row_result[1]),
     .column_result (inverse_column_result[1])
   );
@@ -885,19 +904,36 @@ module mde_recon (
 
   // Write the work array
 
+  // Merge the row writes of each unit once, ahead of its four rows. Row
+  // writes never meet, not even on different rows of one unit, so the
+  // sources are merged without priority.
+  logic skip_fill [2];
+  logic [7:0][14:0] row_source [2];
+
+  for (genvar unit = 0; unit < 2; unit++) begin : g_row_source
+    assign skip_fill[unit] = fill_valid[unit] && fill_kind == KIND_SKIP;
+
+    for (genvar column = 0; column < 8; column++) begin : g_column
+      assign row_source[unit][column] = ({15{skip_fill[unit]}} & {7'd0, fill_pred[unit][8 * column +: 8]})
+                                        | ({15{forward_fill[unit]}} & 15'($signed(forward_out[unit][column]) >>> 3))
+                                        | ({15{inverse_rows_stage[2]}} & inverse_row_result[unit][column]);
+    end
+  end
+
   for (genvar row = 0; row < 8; row++) begin : g_work_row
     logic skip_write;
     logic fill_write;
     logic inverse_write;
+    logic row_write;
 
-    assign skip_write = fill_valid[row % 2] && fill_kind == KIND_SKIP && fill_row_select[row % 2][row];
+    assign skip_write = skip_fill[row % 2] && fill_row_select[row % 2][row];
     assign fill_write = forward_fill[row % 2] && forward_select[row % 2][row];
     assign inverse_write = inverse_rows_stage[2] && inverse_stage_pair[2][row / 2];
+    assign row_write = skip_write || fill_write || inverse_write;
 
     for (genvar column = 0; column < 8; column++) begin : g_work_column
       logic quant_write;
       logic column_write;
-      logic signed [14:0] row_value;
       logic signed [14:0] column_value;
       logic signed [14:0] value;
 
@@ -907,21 +943,18 @@ module mde_recon (
       // straight from the inverse units.
       if (row == 7 && column < 6) begin : g_column_write
         assign column_write = inverse_columns_stage[2] && inverse_stage_pair[2][column / 2];
+        assign column_value = column_write ? inverse_column_result[column % 2][row] : 15'(dequantized[row]);
       end else begin : g_no_column_write
         assign column_write = 1'b0;
+        assign column_value = 15'(dequantized[row]);
       end
 
-      // Writes of one kind never meet, so each kind is merged without
-      // priority. Rows win where a row and a column write would meet.
-      assign row_value = ({15{skip_write}} & $signed({7'd0, fill_pred[row % 2][8 * column +: 8]}))
-                         | ({15{fill_write}} & 15'($signed(forward_out[row % 2][column]) >>> 3))
-                         | ({15{inverse_write}} & inverse_row_result[row % 2][column]);
-      assign column_value = ({15{quant_write}} & 15'(dequantized[row]))
-                            | ({15{column_write}} & inverse_column_result[column % 2][row]);
-      assign value = skip_write || fill_write || inverse_write ? row_value : column_value;
+      // Quantizer and inverse column writes never meet. Rows win where a
+      // row and a column write would meet.
+      assign value = row_write ? row_source[row % 2][column] : column_value;
 
       always_ff @(posedge clk) begin
-        if (skip_write || fill_write || inverse_write || quant_write || column_write) begin
+        if (row_write || quant_write || column_write) begin
           work[row][column] <= value;
         end
       end

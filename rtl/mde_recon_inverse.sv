@@ -8,7 +8,8 @@ module mde_recon_inverse #(
   input  logic [1:0][3:0]        row_pair,
   input  logic [1:0][3:0]        column_pair,
   input  logic [959:0]           work,
-  input  logic [511:0]           prediction,
+  input  logic [63:0]            bottom,
+  input  logic [6:0][7:0]        right,
   output logic [7:0][14:0]       row_result,
   output logic [7:0][14:0]       column_result
 );
@@ -109,11 +110,11 @@ module mde_recon_inverse #(
       always_comb begin
         pixel = '0;
         for (int pair = 0; pair < 4; pair++) begin
-          pixel = pixel | ({8{pair_second[pair]}} & prediction[64 * element + 8 * (2 * pair + UNIT) +: 8]);
+          pixel = pixel | ({8{pair_second[pair]}} & bottom[8 * (2 * pair + UNIT) +: 8]);
         end
       end
     end else if (UNIT == 1) begin : g_right
-      assign pixel = {8{pair_second[3]}} & prediction[64 * element + 56 +: 8];
+      assign pixel = {8{pair_second[3]}} & right[element];
     end else begin : g_unused
       assign pixel = 8'd0;
     end
