@@ -423,19 +423,17 @@ module mde_recon (
     assign stack_shift[column] = shift_q;
   end
 
+  // Load the steps and centres every cycle, because the row stack takes
+  // them only in the cycle after a response
   for (genvar index = 0; index < 10; index++) begin : g_step
     always_ff @(posedge clk) begin
-      if (response) begin
-        step[index] <= $signed({1'b0, patch_span[8 * index + 8 +: 8]}) - $signed({1'b0, patch_span[8 * index +: 8]});
-      end
+      step[index] <= $signed({1'b0, patch_span[8 * index + 8 +: 8]}) - $signed({1'b0, patch_span[8 * index +: 8]});
     end
   end
 
   for (genvar column = 0; column < 8; column++) begin : g_centre
     always_ff @(posedge clk) begin
-      if (response) begin
-        centre[column] <= patch_span[8 * column + 8 +: 8];
-      end
+      centre[column] <= patch_span[8 * column + 8 +: 8];
     end
   end
 
@@ -518,10 +516,7 @@ module mde_recon (
     end
 
     always_ff @(posedge clk) begin
-      if (vertical_sum_valid) begin
-        vertical[column] <= $signed({vertical_high[column] + 9'(vertical_low[column][10:8]),
-                                     vertical_low[column][7:0]});
-      end
+      vertical[column] <= $signed({vertical_high[column] + 9'(vertical_low[column][10:8]), vertical_low[column][7:0]});
     end
 
     assign scaled = 11'((vertical[column] + 17'sd32) >>> 6);
@@ -568,14 +563,13 @@ module mde_recon (
 
     assign row_next = intra_go ? {intra_pair[1:0], 1'(slot)} : vertical_row;
 
-    // Each slot only ever carries rows of its own parity, so it reads
-    // those four rows of the copy
+    // Load every cycle, because each row is used only in the cycle after
+    // it is formed. A slot only ever carries rows of its own parity, so it
+    // reads those four rows of the copy.
     always_ff @(posedge clk) begin
-      if (intra_go || vertical_valid) begin
-        fill_pred[slot] <= intra_go ? intra_row[slot] : inter_row;
-        fill_original[slot] <= original_copy[{row_next[2:1], 1'(slot)}];
-        fill_row_select[slot] <= 8'b1 << row_next;
-      end
+      fill_pred[slot] <= intra_go ? intra_row[slot] : inter_row;
+      fill_original[slot] <= original_copy[{row_next[2:1], 1'(slot)}];
+      fill_row_select[slot] <= 8'b1 << row_next;
     end
   end
 
@@ -686,7 +680,7 @@ module mde_recon (
   logic forward_columns_read;
   logic forward_columns_second;
   logic [7:0] forward_select [2];
-  logic [7:0][18:0] forward_out [2];
+  logic [7:0][14:0] forward_out [2];
   logic forward_columns_first;
   logic [2:0] inverse_rows_stage;
   logic [2:0] inverse_columns_stage;
@@ -875,8 +869,7 @@ module mde_recon (
   for (genvar element = 0; element < 8; element++) begin : g_quantizer
     mde_recon_quant u_quant (
       .clk              (clk),
-      .load_coefficient (forward_columns_late),
-      .coefficient      (12'($signed(forward_out[0][element]) >>> 6)),
+      .coefficient      (12'($signed(forward_out[0][element]) >>> 3)),
       .quant_scale      (quant_scale_pair[element / 2]),
       .quant_round      (quant_round),
       .level_mask       (level_mask),
@@ -915,7 +908,7 @@ module mde_recon (
 
     for (genvar column = 0; column < 8; column++) begin : g_column
       assign row_source[unit][column] = ({15{skip_fill[unit]}} & {7'd0, fill_pred[unit][8 * column +: 8]})
-                                        | ({15{forward_fill[unit]}} & 15'($signed(forward_out[unit][column]) >>> 3))
+                                        | ({15{forward_fill[unit]}} & forward_out[unit][column])
                                         | ({15{inverse_rows_stage[2]}} & inverse_row_result[unit][column]);
     end
   end

@@ -14,16 +14,23 @@ module mde_recon_forward #(
   input  logic [959:0]           work,
   output logic                   fill_out,
   output logic [7:0]             select_out,
-  output logic [7:0][18:0]       result
+  output logic [7:0][14:0]       result
 );
+
+  // A unit that takes rows alone sees residuals of 9 bits, so its sums
+  // stop at 15 bits. The column pass needs the full widths.
+  localparam int INPUT_BITS = COLUMNS ? 13 : 10;
+  localparam int EVEN_BITS = INPUT_BITS + 1;
+  localparam int ODD_BITS = INPUT_BITS + 3;
+  localparam int SUM_BITS = COLUMNS ? 19 : 15;
 
   logic signed [12:0] x [8];
   logic signed [12:0] p [8];
-  logic signed [12:0] s [4];
-  logic signed [12:0] d [4];
-  logic signed [13:0] even [4];
-  logic signed [15:0] odd [8];
-  logic [18:0] round;
+  logic signed [INPUT_BITS-1:0] s [4];
+  logic signed [INPUT_BITS-1:0] d [4];
+  logic signed [EVEN_BITS-1:0] even [4];
+  logic signed [ODD_BITS-1:0] odd [8];
+  logic [SUM_BITS-1:0] round;
   logic active;
   logic columns_in;
   logic columns_read;
@@ -36,7 +43,7 @@ module mde_recon_forward #(
   logic [7:0] select_first;
   logic [7:0] select_second;
   logic [10:0] low [8];
-  logic [9:0] high [8];
+  logic [SUM_BITS-10:0] high [8];
 
   assign columns_in = COLUMNS && columns && !fill;
   assign active = fill || columns_read;
@@ -68,52 +75,53 @@ module mde_recon_forward #(
   // Add and subtract mirrored inputs
   always_ff @(posedge clk) begin
     for (int element = 0; element < 4; element++) begin
-      s[element] <= x[element] + x[7 - element] - p[element] - p[7 - element];
-      d[element] <= x[element] - x[7 - element] - p[element] + p[7 - element];
+      s[element] <= INPUT_BITS'(x[element] + x[7 - element] - p[element] - p[7 - element]);
+      d[element] <= INPUT_BITS'(x[element] - x[7 - element] - p[element] + p[7 - element]);
     end
   end
 
   // Form the even butterflies and the factors of the odd matrix
   always_ff @(posedge clk) begin
-    even[0] <= 14'(s[0]) + 14'(s[3]);
-    even[1] <= 14'(s[1]) + 14'(s[2]);
-    even[2] <= 14'(s[0]) - 14'(s[3]);
-    even[3] <= 14'(s[1]) - 14'(s[2]);
-    odd[0] <= 16'sd5 * 16'(d[0]) + 16'(d[3]);
-    odd[1] <= 16'sd3 * 16'(d[1]) + 16'sd2 * 16'(d[2]);
-    odd[2] <= 16'sd3 * 16'(d[0]) - 16'sd2 * 16'(d[3]);
-    odd[3] <= 16'(d[1]) + 16'sd5 * 16'(d[2]);
-    odd[4] <= 16'sd2 * 16'(d[0]) + 16'sd3 * 16'(d[3]);
-    odd[5] <= 16'sd5 * 16'(d[1]) - 16'(d[2]);
-    odd[6] <= 16'(d[0]) - 16'sd5 * 16'(d[3]);
-    odd[7] <= 16'sd2 * 16'(d[1]) - 16'sd3 * 16'(d[2]);
+    even[0] <= EVEN_BITS'(s[0]) + EVEN_BITS'(s[3]);
+    even[1] <= EVEN_BITS'(s[1]) + EVEN_BITS'(s[2]);
+    even[2] <= EVEN_BITS'(s[0]) - EVEN_BITS'(s[3]);
+    even[3] <= EVEN_BITS'(s[1]) - EVEN_BITS'(s[2]);
+    odd[0] <= ODD_BITS'(5) * ODD_BITS'(d[0]) + ODD_BITS'(d[3]);
+    odd[1] <= ODD_BITS'(3) * ODD_BITS'(d[1]) + ODD_BITS'(2) * ODD_BITS'(d[2]);
+    odd[2] <= ODD_BITS'(3) * ODD_BITS'(d[0]) - ODD_BITS'(2) * ODD_BITS'(d[3]);
+    odd[3] <= ODD_BITS'(d[1]) + ODD_BITS'(5) * ODD_BITS'(d[2]);
+    odd[4] <= ODD_BITS'(2) * ODD_BITS'(d[0]) + ODD_BITS'(3) * ODD_BITS'(d[3]);
+    odd[5] <= ODD_BITS'(5) * ODD_BITS'(d[1]) - ODD_BITS'(d[2]);
+    odd[6] <= ODD_BITS'(d[0]) - ODD_BITS'(5) * ODD_BITS'(d[3]);
+    odd[7] <= ODD_BITS'(2) * ODD_BITS'(d[1]) - ODD_BITS'(3) * ODD_BITS'(d[2]);
   end
 
   // Sum each output with the rounding of the pass, the low nine bits apart
   // from the rest. A subtracted term is added as its complement, and its
   // one is added to the low part.
-  logic [18:0] even_term [4];
-  logic [18:0] odd_term [8];
+  logic [SUM_BITS-1:0] even_term [4];
+  logic [SUM_BITS-1:0] odd_term [8];
 
   for (genvar index = 0; index < 4; index++) begin : g_even_term
-    assign even_term[index] = 19'(even[index]);
+    assign even_term[index] = SUM_BITS'(even[index]);
   end
 
   for (genvar index = 0; index < 8; index++) begin : g_odd_term
-    assign odd_term[index] = 19'(odd[index]);
+    assign odd_term[index] = SUM_BITS'(odd[index]);
   end
 
-  assign round = columns_second ? 19'd32 : 19'd4;
+  assign round = columns_second ? SUM_BITS'(32) : SUM_BITS'(4);
 
   for (genvar element = 0; element < 8; element++) begin : g_sum
-    logic [18:0] term [3];
+    logic [SUM_BITS-1:0] term [3];
     logic [1:0] ones;
+    logic [SUM_BITS-1:0] sum;
 
     if (element == 0) begin : g_result0
-      assign term = '{even_term[0] << 3, even_term[1] << 3, 19'd0};
+      assign term = '{even_term[0] << 3, even_term[1] << 3, SUM_BITS'(0)};
       assign ones = 2'd0;
     end else if (element == 4) begin : g_result4
-      assign term = '{even_term[0] << 3, ~(even_term[1] << 3), 19'd0};
+      assign term = '{even_term[0] << 3, ~(even_term[1] << 3), SUM_BITS'(0)};
       assign ones = 2'd1;
     end else if (element == 2) begin : g_result2
       assign term = '{even_term[2] << 3, even_term[2] << 1, even_term[3] << 2};
@@ -137,11 +145,13 @@ module mde_recon_forward #(
 
     always_ff @(posedge clk) begin
       low[element] <= 11'(term[0][8:0]) + 11'(term[1][8:0]) + 11'(term[2][8:0]) + 11'(round[8:0]) + 11'(ones);
-      high[element] <= term[0][18:9] + term[1][18:9] + term[2][18:9] + round[18:9];
+      high[element] <= term[0][SUM_BITS-1:9] + term[1][SUM_BITS-1:9] + term[2][SUM_BITS-1:9] + round[SUM_BITS-1:9];
     end
 
-    // Carry the low part into the rest
-    assign result[element] = {high[element] + 10'(low[element][10:9]), low[element][8:0]};
+    // Carry the low part into the rest. Only the sum without its three
+    // fraction bits leaves the unit.
+    assign sum = {high[element] + (SUM_BITS-9)'(low[element][10:9]), low[element][8:0]};
+    assign result[element] = 15'($signed(sum) >>> 3);
   end
 
   // Carry the pass along

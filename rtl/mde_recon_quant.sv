@@ -2,7 +2,6 @@
 
 module mde_recon_quant (
   input  logic               clk,
-  input  logic               load_coefficient,
   input  logic signed [11:0] coefficient,
   input  logic [13:0]        quant_scale,
   input  logic [22:0]        quant_round,
@@ -37,12 +36,12 @@ module mde_recon_quant (
   logic signed [13:0] shifted;
 
   // Keep the coefficient as sign and complement. For a negative value the
-  // complement is |c| - 1, so the product takes one more scale.
+  // complement is |c| - 1, so the product takes one more scale. Each
+  // coefficient is used once, in the next cycle, so the flops have no load
+  // enable.
   always_ff @(posedge clk) begin
-    if (load_coefficient) begin
-      magnitude_low <= 11'(coefficient[11] ? ~coefficient : coefficient);
-      negative <= coefficient[11];
-    end
+    magnitude_low <= 11'(coefficient[11] ? ~coefficient : coefficient);
+    negative <= coefficient[11];
   end
 
   // Add three vectors into a sum and a carry vector
