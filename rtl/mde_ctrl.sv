@@ -169,6 +169,7 @@ module mde_ctrl
   logic [1:0]   head_roi;
   logic [5:0]   head_qp;
   mb_ctx_t      new_ctx;
+  logic [$bits(mb_ctx_t)-1:0] ctx_n;
   logic         mb_busy;
   logic [1:0]   mb_id;
   logic         ctx_load_q;
@@ -278,9 +279,13 @@ module mde_ctrl
       header1_q <= header1;
     end
     if (start_now) begin
-      ctx <= new_ctx;
+      ctx_n <= ~new_ctx;
     end
   end
+
+  // The context is held inverted, so that the port to mde_cost comes
+  // straight from the flops, which have only an inverted output
+  assign ctx = mb_ctx_t'(~ctx_n);
 
   assign ctx_id = mb_id - 2'd1;
 
@@ -623,6 +628,7 @@ module mde_ctrl
   lane_step_t d1_step;
   logic [5:0] d1_row_write;
   lane_job_t [LANES-1:0] d1_jobs;
+  logic [$bits(lane_job_t)*LANES-1:0] lane_jobs_n;
 
   always_ff @(posedge seq_clk) begin
     if (!rst_n) begin
@@ -637,8 +643,11 @@ module mde_ctrl
       lane_row_write <= d1_row_write;
     end
     d1_jobs   <= walk_jobs;
-    lane_jobs <= d1_jobs;
+    lane_jobs_n <= ~d1_jobs;
   end
+
+  // The broadcast jobs are held inverted for the same reason as the context
+  assign lane_jobs = ~lane_jobs_n;
 
   // Copy the intra step for each 48-bit group of the broadcast register,
   // and its position for each pixel of the predictions, where it selects

@@ -252,6 +252,7 @@ module mde_lane
   // every step, so the rows of this step's half sit at every second place.
   logic                 cache_clk;
   logic [5:0][3:0][12:0] cache;
+  logic [5:0][3:0][12:0] cache_q;
 
   mde_clock_gate u_cache_gate (
     .clk         (clk),
@@ -260,12 +261,23 @@ module mde_lane
     .gated_clk   (cache_clk)
   );
 
+  // Every second place holds its rows inverted. The flops have only an
+  // inverted output, so each place loads from the one before it without an
+  // inverter, and the filters read the inverted places directly.
   always_ff @(posedge cache_clk) begin
     for (int j = 0; j < 4; j++) begin
-      cache[0][j] <= s2_row[j];
+      cache_q[0][j] <= ~s2_row[j];
     end
     for (int i = 1; i < 6; i++) begin
-      cache[i] <= cache[i-1];
+      cache_q[i] <= ~cache_q[i-1];
+    end
+  end
+
+  for (genvar i = 0; i < 6; i++) begin : g_cache
+    if (i % 2 == 0) begin : g_inverted
+      assign cache[i] = ~cache_q[i];
+    end else begin : g_straight
+      assign cache[i] = cache_q[i];
     end
   end
 
@@ -420,13 +432,15 @@ module mde_lane
           .gated_clk   (line_clk)
         );
 
-        logic [43:0] line_q;
+        logic [43:0] line_n;
 
+        // Store the line inverted. The flops have only an inverted output,
+        // so the column multiplexer then takes it without an inverter.
         always_ff @(posedge line_clk) begin
-          line_q <= {s5_row[3], s5_row[2], s5_row[1], s5_row[0]};
+          line_n <= ~{s5_row[3], s5_row[2], s5_row[1], s5_row[0]};
         end
 
-        assign block_rows[44*(8*h + 4*b + l) +: 44] = line_q;
+        assign block_rows[44*(8*h + 4*b + l) +: 44] = ~line_n;
       end
     end
   end
@@ -570,6 +584,7 @@ module mde_lane
   logic        round_done;
   logic [17:0] quad_sum [4];
   logic [17:0] quad_next [4];
+  logic [71:0] result_sums_n;
 
   assign round_done = e3_event.valid && e3_last && e3_event.finish;
 
@@ -595,8 +610,12 @@ module mde_lane
       end
     end
     if (round_done) begin
-      result_sums <= {quad_next[3], quad_next[2], quad_next[1], quad_next[0]};
+      result_sums_n <= ~{quad_next[3], quad_next[2], quad_next[1], quad_next[0]};
     end
   end
+
+  // Hold the sums inverted, so that the port comes straight from the flops'
+  // inverted outputs
+  assign result_sums = ~result_sums_n;
 
 endmodule

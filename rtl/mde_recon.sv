@@ -536,6 +536,8 @@ module mde_recon (
 
   logic [63:0] fill_pred [2];
   logic [63:0] fill_original [2];
+  logic [63:0] fill_pred_n [2];
+  logic [63:0] fill_original_n [2];
   logic [7:0] fill_row_select [2];
   logic [1:0] fill_valid;
   logic [1:0] fill_transform;
@@ -565,12 +567,16 @@ module mde_recon (
 
     // Load every cycle, because each row is used only in the cycle after
     // it is formed. A slot only ever carries rows of its own parity, so it
-    // reads those four rows of the copy.
+    // reads those four rows of the copy. The pixels are held inverted, so
+    // that the forward units take the flops' inverted outputs directly.
     always_ff @(posedge clk) begin
-      fill_pred[slot] <= intra_go ? intra_row[slot] : inter_row;
-      fill_original[slot] <= original_copy[{row_next[2:1], 1'(slot)}];
+      fill_pred_n[slot] <= ~(intra_go ? intra_row[slot] : inter_row);
+      fill_original_n[slot] <= ~original_copy[{row_next[2:1], 1'(slot)}];
       fill_row_select[slot] <= 8'b1 << row_next;
     end
+
+    assign fill_pred[slot] = ~fill_pred_n[slot];
+    assign fill_original[slot] = ~fill_original_n[slot];
   end
 
   // Keep the prediction for the inverse columns
@@ -598,6 +604,7 @@ module mde_recon (
   // Schedule the work array
 
   logic signed [14:0] work [8][8];
+  logic [14:0] work_n [8][8];
   logic forward_columns;
   logic [7:0] forward_column;
   logic [3:0] inverse_row_pair;
@@ -946,11 +953,15 @@ module mde_recon (
       // row and a column write would meet.
       assign value = row_write ? row_source[row % 2][column] : column_value;
 
+      // Store the entry inverted. The flops have only an inverted output,
+      // so the units read the array without an inverter on every bit.
       always_ff @(posedge clk) begin
         if (row_write || quant_write || column_write) begin
-          work[row][column] <= value;
+          work_n[row][column] <= ~value;
         end
       end
+
+      assign work[row][column] = ~work_n[row][column];
     end
   end
 

@@ -119,15 +119,22 @@ module mde_refbuf (
     assign recon_bank_q[g] = recon_bank_copy;
   end
 
+  // Both read registers hold their pixels inverted. The flops have only an
+  // inverted output, so the ports come straight from the flops.
+  logic [191:0] lane_row_pix_n;
+  logic [191:0] patch_rsp_pix_n;
+
   always_ff @(posedge bcast_clk) begin
     for (int g = 0; g < GROUPS; g++) begin
       if (intra_step[g]) begin
-        lane_row_pix[48*g +: 48] <= 48'({32'd0, intra_pix} >> (48 * g));
+        lane_row_pix_n[48*g +: 48] <= ~48'({32'd0, intra_pix} >> (48 * g));
       end else begin
-        lane_row_pix[48*g +: 48] <= read_bank_q[g] ? bank_rdata[1][48*g +: 48] : bank_rdata[0][48*g +: 48];
+        lane_row_pix_n[48*g +: 48] <= ~(read_bank_q[g] ? bank_rdata[1][48*g +: 48] : bank_rdata[0][48*g +: 48]);
       end
     end
   end
+
+  assign lane_row_pix = ~lane_row_pix_n;
 
   // Second read register for the final reconstruction
   logic recon_read_valid;
@@ -142,9 +149,11 @@ module mde_refbuf (
     end
     for (int g = 0; g < GROUPS; g++) begin
       if (recon_read_q[g]) begin
-        patch_rsp_pix[48*g +: 48] <= recon_bank_q[g] ? bank_rdata[1][48*g +: 48] : bank_rdata[0][48*g +: 48];
+        patch_rsp_pix_n[48*g +: 48] <= ~(recon_bank_q[g] ? bank_rdata[1][48*g +: 48] : bank_rdata[0][48*g +: 48]);
       end
     end
   end
+
+  assign patch_rsp_pix = ~patch_rsp_pix_n;
 
 endmodule
