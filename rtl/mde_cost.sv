@@ -347,6 +347,7 @@ module mde_cost
   job_meta_t          j1_meta;
   logic [5:0]         j1_bits;
   logic [71:0]        j1_quads;
+  logic [71:0]        j1_quads_n;
 
   assign bits_now = 6'(se_bits(j0_mvd_x)) + 6'(se_bits(j0_mvd_y));
 
@@ -357,8 +358,12 @@ module mde_cost
       j1_meta <= j0_meta;
     end
     j1_bits  <= bits_now;
-    j1_quads <= j0_quads;
+    j1_quads_n <= ~j0_quads;
   end
+
+  // The quadrant sums of stage 1 are held inverted. The flops have only an
+  // inverted output, so stage 1 loads from stage 0 without an inverter.
+  assign j1_quads = ~j1_quads_n;
 
   // Intra modes chosen so far and the predicted mode of each block
   logic [3:0][2:0] modes;

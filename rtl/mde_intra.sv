@@ -81,6 +81,8 @@ module mde_intra
   logic [7:0]   nbr_addr;
   logic [63:0]  nbr_wdata;
   logic [63:0]  nbr_rdata;
+  logic [63:0]  word_above_n;
+  logic [63:0]  word_above_right_n;
 
   mde_sram_256x128 u_rowabove (
     .clk   (clk),
@@ -222,13 +224,18 @@ module mde_intra
     end
     if (load_state == LOAD_READ0) begin
       above_row  <= row_rdata;
-      word_above <= nbr_rdata;
+      word_above_n <= ~nbr_rdata;
     end
     if (load_state == LOAD_READ1) begin
       above_right_row  <= row_rdata[63:0];
-      word_above_right <= nbr_rdata;
+      word_above_right_n <= ~nbr_rdata;
     end
   end
+
+  // The words above and above right are held inverted, so that the ports
+  // come straight from the flops, which have only an inverted output
+  assign word_above       = nbr_word_t'(~word_above_n);
+  assign word_above_right = nbr_word_t'(~word_above_right_n);
 
   assign load_done = (load_state == LOAD_DONE);
 
@@ -532,9 +539,9 @@ module mde_intra
   logic [1:0]  intra_block;
   logic [2:0]  intra_mode;
   logic [5:0]  intra_qp;
-  logic [127:0] intra_above;
-  logic [63:0] intra_left;
-  logic [7:0]  intra_corner;
+  logic [127:0] intra_above_n;
+  logic [63:0] intra_left_n;
+  logic [7:0]  intra_corner_n;
   logic        intra_has_above;
   logic        intra_has_left;
   logic        job_from_intra;
@@ -552,9 +559,9 @@ module mde_intra
       intra_block     <= choice_block_q;
       intra_mode      <= choice_mode_q;
       intra_qp        <= choice_qp_q;
-      intra_above     <= set_above;
-      intra_left      <= set_left;
-      intra_corner    <= set_corner;
+      intra_above_n   <= ~set_above;
+      intra_left_n    <= ~set_left;
+      intra_corner_n  <= ~set_corner;
       intra_has_above <= set_has_above;
       intra_has_left  <= set_has_left;
     end
@@ -672,9 +679,11 @@ module mde_intra
   // Job port to the reconstruction, and the kind of each job in flight so
   // that its rows are told apart. The neighbor fields matter for intra jobs
   // only and come straight from the registers of the pending intra job.
-  assign job_above       = intra_above;
-  assign job_left        = intra_left;
-  assign job_corner      = intra_corner;
+  // The neighbors of the job are held inverted, so that the ports come
+  // straight from the flops, which have only an inverted output
+  assign job_above       = ~intra_above_n;
+  assign job_left        = ~intra_left_n;
+  assign job_corner      = ~intra_corner_n;
   assign job_above_avail = intra_has_above;
   assign job_left_avail  = intra_has_left;
 

@@ -127,6 +127,8 @@ module mde_origbuf (
   logic [2:0]  copy_row_q;
   logic        header_word_q;
   logic [63:0] round_word;
+  logic [63:0] header0_n;
+  logic [63:0] header1_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -156,12 +158,17 @@ module mde_origbuf (
       round_word <= ram_rdata;
     end
     if (header_read_q && !header_word_q) begin
-      header0 <= ram_rdata;
+      header0_n <= ~ram_rdata;
     end
     if (header_read_q && header_word_q) begin
-      header1 <= ram_rdata;
+      header1_n <= ~ram_rdata;
     end
   end
+
+  // The headers are held inverted, so that the ports come straight from
+  // the flops, which have only an inverted output
+  assign header0 = ~header0_n;
+  assign header1 = ~header1_n;
 
   // Copy and header completion, held until the request falls
   logic copy_last_q;

@@ -456,16 +456,25 @@ module mde_recon (
                                 + (fraction[1] ? 13'(step[column + 1]) <<< 2 : 13'sd0);
   end
 
-  // Hold the last four filtered rows
+  // Hold the last four filtered rows. Rows 1 and 3 are held inverted, so
+  // that each row loads from the one above it without an inverter, because
+  // the flops have only an inverted output.
+  logic [12:0] stack_q [4][8];
+
   for (genvar column = 0; column < 8; column++) begin : g_stack
     always_ff @(posedge clk) begin
       if (stack_shift[column]) begin
-        stack[0][column] <= stack[1][column];
-        stack[1][column] <= stack[2][column];
-        stack[2][column] <= stack[3][column];
-        stack[3][column] <= horizontal[column];
+        stack_q[0][column] <= ~stack_q[1][column];
+        stack_q[1][column] <= ~stack_q[2][column];
+        stack_q[2][column] <= ~stack_q[3][column];
+        stack_q[3][column] <= ~horizontal[column];
       end
     end
+
+    assign stack[0][column] = stack_q[0][column];
+    assign stack[1][column] = ~stack_q[1][column];
+    assign stack[2][column] = stack_q[2][column];
+    assign stack[3][column] = ~stack_q[3][column];
   end
 
   always_ff @(posedge clk) begin
@@ -999,6 +1008,9 @@ module mde_recon (
 
   // Take the last two columns from the inverse units, which write them into
   // the array in the same cycle. A skip block has them in the array.
+  logic [63:0] rec_right_n;
+  logic [63:0] rec_bottom_n;
+
   for (genvar index = 0; index < 8; index++) begin : g_output
     logic [14:0] right_value;
     logic [14:0] bottom_value;
@@ -1011,13 +1023,18 @@ module mde_recon (
       assign bottom_value = work[7][index];
     end
 
+    // The edge is held inverted, so that the ports come straight from the
+    // flops, which have only an inverted output
     always_ff @(posedge clk) begin
       if (output_read) begin
-        rec_right[8 * index +: 8] <= clip_pixel(right_value);
-        rec_bottom[8 * index +: 8] <= clip_pixel(bottom_value);
+        rec_right_n[8 * index +: 8] <= ~clip_pixel(right_value);
+        rec_bottom_n[8 * index +: 8] <= ~clip_pixel(bottom_value);
       end
     end
   end
+
+  assign rec_right = ~rec_right_n;
+  assign rec_bottom = ~rec_bottom_n;
 
   always_ff @(posedge clk) begin
     if (output_read) begin
