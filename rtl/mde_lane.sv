@@ -281,68 +281,113 @@ module mde_lane
     end
   end
 
-  // Weigh the two middle taps of the next step for each fraction, from
-  // the rows as they will stand in the cache after this shift
-  logic signed [16:0] taps_near [4];
-  logic signed [16:0] taps_far [4];
-  logic signed [16:0] taps_even [4];
+  // Weights of the two middle rows of the vertical filter for a fraction and
+  // walk direction, as one-hot selects of a shifted term (by 8, 4 or 2) and
+  // of a single term that is added or subtracted. Fraction 0 passes one of
+  // the rows scaled by 8.
+  typedef struct packed {
+    logic by_eight;
+    logic by_four;
+    logic by_two;
+    logic add;
+    logic subtract;
+  } weight_t;
 
-  always_ff @(posedge cache_clk) begin
-    for (int j = 0; j < 4; j++) begin
-      logic signed [16:0] upper;
-      logic signed [16:0] lower;
-      upper = 17'($signed(cache[1][j]));
-      lower = 17'(s2_row[j]);
-      taps_near[j] <= (upper <<< 3) - upper + (lower <<< 1) + lower;
-      taps_far[j]  <= (upper <<< 1) + upper + (lower <<< 3) - lower;
-      taps_even[j] <= (upper <<< 2) + upper + (lower <<< 2) + lower;
-    end
-  end
+  function automatic weight_t weight_of(input logic [3:0] weight);
+    weight_t selects;
+    selects.by_eight = (weight == 4'd7) || (weight == 4'd8);
+    selects.by_four  = (weight == 4'd5);
+    selects.by_two   = (weight == 4'd3);
+    selects.add      = (weight == 4'd3) || (weight == 4'd5);
+    selects.subtract = (weight == 4'd7);
+    return selects;
+  endfunction
 
-  // Copy the vertical phase for each column, because it selects every bit
-  // of the four filters
+  function automatic logic [3:0] upper_weight(input logic [1:0] frac, input logic up);
+    case ({frac, up})
+      3'b010:  return 4'd7;
+      3'b011:  return 4'd3;
+      3'b110:  return 4'd3;
+      3'b111:  return 4'd7;
+      3'b100:  return 4'd5;
+      3'b101:  return 4'd5;
+      3'b001:  return 4'd0;
+      default: return 4'd8;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] lower_weight(input logic [1:0] frac, input logic up);
+    case ({frac, up})
+      3'b010:  return 4'd3;
+      3'b011:  return 4'd7;
+      3'b110:  return 4'd7;
+      3'b111:  return 4'd3;
+      3'b100:  return 4'd5;
+      3'b101:  return 4'd5;
+      3'b001:  return 4'd8;
+      default: return 4'd0;
+    endcase
+  endfunction
+
+  function automatic logic signed [16:0] weigh(input weight_t selects, input logic signed [16:0] row);
+    return ({17{selects.by_eight}} & (row <<< 3)) | ({17{selects.by_four}} & (row <<< 2))
+           | ({17{selects.by_two}} & (row <<< 1));
+  endfunction
+
+  // Decode the weights for each column as the step enters the lane, and
+  // keep the phase of the step in the filter. The middle taps of a step are
+  // weighed for the step after it, and the upper one a step earlier still,
+  // so the selects of the upper row are used as they enter and those of the
+  // lower row one stage later.
+  weight_t [3:0]   upper_select;
+  weight_t [3:0]   lower_select;
   logic [3:0][1:0] next_frac_y;
-  logic [3:0]      next_up;
 
   for (genvar j = 0; j < 4; j++) begin : g_phase
+    weight_t    upper_q;
+    weight_t    lower_entry_q;
+    weight_t    lower_q;
     logic [1:0] frac_q;
-    logic       up_q;
 
     (* keep *)
     always_ff @(posedge lane_clk) begin
-      frac_q <= s1_ctl.frac_y;
-      up_q   <= s1_ctl.step.up;
+      upper_q       <= weight_of(upper_weight(job.dy[1:0], step.up));
+      lower_entry_q <= weight_of(lower_weight(job.dy[1:0], step.up));
+      lower_q       <= lower_entry_q;
+      frac_q        <= s1_ctl.frac_y;
     end
 
-    assign next_frac_y[j] = frac_q;
-    assign next_up[j]     = up_q;
+    assign upper_select[j] = upper_q;
+    assign lower_select[j] = lower_q;
+    assign next_frac_y[j]  = frac_q;
   end
 
-  // Filter vertically. The new row always takes tap -1 or 0, so the three
-  // cached taps of the next step of each half are summed one step early
+  // Filter vertically. The new row always takes tap -1 or 0, so the two
+  // middle taps of the next step of each half are summed one step early
   // from the rows one place nearer the head of the cache, and the step
-  // itself only subtracts its new row. The upward walk applies the taps in
-  // the opposite order.
+  // itself only subtracts its new row. The upper middle row is weighed one
+  // step before that, as it enters the place it is read from, so that each
+  // step weighs only for the fraction and direction that will use it. The
+  // upward walk applies the taps in the opposite order.
+  logic signed [16:0] upper_weighted [4];
+  logic signed [16:0] taps [4];
   logic signed [16:0] partial [4];
   logic signed [16:0] vertical [4];
 
   always_ff @(posedge cache_clk) begin
     for (int j = 0; j < 4; j++) begin
-      logic signed [16:0] weighted;
-      case ({next_frac_y[j], next_up[j]})
-        3'b010:  weighted = taps_near[j];
-        3'b011:  weighted = taps_far[j];
-        3'b110:  weighted = taps_far[j];
-        3'b111:  weighted = taps_near[j];
-        3'b100:  weighted = taps_even[j];
-        3'b101:  weighted = taps_even[j];
-        3'b001:  weighted = 17'($signed(cache[0][j])) <<< 3;
-        default: weighted = 17'($signed(cache[2][j])) <<< 3;
-      endcase
+      logic signed [16:0] upper_row;
+      logic signed [16:0] lower_row;
+      upper_row = 17'($signed(cache[0][j]));
+      lower_row = 17'(s2_row[j]);
+      upper_weighted[j] <= weigh(upper_select[j], upper_row) + (upper_select[j].add ? upper_row : 17'sd0)
+                           - (upper_select[j].subtract ? upper_row : 17'sd0);
+      taps[j] <= upper_weighted[j] + weigh(lower_select[j], lower_row) + (lower_select[j].add ? lower_row : 17'sd0)
+                 - (lower_select[j].subtract ? lower_row : 17'sd0);
       if (next_frac_y[j] == 2'd0) begin
-        partial[j] <= weighted;
+        partial[j] <= taps[j];
       end else begin
-        partial[j] <= weighted - 17'($signed(cache[4][j]));
+        partial[j] <= taps[j] - 17'($signed(cache[4][j]));
       end
     end
   end
