@@ -699,6 +699,12 @@ synchronized request. Both reset inputs are released through
 ``mde_reset_sync`` in their own domain. Inside the lanes the stall drives the
 enables of the lanes' clock gates.
 
+Because the platform's flops have no enable input, a wide register that loads
+only now and then is clocked through its own ``mde_clock_gate`` rather than
+held through a multiplexer on every bit. This applies to the slot quarters of
+the output FIFO. Every such gate takes its enable from flops through a few
+gates.
+
 The outline is 4:1. Its core area is the synthesized standard-cell area,
 plus the expected growth from scan flops, plus the macros, divided by the
 starting utilization of 54%. At RTL freeze (run r07) that is (21,805 + 1,837

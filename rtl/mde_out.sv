@@ -3,6 +3,7 @@
 module mde_out (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         push,
   input  logic [255:0] push_data,
   output logic [2:0]   free,
@@ -12,7 +13,7 @@ module mde_out (
   input  logic         dec_ready
 );
 
-  logic [63:0]  slot [4][4];
+  logic [3:0][3:0][63:0] slot;
   logic [1:0]   write_slot;
   logic [1:0]   read_slot;
   logic         read_beat;
@@ -22,6 +23,7 @@ module mde_out (
   logic         retire;
   logic         push_q;
   logic [255:0] push_data_q;
+  logic [127:0] dec_data_n;
 
   logic [3:0][3:0] slot_write;
 
@@ -34,9 +36,9 @@ module mde_out (
     end
   end
 
-  // Decode the slot write a cycle early. The slot enables reach 1,024
-  // flops, so every quarter of a slot has its own enable flop, kept apart
-  // from its equal copies through synthesis.
+  // Decode the slot write a cycle early. Every quarter of a slot has its
+  // own enable flop and clock gate, kept apart from its equal copies
+  // through synthesis, so that each gate stays beside its 64 flops.
   for (genvar s = 0; s < 4; s++) begin : g_write
     for (genvar q = 0; q < 4; q++) begin : g_copy
       logic write_q;
@@ -55,12 +57,21 @@ module mde_out (
   end
 
   // Decision slots
+  // A slot quarter loads through its own clock gate rather than a hold
+  // multiplexer on each flop, which the platform's flops lack.
   for (genvar s = 0; s < 4; s++) begin : g_slot
     for (genvar q = 0; q < 4; q++) begin : g_quarter
-      always_ff @(posedge clk) begin
-        if (slot_write[s][q]) begin
-          slot[s][q] <= push_data_q[64*q +: 64];
-        end
+      logic quarter_clk;
+
+      mde_clock_gate u_quarter_gate (
+        .clk         (clk),
+        .enable      (slot_write[s][q]),
+        .test_enable (scan_en),
+        .gated_clk   (quarter_clk)
+      );
+
+      always_ff @(posedge quarter_clk) begin
+        slot[s][q] <= push_data_q[64*q +: 64];
       end
     end
   end
@@ -127,10 +138,14 @@ module mde_out (
 
     always_ff @(posedge clk) begin
       if (pop) begin
-        dec_data[32*g +: 32] <= slot[slot_q][{beat_q, 1'(g / 2)}][32*(g % 2) +: 32];
+        dec_data_n[32*g +: 32] <= ~slot[slot_q][{beat_q, 1'(g / 2)}][32*(g % 2) +: 32];
       end
     end
   end
+
+  // The output register is held inverted, so that the port comes straight
+  // from the flops' inverting outputs.
+  assign dec_data = ~dec_data_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -471,6 +471,7 @@ module mde_top
   mde_out u_out (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
+    .scan_en   (scan_en),
     .push      (push),
     .push_data (push_data),
     .free      (out_free),
