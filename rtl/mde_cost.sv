@@ -203,30 +203,52 @@ module mde_cost
         cur_valid <= 1'b1;
       end
     end
-    if (ctx_load) begin
-      next_ctx <= ctx_in;
-      next_id  <= ctx_id;
-    end
-    if (promote) begin
-      cur         <= next_ctx;
-      cur_id      <= next_id;
-      pred_x      <= new_pred_x;
-      pred_y      <= new_pred_y;
-      rate1       <= COST_BITS'(next_ctx.lambda >> 4);
-      rate3       <= COST_BITS'((10'(next_ctx.lambda) * 10'd3) >> 4);
-      rate4       <= COST_BITS'(next_ctx.lambda >> 2);
-      rate5       <= COST_BITS'((11'(next_ctx.lambda) * 11'd5) >> 4);
-      rate7       <= COST_BITS'((11'(next_ctx.lambda) * 11'd7) >> 4);
-      skip_limit  <= {next_ctx.skip_threshold, 4'd0};
-      intra_limit <= {next_ctx.intra_threshold, 4'd0};
-      foreground  <= (next_ctx.roi != 2'd0);
-    end
     if (promote_q) begin
       skip_test <= skip_in0 || skip_in1;
       skip_cand <= !skip_in0;
       skip_dx   <= skip_in0 ? skip_d0_x[4:0] : skip_d1_x[4:0];
       skip_dy   <= skip_in0 ? skip_d0_y[4:0] : skip_d1_y[4:0];
     end
+  end
+
+  // Next and current contexts
+  // These load through clock gates rather than a hold multiplexer on every
+  // flop. Each enable repeats the term of the cost gate.
+  logic next_clk;
+  logic cur_clk;
+
+  mde_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (ctx_load && (!hold || !rst_n)),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  mde_clock_gate u_cur_gate (
+    .clk         (clk),
+    .enable      (promote && (!hold || !rst_n)),
+    .test_enable (scan_en),
+    .gated_clk   (cur_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_ctx <= ctx_in;
+    next_id  <= ctx_id;
+  end
+
+  always_ff @(posedge cur_clk) begin
+    cur         <= next_ctx;
+    cur_id      <= next_id;
+    pred_x      <= new_pred_x;
+    pred_y      <= new_pred_y;
+    rate1       <= COST_BITS'(next_ctx.lambda >> 4);
+    rate3       <= COST_BITS'((10'(next_ctx.lambda) * 10'd3) >> 4);
+    rate4       <= COST_BITS'(next_ctx.lambda >> 2);
+    rate5       <= COST_BITS'((11'(next_ctx.lambda) * 11'd5) >> 4);
+    rate7       <= COST_BITS'((11'(next_ctx.lambda) * 11'd7) >> 4);
+    skip_limit  <= {next_ctx.skip_threshold, 4'd0};
+    intra_limit <= {next_ctx.intra_threshold, 4'd0};
+    foreground  <= (next_ctx.roi != 2'd0);
   end
 
   // Round descriptors in issue order

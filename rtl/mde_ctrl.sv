@@ -274,13 +274,36 @@ module mde_ctrl
       take_bank <= pair_bank;
       take_slot <= pair_slot;
     end
-    if (start_state == START_HEADER && header_done) begin
-      header0_q <= header0;
-      header1_q <= header1;
-    end
-    if (start_now) begin
-      ctx_n <= ~new_ctx;
-    end
+  end
+
+  // Header and context registers
+  // These load through clock gates rather than a hold multiplexer on every
+  // flop. The header gate repeats the sequencer gate's term, which start_now
+  // already implies.
+  logic header_clk;
+  logic context_clk;
+
+  mde_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      ((start_state == START_HEADER) && header_done && (!hold_q || !rst_n)),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  mde_clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (start_now),
+    .test_enable (scan_en),
+    .gated_clk   (context_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header0_q <= header0;
+    header1_q <= header1;
+  end
+
+  always_ff @(posedge context_clk) begin
+    ctx_n <= ~new_ctx;
   end
 
   // The context is held inverted, so that the port to mde_cost comes
