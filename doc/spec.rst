@@ -702,9 +702,10 @@ enables of the lanes' clock gates.
 Because the platform's flops have no enable input, a wide register that loads
 only now and then is clocked through its own ``mde_clock_gate`` rather than
 held through a multiplexer on every bit. This applies to the slot quarters of
-the output FIFO, the header and context registers of ``mde_ctrl`` and the next
-and current contexts of ``mde_cost``. Every such gate takes its enable from
-flops through a few gates.
+the output FIFO, the header and context registers of ``mde_ctrl``, the next
+and current contexts of ``mde_cost``, and the words read for a starting
+macroblock and the reconstructed edges in ``mde_intra``. Every such gate takes
+its enable from flops through a few gates.
 
 The outline is 4:1. Its core area is the synthesized standard-cell area,
 plus the expected growth from scan flops, plus the macros, divided by the

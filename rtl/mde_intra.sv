@@ -5,6 +5,7 @@ module mde_intra
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   // neighbor words for a starting macroblock
   input  logic          load_req,
   input  logic [7:0]    load_mb_x,
@@ -222,14 +223,36 @@ module mde_intra
       held_pixel      <= above_row[127:120];
       word_above_left <= word_above;
     end
-    if (load_state == LOAD_READ0) begin
-      above_row  <= row_rdata;
-      word_above_n <= ~nbr_rdata;
-    end
-    if (load_state == LOAD_READ1) begin
-      above_right_row  <= row_rdata[63:0];
-      word_above_right_n <= ~nbr_rdata;
-    end
+  end
+
+  // Words read for a starting macroblock
+  // Each read lands through its own clock gate rather than a hold
+  // multiplexer on every flop.
+  logic above_clk;
+  logic above_right_clk;
+
+  mde_clock_gate u_above_gate (
+    .clk         (clk),
+    .enable      (load_state == LOAD_READ0),
+    .test_enable (scan_en),
+    .gated_clk   (above_clk)
+  );
+
+  mde_clock_gate u_above_right_gate (
+    .clk         (clk),
+    .enable      (load_state == LOAD_READ1),
+    .test_enable (scan_en),
+    .gated_clk   (above_right_clk)
+  );
+
+  always_ff @(posedge above_clk) begin
+    above_row    <= row_rdata;
+    word_above_n <= ~nbr_rdata;
+  end
+
+  always_ff @(posedge above_right_clk) begin
+    above_right_row    <= row_rdata[63:0];
+    word_above_right_n <= ~nbr_rdata;
   end
 
   // The words above and above right are held inverted, so that the ports
@@ -264,30 +287,39 @@ module mde_intra
   logic [63:0]  block2_right;
   logic         out_intra;
 
-  always_ff @(posedge clk) begin
-    if (rec_valid) begin
-      case (rec_block)
-        2'd0: begin
-          block0_right  <= rec_right;
-          block0_bottom <= rec_bottom;
-        end
-        2'd1: begin
-          left_column[63:0] <= rec_right;
-          block1_bottom     <= rec_bottom;
-          if (out_intra) begin
-            left_corner <= left_column[63:56];
-          end
-        end
-        2'd2: begin
-          block2_right     <= rec_right;
-          bottom_row[63:0] <= rec_bottom;
-        end
-        default: begin
-          left_column[127:64] <= rec_right;
-          bottom_row[127:64]  <= rec_bottom;
-        end
-      endcase
+  // Take each block's edges through that block's clock gate
+  logic [3:0] edge_clk;
+
+  for (genvar b = 0; b < 4; b++) begin : g_edge
+    mde_clock_gate u_edge_gate (
+      .clk         (clk),
+      .enable      (rec_valid && (rec_block == 2'(b))),
+      .test_enable (scan_en),
+      .gated_clk   (edge_clk[b])
+    );
+  end
+
+  always_ff @(posedge edge_clk[0]) begin
+    block0_right  <= rec_right;
+    block0_bottom <= rec_bottom;
+  end
+
+  always_ff @(posedge edge_clk[1]) begin
+    left_column[63:0] <= rec_right;
+    block1_bottom     <= rec_bottom;
+    if (out_intra) begin
+      left_corner <= left_column[63:56];
     end
+  end
+
+  always_ff @(posedge edge_clk[2]) begin
+    block2_right     <= rec_right;
+    bottom_row[63:0] <= rec_bottom;
+  end
+
+  always_ff @(posedge edge_clk[3]) begin
+    left_column[127:64] <= rec_right;
+    bottom_row[127:64]  <= rec_bottom;
   end
 
   // Neighbor set of the current block. The pixels above and to the right

@@ -347,6 +347,7 @@ module mde_top
   mde_intra u_intra (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
     .load_req         (load_req),
     .load_mb_x        (load_mb_x),
     .load_above       (load_above),
