@@ -169,6 +169,7 @@ module mde_ctrl
   logic [1:0]   head_roi;
   logic [5:0]   head_qp;
   mb_ctx_t      new_ctx;
+  logic [$bits(mb_ctx_t)-1:0] ctx_n;
   logic         mb_busy;
   logic [1:0]   mb_id;
   logic         ctx_load_q;
@@ -273,14 +274,41 @@ module mde_ctrl
       take_bank <= pair_bank;
       take_slot <= pair_slot;
     end
-    if (start_state == START_HEADER && header_done) begin
-      header0_q <= header0;
-      header1_q <= header1;
-    end
-    if (start_now) begin
-      ctx <= new_ctx;
-    end
   end
+
+  // Header and context registers
+  // These load through clock gates rather than a hold multiplexer on every
+  // flop. The header gate repeats the sequencer gate's term, which start_now
+  // already implies.
+  logic header_clk;
+  logic context_clk;
+
+  mde_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      ((start_state == START_HEADER) && header_done && (!hold_q || !rst_n)),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  mde_clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (start_now),
+    .test_enable (scan_en),
+    .gated_clk   (context_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header0_q <= header0;
+    header1_q <= header1;
+  end
+
+  always_ff @(posedge context_clk) begin
+    ctx_n <= ~new_ctx;
+  end
+
+  // The context is held inverted, so that the port to mde_cost comes
+  // straight from the flops, which have only an inverted output
+  assign ctx = mb_ctx_t'(~ctx_n);
 
   assign ctx_id = mb_id - 2'd1;
 
@@ -623,6 +651,7 @@ module mde_ctrl
   lane_step_t d1_step;
   logic [5:0] d1_row_write;
   lane_job_t [LANES-1:0] d1_jobs;
+  logic [$bits(lane_job_t)*LANES-1:0] lane_jobs_n;
 
   always_ff @(posedge seq_clk) begin
     if (!rst_n) begin
@@ -637,8 +666,11 @@ module mde_ctrl
       lane_row_write <= d1_row_write;
     end
     d1_jobs   <= walk_jobs;
-    lane_jobs <= d1_jobs;
+    lane_jobs_n <= ~d1_jobs;
   end
+
+  // The broadcast jobs are held inverted for the same reason as the context
+  assign lane_jobs = ~lane_jobs_n;
 
   // Copy the intra step for each 48-bit group of the broadcast register,
   // and its position for each pixel of the predictions, where it selects
