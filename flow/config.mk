@@ -33,6 +33,8 @@ export SKIP_REPORT_METRICS = 1
 # Synthesis
 # The stock adder map and Yosys's own ABC pass give slower arithmetic at this period, so both are left out.
 export SYNTH_HDL_FRONTEND = slang
+# Arrays are mapped to flip-flops and state registers keep their encoding, so that flops keep the RTL's names.
+export SYNTH_CANONICALIZE_TCL = $(MDE_ROOT)/flow/synth_canonicalize.tcl
 
 # Keep every module, so that synthesis never merges the per-lane copies of the broadcast and stall registers
 export SYNTH_HIERARCHICAL = 1

@@ -26,7 +26,7 @@ MDE_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 
-$(FLOW_RESULTS)/1_synth.odb: $(MDE_FILES) constraints/mde_func.sdc constraints/mde_flow.sdc flow/config.mk flow/synth_checks.tcl flow/checks.tcl
+$(FLOW_RESULTS)/1_synth.odb: $(MDE_FILES) constraints/mde_func.sdc constraints/mde_flow.sdc flow/config.mk flow/synth_canonicalize.tcl flow/synth_checks.tcl flow/checks.tcl
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	@grep -E "Chip area|cells$$" $(FLOW_WORK)/reports/asap7/mde/base/synth_stat.txt | tail -2
 
