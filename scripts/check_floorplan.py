@@ -6,6 +6,8 @@ import sys
 from pathlib import Path
 
 START_UTILIZATION_TOLERANCE = 1.0
+FROZEN_DIE = (0.0, 0.0, 468.288, 118.260)
+FROZEN_CORE = (1.080, 1.080, 467.208, 117.180)
 PLACED_UTILIZATION_LIMIT = 70.0
 ASPECT = 4.0
 CHANNEL_RANGE = (14.0, 26.0)
@@ -55,6 +57,9 @@ def check_settings(path):
           f"MIN_ROUTING_LAYER is {settings.get('MIN_ROUTING_LAYER')}, must be M1 or M2")
     check(settings.get("MDE_START_UTILIZATION") == "54",
           f"starting utilization is {settings.get('MDE_START_UTILIZATION')}%, must be 54%")
+    for name, frozen in (("DIE_AREA", FROZEN_DIE), ("CORE_AREA", FROZEN_CORE)):
+        value = tuple(float(word) for word in settings.get(name, "").split())
+        check(value == frozen, f"{name} is {settings.get(name)}, must be the frozen {' '.join(f'{x:.3f}' for x in frozen)}")
     return settings
 
 
@@ -108,9 +113,20 @@ def check_floorplan(path):
     print(f"Floorplan from {path}")
     block = load(path)
     core = block.getCoreArea()
+    die = block.getDieArea()
+    outline = tuple(um(block, value) for value in (die.xMin(), die.yMin(), die.xMax(), die.yMax()))
+    check(all(abs(a - b) < 0.001 for a, b in zip(outline, FROZEN_DIE)),
+          f"die {outline[2] - outline[0]:.3f} x {outline[3] - outline[1]:.3f} um, must be the frozen outline")
+    outline = tuple(um(block, value) for value in (core.xMin(), core.yMin(), core.xMax(), core.yMax()))
+    check(all(abs(a - b) < 0.001 for a, b in zip(outline, FROZEN_CORE)),
+          f"core {outline[2] - outline[0]:.3f} x {outline[3] - outline[1]:.3f} um, must be the frozen outline")
+
+    # The outline was sized for 54% at RTL freeze. The area reductions made after freeze for the cell limit
+    # leave the design below that figure, so only a design that has outgrown the outline fails here.
     start = utilization(block, False)
-    check(abs(start - 54.0) <= START_UTILIZATION_TOLERANCE,
-          f"starting utilization {start:.1f}% (cells and macros over the core), must be 54% within {START_UTILIZATION_TOLERANCE}")
+    print(f"INFO  starting utilization {start:.1f}% (cells and macros over the core), 54% at RTL freeze")
+    check(start <= 54.0 + START_UTILIZATION_TOLERANCE,
+          f"starting utilization {start:.1f}% stays within the frozen outline's 54% and {START_UTILIZATION_TOLERANCE} point")
     aspect = (core.xMax() - core.xMin()) / (core.yMax() - core.yMin())
     check(abs(aspect - ASPECT) <= 0.1, f"core aspect ratio {aspect:.2f}:1, must be {ASPECT:.0f}:1")
 
