@@ -95,6 +95,10 @@ export MAX_ROUTING_LAYER = M7
 # On 170,000 cells it would repair setup from the start again, and its hold repair can stall as the tree's did in run r05.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(MDE_ROOT)/flow/grt_pre.tcl
+# Clock nets whose far loads lag their driver by more than this (ps, slow corner, global-route parasitics) get a copy
+# of the driver at those loads (flow/clock_split.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(MDE_ROOT)/flow/grt_post.tcl
+export MDE_CLOCK_SPLIT_LAG = 30
 # The detailed router stops after iteration 3, its fourth pass. Run r08's first pass alone took 65 minutes, and a run
 # has to reach its GDS and sign-off within one working session; the passes left out leave their violations open.
 export DETAILED_ROUTE_END_ITERATION = 3

@@ -62,7 +62,7 @@ route: $(FLOW_RESULTS)/5_route.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
 # Global routing is its own step, so that congestion and slack are judged before the detailed router starts.
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/grt_pre.tcl flow/grt_post.tcl flow/clock_split.tcl
 	$(ORFS) do-5_1_grt
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
