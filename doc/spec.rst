@@ -769,7 +769,10 @@ the clock gates up to 200 ps after the ungated ones (run r08), so every
 register or SRAM clock pin that arrives more than 40 ps before the latest
 sink then gets BUFx4 clock buffers in front of it, one a round, until it
 lacks less than 15 ps. A clock gate never gets one, because its own
-registers are the late ones. The skew over registers and macros must stay
-within 80 ps. Clock wires are estimated on M5.
+registers are the late ones. After global routing, a clock net whose
+slowest load lags its driver by more than 30 ps at the slow corner is split:
+its loads are grouped by place, and the far group gets a copy of the driver
+at its centre, fed from the driver's input. The skew over registers and
+macros must stay within 80 ps. Clock wires are estimated on M5.
 LVT is the first flavour (registers and clock buffers), and SLVT is used only
 where timing repair needs it, at most 35% of the cells.
