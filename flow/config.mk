@@ -99,6 +99,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(MDE_ROOT)/flow/grt_pre.tcl
 # of the driver at those loads (flow/clock_split.tcl).
 export POST_GLOBAL_ROUTE_TCL = $(MDE_ROOT)/flow/grt_post.tcl
 export MDE_CLOCK_SPLIT_LAG = 30
-# The detailed router stops after iteration 3, its fourth pass. Run r08's first pass alone took 65 minutes, and a run
-# has to reach its GDS and sign-off within one working session; the passes left out leave their violations open.
-export DETAILED_ROUTE_END_ITERATION = 3
+# The detailed router stops after iteration 9, its tenth pass, or earlier once it is clean. In run r09 the first four
+# passes took 3 h 44 min and left 88 violations; the later passes only work around the violations that are left.
+export DETAILED_ROUTE_END_ITERATION = 9
