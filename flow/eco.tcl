@@ -137,6 +137,11 @@ foreach inst $unchanged {
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# Keep a free site beside every new or resized cell, so that the router still finds access to the pins around it.
+# On r09's routed block it stopped 26 minutes in with DRT-1231 on a flop's scan enable pin without this.
+foreach inst [concat $added $resized] {
+  dpl::set_padding_inst $inst 1 1
+}
 set locked_failed [catch {log_cmd detailed_placement} message]
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED

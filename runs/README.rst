@@ -119,3 +119,13 @@ Area is standard-cell area after synthesis.
      - 48,182 after the first pass
      - 22,064
      - ``r09_whole_run.rst``
+   * - r10
+     - ``795c8eb``
+     - routed ECO on r09's database, stopped in detailed routing (DRT-1231)
+     - -4.7 (ECO estimate, from -102.8 routed)
+     - n/a
+     - +10.0 (ECO estimate, from -42.7)
+     - 0
+     - 2,187 at 40% of the first pass (stopped)
+     - 22,064
+     - ``r10_eco.rst``
