@@ -106,6 +106,7 @@ proc mde_balance_round {sinks target window step master} {
   # Edit the database directly: the resizer's insert_buffer updates timing after every buffer, which took minutes
   # for a few dozen of them at this size. The buffers are legalized with the repair buffers after timing repair.
   set inserted 0
+  set ::mde_balance_round_buffers {}
   dict for {name loads} $plan {
     set sum_x 0
     set sum_y 0
@@ -129,9 +130,42 @@ proc mde_balance_round {sinks target window step master} {
     # The buffer stands at the centre of the pins it serves
     $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
     $buffer setPlacementStatus PLACED
+    lappend ::mde_balance_round_buffers [list $buffer $buffer_net $name $loads]
     incr inserted
   }
   return $inserted
+}
+
+# Take out this round's buffers whose pins now arrive after the limit (ps)
+proc mde_balance_undo {limit} {
+  set block [ord::get_db_block]
+  set removed 0
+  set kept {}
+  foreach entry $::mde_balance_round_buffers {
+    lassign $entry buffer buffer_net name loads
+    set late 0
+    foreach iterm $loads {
+      set pin [sta::find_pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && $arrival > $limit} {
+        set late 1
+      }
+    }
+    if {!$late} {
+      lappend kept $entry
+      continue
+    }
+    set net [$block findNet $name]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
+    incr removed
+  }
+  set ::mde_balance_round_buffers $kept
+  return $removed
 }
 
 set sinks [mde_core_sinks]
@@ -146,4 +180,22 @@ for {set round 1} {$round <= $::env(MDE_BALANCE_ROUNDS)} {incr round} {
   set sinks [mde_core_sinks]
   lassign [mde_sink_spread $sinks] earliest new_latest
   puts "Clock balancing round $round: $inserted buffers, sinks from [format %.1f $earliest] to [format %.1f $new_latest] ps"
+
+  # Undo a round that overshoots the latest sink by more than half a step, and stop there
+  # In r11 one BUFx4 in front of a large group of pins took the latest sink from 483.7 to 510.4 ps.
+  if {$new_latest > $latest + $balance_step / 2.0} {
+    set removed [mde_balance_undo [expr {$latest + $balance_step / 2.0}]]
+    estimate_parasitics -placement
+    set sinks [mde_core_sinks]
+    lassign [mde_sink_spread $sinks] earliest new_latest
+    # A buffer can also delay the other pins of its leaf net, so take out the whole round if that was not enough
+    if {$new_latest > $latest + $balance_step / 2.0} {
+      incr removed [mde_balance_undo -1e9]
+      estimate_parasitics -placement
+      set sinks [mde_core_sinks]
+      lassign [mde_sink_spread $sinks] earliest new_latest
+    }
+    puts "Clock balancing round $round: $removed buffers taken out again, sinks from [format %.1f $earliest] to [format %.1f $new_latest] ps"
+    break
+  }
 }
