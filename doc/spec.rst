@@ -716,7 +716,12 @@ is fixed from that run on and is written into the flow settings.
 
 The RTL is frozen at commit ``5462e57``, the RTL of run r07. From then on an
 RTL change needs a reason from a report, a review or a failing test, and its
-commit states that reason.
+commit states that reason. Two such changes followed: the pipelined
+reconstruction unit for setup (``795c8eb``), and the area reductions that
+brought the synthesized design from 159,192 to about 145,000 logic cells,
+under the sign-off limit of 150,000 (merged as ``f1f28a6``). The outline
+stayed as it was, so the starting utilization is 51.6% (run r11) rather
+than 54%.
 
 .. list-table::
    :header-rows: 1

@@ -129,3 +129,13 @@ Area is standard-cell area after synthesis.
      - 2,187 at 40% of the first pass (stopped)
      - 22,064
      - ``r10_eco.rst``
+   * - r11
+     - ``f1f28a6``
+     - global routing, detailed routing started (see record)
+     - -83.7 (global route)
+     - n/a
+     - -33.1
+     - 0
+     - not yet
+     - 26,800
+     - ``r11_layout.rst``
