@@ -55,7 +55,7 @@ proc mde_two_groups {loads origin} {
 }
 
 # Split every clock net whose slowest load lags its driver by more than the limit (ps, slow corner)
-proc mde_split_clock_nets {limit} {
+proc mde_split_clock_nets {limit prefix} {
   set block [ord::get_db_block]
   set plan {}
   foreach inst [$block getInsts] {
@@ -89,8 +89,8 @@ proc mde_split_clock_nets {limit} {
     lassign $entry inst loads worst
     lassign [mde_two_groups $loads [$inst getLocation]] near far
     if {![llength $near] || ![llength $far]} continue
-    set copy [odb::dbInst_create $block [$inst getMaster] "clock_split_$count"]
-    set copy_net [odb::dbNet_create $block "clock_split_net_$count"]
+    set copy [odb::dbInst_create $block [$inst getMaster] "${prefix}_$count"]
+    set copy_net [odb::dbNet_create $block "${prefix}_net_$count"]
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect [[$inst findITerm A] getNet]
     [$copy findITerm Y] connect $copy_net
@@ -100,8 +100,8 @@ proc mde_split_clock_nets {limit} {
     }
     $copy setLocation {*}[mde_centre $far]
     $copy setPlacementStatus PLACED
-    puts [format "Clock split: %s lagged %.1f ps, %d of its %d loads moved to clock_split_%d" \
-      [$inst getName] $worst [llength $far] [llength $loads] $count]
+    puts [format "Clock split: %s lagged %.1f ps, %d of its %d loads moved to %s_%d" \
+      [$inst getName] $worst [llength $far] [llength $loads] $prefix $count]
     incr count
   }
   puts "Clock split: $count of the clock nets split"

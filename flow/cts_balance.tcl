@@ -1,4 +1,4 @@
-# Clock sink balancing, sourced by cts_post.tcl once the tree is built and the SRAM clock pins hang on it
+# Clock sink balancing, run by cts_post.tcl once the tree is built and the SRAM clock pins hang on it, and by the ECO
 #
 # The tree builder clocks the registers behind the clock gates up to 200 ps after the ungated leaves and the SRAM
 # pins (run r08). Register and SRAM clock pins that arrive more than the window before the latest sink get clock
@@ -7,11 +7,8 @@
 # it. A round gives each leaf net one buffer for all its pins that still lack delay, so a leaf's chain nests, with
 # the pins that need most hanging furthest down. Arrivals are read again after every round.
 
-set block [ord::get_db_block]
-set balance_window $::env(MDE_BALANCE_WINDOW)
-set balance_step $::env(MDE_BALANCE_STEP)
-set balance_master [[ord::get_db] findMaster $::env(MDE_BALANCE_BUFFER)]
 set ::mde_balance_count 0
+set ::mde_balance_prefix clock_balance
 
 # Follow a clock net back to its port through buffers, inverters and clock gates
 proc mde_leaf_port {net} {
@@ -118,8 +115,8 @@ proc mde_balance_round {sinks target window step master} {
     set count [llength $loads]
     set id $::mde_balance_count
     incr ::mde_balance_count
-    set buffer [odb::dbInst_create $block $master "clock_balance_$id"]
-    set buffer_net [odb::dbNet_create $block "clock_balance_net_$id"]
+    set buffer [odb::dbInst_create $block $master "${::mde_balance_prefix}_$id"]
+    set buffer_net [odb::dbNet_create $block "${::mde_balance_prefix}_net_$id"]
     $buffer_net setSigType CLOCK
     [$buffer findITerm A] connect [$block findNet $name]
     [$buffer findITerm Y] connect $buffer_net
@@ -168,34 +165,46 @@ proc mde_balance_undo {limit} {
   return $removed
 }
 
-set sinks [mde_core_sinks]
-lassign [mde_sink_spread $sinks] earliest latest
-puts "Clock balancing: [dict size $sinks] core_clk leaf nets, sinks from [format %.1f $earliest] to [format %.1f $latest] ps"
-# One buffer a round in front of the pins that still lack more than half a step, so that no pin overshoots by more
-# than half a buffer's delay
-for {set round 1} {$round <= $::env(MDE_BALANCE_ROUNDS)} {incr round} {
-  set inserted [mde_balance_round $sinks $latest $balance_window $balance_step $balance_master]
-  if {$inserted == 0} break
-  estimate_parasitics -placement
+# Balance the core_clk sinks. Refresh is the command that brings the parasitics up to date after an edit, empty
+# where the timer's own update serves (routed parasitics, with the new short nets left unannotated).
+proc mde_balance_clock {balance_window balance_step rounds buffer prefix refresh} {
+  set balance_master [[ord::get_db] findMaster $buffer]
+  set ::mde_balance_prefix $prefix
+  set ::mde_balance_count 0
   set sinks [mde_core_sinks]
-  lassign [mde_sink_spread $sinks] earliest new_latest
-  puts "Clock balancing round $round: $inserted buffers, sinks from [format %.1f $earliest] to [format %.1f $new_latest] ps"
-
-  # Undo a round that overshoots the latest sink by more than half a step, and stop there
-  # In r11 one BUFx4 in front of a large group of pins took the latest sink from 483.7 to 510.4 ps.
-  if {$new_latest > $latest + $balance_step / 2.0} {
-    set removed [mde_balance_undo [expr {$latest + $balance_step / 2.0}]]
-    estimate_parasitics -placement
+  if {![dict size $sinks]} {
+    puts "Clock balancing: no core_clk sinks"
+    return 0
+  }
+  lassign [mde_sink_spread $sinks] earliest latest
+  puts "Clock balancing: [dict size $sinks] core_clk leaf nets, sinks from [format %.1f $earliest] to [format %.1f $latest] ps"
+  # One buffer a round in front of the pins that still lack more than half a step, so that no pin overshoots by
+  # more than half a buffer's delay
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set inserted [mde_balance_round $sinks $latest $balance_window $balance_step $balance_master]
+    if {$inserted == 0} break
+    eval $refresh
     set sinks [mde_core_sinks]
     lassign [mde_sink_spread $sinks] earliest new_latest
-    # A buffer can also delay the other pins of its leaf net, so take out the whole round if that was not enough
+    puts "Clock balancing round $round: $inserted buffers, sinks from [format %.1f $earliest] to [format %.1f $new_latest] ps"
+
+    # Undo a round that overshoots the latest sink by more than half a step, and stop there
+    # In r11 one BUFx4 in front of a large group of pins took the latest sink from 483.7 to 510.4 ps.
     if {$new_latest > $latest + $balance_step / 2.0} {
-      incr removed [mde_balance_undo -1e9]
-      estimate_parasitics -placement
+      set removed [mde_balance_undo [expr {$latest + $balance_step / 2.0}]]
+      eval $refresh
       set sinks [mde_core_sinks]
       lassign [mde_sink_spread $sinks] earliest new_latest
+      # A buffer can also delay the other pins of its leaf net, so take out the whole round if that was not enough
+      if {$new_latest > $latest + $balance_step / 2.0} {
+        incr removed [mde_balance_undo -1e9]
+        eval $refresh
+        set sinks [mde_core_sinks]
+        lassign [mde_sink_spread $sinks] earliest new_latest
+      }
+      puts "Clock balancing round $round: $removed buffers taken out again, sinks from [format %.1f $earliest] to [format %.1f $new_latest] ps"
+      break
     }
-    puts "Clock balancing round $round: $removed buffers taken out again, sinks from [format %.1f $earliest] to [format %.1f $new_latest] ps"
-    break
   }
+  return $::mde_balance_count
 }

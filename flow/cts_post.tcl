@@ -60,6 +60,8 @@ estimate_parasitics -placement
 
 # Bring the early register and SRAM clock pins up to the late ones
 source $::env(MDE_ROOT)/flow/cts_balance.tcl
+mde_balance_clock $::env(MDE_BALANCE_WINDOW) $::env(MDE_BALANCE_STEP) $::env(MDE_BALANCE_ROUNDS) \
+  $::env(MDE_BALANCE_BUFFER) clock_balance {estimate_parasitics -placement}
 # and read the constraints again, since the registers' mean arrival has moved
 source $::env(MDE_SDC)
 estimate_parasitics -placement

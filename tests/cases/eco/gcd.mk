@@ -19,3 +19,11 @@ export CORE_UTILIZATION = 45
 # Leave timing repair to the ECO, so that the routed database misses setup and hold
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Clock settings of the project's ECO
+export MDE_ROOT := $(abspath $(MDE_ECO_CASE)/../../..)
+export MDE_ECO_CLOCK_SPLIT_LAG = 30
+export MDE_ECO_BALANCE_WINDOW = 70
+export MDE_BALANCE_STEP = 30
+export MDE_BALANCE_ROUNDS = 10
+export MDE_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
