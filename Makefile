@@ -33,10 +33,10 @@ count:
 	scripts/count_cells.sh 5
 
 # Continuous integration
-# The function checks run beside synthesis and global placement.
+# The function checks and the own checks' bad inputs run beside synthesis and global placement.
 ci: model-test
-	$(MAKE) -j2 function global-place
-	$(MAKE) early floorplan-check floorplan-check-bad check-bad-inputs
+	$(MAKE) -j3 function global-place check-bad-inputs
+	$(MAKE) early floorplan-check floorplan-check-bad
 
 # IR feed points from the final grid, held against the committed ones
 FINAL_ODB = build/flow/results/asap7/mde/eco/6_final.odb
