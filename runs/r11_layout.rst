@@ -7,7 +7,7 @@ sign-off reports called for: the area reductions for the cell limit (branch
 names for the RTL check (``a9a6702``). It ran from a clean worktree, with
 synthesis and placement at ``a9a6702`` and the tree and global routing at
 ``93e7498``, whose changes touch no stage before the tree. Detailed routing
-was started at the end of the session and is not part of this record.
+followed at ``93e7498`` and is not part of this record.
 
 Changes since r09
 -----------------
