@@ -54,9 +54,51 @@ proc mde_two_groups {loads origin} {
   return [list $near $far]
 }
 
+# Earliest arrival (ps) at the register and SRAM clock pins at or below a clock load
+proc mde_earliest_below {iterm depth} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || ([$master isSequential] && ![string match ICG* $name])} {
+    return [mde_arrival "[$inst getName]/[[$iterm getMTerm] getName]"]
+  }
+  set output [$inst findITerm [expr {[string match ICG* $name] ? "GCLK" : "Y"}]]
+  if {$depth > 30 || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    return ""
+  }
+  set earliest ""
+  foreach load [[$output getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    set arrival [mde_earliest_below $load [expr {$depth + 1}]]
+    if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} {
+      set earliest $arrival
+    }
+  }
+  return $earliest
+}
+
+# Median core_clk sink arrival (ps)
+proc mde_median_sink {} {
+  set arrivals {}
+  dict for {name pins} [mde_core_sinks] {
+    foreach pair $pins {
+      set arrival [get_property [lindex $pair 1] arrival_max_rise]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
 # Split every clock net whose slowest load lags its driver by more than the limit (ps, slow corner)
+# On core_clk a split only serves late sinks. In r11 it moved a load of u_ctrl's gated clock whose registers were
+# already early, and they became the earliest core_clk sinks, so a far group below the median stays where it is.
+# The ring clock has no skew target, and its splits are for clock slew.
 proc mde_split_clock_nets {limit prefix} {
   set block [ord::get_db_block]
+  set median [mde_median_sink]
   set plan {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -89,6 +131,20 @@ proc mde_split_clock_nets {limit prefix} {
     lassign $entry inst loads worst
     lassign [mde_two_groups $loads [$inst getLocation]] near far
     if {![llength $near] || ![llength $far]} continue
+    if {[mde_leaf_port [[$inst findITerm A] getNet]] eq "core_clk"} {
+      set earliest ""
+      foreach iterm $far {
+        set arrival [mde_earliest_below $iterm 0]
+        if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} {
+          set earliest $arrival
+        }
+      }
+      if {$earliest eq "" || $earliest < $median} {
+        puts [format "Clock split: %s lagged %.1f ps, left alone since its far sinks start at %s ps, before the median %.1f ps" \
+          [$inst getName] $worst $earliest $median]
+        continue
+      }
+    }
     set copy [odb::dbInst_create $block [$inst getMaster] "${prefix}_$count"]
     set copy_net [odb::dbNet_create $block "${prefix}_net_$count"]
     $copy_net setSigType CLOCK

@@ -1,6 +1,7 @@
 # After global routing
 
 # Split the clock nets whose far loads lag on global-route parasitics
+source $::env(MDE_ROOT)/flow/cts_balance.tcl
 source $::env(MDE_ROOT)/flow/clock_split.tcl
 global_route -start_incremental
 mde_split_clock_nets $::env(MDE_CLOCK_SPLIT_LAG) clock_split
