@@ -86,7 +86,11 @@ Figures
 On global-route parasitics the earliest core_clk sinks are fifteen
 registers of ``u_ctrl``'s intra positions at 413 ps, and the latest are
 ``u_cost`` and ``u_recon`` registers at 506 to 512 ps, so the spread is
-still about 98 ps against the 80 ps limit. The global router's estimate ran
+still about 98 ps against the 80 ps limit. The early registers hang below
+``clock_split_1``, the copy that the split gave ``u_ctrl``'s gated clock,
+whose registers were early already. A core_clk split now goes ahead only
+where the sinks below the far group arrive after the median (``50f834d``);
+on r09's global route it still splits the same six nets. The global router's estimate ran
 40 to 50 ps later than the routed extraction in r09, so the routed figure
 will decide.
 
