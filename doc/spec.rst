@@ -777,7 +777,10 @@ lacks less than 15 ps. A clock gate never gets one, because its own
 registers are the late ones. After global routing, a clock net whose
 slowest load lags its driver by more than 30 ps at the slow corner is split:
 its loads are grouped by place, and the far group gets a copy of the driver
-at its centre, fed from the driver's input. The skew over registers and
+at its centre, fed from the driver's input. On ``core_clk`` this is done only
+where the sinks below the far group arrive after the median sink. The routed
+ECO repeats the split on extracted parasitics and balances the sinks that
+arrive more than 70 ps before the latest one. The skew over registers and
 macros must stay within 80 ps. Clock wires are estimated on M5.
 LVT is the first flavour (registers and clock buffers), and SLVT is used only
 where timing repair needs it, at most 35% of the cells.
