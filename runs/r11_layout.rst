@@ -94,6 +94,25 @@ on r09's global route it still splits the same six nets. The global router's est
 40 to 50 ps later than the routed extraction in r09, so the routed figure
 will decide.
 
+The worst setup path after global routing starts at a lane's step
+register and spends a third of its 962 ps in the buffer chain that
+distributes it, before the adder of ``e1_sum23``:
+
+.. code-block:: text
+
+   82  76.8  46.6  39.6  550.3 v g_lane[3].u_lane/load_slew3209/Y (BUFx24_ASAP7_75t_L)
+   89  84.7  48.8 106.7  657.0 v g_lane[3].u_lane/load_slew3206/Y (BUFx24_ASAP7_75t_SL)
+   30  27.8  35.2 110.5  767.5 v g_lane[3].u_lane/load_slew3202/Y (BUFx16f_ASAP7_75t_SL)
+   ...
+   -83.7   slack (VIOLATED)
+
+``active[4]`` drives its loads through five buffers in a row, with 106 and
+110 ps stages where a BUFx24 drives 89 loads over long wires. Of the 375
+failing endpoints, 89 are in ``u_recon``, 111 in the lanes, 67 in ``u_in``
+and 52 in ``u_refbuf``; the setup TNS is -8.1 ns. The routed ECO repaired
+the same kind of miss on r09 on estimates (r10), and a copy of the step
+register for each group of loads is the RTL remedy if it does not.
+
 Hold repair after the tree stalled for its second half. After about 6,000
 iterations it had placed 5,852 buffers and brought the hold TNS within the
 margin to -271 ps. It then added about 6,700 more while that TNS only went
