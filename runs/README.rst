@@ -136,6 +136,6 @@ Area is standard-cell area after synthesis.
      - n/a
      - -33.1
      - 0
-     - not yet
+     - 45,826 after the first pass
      - 26,800
      - ``r11_layout.rst``

@@ -119,6 +119,20 @@ margin to -271 ps. It then added about 6,700 more while that TNS only went
 to -209 ps, and it ended with 12,610 buffers and the warning RSZ-0064. Most
 of the second half's buffers are area spent on a few picoseconds.
 
+Detailed routing
+----------------
+
+The router started at ``93e7498`` on 10 threads, bounded to ten passes. Its
+first pass left fewer violations than r09's, in about the same time:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 45826.
+   [INFO DRT-0267] cpu time = 11:30:23, elapsed time = 01:17:39, memory = 45306.62 (MB), peak = 47614.98 (MB)
+
+r09's first pass ended at 48,182 violations after 72 minutes. The later
+passes were still running when this record was written.
+
 Open
 ----
 
