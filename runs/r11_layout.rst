@@ -130,8 +130,9 @@ first pass left fewer violations than r09's, in about the same time:
    [INFO DRT-0199]   Number of violations = 45826.
    [INFO DRT-0267] cpu time = 11:30:23, elapsed time = 01:17:39, memory = 45306.62 (MB), peak = 47614.98 (MB)
 
-r09's first pass ended at 48,182 violations after 72 minutes. The later
-passes were still running when this record was written.
+r09's first pass ended at 48,182 violations after 72 minutes. The second
+pass took r11 to 5,223 (5,781 in r09). The later passes were still running
+when this record was written.
 
 Open
 ----
