@@ -131,8 +131,9 @@ first pass left fewer violations than r09's, in about the same time:
    [INFO DRT-0267] cpu time = 11:30:23, elapsed time = 01:17:39, memory = 45306.62 (MB), peak = 47614.98 (MB)
 
 r09's first pass ended at 48,182 violations after 72 minutes. The second
-pass took r11 to 5,223 (5,781 in r09). The later passes were still running
-when this record was written.
+pass took r11 to 5,223 (5,781 in r09) in 94 minutes, and the third to 3,410
+(3,824 in r09) in 55. The later passes were still running when this record
+was written.
 
 Open
 ----
