@@ -3,9 +3,12 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/mde/base
-FLOW_THREADS := 8
-# The detailed router's memory grows with its threads: 47.7 GB on 12 threads in run r08, on a 48 GB machine.
-ROUTE_THREADS := 10
+# The stages run one at a time on a 15-core machine, and three cores are left to the function checks beside them.
+FLOW_THREADS := 12
+# The detailed router's memory hardly followed its threads on glibc's allocator: 47.7 GB on 12 threads in run r08 and
+# 47.8 GB on 10 in run r12, on a 48 GB machine, of which 19.2 GB were free chunks. It used 9 of its 10 threads' worth
+# of CPU in every pass of r12, so its time is set by its work, and it runs on 14 threads.
+ROUTE_THREADS := 14
 # The router runs on jemalloc. With glibc's allocator, 19.2 GB of its 49.5 GB heap were free chunks at the end of
 # r12's first pass, and the machine was swapping; malloc_trim gave 17 GB of them back at once. jemalloc returns freed
 # pages to the system by itself.
