@@ -60,8 +60,12 @@ half of the 3% limit, so that the chip's grid can take the rest.
 Hand-off views
 --------------
 
-The Makefile will build the GDS, LEF, Liberty for the slow and fast corners,
-the netlist, SPEF and SDC from the routed database. None of them exists yet,
-because the layout has been taken through placement only. Write each
-Liberty view in a session with one corner loaded, so that the fast view
-keeps the fast clock-to-output times.
+``make views`` builds the GDS, LEF, Liberty for the slow and fast corners,
+the netlist, SPEF and SDC from the final database of the routed ECO. No
+final database has yet been written from a clean checkout, so no view set
+has been handed off. Each Liberty view is written in a session with one
+corner loaded, so that the fast view keeps the fast clock-to-output times.
+The views are timed with the final constraints less their
+``set_driving_cell`` lines: the timing model would otherwise count the
+clock port's BUFx4 into every clock-to-output arc and make hold at the top
+look easier than the block is. The top gives the ports its own drivers.

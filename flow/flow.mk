@@ -102,15 +102,23 @@ floorplan-check-bad:
 
 # Hand-off views
 # Each Liberty view is written in a session with one corner loaded, so that the fast view keeps the fast clock-to-output times.
+# The views are written in a variant of their own, from the final database and parasitics and the final constraints
+# without their driving cells: write_timing_model adds a port's driving cell to every arc from it, so the clock port's
+# BUFx4 would make each clock-to-output longer and each hold check at the top easier than the block is.
 VIEWS := build/views
+VIEWS_RESULTS := $(FLOW_WORK)/results/asap7/mde/views
 
 views: $(ECO_RESULTS)/6_final.odb
-	mkdir -p $(VIEWS)
-	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=slow
-	cp $(ECO_RESULTS)/mde_top_slow.lib $(VIEWS)/mde_top_slow.lib
-	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=fast
-	cp $(ECO_RESULTS)/mde_top_fast.lib $(VIEWS)/mde_top_fast.lib
-	cp $(ECO_RESULTS)/mde_top.lef $(VIEWS)/mde_top.lef
+	rm -rf $(VIEWS_RESULTS)
+	mkdir -p $(VIEWS) $(VIEWS_RESULTS)
+	ln -s $(abspath $(ECO_RESULTS))/6_final.odb $(VIEWS_RESULTS)/6_final.odb
+	ln -s $(abspath $(ECO_RESULTS))/6_final.spef $(VIEWS_RESULTS)/6_final.spef
+	grep -v '^set_driving_cell ' $(ECO_RESULTS)/6_final.sdc > $(VIEWS_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=views do-generate_abstract CORNERS=slow
+	cp $(VIEWS_RESULTS)/mde_top_slow.lib $(VIEWS)/mde_top_slow.lib
+	$(ORFS) FLOW_VARIANT=views do-generate_abstract CORNERS=fast
+	cp $(VIEWS_RESULTS)/mde_top_fast.lib $(VIEWS)/mde_top_fast.lib
+	cp $(VIEWS_RESULTS)/mde_top.lef $(VIEWS)/mde_top.lef
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/mde_top.gds
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/mde_top.v
 	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/mde_top.spef
