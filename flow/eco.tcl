@@ -219,8 +219,14 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt > 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_output -> pin_name]} {
     error "ECO routing stopped: $message"
   }
+  # The router prints the cell's name as the database holds it, brackets escaped (u_ctrl/lane_jobs_n\[1\]$_DFF_P_ in
+  # run r13, where the unescaped name found nothing); the unescaped name is tried after it.
   set slash [string last / $pin_name]
-  set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
   if {$inst eq "NULL"} {
     error "ECO routing stopped on $pin_name, whose cell is not in the design: $message"
   }
