@@ -178,15 +178,48 @@ foreach inst $unchanged {
 }
 puts "ECO cells moved by legalization: $moved"
 
+# The net on a pin that the router names, such as u_ctrl/lane_jobs_n\[1\]$_DFF_P_/SE
+# The database holds the cell's name with its brackets escaped, as the router prints it; in run r13 the name without
+# the backslashes found nothing. A name given without them (a Tcl list drops them) is tried with them too.
+proc mde_pin_net {block pin_name} {
+  set slash [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set plain [string map {\\ {}} $inst_name]
+  set inst "NULL"
+  foreach candidate [list $inst_name [string map {[ \\[ ] \\]} $plain] $plain] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} break
+  }
+  if {$inst eq "NULL"} {
+    error "ECO pin $pin_name: its cell is not in the design"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "ECO pin $pin_name has no net in the design"
+  }
+  return [$iterm getNet]
+}
+
 # Destroy the wires of nets whose pins changed or moved
 # MDE_ECO_REROUTE_ALL=1 destroys every signal wire and keeps the guides. Use it when the router stops with DRT-1231
 # (a pin without access point) on a net that the ECO did not touch.
+# MDE_ECO_REROUTE_PINS names pins whose nets are routed again as well: pins on which an earlier try of the same ECO
+# stopped with DRT-1231, so that the router does not spend a whole try to meet them again.
 set reroute_all [env_var_equals MDE_ECO_REROUTE_ALL 1]
+set forced_nets [dict create]
+if {[env_var_exists_and_non_empty MDE_ECO_REROUTE_PINS]} {
+  foreach pin_name $::env(MDE_ECO_REROUTE_PINS) {
+    set net [mde_pin_net $block $pin_name]
+    dict set forced_nets [$net getName] 1
+    puts "ECO pin $pin_name: its net [$net getName] is routed again"
+  }
+}
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {!$reroute_all && [dict exists $pins_before $name] && [dict get $pins_before $name] eq [mde_net_pins $net]} continue
+  if {!$reroute_all && ![dict exists $forced_nets $name] && [dict exists $pins_before $name] &&
+      [dict get $pins_before $name] eq [mde_net_pins $net]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -219,22 +252,9 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt > 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_output -> pin_name]} {
     error "ECO routing stopped: $message"
   }
-  # The router prints the cell's name as the database holds it, brackets escaped (u_ctrl/lane_jobs_n\[1\]$_DFF_P_ in
-  # run r13, where the unescaped name found nothing); the unescaped name is tried after it.
-  set slash [string last / $pin_name]
-  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  if {[catch {mde_pin_net $block $pin_name} net]} {
+    error "ECO routing stopped on $pin_name ($net): $message"
   }
-  if {$inst eq "NULL"} {
-    error "ECO routing stopped on $pin_name, whose cell is not in the design: $message"
-  }
-  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "ECO routing stopped on $pin_name, which has no net in the design: $message"
-  }
-  set net [$iterm getNet]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
