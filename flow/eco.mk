@@ -6,10 +6,11 @@ ECO_WORK ?= $(FLOW_WORK)
 ECO_INPUT ?= $(FLOW_RESULTS)
 ECO_RESULTS ?= $(ECO_WORK)/results/asap7/mde/eco
 
-# Pins whose nets the routed ECO routes again although its edits leave them alone (MDE_ECO_REROUTE_PINS in
-# flow/eco.tcl): r13's first ECO router stopped 40 minutes in with DRT-1231 on this scan enable pin of a flop that the
-# ECO had not touched. The list is kept here, not in flow/config.mk, whose every change synthesizes the design again.
-ECO_REROUTE_PINS ?= u_ctrl/lane_jobs_n[1]$$_DFF_P_/SE
+# Nets that the routed ECO routes again although its edits leave them alone (MDE_ECO_REROUTE_NETS in flow/eco.tcl):
+# r13's first ECO router stopped 40 minutes in with DRT-1231 on u_ctrl/lane_jobs_n[1]'s scan enable pin, on this net,
+# which the ECO had not touched. The list is kept here, not in flow/config.mk, whose every change synthesizes the
+# design again.
+ECO_REROUTE_NETS ?= scan_enable_4_85
 
 ORFS_ECO = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ECO_CONFIG) \
@@ -37,7 +38,7 @@ do-eco:
 	$(ORFS_ECO)$(FLOW_THREADS) MDE_ECO_INPUT=$(abspath $(ECO_INPUT)) \
 		RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract run
 	$(ROUTE_ENV) $(ORFS_ECO)$(ROUTE_THREADS) MDE_ECO_INPUT=$(abspath $(ECO_INPUT)) \
-		MDE_ECO_REROUTE_PINS='$(ECO_REROUTE_PINS)' RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco run
+		MDE_ECO_REROUTE_NETS='$(ECO_REROUTE_NETS)' RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco run
 
 do-eco-finish:
 	$(ORFS_ECO)$(FLOW_THREADS) do-finish do-gds

@@ -180,7 +180,7 @@ puts "ECO cells moved by legalization: $moved"
 
 # The net on a pin that the router names, such as u_ctrl/lane_jobs_n\[1\]$_DFF_P_/SE
 # The database holds the cell's name with its brackets escaped, as the router prints it; in run r13 the name without
-# the backslashes found nothing. A name given without them (a Tcl list drops them) is tried with them too.
+# the backslashes found nothing. A name given without them is tried with them too.
 proc mde_pin_net {block pin_name} {
   set slash [string last / $pin_name]
   set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
@@ -203,15 +203,18 @@ proc mde_pin_net {block pin_name} {
 # Destroy the wires of nets whose pins changed or moved
 # MDE_ECO_REROUTE_ALL=1 destroys every signal wire and keeps the guides. Use it when the router stops with DRT-1231
 # (a pin without access point) on a net that the ECO did not touch.
-# MDE_ECO_REROUTE_PINS names pins whose nets are routed again as well: pins on which an earlier try of the same ECO
-# stopped with DRT-1231, so that the router does not spend a whole try to meet them again.
+# MDE_ECO_REROUTE_NETS names nets that are routed again as well: nets on whose pins an earlier try of the same ECO
+# stopped with DRT-1231, so that the router does not spend a whole try to meet them again. Nets are named rather than
+# pins, since the pins' cell names hold '$', which the flow's shells would expand.
 set reroute_all [env_var_equals MDE_ECO_REROUTE_ALL 1]
 set forced_nets [dict create]
-if {[env_var_exists_and_non_empty MDE_ECO_REROUTE_PINS]} {
-  foreach pin_name $::env(MDE_ECO_REROUTE_PINS) {
-    set net [mde_pin_net $block $pin_name]
-    dict set forced_nets [$net getName] 1
-    puts "ECO pin $pin_name: its net [$net getName] is routed again"
+if {[env_var_exists_and_non_empty MDE_ECO_REROUTE_NETS]} {
+  foreach net_name $::env(MDE_ECO_REROUTE_NETS) {
+    if {[$block findNet $net_name] eq "NULL"} {
+      error "ECO net $net_name is not in the design"
+    }
+    dict set forced_nets $net_name 1
+    puts "ECO net $net_name is routed again"
   }
 }
 set rerouted 0

@@ -9,7 +9,7 @@ work=${ECO_TEST_WORK:-$root/build/eco_gcd}
 threads=${ECO_TEST_THREADS:-4}
 base=$work/results/asap7/gcd/base
 eco=$work/results/asap7/gcd/eco
-eco_args=(ECO_CONFIG=$case_dir/gcd.mk ECO_REROUTE_PINS= ECO_WORK=$work ECO_RESULTS=$eco FLOW_THREADS=$threads ROUTE_THREADS=$threads)
+eco_args=(ECO_CONFIG=$case_dir/gcd.mk ECO_REROUTE_NETS= ECO_WORK=$work ECO_RESULTS=$eco FLOW_THREADS=$threads ROUTE_THREADS=$threads)
 mkdir -p "$work"
 
 # Route gcd without timing repair
@@ -42,21 +42,30 @@ grep -E '^Clock split: [1-9][0-9]* of the clock nets split' "$work/logs/asap7/gc
   echo "FAIL: the forced clock split split no net"; exit 1; }
 test -s "$eco/5_route.odb" || { echo "FAIL: $eco/5_route.odb is missing after the forced split"; exit 1; }
 
+echo "Running the ECO with the clock net named for routing again (log eco_nets.log)"
+make -C "$root" --no-print-directory do-eco "${eco_args[@]}" ECO_INPUT="$base" ECO_REROUTE_NETS=clk \
+  > "$work/eco_nets.log" 2>&1 || { echo "FAIL: the ECO stopped with a net named for routing again"; exit 1; }
+grep -E '^ECO net clk is routed again' "$work/logs/asap7/gcd/eco/5_eco.log" || {
+  echo "FAIL: the named net was not routed again"; exit 1; }
+
 # Check that the ECO fails loudly on bad inputs
 expect_failure() {
   local name=$1
-  shift
+  local message=$2
+  shift 2
   echo "Running the ECO with $name"
   if make -C "$root" --no-print-directory do-eco "${eco_args[@]}" "$@" > "$work/bad.log" 2>&1; then
     echo "FAIL: the ECO passed with $name"
     exit 1
   fi
-  grep -m1 'ECO input' "$work/bad.log" || { echo "FAIL: no input error in bad.log"; exit 1; }
+  grep -m1 "$message" "$work/bad.log" || { echo "FAIL: no '$message' error in bad.log"; exit 1; }
   if [ -e "$eco/5_route.odb" ]; then
     echo "FAIL: $eco/5_route.odb was left behind"
     exit 1
   fi
 }
-expect_failure "a missing database" ECO_INPUT="$work/missing"
-expect_failure "a missing constraint file" ECO_INPUT="$base" MDE_SDC="$case_dir/missing.sdc"
+expect_failure "a missing database" 'ECO input' ECO_INPUT="$work/missing"
+expect_failure "a missing constraint file" 'ECO input' ECO_INPUT="$base" MDE_SDC="$case_dir/missing.sdc"
+expect_failure "a missing net named for routing again" 'ECO net no_such_net is not in the design' \
+  ECO_INPUT="$base" ECO_REROUTE_NETS=no_such_net
 echo "ECO test passed"
