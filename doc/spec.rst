@@ -774,16 +774,17 @@ the clock gates up to 200 ps after the ungated ones (run r08), so every
 register or SRAM clock pin that arrives more than 40 ps before the latest
 sink then gets BUFx4 clock buffers in front of it, one a round, until it
 lacks less than 15 ps. A clock gate never gets one, because its own
-registers are the late ones. After global routing, timing is repaired on
-global-route parasitics (electrical rules, setup, then hold with its 10 ps
-margin), so that the detailed router starts with timing nearly met; the nets
-that the repair changes are routed again incrementally. Then a clock net whose
+registers are the late ones. After global routing, a clock net whose
 slowest load lags its driver by more than 30 ps at the slow corner is split:
 its loads are grouped by place, and the far group gets a copy of the driver
 at its centre, fed from the driver's input. On ``core_clk`` this is done only
-where the sinks below the far group arrive after the median sink. The split
-edits the database directly, after which the resizer refuses to start, so
-it always follows the repair. The routed ECO repairs on extracted
+where the sinks below the far group arrive after the median sink. Timing is
+then repaired on global-route parasitics with the split clock (electrical
+rules, setup, then hold with its 10 ps margin), so that the detailed router
+starts with timing nearly met; the nets that the repair changes are routed
+again incrementally. The split edits the database directly, so the
+parasitics are estimated anew, on placement and then on the global routes,
+before the resizer starts. The routed ECO repairs on extracted
 parasitics, then repeats the split and balances the sinks that arrive more
 than 70 ps before the latest one. The skew over registers and
 macros must stay within 80 ps. Clock wires are estimated on M5.
