@@ -53,9 +53,10 @@ The split acted on the same net as in r13:
      - -9.4 and -27.2 ps
      - -19.2 and -27.2 ps
    * - Repair
-     - 263 buffers for slew, 392 resized for setup, 4 hold buffers
-     - 263 buffers for slew, 392 resized and 49 buffers for setup, 4 hold
-       buffers
+     - 263 buffers for slew (145 nets); for setup 441 resized, 54 buffers,
+       11 clones; 4 hold buffers (1,115 endpoints inside the margin)
+     - 263 buffers for slew (145 nets); for setup 392 resized, 49 buffers,
+       13 clones; 4 hold buffers (1,151 endpoints inside the margin)
    * - Setup WNS at SS at the end of the stage
      - -31.2 ps
      - -3.2 ps
