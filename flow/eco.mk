@@ -6,11 +6,12 @@ ECO_WORK ?= $(FLOW_WORK)
 ECO_INPUT ?= $(FLOW_RESULTS)
 ECO_RESULTS ?= $(ECO_WORK)/results/asap7/mde/eco
 
-# Nets that the routed ECO routes again although its edits leave them alone (MDE_ECO_REROUTE_NETS in flow/eco.tcl):
-# r13's first ECO router stopped 40 minutes in with DRT-1231 on u_ctrl/lane_jobs_n[1]'s scan enable pin, on this net,
-# which the ECO had not touched. The list is kept here, not in flow/config.mk, whose every change synthesizes the
-# design again.
-ECO_REROUTE_NETS ?= scan_enable_4_85
+# Nets that the routed ECO routes again although its edits leave them alone (MDE_ECO_REROUTE_NETS in flow/eco.tcl).
+# r13's ECO router stopped with DRT-1231 (a pin without access point) on pins of these nets, 40 minutes into a try
+# each time: u_ctrl/lane_jobs_n[1]'s scan enable (scan_enable_4_85), then u_cost/round_now[26]'s data input and
+# g_lane[2].u_lane/cache_q[74]'s scan input. The list is kept here, not in flow/config.mk, whose every change
+# synthesizes the design again. Names go without '$', which the flow's shells expand.
+ECO_REROUTE_NETS ?= scan_enable_4_85 u_cost/_02513_ g_lane[2].u_lane/_02341_
 
 ORFS_ECO = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ECO_CONFIG) \

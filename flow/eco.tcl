@@ -209,12 +209,18 @@ proc mde_pin_net {block pin_name} {
 set reroute_all [env_var_equals MDE_ECO_REROUTE_ALL 1]
 set forced_nets [dict create]
 if {[env_var_exists_and_non_empty MDE_ECO_REROUTE_NETS]} {
-  foreach net_name $::env(MDE_ECO_REROUTE_NETS) {
-    if {[$block findNet $net_name] eq "NULL"} {
-      error "ECO net $net_name is not in the design"
+  # The database holds bracketed names escaped (g_lane\[2\].u_lane/_02341_), and a Tcl list drops the backslashes,
+  # so a name is tried as given and with its brackets escaped.
+  foreach given $::env(MDE_ECO_REROUTE_NETS) {
+    set net [$block findNet $given]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {[ \\[ ] \\]} [string map {\\ {}} $given]]]
     }
-    dict set forced_nets $net_name 1
-    puts "ECO net $net_name is routed again"
+    if {$net eq "NULL"} {
+      error "ECO net $given is not in the design"
+    }
+    dict set forced_nets [$net getName] 1
+    puts "ECO net [$net getName] is routed again"
   }
 }
 set rerouted 0
@@ -252,17 +258,23 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     break
   }
-  if {$attempt > 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_output -> pin_name]} {
+  # Every pin that the router names is taken, since one pass can name several: r13's second try named two, and a
+  # try that took only the first would meet the second again one whole try later.
+  set pin_names [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $route_output]
+  if {$attempt > 5 || $pin_names eq {}} {
     error "ECO routing stopped: $message"
   }
-  if {[catch {mde_pin_net $block $pin_name} net]} {
-    error "ECO routing stopped on $pin_name ($net): $message"
+  foreach line $pin_names {
+    set pin_name [lindex [regexp -inline {Pin (\S+) does} $line] 1]
+    if {[catch {mde_pin_net $block $pin_name} net]} {
+      error "ECO routing stopped on $pin_name ($net): $message"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "ECO routing stopped on $pin_name without access point; routing [$net getName] again (attempt $attempt)"
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  puts "ECO routing stopped on $pin_name without access point; routing [$net getName] again (attempt $attempt)"
 }
 if {![design_is_routed]} {
   error "ECO left unrouted nets"
