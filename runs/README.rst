@@ -150,3 +150,24 @@ Area is standard-cell area after synthesis.
      - 0 after the seventh pass (router)
      - 26,800
      - ``r12_layout.rst``
+   * - r13
+     - ``f1f28a6``
+     - r12 again from a clean checkout on a faster machine; detailed routing
+       clean, routed ECO stopped by DRT-1231 (see record)
+     - -14.6 (routed, flow's extraction, before the ECO)
+     - -266.7
+     - -10.2 (fast, routed, before the ECO)
+     - 0
+     - 0 after the seventh pass (router)
+     - 26,800
+     - ``r13_layout.rst``
+   * - r14
+     - ``f1f28a6``
+     - global routing only, the clock split ahead of the repair
+     - -3.2 (global route)
+     - n/a
+     - +8.5 (fast), +9.9 (slow)
+     - 0
+     - not routed
+     - 26,800
+     - ``r14_grt_trial.rst``

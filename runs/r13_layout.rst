@@ -101,3 +101,70 @@ in swap, so the 48 GB machine held 14 threads. The first pass's CPU time fell
 from 11 h 25 min to 4 h 26 min for the same work, so the new machine and
 the allocator account for most of the gain, and the threads for the rest;
 the two were not measured apart.
+
+Routed ECO
+----------
+
+The ECO read the flow's extraction of the routed block. Before it, timing
+on the routed and extracted wires was already better than on the global
+routes:
+
+.. code-block:: text
+
+   ECO before, slow corner: setup WNS -14.6 ps TNS -266.7 ps, hold WNS 6.1 ps TNS 0.0 ps
+   ECO before, fast corner: setup WNS 120.0 ps TNS 0.0 ps, hold WNS -10.2 ps TNS -66.0 ps
+   ECO before: 35 setup and 16 hold endpoints failing, 192 slew, 3 capacitance and 0 fanout violations
+
+It repaired 26 slew and 3 capacitance misses (27 buffers), setup (19 cells
+resized, one cloned) and hold (107 buffers for 622 endpoints inside the
+10 ps margin), split two clock nets and balanced seven early sinks. The
+``core_clk`` sinks spread from 339.7 to 468.7 ps on the extracted wires
+before the balancing, and from 385.9 to 468.7 ps after it; the balancing
+only acts on sinks more than 70 ps before the latest one.
+
+.. code-block:: text
+
+   ECO cells: 623 added, 17 resized, 2 removed
+   ECO cells moved by legalization: 0
+   ECO nets to route again: 1277
+
+Its router then stopped three times:
+
+1. At ``9fe4f67``, 40 minutes in, after two
+   passes (3,621 and 1,156 violations):
+
+   .. code-block:: text
+
+      [ERROR DRT-1231] Pin u_ctrl/lane_jobs_n\[1\]$_DFF_P_/SE does not have access point
+      Error: eco.tcl, 237 ECO routing stopped on u_ctrl/lane_jobs_n\[1\]$_DFF_P_/SE, whose cell is not in the design: DRT-1231
+
+   The retry had taken the backslashes out of the cell's name, but the
+   database holds the name with them (a lookup on the routed database found
+   the escaped name and not the plain one). Fixed in ``c300905``.
+2. At ``cf0a494``, which named the pin for routing again from the start,
+   the ECO stopped at once: the pin's cell name holds ``$``, which a shell
+   on the way expanded (``u_ctrl/lane_jobs_n[1]/usr/bin/setsidDFF_P_/SE``).
+   ``0052640`` names the pin's net, ``scan_enable_4_85``, instead.
+3. At ``0052640`` the ECO routed that net again from the start, and its
+   router met no trouble there, but stopped on two other pins after two
+   passes (3,647 and 1,161 violations, 20 minutes each):
+
+   .. code-block:: text
+
+      [ERROR DRT-1231] Pin u_cost/round_now\[26\]$_DFFE_PP_/D does not have access point
+      [ERROR DRT-1231] Pin g_lane\[2\].u_lane/cache_q\[74\]$_DFF_P_/SI does not have access point
+      ECO routing stopped on u_cost/round_now\[26\]$_DFFE_PP_/D without access point; routing u_cost/_02513_ again (attempt 1)
+
+   The retry took only the first pin, so a second try started with only
+   ``u_cost/_02513_`` routed again. A later commit takes every pin that a
+   stop names and lists all three nets for routing again from the start.
+
+Each try routes the whole block again (about 45 minutes here), since the
+router's first passes cover every tile whatever the size of the change.
+
+State at the time of this record
+--------------------------------
+
+The ECO's second try at ``0052640`` was routing. No final database, GDS,
+hand-off view or sign-off run of r13 exists yet, and ``runs/signoff.csv`` is
+not written.

@@ -1,5 +1,5 @@
 Run r14: the clock split ahead of the global-route repair (trial to global routing)
-==================================================================================
+===================================================================================
 
 Run r14 asks whether the global-route repair should come after the clock
 split. It ran the global-routing stage of ``19e0fb4`` on the tree database
