@@ -162,9 +162,68 @@ Its router then stopped three times:
 Each try routes the whole block again (about 45 minutes here), since the
 router's first passes cover every tile whatever the size of the change.
 
+How the ECO ended
+-----------------
+
+The second try (``u_cost/_02513_`` routed again) stopped the same way on the
+other pin, and the third (``g_lane\[2\].u_lane/_02341_`` too) ran through,
+44 minutes, but its router left 2,212 violations. Each try began with more
+violations than the one before, and the last stalled from its fifth pass on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Pass 0
+     - Pass 1
+     - End
+   * - 1 (at ``0052640``, ``scan_enable_4_85`` listed)
+     - 3,647
+     - 1,161
+     - DRT-1231 on two pins
+   * - 2 (``u_cost/_02513_`` too)
+     - 4,753
+     - 2,267
+     - DRT-1231 on ``g_lane[2]``'s pin
+   * - 3 (``g_lane\[2\].u_lane/_02341_`` too)
+     - 5,870
+     - 3,373
+     - 3,300, 2,228, then 2,212 in each of passes 4 to 9
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     M3     V3     M4     M5     V5     M6
+   CutSpcTbl            0      0      0      4      0      0     12      0
+   EOL                  0      2      4      0      0      0      0      0
+   Metal Spacing      646   1426     20      0     20      2      0      4
+   Recheck              0      8      4      0      0      0      0      0
+   Short                0     10      4      0      8      0      0      2
+   eolKeepOut           0     12     10      0      8      0      0      6
+   ECO routing violations: 2212
+   ECO after, slow corner: setup WNS -68.1 ps TNS -95.0 ps, hold WNS 5.7 ps TNS 0.0 ps
+   ECO after, fast corner: setup WNS 169.7 ps TNS 0.0 ps, hold WNS 3.1 ps TNS 0.0 ps
+   ECO after: 10 setup and 0 hold endpoints failing, 8 slew, 0 capacitance and 0 fanout violations
+
+Hold is met at both corners with the ECO's 107 buffers, and slew and
+capacitance nearly so, but setup fell from -14.6 to -68.1 ps (10 endpoints)
+and the block is no longer clean. M1 is not a routing layer here, so its 646
+spacing faults lie between pins and wires at cells; the router spent passes 5
+to 9 without touching them. Not yet diagnosed: the growth from try to try
+suggests that a stopped router leaves something in the database that the
+next try inherits, and the setup loss may come from the ECO's clock split
+and balancing, which follow its repair, or from detours around the faults.
+The worst paths after the ECO were not read in this session.
+
 State at the time of this record
 --------------------------------
 
-The ECO's second try at ``0052640`` was routing. No final database, GDS,
-hand-off view or sign-off run of r13 exists yet, and ``runs/signoff.csv`` is
-not written.
+The flow went on from the ECO's database to the final stage, which wrote
+``6_final.odb``, its SPEF and its GDS by 21:45; ``make ir-sources`` found the
+committed feed points equal to those of the final grid (129 on VDD, 86 on
+VSS), and the hand-off views were being written. The sign-off run that
+``make signoff`` starts next would not end inside this working session, so
+r13 has no sign-off verdict, and ``runs/signoff.csv`` is not written. With 2,212 routing faults the final database is not a candidate
+for sign-off. The next run should not retry the ECO's router on a stop: it
+should route every net again from its guides (``MDE_ECO_REROUTE_ALL=1``)
+or find what leaves pins without access, and it starts from the split-first
+global route of r14, which leaves the ECO less to do.
