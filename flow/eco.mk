@@ -34,12 +34,24 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
 
 # Extraction takes a session of its own, because it rewrites the wires and the router then finds broken nets (DRT-0206).
 # The ECO session runs on the router's threads and allocator, since detailed routing sets its memory.
+# A try whose router stops with DRT-1231 writes the pins' nets to 5_eco_retry_nets.txt and fails; the ECO then starts
+# again in a new session, at most three tries in all, and each try routes the nets of the file again from the start.
+ECO_TRIES ?= 3
+ECO_RETRY_NETS = $(abspath $(ECO_RESULTS))/5_eco_retry_nets.txt
+
 do-eco:
-	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_eco_input.spef
+	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_eco_input.spef $(ECO_RETRY_NETS)
 	$(ORFS_ECO)$(FLOW_THREADS) MDE_ECO_INPUT=$(abspath $(ECO_INPUT)) \
 		RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract run
-	$(ROUTE_ENV) $(ORFS_ECO)$(ROUTE_THREADS) MDE_ECO_INPUT=$(abspath $(ECO_INPUT)) \
-		MDE_ECO_REROUTE_NETS='$(ECO_REROUTE_NETS)' RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco run
+	@for try in $$(seq $(ECO_TRIES)); do \
+	  lines=$$(cat $(ECO_RETRY_NETS) 2>/dev/null | wc -l); \
+	  echo "ECO try $$try of $(ECO_TRIES)"; \
+	  if $(ROUTE_ENV) $(ORFS_ECO)$(ROUTE_THREADS) MDE_ECO_INPUT=$(abspath $(ECO_INPUT)) \
+	    MDE_ECO_REROUTE_NETS='$(ECO_REROUTE_NETS)' MDE_ECO_RETRY_NETS=$(ECO_RETRY_NETS) \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco run; then exit 0; fi; \
+	  if [ $$(cat $(ECO_RETRY_NETS) 2>/dev/null | wc -l) -le $$lines ]; then echo "ECO stopped"; exit 1; fi; \
+	  echo "ECO try $$try stopped with DRT-1231; nets to route again:"; cat $(ECO_RETRY_NETS); \
+	done; echo "ECO stopped after $(ECO_TRIES) tries"; exit 1
 
 do-eco-finish:
 	$(ORFS_ECO)$(FLOW_THREADS) do-finish do-gds

@@ -208,10 +208,24 @@ proc mde_pin_net {block pin_name} {
 # pins, since the pins' cell names hold '$', which the flow's shells would expand.
 set reroute_all [env_var_equals MDE_ECO_REROUTE_ALL 1]
 set forced_nets [dict create]
+set reroute_names {}
 if {[env_var_exists_and_non_empty MDE_ECO_REROUTE_NETS]} {
+  set reroute_names $::env(MDE_ECO_REROUTE_NETS)
+}
+# Nets from earlier tries' router stops, one name a line as the database gives it
+if {[file exists $::env(MDE_ECO_RETRY_NETS)]} {
+  set in [open $::env(MDE_ECO_RETRY_NETS)]
+  foreach line [split [read $in] "\n"] {
+    if {$line ne ""} {
+      lappend reroute_names $line
+    }
+  }
+  close $in
+}
+if {$reroute_names ne {}} {
   # The database holds bracketed names escaped (g_lane\[2\].u_lane/_02341_), and a Tcl list drops the backslashes,
   # so a name is tried as given and with its brackets escaped.
-  foreach given $::env(MDE_ECO_REROUTE_NETS) {
+  foreach given $reroute_names {
     set net [$block findNet $given]
     if {$net eq "NULL"} {
       set net [$block findNet [string map {[ \\[ ] \\]} [string map {\\ {}} $given]]]
@@ -248,33 +262,43 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-# A router stop on a pin without access point (DRT-1231) is met by destroying that pin's net wires too and routing
-# again, at most five times. r10's router stopped so on a flop that the ECO had not touched.
-for {set attempt 1} {1} {incr attempt} {
+# A router stop on a pin without access point (DRT-1231) ends the session: the pins' nets are added to the file
+# MDE_ECO_RETRY_NETS, and flow/eco.mk starts the ECO again in a new session, which routes them again from the start.
+# r13's ECO first retried inside the session: each try then began with more faults than the one before (3,647, 4,753,
+# 5,870 after the first pass) and the third stalled at 2,212, so a stopped router leaves state that a new session
+# does not inherit. Every pin that the router names is taken, since one pass can name several.
+# MDE_ECO_TEST_STOP_NET (tests only) stands in for a router stop on a pin of that net until the net is in the file.
+set retry_file $::env(MDE_ECO_RETRY_NETS)
+set route_output ""
+if {[env_var_exists_and_non_empty MDE_ECO_TEST_STOP_NET] && ![dict exists $forced_nets $::env(MDE_ECO_TEST_STOP_NET)]} {
+  set net [$block findNet $::env(MDE_ECO_TEST_STOP_NET)]
+  set iterm [lindex [$net getITerms] 0]
+  set failed 1
+  set message "DRT-1231 (test)"
+  set route_output "\[ERROR DRT-1231\] Pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] does not have access point"
+} else {
   # The error's own text holds only its number, so the router's output is kept to find the pin.
   utl::teeStringBegin
   set failed [catch {log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$route_args} message]
   set route_output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  # Every pin that the router names is taken, since one pass can name several: r13's second try named two, and a
-  # try that took only the first would meet the second again one whole try later.
+}
+if {$failed} {
   set pin_names [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $route_output]
-  if {$attempt > 5 || $pin_names eq {}} {
+  if {$pin_names eq {}} {
     error "ECO routing stopped: $message"
   }
+  set out [open $retry_file a]
   foreach line $pin_names {
     set pin_name [lindex [regexp -inline {Pin (\S+) does} $line] 1]
     if {[catch {mde_pin_net $block $pin_name} net]} {
+      close $out
       error "ECO routing stopped on $pin_name ($net): $message"
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "ECO routing stopped on $pin_name without access point; routing [$net getName] again (attempt $attempt)"
+    puts $out [$net getName]
+    puts "ECO routing stopped on $pin_name without access point; [$net getName] is routed again in the next try"
   }
+  close $out
+  error "ECO routing stopped with DRT-1231; nets for the next try in $retry_file"
 }
 if {![design_is_routed]} {
   error "ECO left unrouted nets"

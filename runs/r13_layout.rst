@@ -156,7 +156,7 @@ Its router then stopped three times:
       ECO routing stopped on u_cost/round_now\[26\]$_DFFE_PP_/D without access point; routing u_cost/_02513_ again (attempt 1)
 
    The retry took only the first pin, so a second try started with only
-   ``u_cost/_02513_`` routed again. A later commit takes every pin that a
+   ``u_cost/_02513_`` routed again. ``ce7b298`` takes every pin that a
    stop names and lists all three nets for routing again from the start.
 
 Each try routes the whole block again (about 45 minutes here), since the
@@ -223,7 +223,10 @@ committed feed points equal to those of the final grid (129 on VDD, 86 on
 VSS), and the hand-off views were being written. The sign-off run that
 ``make signoff`` starts next would not end inside this working session, so
 r13 has no sign-off verdict, and ``runs/signoff.csv`` is not written. With 2,212 routing faults the final database is not a candidate
-for sign-off. The next run should not retry the ECO's router on a stop: it
-should route every net again from its guides (``MDE_ECO_REROUTE_ALL=1``)
-or find what leaves pins without access, and it starts from the split-first
-global route of r14, which leaves the ECO less to do.
+for sign-off. Since the tries inside one session inherited
+the stopped router's state, the ECO now starts each new try in a new
+session, with the nets of all earlier stops routed again from the start
+(tried on gcd with a simulated stop only). Routing every net again from its
+guides (``MDE_ECO_REROUTE_ALL=1``) remains the fallback, and what leaves
+untouched pins without access is not yet known. The next run starts from the
+split-first global route of r14, which leaves the ECO less to do.

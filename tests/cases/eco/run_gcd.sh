@@ -48,6 +48,20 @@ make -C "$root" --no-print-directory do-eco "${eco_args[@]}" ECO_INPUT="$base" E
 grep -E '^ECO net clk is routed again' "$work/logs/asap7/gcd/eco/5_eco.log" || {
   echo "FAIL: the named net was not routed again"; exit 1; }
 
+echo "Running the ECO with a router stop on the clock net's pin simulated in its first try (log eco_retry.log)"
+make -C "$root" --no-print-directory do-eco "${eco_args[@]}" ECO_INPUT="$base" MDE_ECO_TEST_STOP_NET=clk \
+  > "$work/eco_retry.log" 2>&1 || { echo "FAIL: the ECO did not finish in a second try"; exit 1; }
+grep -E '^ECO try 1 stopped with DRT-1231' "$work/eco_retry.log" || { echo "FAIL: the first try did not stop"; exit 1; }
+grep -E '^ECO net clk is routed again' "$work/logs/asap7/gcd/eco/5_eco.log" || {
+  echo "FAIL: the second try did not route the clock net again"; exit 1; }
+echo "Running the ECO with a router stop simulated in every try (log eco_retry_bad.log)"
+if make -C "$root" --no-print-directory do-eco "${eco_args[@]}" ECO_INPUT="$base" MDE_ECO_TEST_STOP_NET=clk ECO_TRIES=1 \
+  > "$work/eco_retry_bad.log" 2>&1; then
+  echo "FAIL: the ECO passed with its only try stopped"; exit 1
+fi
+grep -E '^ECO stopped after 1 tries' "$work/eco_retry_bad.log" || { echo "FAIL: no stop after the last try"; exit 1; }
+test ! -e "$eco/5_route.odb" || { echo "FAIL: $eco/5_route.odb was left behind"; exit 1; }
+
 # Check that the ECO fails loudly on bad inputs
 expect_failure() {
   local name=$1
