@@ -214,15 +214,66 @@ next try inherits, and the setup loss may come from the ECO's clock split
 and balancing, which follow its repair, or from detours around the faults.
 The worst paths after the ECO were not read in this session.
 
+Sign-off run on the final database
+----------------------------------
+
+``make`` went on from the final stage to ``make ir-sources`` (the committed
+feed points equal those of the final grid: 129 on VDD, 86 on VSS), the
+hand-off views and ``signoff run signoff/mde.toml --out build/signoff-full
+--record``, which started at about 21:52 at ``0052640``. The checks below had
+ended when this record was written (22:21, after 1,602 s); ``routing``,
+``levels``, ``goals``, ``faults`` and ``record`` were still running, so the
+run has no verdict line here, and ``runs/signoff.csv`` was not yet written.
+A check marked "fail (row)" passed on the design and failed only because its
+pending row, written for r09, said it was still open; those rows are now
+removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Main figure
+   * - lock, design, bench, coverage, mutants, size, placement, structure,
+       crossings, equiv, grid, parasitics, corners, power, gatesim, drc, ir,
+       macros, sdc, constrained, exceptions
+     - pass
+     - crossings pass with the four entries added after r09; the ``drc``
+       deck ran on 113 of the die's 564 windows; equiv and rtl compare with
+       ``scan_en`` at 0
+   * - lvs
+     - fail (row)
+     - passes on the design, 2,212 routing faults notwithstanding (none is
+       a short between nets that the tracing sees); the SRAMs are black boxes
+   * - rtl
+     - fail (row)
+     - passes; 363 of 80,102 compare points rest on 20,000 random cycles
+   * - slack
+     - open
+     - setup -68.1 ps at SS in ``func``, 12 of 53,178 endpoints (-99.3 ps in
+       all), worst from ``u_core_reset/rst_out_n`` to
+       ``u_recon/inverse_columns_stage[2]``; every hold item passes
+   * - electrical
+     - open
+     - 8 pins over the 320 ps slew limit at SS in both modes (worst
+       326.5 ps at ``u_recon/u_inverse_even/_13202_/B2``), and
+       ``scan_in[0]`` meets logic with no buffer between
+   * - clocks
+     - open
+     - clock slew at TT over 60 ps on 40 of 26,210 clock pins, worst
+       212.4 ps at ``u_ring_reset/rst_out_n``'s clock pin; the other clock
+       items, skew among them, pass
+
+The run judged ``func`` and ``shift`` at every corner. It took 27 minutes to
+this point, against over two hours for r09's on the machine before.
+
 State at the time of this record
 --------------------------------
 
 The flow went on from the ECO's database to the final stage, which wrote
-``6_final.odb``, its SPEF and its GDS by 21:45; ``make ir-sources`` found the
-committed feed points equal to those of the final grid (129 on VDD, 86 on
-VSS), and the hand-off views were being written. The sign-off run that
-``make signoff`` starts next would not end inside this working session, so
-r13 has no sign-off verdict, and ``runs/signoff.csv`` is not written. With 2,212 routing faults the final database is not a candidate
+``6_final.odb``, its SPEF and its GDS by 21:45, and to the sign-off run
+above, which had not ended when the working session closed: r13 has no
+verdict, and ``runs/signoff.csv`` is not written. With 2,212 routing faults the final database is not a candidate
 for sign-off. Since the tries inside one session inherited
 the stopped router's state, the ECO now starts each new try in a new
 session, with the nets of all earlier stops routed again from the start
