@@ -220,13 +220,20 @@ Sign-off run on the final database
 ``make`` went on from the final stage to ``make ir-sources`` (the committed
 feed points equal those of the final grid: 129 on VDD, 86 on VSS), the
 hand-off views and ``signoff run signoff/mde.toml --out build/signoff-full
---record``, which started at about 21:52 at ``0052640``. The checks below had
-ended when this record was written (22:21, after 1,602 s); ``routing``,
-``levels``, ``goals``, ``faults`` and ``record`` were still running, so the
-run has no verdict line here, and ``runs/signoff.csv`` was not yet written.
-A check marked "fail (row)" passed on the design and failed only because its
-pending row, written for r09, said it was still open; those rows are now
-removed.
+--record``, which started at about 21:52 at ``0052640`` and ended at 22:26
+(2,262 s for its longest check, ``routing``). It judged ``func`` and
+``shift`` at every corner and wrote ``runs/signoff.csv``, committed with
+this record. Its verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mde (not signed off): 22 passed; failed: rtl, routing, lvs, record; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The four failed checks passed on the design and failed only because their
+pending rows, written for r09, said they were still open ("nothing fails
+under the pending row ...: remove the row"); those rows are now removed.
+``routing`` passed although the ECO's router had counted 2,212 faults; the
+two counts are not yet reconciled.
 
 .. list-table::
    :header-rows: 1
@@ -241,6 +248,9 @@ removed.
      - crossings pass with the four entries added after r09; the ``drc``
        deck ran on 113 of the die's 564 windows; equiv and rtl compare with
        ``scan_en`` at 0
+   * - routing, record
+     - fail (row)
+     - routing passes on the design; record wrote 18 figures, not compared
    * - lvs
      - fail (row)
      - passes on the design, 2,212 routing faults notwithstanding (none is
@@ -264,17 +274,18 @@ removed.
        212.4 ps at ``u_ring_reset/rst_out_n``'s clock pin; the other clock
        items, skew among them, pass
 
-The run judged ``func`` and ``shift`` at every corner. It took 27 minutes to
-this point, against over two hours for r09's on the machine before.
+The run took 34 minutes, against over two hours for r09's on the machine
+before.
 
 State at the time of this record
 --------------------------------
 
 The flow went on from the ECO's database to the final stage, which wrote
 ``6_final.odb``, its SPEF and its GDS by 21:45, and to the sign-off run
-above, which had not ended when the working session closed: r13 has no
-verdict, and ``runs/signoff.csv`` is not written. With 2,212 routing faults the final database is not a candidate
-for sign-off. Since the tries inside one session inherited
+above. ``make checks`` was running when this record was written, so the
+project's own figures of r13 (skew, insertion delay, SLVT share) are not in
+it. The router's 2,212 faults need explaining before the final database can be
+trusted. Since the tries inside one session inherited
 the stopped router's state, the ECO now starts each new try in a new
 session, with the nets of all earlier stops routed again from the start
 (tried on gcd with a simulated stop only). Routing every net again from its
