@@ -106,27 +106,80 @@ source_env_var_if_exists FASTROUTE_TCL
 source_step_tcl PRE GLOBAL_ROUTE
 log_cmd global_route -start_incremental
 
-# Repair electrical rules, setup and hold
-# The repair comes before the clock steps, because they edit the database directly, and the resizer then refuses to
-# start (EST-0104, inconsistent parasitics state; seen on gcd with the split forced to act).
-# repair_timing switches to the routed source, so the nets that it changes are estimated from their incremental global routes.
-repair_design_helper
-repair_timing_helper -setup
-log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 9000 -verbose
-
 # Bring the outlying clock sinks in on the routed parasitics
-# Both steps act only on sinks outside their limits, so that few clock nets are routed again. New nets have no
-# extracted parasitics until the end, so their short wires count as ideal meanwhile.
+# Both steps act only on sinks outside their limits, so that few clock nets are routed again. They come ahead of the
+# repair, so that setup and hold are repaired against the clock as it will be routed: in run r13 they came after it,
+# a split moved five leaf buffers about 30 ps earlier, and the worst setup path, into one of those registers, went
+# from inside the limit to -68.1 ps, with nothing left to repair it.
 source $::env(MDE_ROOT)/flow/clock_split.tcl
 source $::env(MDE_ROOT)/flow/cts_balance.tcl
 mde_split_clock_nets $::env(MDE_ECO_CLOCK_SPLIT_LAG) eco_clock_split
 mde_balance_clock $::env(MDE_ECO_BALANCE_WINDOW) $::env(MDE_BALANCE_STEP) $::env(MDE_BALANCE_ROUNDS) \
   $::env(MDE_BALANCE_BUFFER) eco_clock_balance {}
 
-# Read the constraints again, since the registers' mean clock arrival has moved. The slack after the clock steps is
-# reported on the extracted result at the end of the stage.
+# Buffer every data input port that meets logic directly
+# The sign-off's electrical check wants a buffer between each input port and its logic. In run r13 scan_in[0] met its
+# chain's first flop directly, since the scan stitching connects the chains after the flow buffered the ports, and
+# only the longer scan input nets got buffers from the repair. A hold buffer counts as a buffer. The clock ports are
+# left to the tree.
+set port_buffers 0
+set port_buffer_master [[ord::get_db] findMaster $::env(MDE_ECO_PORT_BUFFER)]
+if {$port_buffer_master eq "NULL"} {
+  error "ECO port buffer $::env(MDE_ECO_PORT_BUFFER) is not in the libraries"
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$bterm getName] in {core_clk ring_clk}} continue
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set unbuffered 1
+    }
+  }
+  if {!$unbuffered} continue
+  set buffer [odb::dbInst_create $block $port_buffer_master "eco_port_buffer_$port_buffers"]
+  set buffer_net [odb::dbNet_create $block "eco_port_buffer_net_$port_buffers"]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  # The buffer starts inside the core next to the port; legalization below finds its site.
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "ECO port [$bterm getName] buffered by [$buffer getName]"
+  incr port_buffers
+}
+puts "ECO port buffers: $port_buffers"
+
+# Estimate and read the extraction again
+# The steps above edit the database directly, which leaves the estimator's record of changed nets behind, and the
+# resizer then refuses to start (EST-0104, inconsistent parasitics state). Estimating on placement clears that record,
+# as at global routing (flow/grt_post.tcl), and the extraction then replaces the estimate on every net that it holds.
+# New nets keep their placement estimate until the end of the stage.
+estimate_parasitics -placement
+mde_read_spef $input_spef
+
+# Read the constraints again, since the registers' mean clock arrival has moved
 log_cmd source $::env(MDE_SDC)
 set_propagated_clock [all_clocks]
+mde_report_slack "after the clock steps"
+
+# Repair electrical rules, setup and hold
+# repair_timing switches to the routed source, so the nets that it changes are estimated from their incremental global routes.
+# The slew margin (percent) serves the sign-off's slew limit: in run r13 the ECO left eight pins 2% over it at the slow
+# corner, all judged within the limit on the ECO's own parasitics.
+log_cmd repair_design -verbose -slew_margin $::env(MDE_ECO_SLEW_MARGIN)
+repair_timing_helper -setup
+log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 9000 -verbose
 
 # Sort the cells into new, resized and unchanged
 set added {}

@@ -27,3 +27,6 @@ export MDE_ECO_BALANCE_WINDOW = 70
 export MDE_BALANCE_STEP = 30
 export MDE_BALANCE_ROUNDS = 10
 export MDE_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+
+# Leave the input ports unbuffered, so that the ECO's port buffering has work to do
+export DONT_BUFFER_PORTS = 1

@@ -9,7 +9,7 @@ work=${ECO_TEST_WORK:-$root/build/eco_gcd}
 threads=${ECO_TEST_THREADS:-4}
 base=$work/results/asap7/gcd/base
 eco=$work/results/asap7/gcd/eco
-eco_args=(ECO_CONFIG=$case_dir/gcd.mk ECO_REROUTE_NETS= ECO_WORK=$work ECO_RESULTS=$eco FLOW_THREADS=$threads ROUTE_THREADS=$threads)
+eco_args=(ECO_CONFIG=$case_dir/gcd.mk ECO_REROUTE_NETS= ECO_PORT_BUFFER=BUFx2_ASAP7_75t_R ECO_WORK=$work ECO_RESULTS=$eco FLOW_THREADS=$threads ROUTE_THREADS=$threads)
 mkdir -p "$work"
 
 # Route gcd without timing repair
@@ -25,6 +25,8 @@ start=$(date +%s)
 make -C "$root" --no-print-directory do-eco "${eco_args[@]}" ECO_INPUT="$base" > "$work/eco.log" 2>&1
 echo "ECO done in $(( $(date +%s) - start )) s"
 grep '^ECO' "$work/logs/asap7/gcd/eco/5_eco.log"
+grep -E '^ECO port buffers: [1-9][0-9]*$' "$work/logs/asap7/gcd/eco/5_eco.log" || {
+  echo "FAIL: the ECO buffered no input port of gcd, whose ports the flow left unbuffered"; exit 1; }
 echo "Finishing from the ECO database (log finish.log)"
 start=$(date +%s)
 make -C "$root" --no-print-directory do-eco-finish "${eco_args[@]}" ECO_INPUT="$base" > "$work/finish.log" 2>&1
@@ -80,6 +82,8 @@ expect_failure() {
 }
 expect_failure "a missing database" 'ECO input' ECO_INPUT="$work/missing"
 expect_failure "a missing constraint file" 'ECO input' ECO_INPUT="$base" MDE_SDC="$case_dir/missing.sdc"
+expect_failure "a port buffer that is not in the libraries" 'ECO port buffer BUFx2_ASAP7_75t_L is not in the libraries' \
+  ECO_INPUT="$base" ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L
 expect_failure "a missing net named for routing again" 'ECO net no_such_net is not in the design' \
   ECO_INPUT="$base" ECO_REROUTE_NETS=no_such_net
 echo "ECO test passed"
