@@ -80,11 +80,17 @@ export HOLD_SLACK_MARGIN = 10
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -distance_between_buffers 60 \
 	-sink_clustering_size 24 -sink_clustering_max_diameter 20 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # Sink balancing after the tree (flow/cts_balance.tcl): sinks more than the window (ps) before the latest one get a
-# BUFx4 a round while they lack more than half a step (ps), about the delay of a BUFx4 and its wire at the slow corner.
+# buffer a round while they lack more than half a step (ps), about the delay of the buffer and its wire at the slow
+# corner. The buffer is the leaves' BUFx8: in run r13 BUFx4 balancing buffers in front of up to 24 registers gave
+# their clock pins 59 to 66 ps of slew at the typical corner, against a limit of 60.
 export MDE_BALANCE_WINDOW = 40
 export MDE_BALANCE_STEP = 30
 export MDE_BALANCE_ROUNDS = 10
-export MDE_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+export MDE_BALANCE_BUFFER = BUFx8_ASAP7_75t_L
+# Registers of these clock domains that lie farther than the distance (um) from the median of their domain's registers
+# move to it before the tree is built (flow/cts_pre.tcl).
+export MDE_GATHER_CLOCKS = ring_clk
+export MDE_GATHER_DISTANCE = 60
 export PRE_CTS_TCL = $(MDE_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(MDE_ROOT)/flow/cts_post.tcl
 

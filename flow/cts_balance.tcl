@@ -107,8 +107,16 @@ proc mde_balance_round {sinks target window step master} {
   dict for {name loads} $plan {
     set sum_x 0
     set sum_y 0
+    # A macro's clock pin counts where it is, not at the macro's origin: in run r16's first tree the buffer in front
+    # of u_nbr's clock pin stood at the macro's lower edge, 41 um from the pin, which then saw 93 ps of slew.
     foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      } else {
+        lassign [[$iterm getInst] getLocation] x y
+      }
       incr sum_x $x
       incr sum_y $y
     }

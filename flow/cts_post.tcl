@@ -35,7 +35,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Hang each SRAM clock pin on the leaf net of the nearest ungated register
+# Hang each SRAM clock pin on a leaf buffer of its own, beside the leaf of the nearest ungated register
+# The copy has the leaf buffer's cell and input net, so the SRAM keeps the registers' depth, and it stands at the
+# SRAM's clock pin. In run r13 the pins hung on the leaf nets themselves: u_rowabove's pin, 80 um from the 24
+# registers that shared its net, and u_nbr's, 30 um from its net's registers, slowed those nets to 70 to 108 ps of
+# clock slew at the typical corner, against a limit of 60.
+set sram_buffers 0
 foreach inst $::mde_sram_clocks {
   set clock_pin [$inst findITerm clk]
   set pin_box [$clock_pin getBBox]
@@ -49,8 +54,27 @@ foreach inst $::mde_sram_clocks {
       set best [list $distance $net]
     }
   }
-  $clock_pin connect [lindex $best 1]
-  puts "SRAM clock pin of [$inst getName] hung on [[lindex $best 1] getName]"
+  set leaf_net [lindex $best 1]
+  set driver ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    utl::error FLW 932 "SRAM [$inst getName]: the nearest register leaf [$leaf_net getName] has no buffer driving it"
+  }
+  set buffer [odb::dbInst_create $block [$driver getMaster] "sram_clock_buffer_$sram_buffers"]
+  set buffer_net [odb::dbNet_create $block "sram_clock_net_$sram_buffers"]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $buffer_net
+  $clock_pin connect $buffer_net
+  # The copy starts at the pin and is legalized off the macro by the detailed placement below
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "SRAM clock pin of [$inst getName] hung on [$buffer getName], a copy of [$driver getName]"
+  incr sram_buffers
 }
 
 # Read the constraints again with the tree in place, so port budgets count from the registers' mean arrival

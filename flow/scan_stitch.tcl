@@ -157,13 +157,25 @@ foreach entry $chains {
     puts "Scan stitch: chain $index ends on [$keeper getName] instead of a synchronizer's first stage"
   }
 
-  # Connect the scan input port
+  # Connect the scan input port through a buffer of its own
+  # The flow buffered the ports before the chains existed, so the scan inputs have none. In run r13 scan_in[0], whose
+  # chain starts near the port, met its first flop directly, and the sign-off's electrical check wants a buffer or pad
+  # between each input port and its logic. The buffer starts at the port and is legalized with the other cells.
   set scan_in [$block findBTerm "scan_in\[$index\]"]
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$index\]"]
-    $scan_in connect $previous
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $scan_in connect $port_net
   }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+  set pin_box [$scan_in getBBox]
+  set core [$block getCoreArea]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $buffer setLocation [$core xMin] [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setPlacementStatus PLACED
+  set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $previous
 
   # Connect each flop's scan input to the previous output
   foreach flop $order {
