@@ -85,6 +85,14 @@ include flow/eco.mk
 
 final: $(ECO_RESULTS)/6_final.odb
 
+# Clock pin slews of a stage's database at the flow's corners, a report for judging a tree before routing
+# (make clock-slew CLOCK_SLEW_STAGE=5_1_grt for the global routes)
+CLOCK_SLEW_STAGE ?= 4_cts
+.PHONY: clock-slew
+clock-slew:
+	$(ORFS_THREADS)4 MDE_CLOCK_SLEW_STAGE=$(CLOCK_SLEW_STAGE) MDE_CLOCK_SLEW_LIMIT=60 \
+		RUN_SCRIPT=$(CURDIR)/scripts/clock_slew.tcl RUN_LOG_NAME_STEM=clock_slew_$(CLOCK_SLEW_STAGE) run
+
 # Checks of the placed design against the floorplan and scan targets
 # The check reads what the last run left and rebuilds nothing. A missing database fails it.
 floorplan-check:
