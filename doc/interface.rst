@@ -507,7 +507,8 @@ Scan
 ----
 
 With ``scan_en`` at 1 both clocks run at 10 ns, every clock gate passes its
-clock and each chain shifts from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
+clock and each chain shifts from ``scan_in[i]`` to ``scan_out[i]``; each
+``scan_in`` port drives a buffer of its own at the west edge. Chains 0
 to 7 contain the ``core_clk`` registers and chain 8 the ``ring_clk``
 registers. The reset synchronizers and the three flops that drive
 ``ref_ready``, ``mb_ready`` and ``dec_valid`` keep their asynchronous clear

@@ -768,13 +768,19 @@ M7 straps from its M8 straps, and the integration notes give the feed points
 that the IR analysis assumes.
 
 ``core_clk`` enters on the north edge beside ``u_orig``, clear of the
-reference channel. The tree is built for the registers, and the SRAM clock
-pins are hung on it afterwards. The tree builder clocks the registers behind
-the clock gates up to 200 ps after the ungated ones (run r08), so every
-register or SRAM clock pin that arrives more than 40 ps before the latest
-sink then gets BUFx4 clock buffers in front of it, one a round, until it
-lacks less than 15 ps. A clock gate never gets one, because its own
-registers are the late ones. After global routing, a clock net whose
+reference channel. Before the tree is built, a ``ring_clk`` register that
+lies more than 60 um from the median of the ``ring_clk`` registers moves to
+it, which brings ``u_ring_reset`` from beside its reset port to ``u_ring``.
+The tree is built for the registers, and each SRAM clock pin is then hung
+on a leaf buffer of its own: a copy of the nearest register leaf's buffer,
+fed from that buffer's input and standing at the pin. The tree builder
+clocks the registers behind the clock gates up to 200 ps after the ungated
+ones (run r08), so every register or SRAM clock pin that arrives more than
+40 ps before the latest sink then gets BUFx8 clock buffers in front of it,
+one a round, until it lacks less than 15 ps; a buffer in front of an SRAM
+stands at its clock pin. A clock gate never gets one, because its own
+registers are the late ones. The sign-off's clock slew limit is 60 ps at
+the typical corner. After global routing, a clock net whose
 slowest load lags its driver by more than 30 ps at the slow corner is split:
 its loads are grouped by place, and the far group gets a copy of the driver
 at its centre, fed from the driver's input. On ``core_clk`` this is done only

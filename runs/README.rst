@@ -171,3 +171,15 @@ Area is standard-cell area after synthesis.
      - not routed
      - 26,800
      - ``r14_grt_trial.rst``
+   * - r16
+     - ``f1f28a6``
+     - global routing only, on r15's synthesis and floorplan: SRAM clock
+       pins on leaf buffers of their own, BUFx8 balancing, the ring reset
+       synchronizer gathered to its domain, buffered scan inputs
+     - -4.2 (global route)
+     - n/a
+     - +4.1 (fast), +10.2 (slow)
+     - 0
+     - not routed
+     - 26,800
+     - ``r16_clock_trial.rst``
