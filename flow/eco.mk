@@ -41,7 +41,12 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
 # The ECO session runs on the router's threads and allocator, since detailed routing sets its memory.
 # A try whose router stops with DRT-1231 writes the pins' nets to 5_eco_retry_nets.txt and fails; the ECO then starts
 # again in a new session, at most three tries in all, and each try routes the nets of the file again from the start.
+# In run r15 the first two tries stopped in the router's third pass, the first to rip up every net of a region, on
+# pins of nets that the ECO had not touched, 40 minutes in each time. After the last stopped try, one more routes
+# every signal net again from its guides (MDE_ECO_REROUTE_ALL), which takes about as long as the flow's own detailed
+# routing; ECO_REROUTE_ALL_LAST=0 leaves it out.
 ECO_TRIES ?= 3
+ECO_REROUTE_ALL_LAST ?= 1
 ECO_RETRY_NETS = $(abspath $(ECO_RESULTS))/5_eco_retry_nets.txt
 
 do-eco:
@@ -57,7 +62,13 @@ do-eco:
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco run; then exit 0; fi; \
 	  if [ $$(cat $(ECO_RETRY_NETS) 2>/dev/null | wc -l) -le $$lines ]; then echo "ECO stopped"; exit 1; fi; \
 	  echo "ECO try $$try stopped with DRT-1231; nets to route again:"; cat $(ECO_RETRY_NETS); \
-	done; echo "ECO stopped after $(ECO_TRIES) tries"; exit 1
+	done; echo "ECO stopped after $(ECO_TRIES) tries"; \
+	if [ "$(ECO_REROUTE_ALL_LAST)" != 1 ]; then exit 1; fi; \
+	echo "ECO last try, every signal net routed again from its guides"; \
+	$(ROUTE_ENV) $(ORFS_ECO)$(ROUTE_THREADS) MDE_ECO_INPUT=$(abspath $(ECO_INPUT)) \
+	  MDE_ECO_REROUTE_NETS='$(ECO_REROUTE_NETS)' MDE_ECO_RETRY_NETS=$(ECO_RETRY_NETS) \
+	  MDE_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) MDE_ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) MDE_ECO_REROUTE_ALL=1 \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco run
 
 do-eco-finish:
 	$(ORFS_ECO)$(FLOW_THREADS) do-finish do-gds

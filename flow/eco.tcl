@@ -323,7 +323,8 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # MDE_ECO_TEST_STOP_NET (tests only) stands in for a router stop on a pin of that net until the net is in the file.
 set retry_file $::env(MDE_ECO_RETRY_NETS)
 set route_output ""
-if {[env_var_exists_and_non_empty MDE_ECO_TEST_STOP_NET] && ![dict exists $forced_nets $::env(MDE_ECO_TEST_STOP_NET)]} {
+if {[env_var_exists_and_non_empty MDE_ECO_TEST_STOP_NET] && !$reroute_all &&
+    ![dict exists $forced_nets $::env(MDE_ECO_TEST_STOP_NET)]} {
   set net [$block findNet $::env(MDE_ECO_TEST_STOP_NET)]
   set iterm [lindex [$net getITerms] 0]
   set failed 1

@@ -56,9 +56,15 @@ make -C "$root" --no-print-directory do-eco "${eco_args[@]}" ECO_INPUT="$base" M
 grep -E '^ECO try 1 stopped with DRT-1231' "$work/eco_retry.log" || { echo "FAIL: the first try did not stop"; exit 1; }
 grep -E '^ECO net clk is routed again' "$work/logs/asap7/gcd/eco/5_eco.log" || {
   echo "FAIL: the second try did not route the clock net again"; exit 1; }
-echo "Running the ECO with a router stop simulated in every try (log eco_retry_bad.log)"
+echo "Running the ECO with a router stop simulated in its only try (log eco_retry_all.log)"
+make -C "$root" --no-print-directory do-eco "${eco_args[@]}" ECO_INPUT="$base" MDE_ECO_TEST_STOP_NET=clk ECO_TRIES=1 \
+  > "$work/eco_retry_all.log" 2>&1 || { echo "FAIL: the last try, with every net routed again, did not finish"; exit 1; }
+grep -E '^ECO last try, every signal net routed again' "$work/eco_retry_all.log" || {
+  echo "FAIL: no last try with every net routed again"; exit 1; }
+test -s "$eco/5_route.odb" || { echo "FAIL: $eco/5_route.odb is missing after the last try"; exit 1; }
+echo "Running the ECO with a router stop simulated in its only try and no last try (log eco_retry_bad.log)"
 if make -C "$root" --no-print-directory do-eco "${eco_args[@]}" ECO_INPUT="$base" MDE_ECO_TEST_STOP_NET=clk ECO_TRIES=1 \
-  > "$work/eco_retry_bad.log" 2>&1; then
+  ECO_REROUTE_ALL_LAST=0 > "$work/eco_retry_bad.log" 2>&1; then
   echo "FAIL: the ECO passed with its only try stopped"; exit 1
 fi
 grep -E '^ECO stopped after 1 tries' "$work/eco_retry_bad.log" || { echo "FAIL: no stop after the last try"; exit 1; }
