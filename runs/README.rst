@@ -171,6 +171,18 @@ Area is standard-cell area after synthesis.
      - not routed
      - 26,800
      - ``r14_grt_trial.rst``
+   * - r15
+     - ``f1f28a6``
+     - whole flow from a clean checkout (global routing at ``92a093e``,
+       ECO and sign-off at ``82de2e2``): detailed routing clean, ECO clean in
+       its third try, whole sign-off run ``SIGNOFF OPEN``
+     - -20.8 (sign-off, SS)
+     - -108.3 (sign-off)
+     - -0.5 (FF, sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 26,800
+     - ``r15_whole_run.rst``
    * - r16
      - ``f1f28a6``
      - global routing only, on r15's synthesis and floorplan: SRAM clock
