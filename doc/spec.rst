@@ -790,9 +790,11 @@ rules, setup, then hold with its 10 ps margin), so that the detailed router
 starts with timing nearly met; the nets that the repair changes are routed
 again incrementally. The split edits the database directly, so the
 parasitics are estimated anew, on placement and then on the global routes,
-before the resizer starts. The routed ECO repairs on extracted
-parasitics, then repeats the split and balances the sinks that arrive more
-than 70 ps before the latest one. The skew over registers and
+before the resizer starts. The routed ECO reads the extracted parasitics,
+balances the sinks that arrive more than 70 ps before the latest one, and
+then repairs with margins of 10% on slew, 25 ps on setup and 15 ps on hold,
+since its resizer judges changed and unchanged nets alike on estimates; it
+splits no clock net unless asked to. The skew over registers and
 macros must stay within 80 ps. Clock wires are estimated on M5.
 LVT is the first flavour (registers and clock buffers), and SLVT is used only
 where timing repair needs it, at most 35% of the cells.

@@ -13,10 +13,18 @@ ECO_RESULTS ?= $(ECO_WORK)/results/asap7/mde/eco
 # synthesizes the design again. Names go without '$', which the flow's shells expand.
 ECO_REROUTE_NETS ?= scan_enable_4_85 u_cost/_02513_ g_lane[2].u_lane/_02341_
 
-# Slew margin (percent) of the ECO's electrical repair, and the buffer that it puts behind an unbuffered input port.
-# Both are kept here for the same reason.
-ECO_SLEW_MARGIN ?= 5
+# Margins of the ECO's repair: slew in percent, setup and hold in ps (flow/eco.tcl gives the reasons), the buffer that
+# it puts behind an unbuffered input port, and the lag (ps) above which it splits a clock net, 0 to leave the split
+# out. They are kept here for the same reason as the net list above; the split's lag here overrides the one in
+# flow/config.mk.
+ECO_SLEW_MARGIN ?= 10
+ECO_SETUP_MARGIN ?= 25
+ECO_HOLD_MARGIN ?= 15
 ECO_PORT_BUFFER ?= BUFx2_ASAP7_75t_L
+ECO_CLOCK_SPLIT_LAG ?= 0
+ECO_SETTINGS = MDE_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) MDE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	MDE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) MDE_ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
+	MDE_ECO_CLOCK_SPLIT_LAG=$(ECO_CLOCK_SPLIT_LAG)
 
 ORFS_ECO = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ECO_CONFIG) \
@@ -58,7 +66,7 @@ do-eco:
 	  echo "ECO try $$try of $(ECO_TRIES)"; \
 	  if $(ROUTE_ENV) $(ORFS_ECO)$(ROUTE_THREADS) MDE_ECO_INPUT=$(abspath $(ECO_INPUT)) \
 	    MDE_ECO_REROUTE_NETS='$(ECO_REROUTE_NETS)' MDE_ECO_RETRY_NETS=$(ECO_RETRY_NETS) \
-	    MDE_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) MDE_ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
+	    $(ECO_SETTINGS) \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco run; then exit 0; fi; \
 	  if [ $$(cat $(ECO_RETRY_NETS) 2>/dev/null | wc -l) -le $$lines ]; then echo "ECO stopped"; exit 1; fi; \
 	  echo "ECO try $$try stopped with DRT-1231; nets to route again:"; cat $(ECO_RETRY_NETS); \
@@ -67,7 +75,7 @@ do-eco:
 	echo "ECO last try, every signal net routed again from its guides"; \
 	$(ROUTE_ENV) $(ORFS_ECO)$(ROUTE_THREADS) MDE_ECO_INPUT=$(abspath $(ECO_INPUT)) \
 	  MDE_ECO_REROUTE_NETS='$(ECO_REROUTE_NETS)' MDE_ECO_RETRY_NETS=$(ECO_RETRY_NETS) \
-	  MDE_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) MDE_ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) MDE_ECO_REROUTE_ALL=1 \
+	  $(ECO_SETTINGS) MDE_ECO_REROUTE_ALL=1 \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco run
 
 do-eco-finish:

@@ -111,9 +111,17 @@ log_cmd global_route -start_incremental
 # repair, so that setup and hold are repaired against the clock as it will be routed: in run r13 they came after it,
 # a split moved five leaf buffers about 30 ps earlier, and the worst setup path, into one of those registers, went
 # from inside the limit to -68.1 ps, with nothing left to repair it.
+# The split is left out unless MDE_ECO_CLOCK_SPLIT_LAG is above 0. In run r15 its copy of u_ctrl's gated clock
+# buffer stood at the end of an unbuffered wire from the clock gate, 81.8 ps late, and launched the worst setup path
+# (-20.8 ps); its other copy clocked the earliest core_clk sink, one end of the 87.1 ps of skew. The split at global
+# routing, before the repair there, remains.
 source $::env(MDE_ROOT)/flow/clock_split.tcl
 source $::env(MDE_ROOT)/flow/cts_balance.tcl
-mde_split_clock_nets $::env(MDE_ECO_CLOCK_SPLIT_LAG) eco_clock_split
+if {$::env(MDE_ECO_CLOCK_SPLIT_LAG) > 0} {
+  mde_split_clock_nets $::env(MDE_ECO_CLOCK_SPLIT_LAG) eco_clock_split
+} else {
+  puts "Clock split: left out"
+}
 mde_balance_clock $::env(MDE_ECO_BALANCE_WINDOW) $::env(MDE_BALANCE_STEP) $::env(MDE_BALANCE_ROUNDS) \
   $::env(MDE_BALANCE_BUFFER) eco_clock_balance {}
 
@@ -175,11 +183,16 @@ mde_report_slack "after the clock steps"
 
 # Repair electrical rules, setup and hold
 # repair_timing switches to the routed source, so the nets that it changes are estimated from their incremental global routes.
-# The slew margin (percent) serves the sign-off's slew limit: in run r13 the ECO left eight pins 2% over it at the slow
-# corner, all judged within the limit on the ECO's own parasitics.
+# The resizer estimates the nets again when it starts, so its judgement rests on estimates rather than on the extraction
+# read above, and the margins cover the difference: in run r15 it found 61 slew misses where the extraction showed
+# 191, reported setup met (+0.2 ps) and hold at its 10 ps margin, and the routed and extracted result was setup
+# -21.7 ps, hold -0.5 ps and 8 slew misses (up to 2.5% over the limit at the sign-off). The slew margin is in percent,
+# the setup and hold margins in ps.
 log_cmd repair_design -verbose -slew_margin $::env(MDE_ECO_SLEW_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $::env(MDE_ECO_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(MDE_ECO_HOLD_MARGIN)
 repair_timing_helper -setup
-log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 9000 -verbose
+log_cmd repair_timing -hold -hold_margin $::env(MDE_ECO_HOLD_MARGIN) -max_iterations 9000 -verbose
 
 # Sort the cells into new, resized and unchanged
 set added {}

@@ -22,7 +22,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # Clock settings of the project's ECO
 export MDE_ROOT := $(abspath $(MDE_ECO_CASE)/../../..)
-export MDE_ECO_CLOCK_SPLIT_LAG = 30
 export MDE_ECO_BALANCE_WINDOW = 70
 export MDE_BALANCE_STEP = 30
 export MDE_BALANCE_ROUNDS = 10

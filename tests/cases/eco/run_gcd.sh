@@ -25,6 +25,8 @@ start=$(date +%s)
 make -C "$root" --no-print-directory do-eco "${eco_args[@]}" ECO_INPUT="$base" > "$work/eco.log" 2>&1
 echo "ECO done in $(( $(date +%s) - start )) s"
 grep '^ECO' "$work/logs/asap7/gcd/eco/5_eco.log"
+grep -E '^Clock split: left out' "$work/logs/asap7/gcd/eco/5_eco.log" || {
+  echo "FAIL: the clock split ran although ECO_CLOCK_SPLIT_LAG is 0"; exit 1; }
 grep -E '^ECO port buffers: [1-9][0-9]*$' "$work/logs/asap7/gcd/eco/5_eco.log" || {
   echo "FAIL: the ECO buffered no input port of gcd, whose ports the flow left unbuffered"; exit 1; }
 echo "Finishing from the ECO database (log finish.log)"
@@ -39,7 +41,7 @@ done
 # The repair and the clock steps must both run in one session (EST-0104 stopped it when the steps came first).
 echo "Running the ECO with the clock split forced (log eco_split.log)"
 make -C "$root" --no-print-directory do-eco "${eco_args[@]}" ECO_INPUT="$base" \
-  MDE_ECO_CLOCK_SPLIT_LAG=1 > "$work/eco_split.log" 2>&1 || { echo "FAIL: the ECO stopped with the clock split forced"; exit 1; }
+  ECO_CLOCK_SPLIT_LAG=1 > "$work/eco_split.log" 2>&1 || { echo "FAIL: the ECO stopped with the clock split forced"; exit 1; }
 grep -E '^Clock split: [1-9][0-9]* of the clock nets split' "$work/logs/asap7/gcd/eco/5_eco.log" || {
   echo "FAIL: the forced clock split split no net"; exit 1; }
 test -s "$eco/5_route.odb" || { echo "FAIL: $eco/5_route.odb is missing after the forced split"; exit 1; }
