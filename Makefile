@@ -36,7 +36,7 @@ count:
 # The function checks, the loop stall check and the own checks' bad inputs run beside synthesis and global placement.
 ci: model-test
 	$(MAKE) -j3 function global-place check-bad-inputs check-loop
-	$(MAKE) early floorplan-check floorplan-check-bad
+	$(MAKE) early floorplan-check floorplan-check-bad eco-swap-test
 
 # IR feed points from the final grid, held against the committed ones
 FINAL_ODB = build/flow/results/asap7/mde/eco/6_final.odb

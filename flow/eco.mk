@@ -35,21 +35,43 @@ ECO_SETTINGS = MDE_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) MDE_ECO_SETUP_MARGIN=$(ECO
 	MDE_ECO_CLOCK_SPLIT_LAG=$(ECO_CLOCK_SPLIT_LAG) MDE_ECO_ROW_DISTANCE=$(ECO_ROW_DISTANCE) \
 	MDE_ECO_BALANCE_WINDOW=$(ECO_BALANCE_WINDOW)
 
+# Kind of ECO: swap changes only cells' threshold flavours on the routed database and routes nothing (flow/eco_swap.tcl),
+# route adds and resizes cells and routes their nets again (flow/eco.tcl and flow/eco_route.tcl). The routed ECOs of
+# runs r10 to r19 took up to 2 h 34 min, ran the machine out of memory and stopped on DRT-1231 in most tries, so the
+# routing kind is kept for misses that swaps cannot reach.
+ECO_MODE ?= swap
+# Margins of the swaps, setup and hold in ps and slew in percent, judged on the flow's extraction of the routed
+# database, the largest SLVT share (percent of the standard cells) that setup swaps may reach, the rounds of each kind
+# of swap in a pass, and the passes, each timed afresh (the derivation is in the specification's timing closure section).
+ECO_SWAP_SETUP_MARGIN ?= 5
+ECO_SWAP_HOLD_MARGIN ?= 3
+ECO_SWAP_SLEW_MARGIN ?= 3
+ECO_SWAP_SLVT_LIMIT ?= 34
+ECO_SWAP_ROUNDS ?= 4
+ECO_SWAP_PASSES ?= 3
+# Flavours of the ECO and of the final stages: RVT joins the flow's two, as the slower flavour for hold swaps.
+# The first one named must stay the flow's first, which the platform takes for its fill and tap cells.
+ECO_USE_VT ?= LVT SLVT RVT
+ECO_SWAP_SETTINGS = MDE_ECO_SETUP_MARGIN=$(ECO_SWAP_SETUP_MARGIN) MDE_ECO_HOLD_MARGIN=$(ECO_SWAP_HOLD_MARGIN) \
+	MDE_ECO_SLEW_MARGIN=$(ECO_SWAP_SLEW_MARGIN) MDE_ECO_SLVT_LIMIT=$(ECO_SWAP_SLVT_LIMIT) MDE_ECO_SWAP_ROUNDS=$(ECO_SWAP_ROUNDS) \
+	MDE_ECO_SWAP_PASSES=$(ECO_SWAP_PASSES)
+
 ORFS_ECO = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ECO_CONFIG) \
 	WORK_HOME=$(abspath $(ECO_WORK)) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	ASAP7_USE_VT='$(ECO_USE_VT)' \
 	FLOW_VARIANT=eco \
 	NUM_CORES=
 
-.PHONY: eco do-eco do-eco-finish eco-test
+.PHONY: eco do-eco do-eco-route do-eco-finish eco-test eco-swap-test
 
 eco: $(ECO_RESULTS)/6_final.odb
 
 $(ECO_INPUT)/5_route.sdc: $(ECO_INPUT)/5_route.odb
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_INPUT)/5_route.odb $(ECO_INPUT)/5_route.sdc flow/eco_extract.tcl flow/eco.tcl \
-		flow/eco_route.tcl flow/eco_procs.tcl | $(ROUTE_MALLOC)
+		flow/eco_route.tcl flow/eco_swap.tcl flow/eco_procs.tcl | $(ROUTE_MALLOC)
 	$(MAKE) --no-print-directory do-eco
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
@@ -84,6 +106,11 @@ do-eco:
 		$(ECO_RESULTS)/5_eco_placed.odb $(ECO_RESULTS)/5_eco_placed.sdc
 	$(ORFS_ECO)$(FLOW_THREADS) MDE_ECO_INPUT=$(abspath $(ECO_INPUT)) \
 		RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract run
+	@case "$(ECO_MODE)" in swap|route) ;; *) echo "ECO_MODE must be swap or route, not $(ECO_MODE)"; exit 1;; esac
+	$(if $(filter swap,$(ECO_MODE)),$(ORFS_ECO)$(FLOW_THREADS) MDE_ECO_INPUT=$(abspath $(ECO_INPUT)) $(ECO_SWAP_SETTINGS) \
+		RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_eco_swap run,@$(MAKE) --no-print-directory do-eco-route)
+
+do-eco-route:
 	@for try in $$(seq $(ECO_TRIES)); do \
 	  lines=$$(cat $(ECO_RETRY_NETS) 2>/dev/null | wc -l); \
 	  echo "ECO try $$try of $(ECO_TRIES)"; \
@@ -98,6 +125,9 @@ do-eco:
 do-eco-finish:
 	$(ORFS_ECO)$(FLOW_THREADS) do-finish do-gds
 
-# ECO test on ORFS's gcd with a tight clock
+# ECO tests on ORFS's gcd with a tight clock
 eco-test:
 	tests/cases/eco/run_gcd.sh
+
+eco-swap-test:
+	tests/cases/eco/run_gcd_swap.sh

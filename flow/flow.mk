@@ -145,6 +145,7 @@ ORFS_VIEWS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(VIEWS_CONFIG) \
 	WORK_HOME=$(abspath $(VIEWS_WORK)) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	ASAP7_USE_VT='$(ECO_USE_VT)' \
 	FLOW_VARIANT=views \
 	NUM_CORES=$(FLOW_THREADS)
 

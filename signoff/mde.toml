@@ -4,10 +4,15 @@ include = ["signoff/mde.limits.toml", "signoff/mde.power.toml"]
 design = "design.json"
 patience = 4
 
+# Build folders of the synthesis and the final database (-D final=... judges another build's final stage)
+[vars]
+synthesis = "build/flow/results/asap7/mde/base"
+final = "build/flow/results/asap7/mde/eco"
+
 [files]
-synth = "build/flow/results/asap7/mde/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mde/eco/6_final.odb"
-gds = "build/flow/results/asap7/mde/eco/6_final.gds"
+synth = "$synthesis/1_2_yosys.v"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 # functional mode, scan_en held at 0
 [[mode]]

@@ -12,7 +12,8 @@ views=$work/views
 views_args=(VIEWS=$views VIEWS_CONFIG=$case_dir/gcd.mk VIEWS_WORK=$work VIEWS_SOURCE=$results VIEWS_DESIGN=gcd
   VIEWS_NICKNAME=gcd VIEWS_FUNC_SDC=$case_dir/gcd_func.sdc VIEWS_SHIFT_SDC=$case_dir/gcd_shift.sdc
   "VIEWS_PIN_ORDER=flow/floorplan.py pin-table" VIEWS_SCAN_CHAINS= VIEWS_SETTINGS=
-  VIEWS_CHECK_WORK=$work/check VIEWS_CHECK_PENDING=$work/check/views.pending FLOW_THREADS=$threads)
+  VIEWS_CHECK_WORK=$work/check VIEWS_CHECK_PENDING=$work/check/views.pending FLOW_THREADS=$threads
+  "ECO_USE_VT=RVT LVT SLVT")
 mkdir -p "$work"
 
 # Build gcd to GDS
