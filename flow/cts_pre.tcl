@@ -69,6 +69,27 @@ foreach port $::env(MDE_GATHER_CLOCKS) {
     puts [format "Clock %s: %s moved %.1f um to the median of its %d registers" $port [$inst getName] \
       [expr {double($distance) / $dbu}] [llength $sinks]]
     incr gathered
+
+    # Move the register's own tie cells with it
+    # The flow gives each tied pin a tie cell beside it. In run r19 the ties of u_ring_reset's set pins stayed at the
+    # west edge and drove 280 um of wire, 472 ps of slew at the slow corner against a limit of 320.
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+      set loads 0
+      set tie ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+          set tie [$other getInst]
+        } elseif {[$other isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$tie ne "" && $loads == 1} {
+        $tie setLocation $median_x $median_y
+        puts "Clock $port: tie cell [$tie getName] moved with [$inst getName]"
+      }
+    }
   }
 }
 if {$gathered} {
