@@ -110,6 +110,15 @@ export MDE_CLOCK_SPLIT_LAG = 30
 # setup -31.5 ps on 50 endpoints and 144 slew misses.
 export MDE_GRT_SLEW_MARGIN = 10
 export MDE_GRT_SETUP_MARGIN = 20
+# Further rounds of that repair, while setup or hold lies under half its margin after legalization and rerouting
+export MDE_GRT_REPAIR_ROUNDS = 2
+# Limits for starting detailed routing (flow/grt_post.tcl): setup and hold WNS (ps) within the reach of the routed
+# ECO's threshold swaps, and core_clk skew (ps) at the slow corner on the global-route estimate. MDE_GRT_GATE=0
+# reports them without stopping the flow.
+export MDE_GRT_GATE ?= 1
+export MDE_GRT_GATE_SETUP = -5
+export MDE_GRT_GATE_HOLD = -5
+export MDE_GRT_GATE_SKEW = 70
 # The detailed router stops after iteration 9, its tenth pass, or earlier once it is clean. In run r09 the first four
 # passes took 3 h 44 min and left 88 violations; the later passes only work around the violations that are left.
 export DETAILED_ROUTE_END_ITERATION = 9

@@ -52,5 +52,62 @@ foreach corner $::env(CORNERS) {
   puts [format "Global route after repair, %s corner: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
     [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
 }
+
+# Repair again what legalization and rerouting took back
+# In run r19 the repair ended at its margins (setup +20.0 ps, hold +10.0 ps), and the legalization and incremental
+# routing of its 459 new cells left setup at -3.7 ps and hold at -3.6 ps. Each further round repairs to the same
+# margins and moves fewer cells, until both slacks are back above half their margins.
+for {set round 1} {$round <= $::env(MDE_GRT_REPAIR_ROUNDS)} {incr round} {
+  if {[sta::worst_slack -max] >= $::env(MDE_GRT_SETUP_MARGIN) / 2.0 &&
+      [sta::worst_slack -min] >= $::env(HOLD_SLACK_MARGIN) / 2.0} break
+  repair_timing_helper -setup
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 3000 -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  foreach corner $::env(CORNERS) {
+    puts [format "Global route after repair round %d, %s corner: setup WNS %.1f ps, hold WNS %.1f ps" $round $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
+}
 report_worst_slack -max
 report_worst_slack -min
+
+# Judge the design for detailed routing
+# The routed ECO only swaps threshold flavours, which reach a few ps, so detailed routing starts only within that
+# reach of the estimate: setup and hold above the limits (ps) below, and core_clk skew at the slow corner within
+# its own limit (ps) on the global-route estimate. MDE_GRT_GATE=0 reports without stopping.
+set clock_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    lappend clock_pins $pin
+  }
+}
+set arrivals {}
+foreach pin $clock_pins {
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ slow \^max core_clk \^ \(clock prop\)} [$path tag]]} {
+      lappend arrivals [expr {[$path arrival] * 1e12}]
+    }
+  }
+  $paths finish
+}
+if {![llength $arrivals]} {
+  utl::error FLW 940 "Global route gate: core_clk reaches no clock pin at the slow corner"
+}
+set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set verdict [expr {$setup >= $::env(MDE_GRT_GATE_SETUP) && $hold >= $::env(MDE_GRT_GATE_HOLD) &&
+  $skew <= $::env(MDE_GRT_GATE_SKEW) ? "pass" : "fail"}]
+puts [format "Global route gate: %s, setup WNS %.1f ps (at least %s), hold WNS %.1f ps (at least %s),\
+  core_clk skew %.1f ps over %d clock pins (at most %s)" $verdict $setup $::env(MDE_GRT_GATE_SETUP) $hold \
+  $::env(MDE_GRT_GATE_HOLD) $skew [llength $arrivals] $::env(MDE_GRT_GATE_SKEW)]
+if {$verdict eq "fail" && $::env(MDE_GRT_GATE)} {
+  utl::error FLW 941 "Global route gate failed; detailed routing is not started"
+}
