@@ -90,6 +90,12 @@ mde_balance_clock $::env(MDE_BALANCE_WINDOW) $::env(MDE_BALANCE_STEP) $::env(MDE
 source $::env(MDE_SDC)
 estimate_parasitics -placement
 
+# Stitch the chains again along the tree's leaves
+# Chains stitched by location before the tree hop between leaves and clock gates, and the hold repair buffered
+# 10,112 scan inputs for that alone in run r19. Each chain keeps its ports, clock and length.
+source $::env(MDE_ROOT)/flow/scan_order.tcl
+estimate_parasitics -placement
+
 # Free the delay cells for hold repair
 # The platform bars every *xp* cell and so the HB delay cells, which leaves BUFx2 as the only hold buffer at about a third of HB4's delay.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]

@@ -106,6 +106,10 @@ endef
 checks_layout_case = LAYOUT_STAGE=$(3) LAYOUT_ODB=$(CHECKS_TINY)/$(2).odb LAYOUT_SDC=$(CHECKS_CASES)/layout_tiny.sdc \
 	LAYOUT_PENDING=$(CHECKS_CASE_WORK)/$(1).pending $(CHECKS_OPENROAD) scripts/checks/layout_figures.tcl
 
+# Arguments: case name, chain file
+checks_order_case = SCAN_ORDER_CHAINS=$(CHECKS_CASES)/$(2) SCAN_ORDER_WORK=$(CHECKS_CASE_WORK)/$(1) \
+	SCAN_ORDER_PENDING=$(CHECKS_CASE_WORK)/$(1).pending $(CHECKS_OPENROAD) $(CHECKS_CASES)/scan_order_tiny.tcl
+
 # Each script on its bad input, with a good twin that must pass
 check-bad-inputs: $(CHECKS_TINY)/floorplan_30.odb $(CHECKS_VIEWS)/bad/wrong_direction.lib
 	$(call checks_case,four_state_unreset,cfg_out unknown,$(CHECKS_PYTHON) scripts/checks/four_state.py \
@@ -117,6 +121,12 @@ check-bad-inputs: $(CHECKS_TINY)/floorplan_30.odb $(CHECKS_VIEWS)/bad/wrong_dire
 	$(call checks_case,scan_broken,chain 3 broken at flop 3,$(CHECKS_PYTHON) scripts/checks/scan_shift.py \
 		--netlist $(CHECKS_CASES)/scan_broken.v --chains $(CHECKS_CASES)/scan_stitched_chains.txt \
 		--work $(CHECKS_CASE_WORK)/scan_broken --pending $(CHECKS_CASE_WORK)/scan_broken.pending)
+	$(call checks_case,scan_order_tiny,none,$(call checks_order_case,scan_order_tiny,scan_stitched_chains.txt))
+	$(call checks_case,scan_order_shift,none,$(CHECKS_PYTHON) scripts/checks/scan_shift.py \
+		--netlist $(CHECKS_CASE_WORK)/scan_order_tiny/scan_order_tiny.v --chains $(CHECKS_CASE_WORK)/scan_order_tiny/scan_chains.txt \
+		--work $(CHECKS_CASE_WORK)/scan_order_shift --pending $(CHECKS_CASE_WORK)/scan_order_shift.pending)
+	$(call checks_case,scan_order_missing,FLW-0946,$(call checks_order_case,scan_order_missing,scan_order_missing.txt))
+	$(call checks_case,scan_order_mixed,FLW-0947,$(call checks_order_case,scan_order_mixed,scan_order_mixed.txt))
 	$(call checks_case,layout_floorplan_54,none,$(call checks_layout_case,layout_floorplan_54,floorplan_54,floorplan))
 	$(call checks_case,layout_floorplan_30,floorplan utilization,$(call checks_layout_case,layout_floorplan_30,floorplan_30,floorplan))
 	$(call checks_case,layout_balanced,none,$(call checks_layout_case,layout_balanced,balanced,tree))
