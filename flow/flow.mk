@@ -55,7 +55,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.py f
 global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # Pins are placed with the floorplan, so the flow's own pin placement steps are left out.
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/global_place_post.tcl flow/scan_stitch.tcl
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/global_place_post.tcl flow/scan_stitch.tcl flow/scan_procs.tcl
 	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_2_place_iop.odb
 	$(ORFS) do-3_3_place_gp
 
@@ -66,7 +66,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/place_checks.
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl flow/scan_order.tcl flow/scan_procs.tcl
 	$(ORFS) do-cts
 
 route: $(FLOW_RESULTS)/5_route.odb
