@@ -783,7 +783,12 @@ ones (run r08), so every register or SRAM clock pin that arrives more than
 one a round, until it lacks less than 15 ps; a buffer in front of an SRAM
 stands at its clock pin. A clock gate never gets one, because its own
 registers are the late ones. The sign-off's clock slew limit is 60 ps at
-the typical corner. After global routing, a clock net whose
+the typical corner. The scan chains are then stitched again in the tree's
+leaf order, before timing repair. Each chain keeps its ports, clock and
+length and takes a band of leaves from south to north, walked east along
+its southern leaves and back west along its northern ones. Within a leaf,
+the flops behind the most balancing buffers come first, so that no hop
+inside a leaf runs from an earlier clock to a later one. After global routing, a clock net whose
 slowest load lags its driver by more than 30 ps at the slow corner is split:
 its loads are grouped by place, and the far group gets a copy of the driver
 at its centre, fed from the driver's input. On ``core_clk`` this is done only
