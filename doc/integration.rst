@@ -323,7 +323,8 @@ keep their asynchronous clear and are on no chain.
 
 In r19 chain 0 holds 3,250 flops, chains 1 to 7 hold 3,251 each and chain 8
 holds 196, as in r15. The shift simulation passed through all nine chains in
-r15 and has not yet run on r19. Every scan hop goes from QN to SI, so a
+r15, and in r21 on r19's placement with the chains stitched again in the
+tree's leaf order after the clock tree. Every scan hop goes from QN to SI, so a
 chain of odd length delivers its input inverted at ``scan_out``. The flow writes the order, length and inversions of every
 chain to ``build/flow/scan_chains.txt``, and your patterns must be generated
 from that file of the same build.

@@ -91,8 +91,8 @@ source $::env(MDE_SDC)
 estimate_parasitics -placement
 
 # Stitch the chains again along the tree's leaves
-# Chains stitched by location before the tree hop between leaves and clock gates, and the hold repair buffered
-# 10,112 scan inputs for that alone in run r19. Each chain keeps its ports, clock and length.
+# Chains stitched by location before the tree hop between leaves and clock gates, and in run r19 the hold repair
+# placed 10,112 buffers for scan inputs alone. Each chain keeps its ports, clock and length.
 source $::env(MDE_ROOT)/flow/scan_order.tcl
 estimate_parasitics -placement
 

@@ -243,3 +243,14 @@ time of CI.
      - n/a
      - n/a
      - ``r20_function.rst``
+   * - r21
+     - ``f1f28a6``
+     - tree stage on r19's placement, with the scan chains stitched again
+       in leaf order
+     - -2.4
+     - n/a
+     - 5.7 (fast, placement estimate, 3,625 hold buffers)
+     - not routed
+     - not routed
+     - 26,799.8 (synthesis report's chip area)
+     - ``r21_scan_order.rst``

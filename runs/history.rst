@@ -128,7 +128,10 @@ after the repair.
 
 The tree's hold repair places about 12,600 buffers (12,610 in r11 and r12,
 12,686 in r16), about 6,700 of them after its progress has stalled. Its
-``-max_iterations`` bound does not act on that.
+``-max_iterations`` bound does not act on that. Most of them served scan inputs alone
+(10,112 of 13,056 in r19). With the chains stitched again in the tree's
+leaf order, r21's repair of r19's placement placed 3,625 and ended within
+its margin.
 
 Electrical repair strings load buffers into chains on high-fanout nets,
 five in a row on a lane step register in r11 and eight on one ``u_intra``
