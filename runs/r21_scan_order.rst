@@ -151,8 +151,13 @@ Open
   interleave. The effect on routing was not measured, since this run
   stopped after the tree.
 - Hops between leaves still run in either direction of clock arrival, and
-  1,092 of the 1,815 such hops have a hold buffer. Ordering the leaves of a
-  band by arrival as well as by place was not tried.
+  1,092 of the 1,815 such hops have a hold buffer. A second tree run on the
+  same placement ordered the leaves of each pass by arrival as well, taking
+  among the next four leaves the latest one clocked no later than the
+  current one. It left 3,499 hold buffers (878 for scan inputs alone) by
+  ``make hold-classes``, against 3,625, for chains of 78.2 mm, so it was
+  not kept. Its repair reported ``Inserted 210 hold buffers`` (RSZ-0032)
+  for those 3,499, so that line cannot be taken as the count.
 - r21 ran on r19's placement only. Global routing, detailed routing and the
   extracted hold at the fast corner were not run with the new order.
 - No chain ended on a synchronizer's first stage, so the chain end rule did
