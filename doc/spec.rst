@@ -787,8 +787,8 @@ the typical corner. The scan chains are then stitched again in the tree's
 leaf order, before timing repair. Each chain keeps its ports, clock and
 length and takes a band of leaves from south to north, walked east along
 its southern leaves and back west along its northern ones. Within a leaf,
-the flops behind the most balancing buffers come first, so that no hop
-inside a leaf runs from an earlier clock to a later one. After global routing, a clock net whose
+the flops behind more balancing buffers come first, so that a hop between
+them runs towards the earlier clock, which is the safe direction for hold. After global routing, a clock net whose
 slowest load lags its driver by more than 30 ps at the slow corner is split:
 its loads are grouped by place, and the far group gets a copy of the driver
 at its centre, fed from the driver's input. On ``core_clk`` this is done only

@@ -268,8 +268,8 @@ foreach inst [$block getInsts] {
 # Order each clock domain by leaf
 # The domain's flops are cut into bands from south to north, one a chain, with each leaf kept whole where the
 # lengths allow. A band is walked east along its southern leaves and back west along its northern ones, so that
-# it starts and ends at the scan ports on the west edge. Within a leaf, the flops behind the most balancing
-# buffers come first, so that a hop inside a leaf never goes from an earlier clock to a later one.
+# it starts and ends at the scan ports on the west edge. Within a leaf, the flops behind more balancing buffers
+# come first, because their clock passes more cells and a hop to an earlier clock is the safe direction for hold.
 set new_orders [lrepeat [llength $chains] {}]
 foreach clock [lsort -unique [lmap chain $chains {dict get $chain clock}]] {
   set indices [lmap chain $chains {expr {[dict get $chain clock] eq $clock ? [dict get $chain index] : [continue]}}]

@@ -19,7 +19,7 @@ Each clock domain's flops are then grouped by leaf net, where a flop behind
 balancing buffers counts under the leaf above them. The leaves are sorted
 from south to north and cut into one band a chain, with each chain keeping
 its length. A chain walks east along the southern leaves of its band and
-back west along the northern ones. Within a leaf, the flops behind the most
+back west along the northern ones. Within a leaf, the flops behind more
 balancing buffers come first and each next flop is the nearest one left.
 The stitcher's chain end rule keeps a synchronizer's first stage off the
 end.
