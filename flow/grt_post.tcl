@@ -86,6 +86,7 @@ foreach pin [sta::all_registers -clock_pins] {
     lappend clock_pins $pin
   }
 }
+sta::find_timing -full_update
 set arrivals {}
 foreach pin $clock_pins {
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
