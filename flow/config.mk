@@ -107,8 +107,9 @@ export POST_GLOBAL_ROUTE_TCL = $(MDE_ROOT)/flow/grt_post.tcl
 export MDE_CLOCK_SPLIT_LAG = 30
 # Margins of the repair at global routing, slew in percent and setup in ps. In run r17 that repair left 2 setup
 # endpoints at -0.8 ps and no slew miss on global-route estimates, and the extraction after detailed routing gave
-# setup -31.5 ps on 50 endpoints and 144 slew misses.
-export MDE_GRT_SLEW_MARGIN = 10
+# setup -31.5 ps on 50 endpoints and 144 slew misses. In run r19 a 10% slew margin left 16 misses on the extraction,
+# up to 339.5 ps against the limit of 320, so those nets read 18% slower extracted than estimated.
+export MDE_GRT_SLEW_MARGIN = 20
 export MDE_GRT_SETUP_MARGIN = 20
 # Further rounds of that repair, while setup or hold lies under half its margin after legalization and rerouting
 export MDE_GRT_REPAIR_ROUNDS = 2
