@@ -304,14 +304,14 @@ puts "views-check done"
 """
 
 
-def run_session(command, script, log, timeout):
+def run_session(command, script, log, timeout, tag="views-check"):
     # Run a timing session and return its result lines
     try:
         result = subprocess.run(command + [str(script)], capture_output=True, text=True, timeout=timeout)
     except (OSError, subprocess.TimeoutExpired) as error:
         raise Unparsed(f"{command[0]} did not run: {error}")
     log.write_text(result.stdout + result.stderr)
-    lines = [line.split()[1:] for line in result.stdout.splitlines() if line.startswith("views-check ")]
+    lines = [line.split()[1:] for line in result.stdout.splitlines() if line.startswith(f"{tag} ")]
     if result.returncode or ["done"] not in lines:
         raise Unparsed(f"{command[0]} stopped with exit code {result.returncode}, see {log}")
     return lines
@@ -328,10 +328,24 @@ def port_slacks(lines):
 DELAY = re.compile(r"(set_(input|output)_delay) (-?[\d.]+) (.*?)-reference_pin \[get_pins \{([^}]*)\}\] (.*)$")
 
 
+def budget_lines(text):
+    # Return each port delay line with the ports that it names
+    found = []
+    for line in text.replace("\\\n", " ").splitlines():
+        match = DELAY.match(line)
+        if match:
+            groups = re.findall(r"get_ports \{([^}]*)\}", match.group(6))
+        elif re.match(r"set_(input|output)_delay ", line) and not re.search(r"get_(pins|cells|nets)\b", line):
+            groups = re.findall(r"get_ports \{([^}]*)\}", line)
+        else:
+            continue
+        found.append((line, [port for group in groups for port in group.split()]))
+    return found
+
+
 def model_constraints(text, design, latencies):
     # Replace each reference pin by its clock arrival in the block, and leave out what names the block's inside
     lines = []
-    budgeted = set()
     left_out = 0
     for line in text.replace("\\\n", " ").splitlines():
         match = DELAY.match(line)
@@ -343,17 +357,12 @@ def model_constraints(text, design, latencies):
                 latency = latencies[pin][side]
                 delay = float(value) + (latency if kind == "input" else -latency)
                 lines.append(f"{command} {delay:.4f} {flags} -{side} {rest}")
-            budgeted.update(re.findall(r"get_ports \{([^}]*)\}", rest))
             continue
         if re.search(r"get_(pins|cells|nets)\b", line):
             left_out += 1
             continue
-        if re.match(r"set_(input|output)_delay ", line):
-            budgeted.update(re.findall(r"get_ports \{([^}]*)\}", line))
         lines.append(line.replace(f"current_design {design}", f"current_design {design}_views_check"))
-    ports = set()
-    for group in budgeted:
-        ports.update(group.split())
+    ports = {port for _, names in budget_lines(text) for port in names}
     return "\n".join(lines) + "\n", ports, left_out
 
 
