@@ -87,6 +87,13 @@ checks_views_case = $(CHECKS_PYTHON) scripts/check_views.py --design layout_tiny
 	--odb $(CHECKS_TINY)/balanced.odb --spef $(CHECKS_VIEWS)/layout_tiny.spef --libraries $(call CHECKS_LIBRARIES,SLOW) \
 	--work $(CHECKS_CASE_WORK)/$(1) --pending $(CHECKS_CASE_WORK)/$(1).pending $(2)
 
+# Arguments: case name, functional constraints.
+checks_port_slack_case = $(CHECKS_PYTHON) scripts/port_slack.py --design layout_tiny --run $(1) \
+	--odb $(CHECKS_TINY)/balanced.odb --spef $(CHECKS_VIEWS)/layout_tiny.spef --func-sdc $(2) \
+	--slow-libraries $(call CHECKS_LIBRARIES,SLOW) --fast-libraries $(call CHECKS_LIBRARIES,FAST) \
+	--csv $(CHECKS_CASE_WORK)/$(1).csv --rst $(CHECKS_CASE_WORK)/$(1).rst \
+	--work $(CHECKS_CASE_WORK)/$(1) --pending $(CHECKS_CASE_WORK)/$(1).pending
+
 # Run a check on a test case and find the expected miss, or none, in its pending rows
 # Arguments: case name, expected miss or "none", command that writes the case's pending file.
 define checks_case
@@ -138,6 +145,9 @@ check-bad-inputs: $(CHECKS_TINY)/floorplan_30.odb $(CHECKS_VIEWS)/bad/wrong_dire
 	$(call checks_case,views_wrong_size,LEF size,$(call checks_views_case,views_wrong_size,--lef $(CHECKS_VIEWS)/bad/wrong_size.lef))
 	$(call checks_case,views_wrong_direction,an output in the SS Liberty,$(call checks_views_case,views_wrong_direction,--liberty $(CHECKS_VIEWS)/bad/wrong_direction.lib))
 	$(call checks_case,views_fast_model,setup slack,$(call checks_views_case,views_fast_model,--liberty $(CHECKS_VIEWS)/layout_tiny_fast.lib))
+	$(call checks_case,port_slack_good,none,$(call checks_port_slack_case,port_slack_good,$(CHECKS_VIEWS)/layout_tiny_func.sdc))
+	$(call checks_case,port_slack_no_path,gate_enable has no setup path,$(call checks_port_slack_case,port_slack_no_path,$(CHECKS_VIEWS_CASES)/tiny_port_no_path.sdc))
+	$(call checks_case,port_slack_unparsed,port delay without a port list,$(call checks_port_slack_case,port_slack_unparsed,$(CHECKS_VIEWS_CASES)/tiny_port_unparsed.sdc))
 	$(call checks_case,loop_hold,loop check: lanes held,$(CHECKS_PYTHON) scripts/checks/bench_case.py \
 		--patch $(CHECKS_CASES)/loop_hold.patch --test clipping --work $(CHECKS_CASE_WORK)/loop_hold \
 		--pending $(CHECKS_CASE_WORK)/loop_hold.pending)
