@@ -187,6 +187,24 @@ views-check:
 		$(if $(VIEWS_SETTINGS),--settings $(VIEWS_SETTINGS)) --work $(VIEWS_CHECK_WORK) \
 		--pending $(VIEWS_CHECK_PENDING) $(VIEWS_CHECK_FLAGS)
 
+# Setup and hold slack at every budgeted port, at SS and at FF, for the integration notes (make port-slack PORT_SLACK_RUN=r24)
+# The block is timed on the views' source with the views' func constraints, one corner a session.
+PORT_SLACK_RUN ?=
+PORT_SLACK_CSV ?= build/port_slack.csv
+PORT_SLACK_RST ?= build/port_slack.rst
+PORT_SLACK_WORK ?= build/port_slack
+PORT_SLACK_FLAGS ?=
+VIEWS_FAST_LIBS = $(shell $(ORFS_VIEWS) -s print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
+
+.PHONY: port-slack
+port-slack:
+	@test -n "$(PORT_SLACK_RUN)" || { echo "port-slack: name the run, for example PORT_SLACK_RUN=r24"; exit 1; }
+	python3 scripts/port_slack.py --design $(VIEWS_DESIGN) --run $(PORT_SLACK_RUN) \
+		--odb $(VIEWS_SOURCE)/6_final.odb --spef $(VIEWS_SOURCE)/6_final.spef --func-sdc $(VIEWS)/$(VIEWS_DESIGN)_func.sdc \
+		--slow-libraries $(VIEWS_SLOW_LIBS) --fast-libraries $(VIEWS_FAST_LIBS) \
+		--csv $(PORT_SLACK_CSV) --rst $(PORT_SLACK_RST) --work $(PORT_SLACK_WORK) \
+		--pending $(PORT_SLACK_WORK)/port_slack.pending $(PORT_SLACK_FLAGS)
+
 # Views and their check on ORFS's gcd
 .PHONY: views-test
 views-test:

@@ -40,6 +40,38 @@ if ! make -C "$root" --no-print-directory views-check "${views_args[@]}" > "$wor
 fi
 grep -E '^(PASS|FAIL|NOTE) ' "$work/check.log"
 
+# Write the port slack table
+slack_args=(PORT_SLACK_RUN=gcd PORT_SLACK_CSV=$work/port_slack.csv PORT_SLACK_RST=$work/port_slack.rst
+  PORT_SLACK_WORK=$work/port_slack)
+echo "Writing the port slack table (log port_slack.log)"
+if ! make -C "$root" --no-print-directory port-slack "${views_args[@]}" "${slack_args[@]}" \
+  > "$work/port_slack.log" 2>&1; then
+  tail -20 "$work/port_slack.log"
+  echo "FAIL: no port slack table for gcd"
+  exit 1
+fi
+grep -E '^(PASS|FAIL) |worst' "$work/port_slack.log"
+
+# Compare the SS columns with the block slacks that the views check printed
+echo "Comparing the SS slacks with the views check"
+mismatched=$(awk 'FNR == NR { if ($1 == "views:" && NF == 6) { setup[$2] = $3; hold[$2] = $5 }; next }
+  FNR > 1 { split($0, field, ",")
+    if (!(field[1] in setup) || setup[field[1]] != field[3] || hold[field[1]] != field[4]) print field[1] }' \
+  "$work/check.log" "$work/port_slack.csv")
+test -z "$mismatched" || { echo "FAIL: SS slack differs from the views check at $mismatched"; exit 1; }
+echo "SS slack equals the views check at $(( $(wc -l < "$work/port_slack.csv") - 1 )) ports"
+
+# Check that the table fails without its parasitics
+echo "Writing the port slack table without the parasitics"
+if make -C "$root" --no-print-directory port-slack "${views_args[@]}" PORT_SLACK_RUN=gcd \
+  PORT_SLACK_CSV=$work/port_slack_bad/port_slack.csv PORT_SLACK_RST=$work/port_slack_bad/port_slack.rst \
+  PORT_SLACK_WORK=$work/port_slack_bad PORT_SLACK_FLAGS="--spef $work/missing.spef" > "$work/port_slack_bad.log" 2>&1; then
+  echo "FAIL: the port slack table was written without the parasitics"
+  exit 1
+fi
+grep -m1 'missing final parasitics' "$work/port_slack_bad/port_slack.pending" \
+  || { echo "FAIL: no 'missing final parasitics' miss"; exit 1; }
+
 # Check that each bad view fails
 python3 "$case_dir/bad_views.py" gcd "$views" "$work/bad"
 expect_failure() {
