@@ -284,6 +284,54 @@ functional budgets. ``dec_ready`` is the one input that is not registered
 at the boundary, because it acts in the cycle in which it is presented. Its
 budget is still 424 ps.
 
+Port slack
+----------
+
+The block's own setup and hold slack at every port with a budget is
+placed in this section, at SS and at FF. Each figure is the slack of the
+worst path inside the block from the input or to the output, in ps, when
+the outside takes exactly its budget. Your slack on a path through the
+port is this figure plus what your side leaves of the budget, counted from
+the block's mean clock arrival. For hold, that is the amount by which your
+earliest delay exceeds the budget's minimum of 0.
+
+Use these hold figures at the top in place of the hold that the Liberty
+views give. The views' check arcs carry none of the 5% derates, and each
+output keeps only its latest clock-to-output delay, so the views make hold
+at the boundary look easier than it is, as described under Views check.
+The setup figures are given for completeness, because the views check
+already holds the SS view's setup to them.
+
+The table is written by ``make port-slack PORT_SLACK_RUN=rNN`` on the
+final database and parasitics of the release build, after ``make views``
+has written the views of that build. It times the block in one OpenROAD
+session at SS and one at FF, each with only its own corner's Liberty
+loaded, and reads the ``func`` constraints of the views with the clock
+tree taken as built. The target writes two files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``build/port_slack.rst``
+     - The table for this section. A bus whose neighbouring bits share a
+       budget is one row, and each column names the bit with the worst
+       slack.
+   * - ``build/port_slack.csv``
+     - One row for each port bit, with the columns ``port``,
+       ``direction``, ``ss_setup_ps``, ``ss_hold_ps``, ``ff_setup_ps`` and
+       ``ff_hold_ps``
+
+The target fails and writes no table when a file is missing, when a port
+delay of the constraints names no port that it can read, or when a port
+with a budget has no setup path or no hold path at either corner.
+``make views-test`` writes the table for gcd, where its SS columns equal
+the block slacks of the views check at all 52 ports, and ``make
+check-bad-inputs`` shows the two failures on the small layout.
+
+The table will be filled from the release run.
+
 Two blocks on one register ring
 -------------------------------
 
@@ -500,8 +548,8 @@ The hold slacks of both timings are printed but not held, because the
 Liberty views cannot carry them. ``write_timing_model`` keeps only the
 latest clock-to-output delay of each output, and the setup and hold arcs of
 the inputs are written without the 5% derates of the constraints. Time hold
-at the block's boundary with the netlist and SPEF, not with the Liberty
-views. Without the derates, the SS view's setup slack at an input is also
+at the block's boundary with the netlist and SPEF, or take it from the
+table under Port slack, not from the Liberty views. Without the derates, the SS view's setup slack at an input is also
 better than the block's, by about 5% of the capture clock's insertion delay
 and of the path inside the block. A block whose tree is deep enough to make
 this more than 8 ps fails the check. A clock-to-output arc also leaves out
