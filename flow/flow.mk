@@ -187,7 +187,8 @@ views-check:
 		$(if $(VIEWS_SETTINGS),--settings $(VIEWS_SETTINGS)) --work $(VIEWS_CHECK_WORK) \
 		--pending $(VIEWS_CHECK_PENDING) $(VIEWS_CHECK_FLAGS)
 
-# Setup and hold slack at every budgeted port, at SS and at FF, for the integration notes (make port-slack PORT_SLACK_RUN=r24)
+# Setup and hold slack at every budgeted port, at SS and at FF, for the integration notes
+# (make port-slack PORT_SLACK_RUN=r24)
 # The block is timed on the views' source with the views' func constraints, one corner a session.
 PORT_SLACK_RUN ?=
 PORT_SLACK_CSV ?= build/port_slack.csv

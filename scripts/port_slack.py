@@ -35,9 +35,9 @@ def finish(pending, outputs):
     sys.exit(0)
 
 
-# Worst slack of every path from an input port or to an output port
-# find_timing_paths gives one path per path group, so a port that reaches two clocks returns two paths and the
-# smallest slack is taken from all of them.
+# Worst slack at each budgeted port
+# find_timing_paths returns one path for each path group, so a port that reaches two clocks gives two paths. Take the
+# smallest slack of them all.
 PORT_SCRIPT = r"""
 proc port_worst {paths} {
   set worst none
@@ -110,7 +110,7 @@ def groups(ports, budgets, directions):
     for name in sorted(ports, key=natural):
         bus, index = split_bit(name)
         last = rows[-1] if rows else None
-        if (last and index is not None and last["bus"] == bus and last["indices"][-1] + 1 == index
+        if (last and index is not None and last["bus"] == bus and last["indices"] and last["indices"][-1] + 1 == index
                 and budgets[last["bits"][0]] == budgets[name] and directions[last["bits"][0]] == directions[name]):
             last["bits"].append(name)
             last["indices"].append(index)
@@ -217,7 +217,9 @@ def main():
     ports = sorted(budgets, key=natural)
     print(f"port-slack: {len(ports)} ports with budgets in {files['func SDC']}", flush=True)
 
-    # Time the block at each corner in a session of its own
+    # Time each corner alone
+    # Load one corner's libraries in each session, because with both corners loaded the fast corner picks up slow
+    # delays.
     slacks = {}
     for corner, name in CORNERS:
         script = work / f"{name}.tcl"
