@@ -56,6 +56,7 @@ signoff: final ir-sources views
 
 -include flow/flow.mk
 include scripts/checks.mk
+include scripts/compare.mk
 
 clean:
 	rm -rf build/*

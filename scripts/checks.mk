@@ -107,7 +107,7 @@ checks_layout_case = LAYOUT_STAGE=$(3) LAYOUT_ODB=$(CHECKS_TINY)/$(2).odb LAYOUT
 	LAYOUT_PENDING=$(CHECKS_CASE_WORK)/$(1).pending $(CHECKS_OPENROAD) scripts/checks/layout_figures.tcl
 
 # Each script on its bad input, with a good twin that must pass
-check-bad-inputs: $(CHECKS_TINY)/floorplan_30.odb $(CHECKS_VIEWS)/bad/wrong_direction.lib
+check-bad-inputs: $(CHECKS_TINY)/floorplan_30.odb $(CHECKS_VIEWS)/bad/wrong_direction.lib rc-compare-bad-inputs
 	$(call checks_case,four_state_unreset,cfg_out unknown,$(CHECKS_PYTHON) scripts/checks/four_state.py \
 		--netlist $(CHECKS_CASES)/four_state_unreset.v --work $(CHECKS_CASE_WORK)/four_state_unreset \
 		--pending $(CHECKS_CASE_WORK)/four_state_unreset.pending)

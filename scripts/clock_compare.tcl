@@ -26,6 +26,9 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {
   }
 }
 read_sdc $::env(COMPARE_SDC)
+if {[get_clocks -quiet $clock_name] eq ""} {
+  error "the constraints define no clock $clock_name"
+}
 set_propagated_clock [all_clocks]
 
 # Walk the tree from the clock port
@@ -79,65 +82,99 @@ proc arrivals {tree clock_name} {
   return $result
 }
 
-# Compare the two parasitics
-source [expr {[info exists ::env(COMPARE_RC)] ? $::env(COMPARE_RC) : "flow/rc.tcl"}]
-estimate_parasitics -placement
-sta::find_timing -full_update
-set estimate [arrivals $tree $clock_name]
+# Compare each estimate with the extraction
+# COMPARE_RC lists one or more estimate files. The first is reported in full, the others by their stage changes.
+set rc_files [expr {[info exists ::env(COMPARE_RC)] ? $::env(COMPARE_RC) : "flow/rc.tcl"}]
+foreach rc_file $rc_files {
+  if {![file isfile $rc_file]} {
+    error "no wire estimate file $rc_file"
+  }
+}
+set estimates {}
+foreach rc_file $rc_files {
+  source $rc_file
+  estimate_parasitics -placement
+  sta::find_timing -full_update
+  dict set estimates $rc_file [arrivals $tree $clock_name]
+}
 read_spef $::env(COMPARE_SPEF)
 sta::find_timing -full_update
 set extracted [arrivals $tree $clock_name]
-puts "clock_compare: [dict size $estimate] estimated and [dict size $extracted] extracted arrivals"
+if {[dict size $extracted] == 0} {
+  error "$clock_name reaches no tree pin"
+}
 
 # Stage deltas
 # A pin's stage delta is its change in arrival less that of the input of the cell that drives it.
-set deltas {}
-dict for {name info} $tree {
-  lassign $info kind level driver master
-  if {![dict exists $estimate $name] || ![dict exists $extracted $name]} continue
-  set delta [expr {[dict get $extracted $name] - [dict get $estimate $name]}]
-  dict set deltas $name $delta
-}
-if {[dict size $estimate] == 0 || [dict size $extracted] == 0} {
-  error "$clock_name reaches no tree pin"
-}
-set sinks {}
-set stage_sum {}
-set master_sum {}
-dict for {name info} $tree {
-  lassign $info kind level driver master
-  if {![dict exists $deltas $name]} continue
-  set upstream 0.0
-  set driver_master port
-  foreach candidate [list "$driver/A" "$driver/CLK"] {
-    if {[dict exists $deltas $candidate]} {
-      set upstream [dict get $deltas $candidate]
-      set driver_master [lindex [dict get $tree $candidate] 3]
+proc stage_changes {tree estimate extracted} {
+  set deltas {}
+  dict for {name info} $tree {
+    if {![dict exists $estimate $name] || ![dict exists $extracted $name]} continue
+    dict set deltas $name [expr {[dict get $extracted $name] - [dict get $estimate $name]}]
+  }
+  set sinks {}
+  set stage_sum {}
+  set master_sum {}
+  dict for {name info} $tree {
+    lassign $info kind level driver master
+    if {![dict exists $deltas $name]} continue
+    set upstream 0.0
+    set driver_master port
+    foreach candidate [list "$driver/A" "$driver/CLK"] {
+      if {[dict exists $deltas $candidate]} {
+        set upstream [dict get $deltas $candidate]
+        set driver_master [lindex [dict get $tree $candidate] 3]
+      }
+    }
+    set stage [expr {[dict get $deltas $name] - $upstream}]
+    dict lappend stage_sum $level $stage
+    dict lappend master_sum "$driver_master to $kind" $stage
+    if {$kind eq "sink"} {
+      lappend sinks [list $name [dict get $estimate $name] [dict get $extracted $name] $stage $level]
     }
   }
-  set stage [expr {[dict get $deltas $name] - $upstream}]
-  dict lappend stage_sum $level $stage
-  dict lappend master_sum "$driver_master to $kind" $stage
-  if {$kind eq "sink"} {
-    lappend sinks [list $name [dict get $estimate $name] [dict get $extracted $name] $stage $level]
+  return [list $deltas $sinks $stage_sum $master_sum]
+}
+
+proc mean_deviation {values} {
+  set mean [expr {[::tcl::mathop::+ {*}$values] / double([llength $values])}]
+  set square 0.0
+  foreach value $values {
+    set square [expr {$square + ($value - $mean) ** 2}]
+  }
+  return [list $mean [expr {sqrt($square / [llength $values])}]]
+}
+
+# Summarize every estimate
+foreach rc_file $rc_files {
+  set estimate [dict get $estimates $rc_file]
+  if {[dict size $estimate] == 0} {
+    error "$clock_name reaches no tree pin on $rc_file"
+  }
+  lassign [stage_changes $tree $estimate $extracted] deltas sinks stage_sum master_sum
+  puts "clock_compare: estimate $rc_file"
+  set est [lmap s $sinks {lindex $s 1}]
+  set ext [lmap s $sinks {lindex $s 2}]
+  lassign [mean_deviation [lmap s $sinks {expr {[lindex $s 1] - [lindex $s 2]}}]] mean deviation
+  puts [format "clock_compare: %d sinks, estimate %.1f to %.1f ps, extracted %.1f to %.1f ps" [llength $sinks] \
+    [tcl::mathfunc::min {*}$est] [tcl::mathfunc::max {*}$est] [tcl::mathfunc::min {*}$ext] [tcl::mathfunc::max {*}$ext]]
+  puts [format "clock_compare: sinks' estimate less extraction, mean %+.1f ps, standard deviation %.1f ps" $mean $deviation]
+  foreach key [lsort [dict keys $master_sum]] {
+    lassign [mean_deviation [dict get $master_sum $key]] mean deviation
+    set values [dict get $master_sum $key]
+    puts [format "clock_compare: stages from %-32s %6d pins, change mean %+6.1f ps, deviation %5.1f ps, from %+6.1f to %+6.1f ps" \
+      $key [llength $values] $mean $deviation [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   }
 }
 
+# Report the first estimate in full
+set estimate [dict get $estimates [lindex $rc_files 0]]
+lassign [stage_changes $tree $estimate $extracted] deltas sinks stage_sum master_sum
 # Report
-set est [lmap s $sinks {lindex $s 1}]
-set ext [lmap s $sinks {lindex $s 2}]
-puts [format "clock_compare: %d sinks, estimate %.1f to %.1f ps, extracted %.1f to %.1f ps" [llength $sinks] \
-  [tcl::mathfunc::min {*}$est] [tcl::mathfunc::max {*}$est] [tcl::mathfunc::min {*}$ext] [tcl::mathfunc::max {*}$ext]]
 foreach level [lsort -integer [dict keys $stage_sum]] {
   set values [dict get $stage_sum $level]
-  set mean [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}]
+  lassign [mean_deviation $values] mean deviation
   puts [format "clock_compare: level %2d, %6d pins, stage change mean %+6.1f ps, from %+6.1f to %+6.1f ps" $level \
-    [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-}
-foreach key [lsort [dict keys $master_sum]] {
-  set values [dict get $master_sum $key]
-  set mean [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}]
-  puts [format "clock_compare: stages from %-32s %6d pins, change mean %+6.1f ps, from %+6.1f to %+6.1f ps" $key \
     [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 if {[info exists ::env(COMPARE_DUMP)]} {
