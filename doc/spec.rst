@@ -789,10 +789,8 @@ its loads are grouped by place, and the far group gets a copy of the driver
 at its centre, fed from the driver's input. On ``core_clk`` this is done only
 where the sinks below the far group arrive after the median sink. Timing is
 then repaired on global-route parasitics with the split clock (electrical
-rules with a 10% slew margin, setup with a 20 ps margin, then hold with its
-10 ps margin, since the extraction after detailed routing reads about 27 ps
-worse than these estimates in run r17), so that the detailed router
-starts with timing nearly met; the nets that the repair changes are routed
+rules, setup, then hold, each with the margin derived below), so that the
+detailed router starts with timing nearly met; the nets that the repair changes are routed
 again incrementally. The split edits the database directly, so the
 parasitics are estimated anew, on placement and then on the global routes,
 before the resizer starts. The routed ECO reads the extracted parasitics,
@@ -800,6 +798,58 @@ balances the sinks that arrive more than 70 ps before the latest one, and
 then repairs with margins of 10% on slew, 25 ps on setup and 15 ps on hold,
 since its resizer judges changed and unchanged nets alike on estimates; it
 splits no clock net unless asked to. The skew over registers and
-macros must stay within 80 ps. Clock wires are estimated on M5.
+macros must stay within 80 ps.
 LVT is the first flavour (registers and clock buffers), and SLVT is used only
 where timing repair needs it, at most 35% of the cells.
+
+Wire estimates and repair margins
+---------------------------------
+
+The tree, the sink balancing and the repair after the tree judge wires on
+the placement estimate, and the repair after global routing on the
+global-route estimate. Signal wire and every layer keep the platform's
+values. Clock wire on placement is estimated at M5's resistance
+(19.3 ohm/um) with 0.152 fF/um, fitted on the stage delays of r19's tree
+against its extraction (run r22). On that estimate every class of tree
+stage (trunk, branch, leaf) agrees with the extraction within 1 ps on
+average, where M5's own 0.172 fF/um made each trunk and branch stage 1.1 to
+1.5 ps slow. The extraction itself gives clock wire 0.159 fF/um and
+25 ohm/um per um of Steiner length, but those values left the stages 0.6 to
+1.4 ps slow on the estimate.
+
+Each repair margin covers the change in slack or slew from its estimate to
+the extraction on 95% of r22's worst paths (the 3,664 worst setup paths at
+the slow corner and 3,398 worst hold paths at the fast corner), which then
+end with non-negative slack when the estimate meets the margin. The tree's
+spread on the extraction does not follow the estimate (a deviation of
+10.6 ps between the two over the sinks), and it sets most of the tail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Estimate and corner
+     - Change, extraction less estimate
+     - Margin
+   * - Hold (``HOLD_SLACK_MARGIN``)
+     - placement and global route, fast
+     - 5th percentile of hold slack -3.3 and -4.2 ps
+     - 4.2 + 6 = 10 ps
+   * - Setup after global routing (``MDE_GRT_SETUP_MARGIN``)
+     - global route, slow
+     - 5th percentile of setup slack -15.4 ps
+     - 15 ps
+   * - Slew after global routing (``MDE_GRT_SLEW_MARGIN``)
+     - global route, slow
+     - 99th percentile of the slew ratio 1.125
+     - 13%
+
+The hold margin takes the larger of its two estimates' tails, 4.2 ps, and
+adds 6 ps for what flat timing at the top adds to the block's own hold
+(4 to 6 ps). Slew is taken at the 99th percentile, because a slew miss
+counts on every net and the sample holds only the pins of the worst paths.
+
+If the per-layer values fitted in run r22 replace the platform's (M2 at
+29.7 ohm/um and 0.163 fF/um rather than 46.2 and 0.185, for example), the
+global-route estimate loses its pessimism of about 1 ps a stage, and the
+same rule gives 37 ps of setup margin and 23% of slew margin.

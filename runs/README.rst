@@ -243,3 +243,14 @@ time of CI.
      - n/a
      - n/a
      - ``r20_function.rst``
+   * - r22
+     - ``f1f28a6``
+     - wire estimates of r19's databases against its extraction, clock
+       wire estimate fitted (no layout built)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r22_rc_fit.rst``

@@ -7,7 +7,7 @@ COMPARE_RC ?= flow/rc.tcl
 COMPARE_INPUTS = COMPARE_ODB=$(COMPARE_RESULTS)/base/5_route.odb COMPARE_SDC=$(COMPARE_RESULTS)/base/5_route.sdc \
 	COMPARE_SPEF=$(COMPARE_RESULTS)/eco/5_eco_input.spef COMPARE_RC="$(COMPARE_RC)"
 
-.PHONY: rc-compare rc-compare-bad-inputs
+.PHONY: rc-compare rc-fit rc-compare-bad-inputs
 
 # Clock tree stages, then the worst setup paths at the slow corner and hold paths at the fast one
 # Give COMPARE_ESTIMATE=global_routing to compare global-route estimates, which routes the database again.
@@ -22,6 +22,14 @@ rc-compare:
 			$(COMPARE_OPENROAD) scripts/rc_compare.tcl > $(COMPARE_WORK)/rc_compare_$$corner.log || exit 1; \
 	done
 	$(PYTHON) scripts/rc_summary.py $(COMPARE_WORK)/stages_*.txt
+
+# Capacitance and resistance per um from the extraction, against Steiner and routed lengths
+rc-fit:
+	mkdir -p $(COMPARE_WORK)
+	$(COMPARE_INPUTS) COMPARE_PATHS=10 COMPARE_OUT=$(COMPARE_WORK) COMPARE_NETS=$(COMPARE_WORK)/steiner.txt \
+		COMPARE_DEF=$(COMPARE_WORK)/routed.def $(COMPARE_OPENROAD) scripts/rc_compare.tcl > $(COMPARE_WORK)/rc_fit.log
+	$(PYTHON) scripts/rc_fit.py --spef $(COMPARE_RESULTS)/eco/5_eco_input.spef --def $(COMPARE_WORK)/routed.def \
+		--nets $(COMPARE_WORK)/steiner.txt
 
 # Both scripts on the small layout, and on bad inputs that must stop them
 COMPARE_CASES := tests/cases/rc

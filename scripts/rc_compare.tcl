@@ -113,8 +113,12 @@ if {[llength $paths] == 0} {
 }
 puts "rc_compare: [llength $paths] paths"
 
-# Write each net's estimated wire capacitance on the first estimate
+# Write each net's Steiner length
+# A unit capacitance per um makes each net's estimated wire capacitance (fF) its length (um).
 if {[info exists ::env(COMPARE_NETS)]} {
+  set_wire_rc -signal -resistance 1e-6 -capacitance 1.0
+  set_wire_rc -clock -resistance 1e-6 -capacitance 1.0
+  estimate_parasitics -placement
   set clock_nets {}
   foreach net [sta::find_all_clk_nets] {
     dict set clock_nets [$net getName] 1
@@ -124,10 +128,10 @@ if {[info exists ::env(COMPARE_NETS)]} {
   foreach net [get_nets *] {
     set name [get_full_name $net]
     set kind [expr {[dict exists $clock_nets $name] ? "clock" : "signal"}]
-    puts $channel [format "%s %s %.6g" $name $kind [expr {[$net wire_capacitance $scene max] * 1e15}]]
+    puts $channel [format "%s %s %.4f" $name $kind [expr {[$net wire_capacitance $scene max] * 1e15}]]
   }
   close $channel
-  puts "rc_compare: net capacitances written to $::env(COMPARE_NETS)"
+  puts "rc_compare: Steiner lengths written to $::env(COMPARE_NETS)"
 }
 
 # Take the arrivals on every estimate, then on the extraction

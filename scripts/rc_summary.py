@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Stage and slack changes from estimate to extraction, from the stage files of rc_compare.tcl."""
+"""Estimate against extraction, per stage class."""
 
 import argparse
 import statistics
@@ -23,10 +23,17 @@ def read_stages(path):
     return paths
 
 
-def spread(values):
-    mean = statistics.fmean(values)
-    deviation = statistics.pstdev(values) if len(values) > 1 else 0.0
-    return mean, deviation
+def percentile(ordered, fraction):
+    return ordered[round(fraction * (len(ordered) - 1))]
+
+
+def row(path, label, values, unit_format):
+    ordered = sorted(values)
+    mean = statistics.fmean(ordered)
+    deviation = statistics.pstdev(ordered) if len(ordered) > 1 else 0.0
+    cells = [unit_format.format(mean), f"{deviation:.{3 if 'slew' in label else 2}f}"]
+    cells += [unit_format.format(percentile(ordered, fraction)) for fraction in (0.01, 0.05, 0.95, 0.99)]
+    print(f"| {path} | {label} | {len(ordered)} | " + " | ".join(cells) + " |")
 
 
 def main():
@@ -34,7 +41,7 @@ def main():
     parser.add_argument("stage_files", nargs="+")
     arguments = parser.parse_args()
 
-    print("| File | Class | Count | Mean change (ps) | Deviation (ps) |")
+    print("| File | Class | Count | Mean | Deviation | 1% | 5% | 95% | 99% |")
     for path in arguments.stage_files:
         paths = read_stages(path)
 
@@ -46,28 +53,22 @@ def main():
                 stages[(source, target)] = (kind, extracted - estimate)
                 if slew and slew[0] > 0:
                     slews[target] = (kind, slew[1] / slew[0])
-        print(f"{path}: {len(paths)} paths, {len(stages)} stages", file=sys.stderr)
+        print(f"rc_summary: {path}: {len(paths)} paths, {len(stages)} stages", file=sys.stderr)
+
+        # Stage delay, extraction less estimate (ps)
         for kind in ("clock", "data"):
             changes = [change for stage_kind, change in stages.values() if stage_kind == kind]
             if changes:
-                mean, deviation = spread(changes)
-                print(f"| {path} | {kind} stages | {len(changes)} | {mean:+.2f} | {deviation:.2f} |")
+                row(path, f"{kind} stage change (ps)", changes, "{:+.2f}")
 
         # Slew at each stage's end, extraction over estimate
         for kind in ("clock", "data"):
-            ratios = sorted(ratio for slew_kind, ratio in slews.values() if slew_kind == kind)
+            ratios = [ratio for slew_kind, ratio in slews.values() if slew_kind == kind]
             if ratios:
-                mean, deviation = spread(ratios)
-                high = ratios[int(0.95 * (len(ratios) - 1))]
-                print(f"| {path} | {kind} slew ratio, mean and 95th percentile | {len(ratios)} | {mean:.3f} | {high:.3f} |")
+                row(path, f"{kind} slew ratio", ratios, "{:.3f}")
 
-        # Slack change at each endpoint, extraction less estimate
-        changes = [entry["slack"][1] - entry["slack"][0] for entry in paths]
-        mean, deviation = spread(changes)
-        print(f"| {path} | endpoint slack | {len(changes)} | {mean:+.2f} | {deviation:.2f} |")
-        ordered = sorted(changes)
-        low = ordered[int(0.05 * len(ordered))]
-        print(f"| {path} | endpoint slack, 5th percentile | {len(changes)} | {low:+.2f} | |")
+        # Slack at each endpoint, extraction less estimate (ps)
+        row(path, "endpoint slack change (ps)", [entry["slack"][1] - entry["slack"][0] for entry in paths], "{:+.2f}")
 
 
 if __name__ == "__main__":
