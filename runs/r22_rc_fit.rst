@@ -19,11 +19,12 @@ Measured wire
 
 Each net's total capacitance and resistance were read from the SPEF and set
 against its Steiner length on the placement estimate and against its routed
-length per layer (``make rc-fit``, which runs ``scripts/rc_fit.py``). The global-route
-estimate counts vias by their platform resistance, so the per-layer fit
-took the via counts as separate terms. It gave the via resistance of the
-platform (17.5 ohm for V1 to V3, 12.2 ohm for V4 and V5, 8.6 ohm for V6),
-which confirms the split.
+length per layer (``make rc-fit``, which runs ``scripts/rc_fit.py``). The
+global-route estimate counts vias by their platform resistance, so the
+per-layer fit took the via counts as separate terms. It gave via
+resistances close to the platform's, 17.5 to 17.7 ohm for V1 to V3 (17.2),
+12.2 ohm for V4 and V5 (11.8) and 8.6 ohm for V6 (8.2), which confirms the
+split.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +167,8 @@ ohm/um, mean stage change in ps, extraction less estimate):
 
 ``flow/rc.tcl`` now estimates clock wire at M5's resistance and
 0.152 fF/um, 4% under the measured capacitance. Every stage class then
-agrees within 1 ps on average, and the sinks' mean within 0.4 ps.
+agrees within 1 ps on average, and the sinks' mean within 0.4 ps when the
+setting is the first of its session (see below).
 
 No setting cut the sinks' spread. The deviation of the sinks' difference
 rose from 9.5 to 10.6 ps, and the 1st to 99th percentile went from -3.7 to
@@ -174,13 +176,18 @@ rose from 9.5 to 10.6 ps, and the 1st to 99th percentile went from -3.7 to
 sinks, not from wire per length. The largest are ``u_ctrl``'s 308 registers
 behind ``u_seq_gate``, which arrive 23 ps later extracted than on the fitted
 estimate (1.2 ps earlier before), the 12,416 sinks behind six of the root's
-delay buffers (-5.0 ps) and the 5,894 behind three (+7.5 ps). The tree is
+delay buffers (5.0 ps later) and the 5,894 behind three (7.5 ps earlier). The tree is
 still balanced on an estimate, and that spread will show in the extraction.
 
-The same setting read a sinks' mean of -4.5 ps in one session and +1.1 ps
-in two others (0.145, 19.3, first of its list each time), with no difference
-in the inputs or in the warnings. That is the repeatability of this
-comparison.
+The comparison repeats only to a few picoseconds. The adopted setting read
+a sinks' mean of +0.4 ps (trunk +1.0, branch +0.1) in four sessions, with 1
+and with 4 threads, where it was the first setting, and +6.0 ps (trunk +0.1,
+branch -0.4, deviation 10.4 ps) in ``make rc-compare``, where it followed
+the old setting. The setting 0.145 and 19.3 read +1.1 ps in two sessions,
+once after six other settings, and -4.5 ps in a third. The first setting of
+a session repeats within 0.1 ps on every sink. The cause was not found, so
+the sinks' mean after the fit is known to within about 6 ps, and the stage
+class means to within 1 ps.
 
 Signal wire
 -----------
@@ -325,7 +332,19 @@ estimate, in ps.
      - +0.5
      - 6.1
 
-The hold endpoints' 5th percentile moved from -5.4 to -3.3 ps and their 1st
+``make rc-compare`` compares both settings on the paths that the old one
+picks. Its summary, with the old setting as ``rc_r19`` (columns: count,
+mean, deviation, then the 1st, 5th, 95th and 99th percentiles)::
+
+    stages_slow_rc_r19.txt | clock stage change (ps)    |  908 | -0.78 |  2.24 |  -7.73 |  -5.04 | +1.44 |  +4.49
+    stages_slow_rc.txt     | clock stage change (ps)    |  908 | +0.05 |  2.00 |  -5.37 |  -2.98 | +2.78 |  +5.80
+    stages_fast_rc_r19.txt | clock stage change (ps)    | 5328 | -0.02 |  1.12 |  -3.78 |  -1.55 | +1.35 |  +2.52
+    stages_fast_rc.txt     | clock stage change (ps)    | 5328 | +0.23 |  1.03 |  -2.50 |  -0.93 | +1.62 |  +3.29
+    stages_fast_rc_r19.txt | endpoint slack change (ps) | 3398 | +0.50 |  6.48 | -11.88 |  -5.45 | +7.29 | +23.99
+    stages_fast_rc.txt     | endpoint slack change (ps) | 3398 | +0.47 |  6.70 | -15.30 |  -5.50 | +7.39 | +23.36
+
+On the paths that each estimate picks itself, the hold endpoints' 5th
+percentile moved from -5.4 to -3.3 ps and their 1st
 percentile from -11.9 to -10.1 ps. The setup endpoints' 5th percentile
 stayed near -29 ps, because the setup slack change is set by the tree's
 spread above.
@@ -361,6 +380,10 @@ platform's layers):
      - slow (setup)
      - -37.3, -69.4
      - 1.080, 1.226
+
+These paths are the worst on each estimate, as the repair sees them. On the
+hold paths that the old estimate picked, the fitted estimate's 5th
+percentile is -5.5 ps (-5.4 ps before), which would give 12 ps.
 
 They give 10 ps of hold margin (4.2 ps and 6 ps for flat timing at the top,
 as now), 15 ps of setup margin after global routing (20 ps now) and 13% of
