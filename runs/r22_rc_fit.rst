@@ -433,20 +433,35 @@ builder clusters sinks by distance alone (``-sink_clustering_max_diameter
 20``), so a cluster that spans an SRAM edge is possible wherever registers
 lie on both sides. Why neither route crosses the SRAM on M6 was not found.
 
+.. figure:: r22_detour.png
+   :width: 60%
+
+   The two nets and ``clock_balance_net_1584`` around the SRAM (grey, its
+   halo outlined): M2 blue, M3 green, M4 orange, M5 red, M6 purple. The
+   window is x = 55 to 100 um and y = 40 to 95 um.
+
+The picture was drawn from the DEF that ``make rc-fit`` writes::
+
+    scripts/route_picture.py build/compare/routed.def runs/r22_detour.png \
+      --nets clknet_5_3_0_core_clk_regs clknet_leaf_48_core_clk_regs clock_balance_net_1584 \
+      --window 55 40 100 95 --lef $FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef
+
 What failed or was not checked
 ------------------------------
 
-- The first tries of the path comparison on ``route.guide`` stopped, as
-  the guides were written before the repair at global routing and lack the
-  nets that it changed. The global route was therefore run again, with
-  settings close to the flow's but without its pin access and its
-  incremental steps, so its endpoint figures are an approximation.
+- ``route.guide`` was written before the repair at global routing and
+  lacks the nets that it changed (EST-0026), so it was not used. A global
+  route of the routed database routes no net, and the estimator then takes
+  the detailed wires, which gave the "routed wires" rows. The "new global
+  route" rows route ``5_1_grt.odb`` again with settings close to the
+  flow's but without its pin access and incremental steps, so their
+  endpoint figures are an approximation.
 - Two nets of the cloned ``u_intra`` clock gate
   (``clonenet_1_u_intra/above_right_clk`` and ``clonenet_1_u_intra/above_clk``)
-  are not found by the SPEF reader, because their names hold a ``/``. Their
-  stages keep the estimate in both columns.
+  are not found by the SPEF reader, because their names hold a ``/``, so
+  their extracted figures do not come from the SPEF.
 - Slew was compared on the pins of the worst paths only, not on the nets
   that are closest to the slew limit.
-- The setup and hold paths are the worst 3,000 of each path group, chosen
-  on each estimate, so the paths before and after are not the same set.
-- No layout picture of the detour area was made.
+- The setup and hold paths are the worst 3,000 of each path group. The
+  before and after table chose them on each estimate, and ``make
+  rc-compare`` on the first estimate of its list.
