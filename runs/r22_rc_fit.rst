@@ -171,23 +171,24 @@ agrees within 1 ps on average, and the sinks' mean within 0.4 ps when the
 setting is the first of its session (see below).
 
 No setting cut the sinks' spread. The deviation of the sinks' difference
-rose from 9.5 to 10.6 ps, and the 1st to 99th percentile went from -3.7 to
-+39.9 ps before to -25.1 to +18.9 ps after. The spread comes from groups of
+(estimate less extraction) rose from 9.5 to 10.6 ps, and its 1st to 99th
+percentile went from -3.7 to +39.9 ps before to -25.1 to +18.9 ps after. The spread comes from groups of
 sinks, not from wire per length. The largest are ``u_ctrl``'s 308 registers
 behind ``u_seq_gate``, which arrive 23 ps later extracted than on the fitted
 estimate (1.2 ps earlier before), the 12,416 sinks behind six of the root's
-delay buffers (5.0 ps later) and the 5,894 behind three (7.5 ps earlier). The tree is
-still balanced on an estimate, and that spread will show in the extraction.
+delay buffers (5.0 ps later) and the 5,894 behind three (7.5 ps earlier).
+The tree is still balanced on an estimate, and that spread will show in
+the extraction.
 
 The comparison repeats only to a few picoseconds. The adopted setting read
 a sinks' mean of +0.4 ps (trunk +1.0, branch +0.1) in four sessions, with 1
 and with 4 threads, where it was the first setting, and +6.0 ps (trunk +0.1,
 branch -0.4, deviation 10.4 ps) in ``make rc-compare``, where it followed
 the old setting. The setting 0.145 and 19.3 read +1.1 ps in two sessions,
-once after six other settings, and -4.5 ps in a third. The first setting of
-a session repeats within 0.1 ps on every sink. The cause was not found, so
-the sinks' mean after the fit is known to within about 6 ps, and the stage
-class means to within 1 ps.
+once after six other settings, and -4.5 ps in a third, where it came first.
+The old setting, first in two sessions, repeated within 0.1 ps on every
+sink. The cause was not found, so the sinks' mean after the fit is known to
+within about 6 ps, and the stage class means to within 1 ps.
 
 Signal wire
 -----------
