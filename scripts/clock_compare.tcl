@@ -6,6 +6,31 @@ foreach name {COMPARE_ODB COMPARE_SDC COMPARE_SPEF} {
     error "$name is not set or does not exist"
   }
 }
+
+# Estimate files
+# COMPARE_RC lists one or more estimate files. The first is reported in full, the others by their stage changes.
+set rc_files [expr {[info exists ::env(COMPARE_RC)] ? $::env(COMPARE_RC) : "flow/rc.tcl"}]
+foreach rc_file $rc_files {
+  if {![file isfile $rc_file]} {
+    error "no wire estimate file $rc_file"
+  }
+}
+if {[llength [lsort -unique $rc_files]] != [llength $rc_files]} {
+  error "an estimate file is listed twice in $rc_files"
+}
+
+# Keep a set_wire_rc -layer setting last
+# An estimate taken after set_wire_rc -layer in the same session read the sinks 5.6 ps later than in a session of its
+# own (run r22), while one taken before it or in a session of its own repeats exactly.
+foreach rc_file [lrange $rc_files 0 end-1] {
+  set channel [open $rc_file]
+  set text [read $channel]
+  close $channel
+  if {[regexp -line {^\s*set_wire_rc\s.*-layer} $text]} {
+    error "$rc_file sets wire RC by layer, so it must come last in the list"
+  }
+}
+
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set ::env(PLATFORM_DIR) $flow_home/platforms/asap7
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
@@ -83,13 +108,6 @@ proc arrivals {tree clock_name} {
 }
 
 # Compare each estimate with the extraction
-# COMPARE_RC lists one or more estimate files. The first is reported in full, the others by their stage changes.
-set rc_files [expr {[info exists ::env(COMPARE_RC)] ? $::env(COMPARE_RC) : "flow/rc.tcl"}]
-foreach rc_file $rc_files {
-  if {![file isfile $rc_file]} {
-    error "no wire estimate file $rc_file"
-  }
-}
 set estimates {}
 foreach rc_file $rc_files {
   source $rc_file

@@ -57,6 +57,10 @@ rc-compare-bad-inputs: $(CHECKS_TINY)/floorplan_30.odb $(CHECKS_VIEWS)/bad/wrong
 		$(COMPARE_OPENROAD) scripts/clock_compare.tcl)
 	$(call compare_case,clock_wrong_name,define no clock core_clock,$(COMPARE_TINY) COMPARE_CLOCK=core_clock \
 		$(COMPARE_OPENROAD) scripts/clock_compare.tcl)
+	$(call compare_case,clock_layer_last,none,$(COMPARE_TINY) COMPARE_RC="flow/rc.tcl $(COMPARE_CASES)/clock_by_layer.tcl" \
+		$(COMPARE_OPENROAD) scripts/clock_compare.tcl)
+	$(call compare_case,clock_layer_first,must come last,$(COMPARE_TINY) \
+		COMPARE_RC="$(COMPARE_CASES)/clock_by_layer.tcl flow/rc.tcl" $(COMPARE_OPENROAD) scripts/clock_compare.tcl)
 	$(call compare_case,paths_good,none,$(COMPARE_TINY) $(COMPARE_OPENROAD) scripts/rc_compare.tcl)
 	$(call compare_case,paths_no_spef,COMPARE_SPEF is not set,$(COMPARE_TINY) COMPARE_SPEF= \
 		$(COMPARE_OPENROAD) scripts/rc_compare.tcl)

@@ -18,6 +18,21 @@ foreach rc_file $rc_files {
     error "no wire estimate file $rc_file"
   }
 }
+if {[llength [lsort -unique $rc_files]] != [llength $rc_files]} {
+  error "an estimate file is listed twice in $rc_files"
+}
+
+# Keep a set_wire_rc -layer setting last
+# An estimate taken after set_wire_rc -layer in the same session read the sinks 5.6 ps later than in a session of its
+# own (run r22), while one taken before it or in a session of its own repeats exactly.
+foreach rc_file [lrange $rc_files 0 end-1] {
+  set channel [open $rc_file]
+  set text [read $channel]
+  close $channel
+  if {[regexp -line {^\s*set_wire_rc\s.*-layer} $text]} {
+    error "$rc_file sets wire RC by layer, so it must come last in the list"
+  }
+}
 switch $corner {
   slow {set lib_corner SS; set min_max max}
   fast {set lib_corner FF; set min_max min}
