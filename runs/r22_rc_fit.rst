@@ -102,10 +102,10 @@ The stage delays do not follow the measured values. With the measured
 clock wire (0.159 fF/um, 25.3 ohm/um) the trunk and branch stages stayed 0.6
 to 1.4 ps slower on the estimate than extracted, so the values were fitted on
 the stage delays themselves. Both values move every stage class, and the
-resistance moves the long trunk nets (BUFx12f) about five times as much as
-the branches (BUFx8).
-``scripts/clock_compare.tcl`` was run on these settings (C in fF/um, R in
-ohm/um, mean stage change in ps, extraction less estimate):
+resistance moves the long trunk nets (BUFx12f) several times as much as the
+branches (BUFx8). ``scripts/clock_compare.tcl`` was run on these settings
+(C in fF/um, R in ohm/um, mean stage change in ps, extraction less
+estimate):
 
 .. list-table::
    :header-rows: 1
@@ -129,48 +129,59 @@ ohm/um, mean stage change in ps, extraction less estimate):
      - +14.9
      - 9.4
    * - 0.158, 19.3
-     - -0.4
-     - -0.6
-     - +0.1
-     - +10.3
-     - 10.1
+     - +0.6
+     - -0.2
+     - +0.2
+     - +4.5
+     - 10.3
    * - **0.152, 19.3, adopted**
      - +1.0
      - +0.1
      - +0.3
      - +0.4
      - 10.6
-   * - 0.145, 19.3
-     - +0.7
-     - -0.1
-     - +0.2
-     - +1.1
-     - 10.8
    * - 0.145, 22
      - +0.8
      - +0.2
      - +0.3
      - -0.3
      - 10.4
+   * - 0.145, 19.3
+     - +1.6
+     - +0.3
+     - +0.3
+     - -4.5
+     - 11.0
+   * - 0.145, 16
+     - +2.6
+     - +0.5
+     - +0.4
+     - -9.6
+     - 11.9
+   * - 0.138, 19.3
+     - +2.2
+     - +0.6
+     - +0.4
+     - -9.4
+     - 11.4
    * - 0.158, 12
-     - +1.9
-     - -0.2
-     - +0.2
-     - -1.4
-     - 12.4
+     - +2.8
+     - +0.3
+     - +0.3
+     - -7.1
+     - 12.6
    * - Platform clock value (0.145, 51.4)
-     - -9.5
-     - -1.9
-     - -0.2
-     - +52.1
-     - 17.6
+     - -8.5
+     - -1.5
+     - -0.1
+     - +46.2
+     - 17.3
 
 ``flow/rc.tcl`` now estimates clock wire at M5's resistance and
 0.152 fF/um, 4% under the measured capacitance. Every stage class then
-agrees within 1 ps on average, and the sinks' mean within 0.4 ps when the
-setting is the first of its session (see below).
+agrees within 1 ps on average, and the sinks' mean within 0.4 ps.
 
-No setting cut the sinks' spread. The deviation of the sinks' difference
+No setting cut the sinks' spread by more than 0.1 ps. The deviation of the sinks' difference
 (estimate less extraction) rose from 9.5 to 10.6 ps, and its 1st to 99th
 percentile went from -3.7 to +39.9 ps before to -25.1 to +18.9 ps after. The spread comes from groups of
 sinks, not from wire per length. The largest are ``u_ctrl``'s 308 registers
@@ -180,15 +191,15 @@ delay buffers (5.0 ps later) and the 5,894 behind three (7.5 ps earlier).
 The tree is still balanced on an estimate, and that spread will show in
 the extraction.
 
-The comparison repeats only to a few picoseconds. The adopted setting read
-a sinks' mean of +0.4 ps (trunk +1.0, branch +0.1) in four sessions, with 1
-and with 4 threads, where it was the first setting, and +6.0 ps (trunk +0.1,
-branch -0.4, deviation 10.4 ps) in ``make rc-compare``, where it followed
-the old setting. The setting 0.145 and 19.3 read +1.1 ps in two sessions,
-once after six other settings, and -4.5 ps in a third, where it came first.
-The old setting, first in two sessions, repeated within 0.1 ps on every
-sink. The cause was not found, so the sinks' mean after the fit is known to
-within about 6 ps, and the stage class means to within 1 ps.
+An estimate taken in the same session after ``set_wire_rc -clock -layer M5``
+reads differently from one taken in a session of its own. The adopted
+setting read a sinks' mean of +6.0 ps (trunk +0.1, branch -0.4) after the
+old one, in three sessions, and +0.4 ps without it, in seven. The extracted
+arrivals were the same to 0.1 ps in every session, and the old setting read
++19.8 ps wherever it came. The flow sources ``flow/rc.tcl`` once in each
+session, so the figures above are all from sessions without a setting by
+layer before them. Both comparison scripts now refuse a list in which such
+a setting comes before another.
 
 Signal wire
 -----------
@@ -333,16 +344,17 @@ estimate, in ps.
      - +0.5
      - 6.1
 
-``make rc-compare`` compares both settings on the paths that the old one
-picks. Its summary, with the old setting as ``rc_r19`` (columns: count,
-mean, deviation, then the 1st, 5th, 95th and 99th percentiles)::
+``make rc-compare`` compares both settings on the paths that the first of
+its list picks. Its summary, with the fitted setting first (``rc``) and the
+old one as ``rc_r19`` (columns: count, mean, deviation, then the 1st, 5th,
+95th and 99th percentiles)::
 
-    stages_slow_rc_r19.txt | clock stage change (ps)    |  908 | -0.78 |  2.24 |  -7.73 |  -5.04 | +1.44 |  +4.49
-    stages_slow_rc.txt     | clock stage change (ps)    |  908 | +0.05 |  2.00 |  -5.37 |  -2.98 | +2.78 |  +5.80
-    stages_fast_rc_r19.txt | clock stage change (ps)    | 5328 | -0.02 |  1.12 |  -3.78 |  -1.55 | +1.35 |  +2.52
-    stages_fast_rc.txt     | clock stage change (ps)    | 5328 | +0.23 |  1.03 |  -2.50 |  -0.93 | +1.62 |  +3.29
-    stages_fast_rc_r19.txt | endpoint slack change (ps) | 3398 | +0.50 |  6.48 | -11.88 |  -5.45 | +7.29 | +23.99
-    stages_fast_rc.txt     | endpoint slack change (ps) | 3398 | +0.47 |  6.70 | -15.30 |  -5.50 | +7.39 | +23.36
+    stages_slow_rc.txt     | clock stage change (ps)    |  906 | +0.48 |  2.02 |  -4.17 |  -1.91 | +3.48 |  +6.72
+    stages_slow_rc_r19.txt | clock stage change (ps)    |  906 | -0.77 |  2.24 |  -7.73 |  -5.10 | +1.44 |  +4.49
+    stages_fast_rc.txt     | clock stage change (ps)    | 5332 | +0.46 |  1.03 |  -1.67 |  -0.49 | +2.01 |  +3.75
+    stages_fast_rc_r19.txt | clock stage change (ps)    | 5332 | -0.03 |  1.12 |  -3.79 |  -1.55 | +1.33 |  +2.48
+    stages_fast_rc.txt     | endpoint slack change (ps) | 3398 | +0.49 |  6.05 | -10.12 |  -3.34 | +7.21 | +19.49
+    stages_fast_rc_r19.txt | endpoint slack change (ps) | 3398 | +0.59 |  5.85 |  -8.26 |  -3.09 | +6.53 | +18.09
 
 On the paths that each estimate picks itself, the hold endpoints' 5th
 percentile moved from -5.4 to -3.3 ps and their 1st
@@ -382,9 +394,7 @@ platform's layers):
      - -37.3, -69.4
      - 1.080, 1.226
 
-These paths are the worst on each estimate, as the repair sees them. On the
-hold paths that the old estimate picked, the fitted estimate's 5th
-percentile is -5.5 ps (-5.4 ps before), which would give 12 ps.
+These paths are the worst on each estimate, as the repair sees them.
 
 They give 10 ps of hold margin (4.2 ps and 6 ps for flat timing at the top,
 as now), 15 ps of setup margin after global routing (20 ps now) and 13% of
@@ -466,3 +476,8 @@ What failed or was not checked
 - The setup and hold paths are the worst 3,000 of each path group. The
   before and after table chose them on each estimate, and ``make
   rc-compare`` on the first estimate of its list.
+- The signal values of 25 and 45 ohm/um were taken after the old clock
+  setting in the same session. The platform's signal value read the same
+  data stages there (+0.31 ps) as in a session without it (+0.32 ps), so
+  the signal figures are taken as unaffected, but that was not checked for
+  the other two values.
