@@ -207,8 +207,8 @@ Signal wire
 On the placement estimate the platform's signal value (0.173 fF/um,
 32.3 ohm/um) matches the measured capacitance, and its resistance lies
 between the wire alone (25.1 ohm/um) and the wire with its vias
-(56.9 ohm/um). It stays. The 3,664 worst
-setup paths at the slow corner were compared on three values:
+(56.9 ohm/um). It stays. The 3,664 worst setup paths at the slow corner
+were compared on three values:
 
 .. list-table::
    :header-rows: 1
@@ -231,8 +231,9 @@ setup paths at the slow corner were compared on three values:
      - +30.0
 
 The per-layer fit was judged on the global-route estimate in two ways: on
-r19's routed wires with each layer's values (the estimator takes the
-detailed wires of a routed database), and on a new global route of
+r19's routed database, where the global router routes no net and the
+estimate follows the detailed wires with each layer's values, and on a new
+global route of
 ``5_1_grt.odb`` (M2 to M7 for signals, M4 to M7 for clocks, 25% layer
 adjustment). At the slow corner:
 
