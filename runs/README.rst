@@ -254,3 +254,14 @@ time of CI.
      - not routed
      - 26,799.8 (synthesis report's chip area)
      - ``r21_scan_order.rst``
+   * - r22
+     - ``f1f28a6``
+     - wire estimates of r19's databases against its extraction, clock
+       wire estimate fitted (no layout built)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r22_rc_fit.rst``

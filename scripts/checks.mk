@@ -118,7 +118,7 @@ checks_order_case = SCAN_ORDER_CHAINS=$(CHECKS_CASES)/$(2) SCAN_ORDER_WORK=$(CHE
 	SCAN_ORDER_PENDING=$(CHECKS_CASE_WORK)/$(1).pending $(CHECKS_OPENROAD) $(CHECKS_CASES)/scan_order_tiny.tcl
 
 # Each script on its bad input, with a good twin that must pass
-check-bad-inputs: $(CHECKS_TINY)/floorplan_30.odb $(CHECKS_VIEWS)/bad/wrong_direction.lib
+check-bad-inputs: $(CHECKS_TINY)/floorplan_30.odb $(CHECKS_VIEWS)/bad/wrong_direction.lib rc-compare-bad-inputs
 	$(call checks_case,four_state_unreset,cfg_out unknown,$(CHECKS_PYTHON) scripts/checks/four_state.py \
 		--netlist $(CHECKS_CASES)/four_state_unreset.v --work $(CHECKS_CASE_WORK)/four_state_unreset \
 		--pending $(CHECKS_CASE_WORK)/four_state_unreset.pending)
