@@ -773,7 +773,8 @@ that the IR analysis assumes.
 ``core_clk`` enters on the north edge beside ``u_orig``, clear of the
 reference channel. Before the tree is built, a ``ring_clk`` register that
 lies more than 60 um from the median of the ``ring_clk`` registers moves to
-it, which brings ``u_ring_reset`` from beside its reset port to ``u_ring``.
+it, which brings ``u_ring_reset`` from beside its reset port to ``u_ring``,
+and the register's own tie cells move with it.
 The tree is built for the registers, and each SRAM clock pin is then hung
 on a leaf buffer of its own: a copy of the nearest register leaf's buffer,
 fed from that buffer's input and standing at the pin. The tree builder
@@ -795,17 +796,13 @@ at its centre, fed from the driver's input. On ``core_clk`` this is done only
 where the sinks below the far group arrive after the median sink. Timing is
 then repaired on global-route parasitics with the split clock (electrical
 rules, setup, then hold, each with the margin derived below), so that the
-detailed router starts with timing nearly met; the nets that the repair changes are routed
-again incrementally. The split edits the database directly, so the
-parasitics are estimated anew, on placement and then on the global routes,
-before the resizer starts. The routed ECO reads the extracted parasitics,
-balances the sinks that arrive more than 70 ps before the latest one, and
-then repairs with margins of 10% on slew, 25 ps on setup and 15 ps on hold,
-since its resizer judges changed and unchanged nets alike on estimates; it
-splits no clock net unless asked to. The skew over registers and
-macros must stay within 80 ps.
-LVT is the first flavour (registers and clock buffers), and SLVT is used only
-where timing repair needs it, at most 35% of the cells.
+detailed router starts with timing nearly met, and the nets that the repair
+changes are routed again incrementally. The split edits the database
+directly, so the parasitics are estimated anew, on placement and then on
+the global routes, before the resizer starts. The skew over registers and
+macros must stay within 80 ps. LVT is the first flavour (registers and
+clock buffers), and SLVT is used only where timing repair needs it, at most
+35% of the cells. RVT is added only for the routed ECO's hold swaps.
 
 Wire estimates and repair margins
 ---------------------------------
@@ -853,6 +850,33 @@ The hold margin takes the larger of its two estimates' tails, 4.2 ps, and
 adds 6 ps for what flat timing at the top adds to the block's own hold
 (4 to 6 ps). Slew is taken at the 99th percentile, because a slew miss
 counts on every net and the sample holds only the pins of the worst paths.
+
+The flow sets the margins at or above these figures: hold 10 ps, setup
+20 ps and slew 20% after global routing. The slew margin is wider than the
+sample's 13%, because the 16 nets that missed the limit on r19's extraction
+lay outside the sample and read up to 18% slower extracted than estimated
+(339.5 ps against a target of 288 ps). The setup margin keeps r19's 20 ps.
+
+The legalization and incremental routing of the repair's new cells take
+part of the margin back (in r19 about 24 ps of setup and 14 ps of hold), so
+the repair after global routing runs again, at most twice more, while setup
+or hold lies under half its margin. Detailed routing then starts only when
+setup and hold WNS are at least -5 ps on the global-route estimate and the
+``core_clk`` skew there is at most 70 ps, because the routed ECO only swaps
+threshold flavours, which reach a few ps.
+
+The routed ECO reads the flow's extraction of the routed database at both
+corners and changes nothing but threshold flavours. ASAP7's RVT, LVT and
+SLVT variants of a cell share its outline and pins, so no cell moves and no
+wire changes. A cell on a path under the setup margin (5 ps) goes one
+flavour faster, a cell on a path under the hold margin (3 ps) one flavour
+slower, hold buffers first, and the driver of a pin within 3% of its slew
+limit one flavour faster, each only while the opposite check through the
+cell's output keeps its margin and while SLVT stays under 34% of the
+cells. These margins are small because the ECO judges on the extraction
+itself. Run r23 closed r19's 3 setup, 31 hold and 13 of its 16 slew misses
+so with 108 swaps. The ECO that adds cells and routes them again remains
+for misses that swaps cannot reach (``ECO_MODE=route``).
 
 If the per-layer values fitted in run r22 replace the platform's (M2 at
 29.7 ohm/um and 0.163 fF/um rather than 46.2 and 0.185, for example), the
