@@ -77,6 +77,10 @@ foreach inst $::mde_sram_clocks {
   incr sram_buffers
 }
 
+# Split the clock nets that cross a macro
+source $::env(MDE_ROOT)/flow/clock_macro_split.tcl
+mde_split_macro_sides clock_macro_split
+
 # Read the constraints again with the tree in place, so port budgets count from the registers' mean arrival
 set ::clock_tree_built 1
 source $::env(MDE_SDC)
@@ -86,6 +90,8 @@ estimate_parasitics -placement
 source $::env(MDE_ROOT)/flow/cts_balance.tcl
 mde_balance_clock $::env(MDE_BALANCE_WINDOW) $::env(MDE_BALANCE_STEP) $::env(MDE_BALANCE_ROUNDS) \
   $::env(MDE_BALANCE_BUFFER) clock_balance {estimate_parasitics -placement}
+# and split again where a balancing buffer reaches across a macro
+mde_split_macro_sides clock_macro_split_balance
 # and read the constraints again, since the registers' mean arrival has moved
 source $::env(MDE_SDC)
 estimate_parasitics -placement

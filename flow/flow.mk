@@ -66,7 +66,8 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/place_checks.
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl flow/scan_order.tcl flow/scan_procs.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl flow/scan_order.tcl flow/scan_procs.tcl \
+		flow/clock_macro_split.tcl flow/clock_split.tcl
 	$(ORFS) do-cts
 
 route: $(FLOW_RESULTS)/5_route.odb

@@ -99,7 +99,7 @@ foreach pin $clock_pins {
   $paths finish
 }
 if {![llength $arrivals]} {
-  utl::error FLW 940 "Global route gate: core_clk reaches no clock pin at the slow corner"
+  utl::error FLW 952 "Global route gate: core_clk reaches no clock pin at the slow corner"
 }
 set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 set setup [sta::worst_slack -max]
@@ -110,5 +110,6 @@ puts [format "Global route gate: %s, setup WNS %.1f ps (at least %s), hold WNS %
   core_clk skew %.1f ps over %d clock pins (at most %s)" $verdict $setup $::env(MDE_GRT_GATE_SETUP) $hold \
   $::env(MDE_GRT_GATE_HOLD) $skew [llength $arrivals] $::env(MDE_GRT_GATE_SKEW)]
 if {$verdict eq "fail" && $::env(MDE_GRT_GATE)} {
-  utl::error FLW 941 "Global route gate failed; detailed routing is not started"
+  write_db $::env(RESULTS_DIR)/5_1_grt_gate.odb
+  utl::error FLW 953 "Global route gate failed; detailed routing is not started, and the database is kept as 5_1_grt_gate.odb"
 }

@@ -160,8 +160,8 @@ proc mde_chain_figures {label orders dbu} {
     $label $hops $shared $gated [expr {double($length) / $dbu}]]
 }
 
-# Read the chain file
-set chain_path $::env(MDE_SCAN_CHAINS)
+# Read the chains as stitched after placement
+set chain_path [file rootname $::env(MDE_SCAN_CHAINS)]_placed.txt
 if {![file exists $chain_path]} {
   utl::error FLW 940 "Scan order: chain file $chain_path is missing"
 }
@@ -458,7 +458,7 @@ foreach chain $chains order $new_orders {
 mde_chain_figures after $new_orders $dbu
 
 # Write the chain file again
-set temporary $chain_path.new
+set temporary $::env(MDE_SCAN_CHAINS).new
 set chain_file [open $temporary w]
 puts $chain_file "# Scan chains of mde_top in clock leaf order, written by flow/scan_order.tcl"
 puts $chain_file "# chain INDEX clock CLOCK scan_in PORT scan_out PORT length FLOPS inversions COUNT"
@@ -475,5 +475,5 @@ foreach chain $chains order $new_orders {
   }
 }
 close $chain_file
-file rename -force $temporary $chain_path
-puts "Scan order: [llength $chains] chains written to $chain_path"
+file rename -force $temporary $::env(MDE_SCAN_CHAINS)
+puts "Scan order: [llength $chains] chains written to $::env(MDE_SCAN_CHAINS)"

@@ -161,6 +161,11 @@ foreach entry $chains {
 close $chain_file
 puts "Scan stitch: $index chains written to $::env(MDE_SCAN_CHAINS)"
 
+# Keep the placed order for the tree stage
+# The tree stage stitches the chains again and rewrites the chain file, so it reads this copy, and a second run of
+# that stage starts from the placed chains as the first did.
+file copy -force $::env(MDE_SCAN_CHAINS) [file rootname $::env(MDE_SCAN_CHAINS)]_placed.txt
+
 # Remove tie cells left without loads
 set removed 0
 foreach inst [$block getInsts] {

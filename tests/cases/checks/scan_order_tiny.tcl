@@ -29,7 +29,7 @@ foreach name [lsort [lmap inst [$block getInsts] {$inst getName}]] {
 puts "scan_order: $position cells placed"
 
 # Stitch again from a copy of the chain file
-file copy -force $::env(SCAN_ORDER_CHAINS) $work/scan_chains.txt
+file copy -force $::env(SCAN_ORDER_CHAINS) $work/scan_chains_placed.txt
 set ::env(MDE_ROOT) $root
 set ::env(MDE_SCAN_CHAINS) $work/scan_chains.txt
 set ::mde_balance_prefix clock_balance
