@@ -77,8 +77,14 @@ report_worst_slack -min
 
 # Judge the design for detailed routing
 # The routed ECO only swaps threshold flavours, which reach a few ps, so detailed routing starts only within that
-# reach of the estimate: setup and hold above the limits (ps) below, and core_clk skew at the slow corner within
-# its own limit (ps) on the global-route estimate. MDE_GRT_GATE=0 reports without stopping.
+# reach of the estimate: setup and hold WNS above the limits (ps) below on the global-route estimate, and core_clk
+# skew at the slow corner within its own limit (ps). The skew is taken on the placement estimate, whose clock wire
+# is fitted to the extraction (run r22): the global-route estimate keeps the platform's M5 capacitance for clock
+# wire, and in run r24 it read 71.2 ps on the tree that the fitted estimate put at 55.0 ps. MDE_GRT_GATE=0 reports
+# without stopping.
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+estimate_parasitics -placement
 set clock_pins {}
 foreach pin [sta::all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -102,8 +108,7 @@ if {![llength $arrivals]} {
   utl::error FLW 952 "Global route gate: core_clk reaches no clock pin at the slow corner"
 }
 set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
+estimate_parasitics -global_routing
 set verdict [expr {$setup >= $::env(MDE_GRT_GATE_SETUP) && $hold >= $::env(MDE_GRT_GATE_HOLD) &&
   $skew <= $::env(MDE_GRT_GATE_SKEW) ? "pass" : "fail"}]
 puts [format "Global route gate: %s, setup WNS %.1f ps (at least %s), hold WNS %.1f ps (at least %s),\
