@@ -5,7 +5,9 @@
 # it over 93.6 um of wire against 29.9 um estimated (run r22), and a balancing buffer on such a net gave 11 u_recon
 # clock pins 79.2 ps of slew at the typical corner, against a limit of 60, at the sign-off of run r23. Loads on the
 # far side of a macro from their driver, within the macro's height, move to a copy of the driver at their centre,
-# fed from the driver's own inputs, so the copy keeps the tree's depth.
+# fed from the driver's own inputs, so the copy keeps the tree's depth. Only nets whose loads on both sides are
+# registers are split, ahead of the sink balancing, so that the balancing sees the copies. Splitting the trunk as well,
+# and again after the balancing, left sinks behind the copies 117 ps apart on the tree stage of r24's placement.
 
 source $::env(MDE_ROOT)/flow/clock_split.tcl
 
@@ -49,6 +51,13 @@ proc mde_split_macro_sides {prefix} {
         }
       }
       if {![llength $west] || ![llength $east]} continue
+      set registers 1
+      foreach iterm [concat $west $east] {
+        if {![[[$iterm getInst] getMaster] isSequential]} {
+          set registers 0
+        }
+      }
+      if {!$registers} continue
       if {$driver_x < [$box xMin]} {
         set far $east
       } elseif {$driver_x > [$box xMax]} {

@@ -90,8 +90,6 @@ estimate_parasitics -placement
 source $::env(MDE_ROOT)/flow/cts_balance.tcl
 mde_balance_clock $::env(MDE_BALANCE_WINDOW) $::env(MDE_BALANCE_STEP) $::env(MDE_BALANCE_ROUNDS) \
   $::env(MDE_BALANCE_BUFFER) clock_balance {estimate_parasitics -placement}
-# and split again where a balancing buffer reaches across a macro
-mde_split_macro_sides clock_macro_split_balance
 # and read the constraints again, since the registers' mean arrival has moved
 source $::env(MDE_SDC)
 estimate_parasitics -placement
