@@ -265,3 +265,23 @@ time of CI.
      - n/a
      - n/a
      - ``r22_rc_fit.rst``
+   * - r23
+     - ``f1f28a6``
+     - threshold-swap ECO and sign-off run on r19's routed database
+     - +5.9 (flow's extraction)
+     - 0.0
+     - +3.0 (fast, flow's extraction)
+     - none
+     - unchanged (no wire moved)
+     - 26,799.8 (synthesis report's chip area)
+     - ``r23_swap_eco.rst``
+   * - r24
+     - ``f1f28a6``
+     - global routing (stopped by the gate on 89.0 ps of skew)
+     - +20.0 (global-route estimate)
+     - 0.0
+     - +10.0 (fast, global-route estimate, 3,199 tree hold buffers)
+     - none
+     - not routed
+     - 26,799.8 (synthesis report's chip area)
+     - ``r24_whole_run.rst``

@@ -105,6 +105,20 @@ which then held. Its first try stopped with DRT-1231 on two scan pins of
 untouched flops. r19 also counted the tree's hold buffers by class and
 traced the extracted tree's spread stage by stage.
 
+r21 to r23 worked on r19's databases without a new build. r21 stitched the
+chains again in leaf order on r19's placement, r22 fitted the clock wire
+estimate to r19's extraction, and r23 closed r19's extracted setup, hold
+and most slew misses by threshold swaps alone, then put the result through
+the sign-off run. That run failed only on clock slew at TT, on 11 pins of a
+net that crosses ``u_rowabove``, on the three tie-cell slews that the
+gathering fix removes, and on pending rows that its figures made stale.
+
+r24 built ``ba2a210`` with r21's order, r22's fit and r23's ECO from a
+clean checkout, and was stopped by its own global-route gate on 89.0 ps of
+skew read on the unfitted global-route estimate. The gate now reads the
+fitted placement estimate, and clock leaf nets that cross a macro are split
+before balancing.
+
 Problems across runs
 --------------------
 
