@@ -94,3 +94,32 @@ now moves a register's own tie cells with it (``b547875``). A first pass,
 which checked hold through the slow pin rather than through its driver's
 output, left hold at -7.9 ps on two endpoints once timed afresh, which is
 why every pass now ends with a fresh timing.
+
+Sign-off of the swapped database
+--------------------------------
+
+The flow's final stage then ran on the swapped database (``make
+do-eco-finish``, 6 threads), and the sign-off command judged it with its
+build folders given as ``-D final=... -D synthesis=...`` and its own
+``--out``, without ``--record``. It took 53 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mde (not signed off): 24 passed; failed: slack, goals, record; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+- ``slack`` passed every timing item (setup +5.9 ps and hold +3.0 ps, the
+  flow's own figures to 0.1 ps) and failed only because the pending row
+  ``mde:slack`` no longer covers a miss.
+- ``goals`` failed only on the pending row ``mde:goals:die_area_um2``: the
+  die of the current outline, 53,165 um2, meets the goal.
+- ``electrical`` failed on the three ``u_ring_reset`` tie-cell slews
+  (470.6 ps at SS), which the tie move removes from later builds.
+- ``clocks`` failed on clock slew at TT: 11 ``u_recon`` clock pins on the
+  net of ``clock_balance_1026`` reached 79.2 ps against 60. Its driver
+  stands east of ``u_rowabove`` and 24 of its loads lie on both sides, so
+  the wire goes round the SRAM's end. An SLVT driver took 2.3 ps off.
+- ``record`` compared the figures with the recorded ones of r15, in the
+  first outline.
+
+The swap alone therefore closes timing on this outline. What is left is the
+tree's geometry at the SRAM, which a swap cannot change.
