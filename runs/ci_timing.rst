@@ -115,3 +115,13 @@ intra loop stall check (``check-loop``) to the ``ci`` target. It ran with an
 empty environment apart from ``PATH`` and the tool paths, and a new empty
 ``HOME``, beside the routed ECO of run r19, whose timing session used 12
 threads for part of that time. It passed in 675 s (11.3 min).
+
+CI at ``0c74201``
+-----------------
+
+``0c74201`` adds the swap ECO's test on gcd (``make eco-swap-test``, which
+routes gcd first) and the scan order, port slack and wire estimate cases to
+``check-bad-inputs``. ``.ci/run`` ran on a clean checkout with the same
+empty environment, beside the tree stage and the global-route repair of run
+r25 on 12 threads, so the machine's 15 cores were oversubscribed for the
+whole job. It passed in 984 s (16.4 min), within the aim of 20 minutes.
