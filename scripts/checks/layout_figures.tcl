@@ -193,9 +193,15 @@ if {[catch {
     set code [expr {$corner eq "slow" ? "SS" : "FF"}]
     foreach flavour [dict keys $flavours] {
       set vt [dict get {R RVT L LVT SL SLVT} $flavour]
-      set files [glob -nocomplain $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_${code}_nldm_*.lib*]
-      if {[llength $files] != 5} {
-        error "found [llength $files] of 5 $vt $code Liberty files in $lib_dir"
+      # Take the earliest release of each group, as the platform's lists do: the kit ships RVT's SIMPLE
+      # group at FF twice (211120 and 250407).
+      set files {}
+      foreach group {AO INVBUF OA SEQ SIMPLE} {
+        set releases [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${code}_nldm_*.lib*]]
+        if {![llength $releases]} {
+          error "no $group $vt $code Liberty file in $lib_dir"
+        }
+        lappend files [lindex $releases 0]
       }
       foreach file $files {
         read_liberty -corner $corner $file
