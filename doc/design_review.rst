@@ -163,3 +163,33 @@ a review of their own yet.
        choice, exactly the limit, and the DC value derived from it two
        cycles later.
      - runs r05 and r08, bench runs ``clipping``, ``tables`` and ``workload``
+   * - L4
+     - The clock wire estimate made every trunk and branch stage 1 to
+       1.5 ps slower than the extraction, so a tree balanced at 63.2 ps on
+       the estimate spread 118.0 ps extracted (run r19).
+     - high
+     - Clock wire is estimated at M5's resistance with 0.152 fF/um, fitted
+       on r19's tree stage by stage, and the repair margins follow the
+       fitted estimate's error on the worst paths.
+     - run r22 (fit on r19's database), run r25 (skew 118.0 to 88.3 ps at
+       SS on the extraction, still over the 80 ps limit)
+   * - L5
+     - Scan chains stitched by location before the tree hopped between
+       leaves and clock gates, and 10,112 of the tree's 13,056 hold
+       buffers served scan inputs alone (run r19).
+     - high
+     - The chains are stitched again in leaf order after the tree, with
+       their ports, clocks and lengths kept.
+     - run r21 (tree stage on r19's placement), runs r24 and r25 (3,191
+       tree hold buffers), and the shift through every chain in
+       ``make checks``
+   * - L6
+     - Every routed ECO that added cells sent their nets back to the
+       detailed router, which ran out of memory or stopped with DRT-1231 on
+       untouched pins (runs r10 to r19).
+     - high
+     - The routed ECO swaps threshold flavours only, so no cell moves and no
+       wire changes, and the routing ECO is kept for what swaps cannot
+       reach.
+     - run r23 (r19's routed database and its sign-off), run r25 (26
+       swaps, no wire changed)
