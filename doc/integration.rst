@@ -9,15 +9,13 @@ ports, beats and resets are specified in the Cliffrose-MDE interface
 document, and these notes give what you need to place, route, time and feed
 it.
 
-The block is not signed off. The latest whole run is r19, which built the
-current outline with the clock tree that run r16 tried and reached a routed
-database. Its ECO and sign-off are not yet recorded in these notes. Its
-outline, pin positions and scan chains are given below, because the
-floorplan and the scan stitching fix them. Run r15, built in the first
-outline, ended ``SIGNOFF OPEN``, and the figures still taken from it (the
-clock insertion delay and skew, the IR drop, the power, the Liberty arcs and
-the spread of the port registers) will be replaced from r19's final
-database. Every measured figure below names its run.
+The block is not signed off. The figures below come from run r25, the
+latest whole build of the current outline (flow results from ``0676fae``),
+unless a figure names another run. Run r25's routed database met setup, hold
+and every electrical limit on the flow's extraction after its routed ECO,
+and its ``core_clk`` skew is still over the specification's limit. The
+README gives the sign-off verdict of r25 and what stays open. Every measured
+figure below names its run.
 
 Outline
 -------
@@ -38,7 +36,7 @@ specification, section Clocking and floorplan.
      - 457.920 x 116.100
      - (1.080, 1.080) to (456.840, 115.020)
      - 53,165
-     - run r19
+     - runs r19 and r25
    * - First
      - 468.288 x 118.260
      - (1.080, 1.080) to (467.208, 117.180)
@@ -46,9 +44,7 @@ specification, section Clocking and floorplan.
      - run r15
 
 The core is inset 1.08 um from the die on every side. Strap counts, feed
-points, IR drop and insertion delay depend on the outline and the build, so
-where these notes still give r15's figures for them, those figures are only a
-guide to the current outline.
+points, IR drop and insertion delay depend on the outline and the build.
 
 Pins
 ----
@@ -56,7 +52,7 @@ Pins
 The block has 488 signal pins, 332 on the north edge, 131 on the south edge
 and 25 on the west edge. The east edge has none. The pins are fixed at the
 floorplan and do not move in the later stages. The table gives them group by
-group as they lie in run r19, with offsets from the west end of the north and
+group as they lie in runs r19 and r25, with offsets from the west end of the north and
 south edges and from the south end of the west edge.
 
 .. list-table::
@@ -66,7 +62,7 @@ south edges and from the south end of the west edge.
      - Layer
      - Ports
      - Pins
-     - Offset in r19 (um)
+     - Offset in r19 and r25 (um)
    * - North
      - M5
      - ``ref_data[127:0]``
@@ -118,9 +114,8 @@ of the reference channel. ``core_clk`` and ``core_rst_n`` stand 4 um east of
 
 ``make views`` writes the pin order of the final database to
 ``build/views/mde_top_pin_order.csv``, as described under Hand-off views.
-The offsets above come from the same ``pin-order`` step run on r19's
-floorplan database. r15's view set and r19's build folder still have the
-earlier text form of this file, with the pin centres as x and y in um.
+The offsets above are those of ``build/views/mde_top_pin_order.csv`` of
+run r25, which equal those of r19's floorplan database.
 
 Layers
 ------
@@ -128,9 +123,9 @@ Layers
 Signals are routed on M2 to M7, and the block's supply pins are its M7
 straps. The LEF obstructs M1 to M7 and the threshold implant layers over
 the block. M8 and M9 are empty over the whole block and are left for your
-power grid. In r15's LEF the obstruction ends at the core's east edge
-(x = 467.208 um), which leaves the 1.08 um margin along the east edge open
-on M1 to M7. Nothing of the block lies in that margin.
+power grid. In r25's LEF the obstruction ends at x = 456.952 um, just east
+of the core's edge (456.840 um), which leaves about 1 um along the die's
+east edge open on M1 to M7. Nothing of the block lies in that strip.
 
 Clocks and resets
 -----------------
@@ -142,7 +137,7 @@ clocks are asynchronous to each other. The only paths between them are the
 ring handshake and the holding register, bounded inside the block by
 ``set_max_delay``, so the block needs no phase relation between them.
 
-The ``core_clk`` tree of r15's final database, measured by the project's
+The ``core_clk`` tree of r25's final database, measured by the project's
 layout check on the flow's extraction with the functional constraints:
 
 .. list-table::
@@ -154,25 +149,38 @@ layout check on the flow's extraction with the functional constraints:
      - Latest sink
      - Skew
    * - SS
-     - 427.2 ps
-     - 382.1 ps
-     - 469.2 ps
-     - 87.1 ps
+     - 467.4 ps
+     - 433.7 ps
+     - 522.0 ps
+     - 88.3 ps
    * - FF
-     - 256.5 ps
-     - 230.9 ps
-     - 283.9 ps
-     - 53.0 ps
+     - 280.6 ps
+     - 256.7 ps
+     - 309.5 ps
+     - 52.8 ps
 
 These are the late arrivals at all 26,012 registers and 5 SRAM clock pins,
 from a BUFx4 at the port and with the 5% late derate. The skew at SS is over
-the specification's 80 ps limit and stands open in r15. The Liberty views
-carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
-without the port's driver, and in r15 they read 338.1 to 431.7 ps at SS and
-207.0 to 264.1 ps at FF for a rising ``core_clk``. Use the views' arcs when
-you balance ``core_clk`` against the neighbours. The current flow builds its
-tree with the changes that run r16 tried, so the figures of r19's final
-database will differ from r15's.
+the specification's 80 ps limit and stands open. The latest sinks are the
+row-gated window registers of ``g_lane[2]``. The Liberty views carry the
+tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs without the
+port's driver:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, rising edge
+     - SS view
+     - FF view
+   * - ``core_clk``
+     - 385.2 to 484.9 ps
+     - 230.3 to 289.3 ps
+   * - ``ring_clk``
+     - 209.7 to 229.1 ps
+     - 153.2 to 168.5 ps
+
+Use the views' arcs when you balance the clocks against the neighbours
+(run r25).
 
 Both resets are active low, asserted asynchronously and released through a
 two-stage synchronizer in their own domain. You can therefore drive them
@@ -220,10 +228,10 @@ Port budgets
 
 Each budget is the input and output delay that the block leaves outside
 itself. The budgets count from the mean clock arrival at the block's
-registers, not from the clock pin. In r15's sign-off that mean was
-399.4 ps at SS and 240.4 ps at FF for ``core_clk``, and 226.3 ps and
-155.5 ps for ``ring_clk``. Every port register of r15 lay within 28.2 ps of
-the mean at SS. Every minimum delay is 0.
+registers, not from the clock pin. In r25's sign-off that mean was
+437.7 ps at SS and 263.3 ps at FF for ``core_clk``, and 242.5 ps and
+170.1 ps for ``ring_clk``. Every port register of r25 lay within 16.8 ps of
+the mean. Every minimum delay is 0.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +338,146 @@ with a budget has no setup path or no hold path at either corner.
 the block slacks of the views check at all 52 ports, and ``make
 check-bad-inputs`` shows the two failures on the small layout.
 
-The table will be filled from the release run.
+The table of the release build, run r25:
+
+Generated by ``scripts/port_slack.py`` from the final database of run r25.
+A bus row gives the worst bit of each column, with its index.
+
+.. list-table:: Port slack in ps, run r25
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``cfg_in``
+     - input
+     - 4643.1
+     - 198.2
+     - 4767.2
+     - 116.2
+   * - ``cfg_out``
+     - output
+     - 4640.5
+     - 268.9
+     - 4742.5
+     - 192.5
+   * - ``cfg_shift``
+     - input
+     - 4323.9
+     - 243.0
+     - 4558.3
+     - 140.0
+   * - ``cfg_update``
+     - input
+     - 4298.1
+     - 284.0
+     - 4514.9
+     - 171.1
+   * - ``dec_data[127:0]``
+     - output
+     - 243.1 (bit 92)
+     - 127.6 (bit 121)
+     - 312.8 (bit 57)
+     - 74.8 (bit 121)
+   * - ``dec_first``
+     - output
+     - 277.7
+     - 164.7
+     - 375.2
+     - 91.7
+   * - ``dec_ready``
+     - input
+     - 30.1
+     - 79.4
+     - 216.5
+     - 31.8
+   * - ``dec_valid``
+     - output
+     - 251.8
+     - 187.4
+     - 361.2
+     - 105.4
+   * - ``mb_data[63:0]``
+     - input
+     - 134.0 (bit 53)
+     - 71.9 (bit 6)
+     - 339.8 (bit 53)
+     - 15.6 (bit 3)
+   * - ``mb_first``
+     - input
+     - 214.0
+     - 126.7
+     - 380.1
+     - 47.0
+   * - ``mb_ready``
+     - output
+     - 409.5
+     - 95.5
+     - 460.3
+     - 59.4
+   * - ``mb_valid``
+     - input
+     - 41.3
+     - 87.7
+     - 259.1
+     - 27.1
+   * - ``ref_data[255:0]``
+     - input
+     - 174.7 (bit 155)
+     - 26.9 (bit 90)
+     - 348.8 (bit 52)
+     - 5.8 (bit 90)
+   * - ``ref_first``
+     - input
+     - 261.9
+     - 102.0
+     - 393.4
+     - 39.5
+   * - ``ref_ready``
+     - output
+     - 387.2
+     - 110.7
+     - 460.3
+     - 58.0
+   * - ``ref_tag[3:0]``
+     - input
+     - 215.0 (bit 3)
+     - 76.8 (bit 0)
+     - 378.4 (bit 3)
+     - 17.2 (bit 0)
+   * - ``ref_valid``
+     - input
+     - 23.2
+     - 43.9
+     - 200.3
+     - 16.6
+   * - ``scan_in[7:0]``
+     - input
+     - 144.9 (bit 7)
+     - 46.8 (bit 5)
+     - 294.2 (bit 7)
+     - 3.9 (bit 5)
+   * - ``scan_in[8]``
+     - input
+     - 4708.9
+     - 128.3
+     - 4800.3
+     - 83.4
+   * - ``scan_out[7:0]``
+     - output
+     - 149.5 (bit 7)
+     - 123.0 (bit 4)
+     - 263.9 (bit 7)
+     - 73.0 (bit 4)
+   * - ``scan_out[8]``
+     - output
+     - 4624.1
+     - 296.1
+     - 4708.9
+     - 225.6
 
 Two blocks on one register ring
 -------------------------------
@@ -369,10 +516,11 @@ registers and chain 8 the ``ring_clk`` registers. Each chain shifts from
 and the three flops that drive ``ref_ready``, ``mb_ready`` and ``dec_valid``
 keep their asynchronous clear and are on no chain.
 
-In r19 chain 0 holds 3,250 flops, chains 1 to 7 hold 3,251 each and chain 8
-holds 196, as in r15. The shift simulation passed through all nine chains in
-r15, and in r21 on r19's placement with the chains stitched again in the
-tree's leaf order after the clock tree. Every scan hop goes from QN to SI, so a
+In r25 chain 0 holds 3,250 flops, chains 1 to 7 hold 3,251 each and chain 8
+holds 196. The chains are stitched again in the tree's leaf order after the
+clock tree, so 24,417 of the 26,194 hops join flops on one leaf net. The
+shift simulation of ``make checks`` runs through all nine chains on r25's
+final netlist. Every scan hop goes from QN to SI, so a
 chain of odd length delivers its input inverted at ``scan_out``. The flow writes the order, length and inversions of every
 chain to ``build/flow/scan_chains.txt``, and your patterns must be generated
 from that file of the same build.
@@ -407,7 +555,8 @@ measure the drop again.
 
 The limit is 3% of the supply on each rail, and it is shared between the
 block and your grid because their drops add. Static drop at TT (0.70 V) on
-the ``workload`` activity, run r15:
+the ``workload`` activity, run r25's sign-off, with 126 VDD and 86 VSS feed
+points:
 
 .. list-table::
    :header-rows: 1
@@ -417,20 +566,18 @@ the ``workload`` activity, run r15:
      - Share of the 3% limit
      - Left for the chip's grid
    * - VDD
-     - 12.7 mV (1.81%)
-     - 60%
-     - 8.3 mV (1.19%)
+     - 17.5 mV (2.50%)
+     - 83%
+     - 3.5 mV (0.50%)
    * - VSS
-     - 20.0 mV (2.86%)
-     - 95%
-     - 1.0 mV (0.14%)
+     - 18.4 mV (2.63%)
+     - 88%
+     - 2.6 mV (0.37%)
 
 The worst point of each rail lies on ``u_orig`` near the north edge, at
-about (287.7, 106.0) um in r15's outline. It is 7.2 um from the nearest VDD
-row and 17.4 um from the nearest VSS row. On VSS the block leaves your grid
-almost none of the limit, against the half that its grid was designed to
-leave. The drop on the current outline will be measured on r19's final
-database.
+about (282.5, 104.2) um. The block leaves your grid well under the half of
+the limit that its grid was designed to leave, so feed the M7 straps over
+``u_orig`` as densely as your grid allows.
 
 Hand-off views
 --------------
@@ -580,9 +727,16 @@ the good views and once on each bad copy.
    * - FF view given in place of the SS view
      - Setup slack of the model against the block's
 
-r15 wrote a complete view set in the first outline, from a database that is
-not signed off, and the check did not exist then. The set for the current
-outline will be written from r19's final database.
+Run r25 wrote the view set of the current outline from its final database,
+and ``make views-check`` on it passes the port, direction and size checks
+but fails the setup comparison at 376 of the 483 budgeted ports. The SS
+model reads up to 64.4 ps more setup slack than the block (at ``ref_data``
+and ``mb_data`` inputs, ``dec_data`` outputs and the scan and ring ports),
+so the model is optimistic there. The constraints derate cells and nets by
+5%, and the differences grow with the length of the paths behind the port,
+so the model most likely lacks the derates, but this is not yet shown. Until
+it is mended, time the block's ports at the top with the port slack table
+above rather than with the model's setup arcs.
 
 Estimates
 ---------
@@ -597,13 +751,12 @@ figures that rest on them are estimates:
   a register.
 - The ``core_clk`` insertion delay and skew, which include the five SRAM
   clock pins with their typical pin loads.
-- The power of 84.9 mW at TT on the ``workload`` run (r15). The macros'
+- The power of 87.2 mW at TT on the ``workload`` run (r25). The macros'
   30.0 mW of it comes only from their typical Liberty and the 3 mW for each
   macro that the IR analysis assumes, so the IR drops above are estimates
   too.
 - DRC and LVS, which took the SRAMs as their LEF pins.
 
-Not yet measured on the current outline are the strap and feed point counts,
-the IR drop, the power, the clock insertion delay and skew, the spread of
-the port registers and every view. Until r19's final database gives them,
-use r15's figures above, named as r15's.
+The strap counts under Power grid and IR drop and the fast view's ``cfg_out``
+and ``cfg_in`` figures under Two blocks on one register ring are still
+r15's, from the first outline, and are named so.

@@ -138,3 +138,31 @@ The clock slew at TT was read with the typical Liberty and the final SPEF
 in a session of its own, before the sign-off run, to decide the pending
 rows. It gave 0 of the register clock pins over 60 ps, against 11 in r23's
 sign-off of r19.
+
+Sign-off, release run and project checks
+----------------------------------------
+
+The sign-off run of ``make signoff`` (08:27 to 09:08) and
+``signoff run signoff/mde.toml --release --out build/signoff-release`` on the
+same build (09:08 to about 10:00) ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS mde: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mde: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its figures: setup +17.8 ps at SS, hold +3.1 ps at FF, ``shift`` setup
++624.7 ps, clock slew 40.7 ps at TT, port registers within 16.8 ps of the
+mean arrival, IR drop 17.5 mV (2.50%) on VDD and 18.4 mV (2.63%) on VSS at
+``u_orig``, power 87.2 mW, die 53,165 um2, 904,037 um of wire, 0 DRC
+violations. The lock check was not applicable in the build's checkout, and
+passes in the project's own.
+
+``make checks`` passed the four-state simulation, the shift through all
+nine chains on the final netlist, the floorplan utilization (53.7%) and the
+SLVT share (11.1%), and failed the skew (88.3 ps, above). ``make
+views-check`` passed the ports, directions and LEF size and failed the setup
+comparison at 376 of 483 budgeted ports, by up to +64.4 ps. ``make
+port-slack PORT_SLACK_RUN=r25`` wrote the block's own port slack into the
+integration notes (worst FF hold 3.9 ps at ``scan_in[5]``, 5.8 ps at
+``ref_data[90]``). ``make signoff`` therefore ended with the checks' error.
