@@ -775,7 +775,10 @@ reference channel. Before the tree is built, a ``ring_clk`` register that
 lies more than 60 um from the median of the ``ring_clk`` registers moves to
 it, which brings ``u_ring_reset`` from beside its reset port to ``u_ring``,
 and the register's own tie cells move with it.
-The tree is built for the registers, and each SRAM clock pin is then hung
+The tree is built for the registers. A leaf net whose registers lie on
+both sides of a macro then gives the far side a copy of its driver, because
+the router takes such a net round the macro's end (79.2 ps of clock slew at
+TT in run r23). Each SRAM clock pin is then hung
 on a leaf buffer of its own: a copy of the nearest register leaf's buffer,
 fed from that buffer's input and standing at the pin. The tree builder
 clocks the registers behind the clock gates up to 200 ps after the ungated
@@ -882,3 +885,12 @@ If the per-layer values fitted in run r22 replace the platform's (M2 at
 29.7 ohm/um and 0.163 fF/um rather than 46.2 and 0.185, for example), the
 global-route estimate loses its pessimism of about 1 ps a stage, and the
 same rule gives 37 ps of setup margin and 23% of slew margin.
+
+Release
+-------
+
+Release 1.0 is the build of run r25, with every flow result from commit
+``0676fae`` and the sign-off configuration of ``7337dc6``. Its sign-off run
+and its release run give ``SIGNOFF PASS``. The ``core_clk`` skew (88.3 ps
+at SS against 80 ps) and the views' setup comparison stay open, as the
+README lists.
