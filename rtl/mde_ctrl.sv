@@ -560,6 +560,13 @@ module mde_ctrl
       end
       walk_count <= walk_count + 7'd1;
     end
+
+    // Drop the window at a macroblock start. A discarded patch burst can
+    // give the new macroblock the bank and patch of the last round.
+    if (start_now) begin
+      window_valid <= 1'b0;
+    end
+
     if (round_issue) begin
       walk_intra   <= (next_round.kind == ROUND_INTRA);
       walk_fill    <= ((next_round.kind == ROUND_INTRA) || window_match) ? 3'd0 : 3'd5;

@@ -161,8 +161,10 @@ module mde_intra
   logic [63:0]  above_right_row;
   logic [7:0]   held_pixel;
 
-  assign nbr_write_now = nbr_write_pending;
-  assign row_write_now = row_write_pending;
+  // Hold a pending write through the second load read. The accept checks
+  // only its own cycle, and the above-right words must not lose their read.
+  assign nbr_write_now = nbr_write_pending && (load_state != LOAD_READ0);
+  assign row_write_now = row_write_pending && (load_state != LOAD_READ0);
   assign load_accept   = (load_state == LOAD_IDLE) && load_req && !load_hazard
                       && !nbr_write_pending && !row_write_pending;
 
@@ -680,6 +682,14 @@ module mde_intra
           end
         end
       endcase
+    end
+  end
+
+  // A held write is never replaced before it reaches the store
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(decision_valid && nbr_write_pending && !nbr_write_now));
+      assert (!(finish_now && row_write_pending && !row_write_now));
     end
   end
 
