@@ -434,6 +434,9 @@ active table at the next macroblock with ``frame_start``. The last update
 wins: an update requested during a handshake waits in the staging register,
 and a later ``cfg_update`` replaces it.
 
+``ring_clk`` may stop at any time. The core keeps its tables, and a handshake
+in progress completes when the clock runs again.
+
 Where requests meet
 -------------------
 
@@ -478,7 +481,9 @@ Where requests meet
      - The FIFO holds four decisions. A decision is pushed whole, and the
        rounds stop while the FIFO could not take one more decision beyond
        those in flight. The read side never stops, so ``dec_valid`` never
-       waits for ``dec_ready``.
+       waits for ``dec_ready``. While ``dec_ready`` stays 0 the FIFO fills to
+       two or three decisions, because the decisions in flight keep their
+       room.
 
 Resets
 ------
@@ -502,6 +507,9 @@ Resets
        ``mb_first``, and pairs patches and macroblocks by tag. Macroblocks
        are decided with no left, above or above-right neighbor until the next
        ``frame_start``. A ring request that is still high is taken again.
+       A low pulse of any length that the synchronizer's flops take resets
+       the domain, because the reset is asserted asynchronously, and the
+       domain stays in reset for two rising edges after the release.
    * - ``ring_rst_n``
      - The shift register, the staging register, the wanted update and the
        handshake are cleared. The holding register keeps its value, so the
@@ -509,7 +517,10 @@ Resets
        After ``ring_rst_n`` rises, the first two rising edges of ``ring_clk``
        ignore ``cfg_shift`` and ``cfg_update`` and leave the cleared ring as
        it is, and the third edge is the first to shift. A release within the
-       setup and hold window of an edge can add one ignored edge.
+       setup and hold window of an edge can add one ignored edge. A low pulse
+       of any length that the synchronizer's flops take resets the domain,
+       because the reset is asserted asynchronously, and the domain stays in
+       reset for two rising edges after the release.
 
 Scan
 ----

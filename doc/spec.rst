@@ -252,7 +252,8 @@ For each partition part ``mde_cost`` keeps the lowest part cost and its
 vector, and an earlier job wins a tie. The mode bits are 1 when the mode
 equals the predicted mode and 4 otherwise. The predicted mode is the lower of
 the modes of the blocks to the left and above, and it is 2 (DC) when either
-of those blocks is unavailable or not intra.
+of those blocks is unavailable or not intra. Blocks of the macroblock itself
+count as intra.
 
 The macroblock takes the lowest of the skip, inter and intra costs, with ties
 to the order skip, inter, intra.
