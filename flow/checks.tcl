@@ -59,7 +59,8 @@ proc mde_check_macros {} {
 }
 
 # Fail on a supply pin that is not on its net
-proc mde_check_supplies {} {
+# Give grid "floorplanning" before the cells are legal, or "none" where there is no grid.
+proc mde_check_supplies {{grid full}} {
   set block [ord::get_db_block]
   set open 0
   foreach inst [$block getInsts] {
@@ -78,8 +79,16 @@ proc mde_check_supplies {} {
   if {$open} {
     utl::error FLW 908 "$open supply pins are not connected"
   }
+  puts "Every supply pin is on its net"
   foreach net_name {VDD VSS} {
-    check_power_grid -net $net_name
+    switch $grid {
+      full          { check_power_grid -net $net_name }
+      floorplanning { check_power_grid -net $net_name -floorplanning }
+      none          {}
+      default       { utl::error FLW 909 "Unknown grid check $grid" }
+    }
   }
-  puts "Every supply pin is connected and the grid is whole"
+  if {$grid ne "none"} {
+    puts "The grid is whole"
+  }
 }

@@ -11,3 +11,8 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 source $::env(MDE_ROOT)/flow/scan_stitch.tcl
+
+# Connect the supplies of the scan buffers, which came after the grid
+source $::env(MDE_ROOT)/flow/checks.tcl
+global_connect
+mde_check_supplies floorplanning

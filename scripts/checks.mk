@@ -113,6 +113,10 @@ endef
 checks_layout_case = LAYOUT_STAGE=$(3) LAYOUT_ODB=$(CHECKS_TINY)/$(2).odb LAYOUT_SDC=$(CHECKS_CASES)/layout_tiny.sdc \
 	LAYOUT_PENDING=$(CHECKS_CASE_WORK)/$(1).pending $(CHECKS_OPENROAD) scripts/checks/layout_figures.tcl
 
+# Arguments: case name, "open" to add a cell after the supplies are connected
+checks_supply_case = SUPPLY_CASE=$(2) SUPPLY_ODB=$(CHECKS_TINY)/balanced.odb \
+	SUPPLY_PENDING=$(CHECKS_CASE_WORK)/$(1).pending $(CHECKS_OPENROAD) $(CHECKS_CASES)/supply_tiny.tcl
+
 # Arguments: case name, chain file
 checks_order_case = SCAN_ORDER_CHAINS=$(CHECKS_CASES)/$(2) SCAN_ORDER_WORK=$(CHECKS_CASE_WORK)/$(1) \
 	SCAN_ORDER_PENDING=$(CHECKS_CASE_WORK)/$(1).pending $(CHECKS_OPENROAD) $(CHECKS_CASES)/scan_order_tiny.tcl
@@ -134,6 +138,8 @@ check-bad-inputs: $(CHECKS_TINY)/floorplan_30.odb $(CHECKS_VIEWS)/bad/wrong_dire
 		--work $(CHECKS_CASE_WORK)/scan_order_shift --pending $(CHECKS_CASE_WORK)/scan_order_shift.pending)
 	$(call checks_case,scan_order_missing,FLW-0946,$(call checks_order_case,scan_order_missing,scan_order_missing.txt))
 	$(call checks_case,scan_order_mixed,FLW-0947,$(call checks_order_case,scan_order_mixed,scan_order_mixed.txt))
+	$(call checks_case,supply_connected,none,$(call checks_supply_case,supply_connected,connected))
+	$(call checks_case,supply_open,FLW-0908,$(call checks_supply_case,supply_open,open))
 	$(call checks_case,layout_floorplan_54,none,$(call checks_layout_case,layout_floorplan_54,floorplan_54,floorplan))
 	$(call checks_case,layout_floorplan_30,floorplan utilization,$(call checks_layout_case,layout_floorplan_30,floorplan_30,floorplan))
 	$(call checks_case,layout_balanced,none,$(call checks_layout_case,layout_balanced,balanced,tree))
