@@ -57,6 +57,7 @@ signoff: final ir-sources views
 -include flow/flow.mk
 include scripts/checks.mk
 include scripts/compare.mk
+include scripts/throughput.mk
 
 clean:
 	rm -rf build/*

@@ -493,8 +493,14 @@ the next inter round before the skip cost is known, and it discards that
 round's results after an early skip. It never issues an intra round before
 the skip cost is known.
 
-The bench's workload run measures the steady-state interval between
-decisions:
+The bench's workload run measures the largest interval between consecutive
+decisions within a segment of like macroblocks, from the segment's third
+macroblock on. Its stream is two frames eight macroblocks wide and three
+rows high of a synthetic textured picture under a pan, with a moving object
+three macroblocks square, 15% smooth macroblocks and pixel noise of 1 to 4.
+Both inputs are offered at full rate and ``dec_ready`` stays 1. Each frame
+loads a table with lambdas drawn from 6 to 48 and both thresholds 0.
+Macroblocks 4 to 15 are foreground and 28 to 41 background.
 
 .. list-table::
    :header-rows: 1
@@ -520,10 +526,46 @@ decisions:
      - 220
      - 300
 
-The figures at 4 lanes come from the bench's ``workload`` run. The figures at 5 lanes come from a simulation of the same
-workload with ``LANES`` set to 5, which is not part of the sign-off
-configuration. A background macroblock at 5 lanes is paced by the release
-and refill of its patch bank rather than by its rounds.
+The figures at 4 lanes come from the bench's ``workload`` run, and those at
+5 lanes from the same stream with ``LANES`` set to 5. ``make throughput``
+builds the bench at both lane counts and repeats every figure of this
+section. A background macroblock at 5 lanes is paced by the release and
+refill of its patch bank rather than by its rounds, so its intervals vary
+(157 to 220 cycles in the workload). On noise content in frames eight
+macroblocks wide they alternate between 220 and 175, a mean of 197.5.
+
+Frames one or two macroblocks wide are slower, because a macroblock cannot
+load its neighbors while the macroblock above it or above and to the right
+is still in flight, so each start waits for the store write of the
+macroblock before it. At full input rate the largest intervals are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Width
+     - ``LANES``
+     - Background
+     - Foreground
+   * - 1
+     - 4
+     - 448
+     - 1,118
+   * - 2
+     - 4
+     - 448
+     - 1,091
+   * - 1
+     - 5
+     - 373
+     - 938
+   * - 2
+     - 5
+     - 396
+     - 908
+
+These intervals miss the limits of 300 and 1,000 or 800 cycles. Frames three
+macroblocks wide meet them (935 and 237 cycles at 4 lanes, 722 and 234 at 5
+lanes).
 
 Intra loop
 ----------
