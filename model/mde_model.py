@@ -7,7 +7,7 @@ from dataclasses import dataclass, field
 from model import mde_intra
 from model.mde_interp import PatchPlanes, offset_inside
 from model.mde_satd import quadrant_sums, satd_8x8
-from model.mde_transform import limit_qp, reconstruct_block
+from model.mde_transform import reconstruct_block
 
 COST_BITS = 20
 COST_MAX = (1 << COST_BITS) - 1
@@ -578,7 +578,7 @@ class Engine:
             self.restart = False
         table = self.active
         lambda_value = table.lambdas[mb.roi]
-        qp = limit_qp(mb.qp)
+        qp = mb.qp
         candidates = (0, 1) if mb.roi != 0 else (0,)
 
         # Read the neighbors, holding word mb_x before this macroblock writes it
@@ -587,7 +587,7 @@ class Engine:
         predicted, (vector_a, vector_b, vector_c) = predicted_vector(neighbors)
         if log:
             log(f"mb tag {mb.tag} ({mb.mb_x}, {mb.mb_y}) frame_start {int(mb.frame_start)} "
-                f"roi {mb.roi} qp {mb.qp} (used {qp}) lambda {lambda_value} "
+                f"roi {mb.roi} qp {qp} lambda {lambda_value} "
                 f"cand0 {mb.cand[0]} cand1 {mb.cand[1]}")
             log(f"  table lambdas {list(table.lambdas)} skip_threshold {table.skip_threshold} "
                 f"intra_threshold {table.intra_threshold} width_minus_1 {table.width_minus_1}")

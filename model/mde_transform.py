@@ -12,15 +12,51 @@ T = (
     (4, -10, 10, -4, -4, 10, -10, 4),
     (2, -6, 9, -10, 10, -9, 6, -2),
 )
-QM = (13107, 11916, 10082, 9362, 8192, 7282)
-DQ = (12, 13, 15, 17, 19, 21)
-QP_MAX = 51
-W_MIN = -2048
-W_MAX = 2047
+
+# Dequantization shift and multiplier for qp 0 to 63
+DS = (
+    14, 14, 14, 14, 14, 14, 14, 14, 13, 13, 13, 13, 13, 13, 13, 13,
+    13, 12, 12, 12, 12, 12, 12, 12, 11, 11, 11, 11, 11, 11, 11, 11,
+    11, 10, 10, 10, 10, 10, 10, 10, 10, 9, 9, 9, 9, 9, 9, 9,
+    9, 8, 8, 8, 8, 8, 8, 8, 7, 7, 7, 7, 7, 7, 7, 7,
+)
+DM = (
+    32768, 36061, 38968, 42495, 46341, 50535, 55437, 60424,
+    32932, 35734, 38968, 42495, 46177, 50535, 55109, 59933,
+    65535, 35734, 38968, 42577, 46341, 50617, 55027, 60097,
+    32809, 35734, 38968, 42454, 46382, 50576, 55109, 60056,
+    65535, 35734, 38968, 42495, 46320, 50515, 55109, 60076,
+    65535, 35744, 38968, 42495, 46341, 50535, 55099, 60087,
+    65535, 35734, 38973, 42500, 46341, 50535, 55109, 60097,
+    32771, 35734, 38965, 42497, 46341, 50535, 55109, 60099,
+)
+QP_COUNT = 64
+
+# Squared norms of the rows of T
+NORM = tuple(sum(t * t for t in row) for row in T)
+
+A_BITS = 12
+C_BITS = 12
+LEVEL_BITS = 12
+W_BITS = 14
+E_BITS = 14
+G_BITS = 12
 
 
-def limit_qp(qp):
-    return min(qp, QP_MAX)
+def quant_shift(qp):
+    return 16 + qp // 8
+
+
+def quant_factor(i, j, qp):
+    # Round half up, as floor((2 * num + den) / (2 * den))
+    numerator = 1 << (35 + qp // 8 + DS[qp])
+    denominator = NORM[i] * NORM[j] * DM[qp]
+    return (2 * numerator + denominator) // (2 * denominator)
+
+
+# Forward quantization factors by qp, row and column
+QF = tuple(tuple(tuple(quant_factor(i, j, qp) for j in range(8)) for i in range(8))
+           for qp in range(QP_COUNT))
 
 
 def _flat(matrix):
@@ -31,39 +67,33 @@ def forward(residual):
     # Transform rows, then columns
     a = [[(sum(r * t for r, t in zip(row, basis)) + 4) >> 3 for basis in T]
          for row in residual]
-    check_width(_flat(a), 12, "a")
+    check_width(_flat(a), A_BITS, "a")
     c = [[(sum(T[i][k] * a[k][j] for k in range(8)) + 32) >> 6 for j in range(8)]
          for i in range(8)]
-    check_width(_flat(c), 12, "c")
+    check_width(_flat(c), C_BITS, "c")
     return c
 
 
-def quantize(c, qp):
-    shift = 15 + qp // 6
-    scale = QM[qp % 6]
+def quantize_value(value, i, j, qp):
+    shift = quant_shift(qp)
     rounding = (1 << shift) // 3
-    levels = []
-    for row in c:
-        out = []
-        for value in row:
-            magnitude = (abs(value) * scale + rounding) >> shift
-            out.append(-magnitude if value < 0 else magnitude)
-        levels.append(out)
-    check_width(_flat(levels), 11, "level")
+    magnitude = (abs(value) * QF[qp][i][j] + rounding) >> shift
+    return -magnitude if value < 0 else magnitude
+
+
+def quantize(c, qp):
+    levels = [[quantize_value(c[i][j], i, j, qp) for j in range(8)] for i in range(8)]
+    check_width(_flat(levels), LEVEL_BITS, "level")
     return levels
 
 
+def dequantize_value(level, qp):
+    return (level * DM[qp] + (1 << (DS[qp] - 1))) >> DS[qp]
+
+
 def dequantize(levels, qp):
-    scale = DQ[qp % 6]
-    shift = qp // 6
-    w = []
-    for row in levels:
-        out = []
-        for level in row:
-            # Shift left by qp / 6 first, then round and drop two bits
-            value = (((level * scale) << shift) + 2) >> 2
-            out.append(min(max(value, W_MIN), W_MAX))
-        w.append(out)
+    w = [[dequantize_value(level, qp) for level in row] for row in levels]
+    check_width(_flat(w), W_BITS, "w")
     return w
 
 
@@ -71,15 +101,20 @@ def inverse(w):
     # Inverse rows, then columns
     e = [[(sum(w[i][k] * T[k][j] for k in range(8)) + 4) >> 3 for j in range(8)]
          for i in range(8)]
-    check_width(_flat(e), 15, "e")
-    g = [[(sum(T[k][i] * e[k][j] for k in range(8)) + 32) >> 6 for j in range(8)]
+    check_width(_flat(e), E_BITS, "e")
+    g = [[(sum(T[k][i] * e[k][j] for k in range(8)) + 64) >> 7 for j in range(8)]
          for i in range(8)]
-    check_width(_flat(g), 15, "g")
+    check_width(_flat(g), G_BITS, "g")
     return g
 
 
+def check_qp(qp):
+    if not 0 <= qp < QP_COUNT:
+        raise ValueError(f"qp {qp} is outside 0 to {QP_COUNT - 1}")
+
+
 def reconstruct_residual(residual, qp):
-    qp = limit_qp(qp)
+    check_qp(qp)
     return inverse(dequantize(quantize(forward(residual), qp), qp))
 
 

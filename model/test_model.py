@@ -9,7 +9,7 @@ import traceback
 if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
-from model import mde_intra
+from model import mde_intra, mde_transform
 from model.mde_interp import PatchPlanes, interpolate_pixel, offset_inside
 from model.mde_model import (COST_MAX, DEFAULT_TABLE, INTER, CoreReset, Decision, Engine,
                              ColumnWord, LeftContext, Macroblock, Neighbors, Table, TableLoad,
@@ -47,36 +47,147 @@ def flat_macroblock(**fields):
 # Reconstruction
 
 def test_transform_round_trip_qp0():
-    # The coefficient gains lie between 0.9 and 1.2, so allow a fifth of the residual
+    # At qp 0 the reconstructed residual stays within 2 of the residual
     rng = random.Random(3)
-    for _ in range(20):
-        residual = [[rng.randint(-60, 60) for _ in range(8)] for _ in range(8)]
+    for index in range(200):
+        if index % 2:
+            residual = [[rng.choice((-255, 0, 255)) for _ in range(8)] for _ in range(8)]
+        else:
+            residual = [[rng.randint(-255, 255) for _ in range(8)] for _ in range(8)]
         result = reconstruct_residual(residual, 0)
-        worst = max(abs(r - g) for rr, gg in zip(residual, result) for r, g in zip(rr, gg))
-        limit = 2 + max(abs(r) for rr in residual for r in rr) // 5
-        assert worst <= limit, f"round trip error {worst} at qp 0"
+        errors = [g - r for rr, gg in zip(residual, result) for r, g in zip(rr, gg)]
+        assert -2 <= min(errors) and max(errors) <= 2, f"round trip error {errors} at qp 0"
 
 
 def test_transform_constant_residual():
-    # Pin the specified arithmetic on a hand-worked case (a 80, c 80, level 32, w 96, g 12)
+    # Pin the arithmetic on a hand-worked case (a 80, c 80, level 80, w 160, e 160, g 10)
     result = reconstruct_residual([[10] * 8 for _ in range(8)], 0)
-    assert result == [[12] * 8 for _ in range(8)]
+    assert result == [[10] * 8 for _ in range(8)]
 
 
 def test_transform_widths_at_extremes():
-    for qp in range(52):
+    for qp in range(64):
         for value in (255, -255):
             reconstruct_residual([[value] * 8 for _ in range(8)], qp)
         checker = [[255 if (x + y) % 2 else -255 for x in range(8)] for y in range(8)]
         reconstruct_residual(checker, qp)
 
 
-def test_qp_above_51_is_51():
+def test_level_and_w_bounds():
+    # Level and w grow with |c|, so each position's largest |c| gives their bounds
+    row_sums = [sum(abs(t) for t in row) for row in mde_transform.T]
+    a_bound = [(255 * total + 4) >> 3 for total in row_sums]
+    largest_level = largest_w = 0
+    for qp in range(64):
+        for i in range(8):
+            for j in range(8):
+                c_bound = (row_sums[i] * a_bound[j] + 32) >> 6
+                level = mde_transform.quantize_value(c_bound, i, j, qp)
+                largest_level = max(largest_level, level)
+                largest_w = max(largest_w, -mde_transform.dequantize_value(-level, qp))
+    assert (max(a_bound), largest_level, largest_w) == (2040, 2040, 4226)
+
+
+def test_quant_factors():
+    qf = mde_transform.QF
+    values = [value for table in qf for row in table for value in row]
+    assert (min(values), max(values)) == (35540, 87939)
+
+    # 2^49 / (512 * 512 * 32768) = 65536 and 2^34 / (442 * 442) = 87937.74
+    assert qf[0][0][0] == 65536 and qf[0][1][1] == 87938 and qf[0][5][3] == 87938
+    # 2^31 / 60099 = 35732.44 and 2^50 / (442 * 442 * 65535) = 87939.08
+    assert qf[63][0][0] == 35732 and qf[16][1][1] == 87939
+    for qp in range(64):
+        for i in range(8):
+            for j in range(8):
+                assert qf[qp][i][j] == qf[qp][i % 4][j % 4]
+
+
+def test_quantization_hand_values():
+    # 5 * 87938 + 21845 = 461535, shifted by 16 gives 7
+    assert mde_transform.quantize_value(5, 1, 1, 0) == 7
+    # 7 * 46891 + 43690 = 371927, shifted by 17 gives 2 (half rounding would give 3)
+    assert mde_transform.quantize_value(7, 0, 2, 13) == 2
+    # 2040 * 47947 + 2796202 = 100608082, shifted by 23 gives 11
+    assert mde_transform.quantize_value(-2040, 1, 1, 63) == -11
+    assert mde_transform.quantize_value(-2, 0, 0, 63) == 0
+
+
+# Level, qp and w, each worked by hand from the tables
+DEQUANTIZATION_CASES = (
+    (5, 0, 10),        # (5 * 32768 + 8192) >> 14 = 172032 >> 14
+    (-5, 0, -10),      # -155648 >> 14
+    (2, 16, 16),       # (2 * 65535 + 4096) >> 13 = 135166 >> 13
+    (3, 17, 26),       # (3 * 35734 + 2048) >> 12 = 109250 >> 12
+    (-7, 41, -489),    # (-7 * 35744 + 256) >> 9 = -249952 >> 9
+    (1, 63, 470),      # (60099 + 64) >> 7 = 60163 >> 7
+    (-1, 63, -470),    # -60035 >> 7
+)
+
+
+def check_dequantizer(dequantize_value):
+    for level, qp, expected in DEQUANTIZATION_CASES:
+        result = dequantize_value(level, qp)
+        assert result == expected, f"level {level} at qp {qp} gives w {result}, not {expected}"
+
+
+def check_dequantization_table():
+    # Every step lies within 1.5% of 2^(1 + qp / 8)
+    for qp in range(64):
+        step = mde_transform.DM[qp] / (1 << mde_transform.DS[qp])
+        assert abs(step / 2 ** (1 + qp / 8) - 1) < 0.015, f"DM or DS wrong at qp {qp}"
+
+
+def test_dequantization_hand_values():
+    check_dequantizer(mde_transform.dequantize_value)
+    check_dequantization_table()
+
+
+def test_dequantization_checks_catch_errors():
+    def no_rounding(level, qp):
+        return (level * mde_transform.DM[qp]) >> mde_transform.DS[qp]
+
+    def wide_rounding(level, qp):
+        return (level * mde_transform.DM[qp] + (1 << mde_transform.DS[qp])) >> mde_transform.DS[qp]
+
+    # Swap in one wrong multiplier at a time and expect each check to stop on it
+    saved = mde_transform.DM
+    bad_inputs = [(lambda: check_dequantizer(mde_transform.dequantize_value), 63, 60090),
+                  (check_dequantization_table, 20, 64341)]
+    try:
+        for check, qp, wrong in bad_inputs:
+            mde_transform.DM = saved[:qp] + (wrong,) + saved[qp + 1:]
+            try:
+                check()
+            except AssertionError as error:
+                print(f"  caught DM[{qp}] = {wrong}: {error}")
+            else:
+                raise RuntimeError(f"DM[{qp}] = {wrong} was not caught")
+    finally:
+        mde_transform.DM = saved
+
+    for function in (no_rounding, wide_rounding):
+        try:
+            check_dequantizer(function)
+        except AssertionError as error:
+            print(f"  caught {function.__name__}: {error}")
+        else:
+            raise RuntimeError(f"{function.__name__} was not caught")
+
+
+def test_qp_range():
+    # Every qp up to 63 is used as it stands
     rng = random.Random(5)
     residual = [[rng.randint(-255, 255) for _ in range(8)] for _ in range(8)]
-    assert reconstruct_residual(residual, 63) == reconstruct_residual(residual, 51)
+    assert reconstruct_residual(residual, 63) != reconstruct_residual(residual, 51)
     decision = decide_stream([flat_macroblock(qp=60)])[0]
-    assert decision.qp == 51
+    assert decision.qp == 60
+    try:
+        reconstruct_residual(residual, 64)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("qp 64 was accepted")
 
 
 # Costs
