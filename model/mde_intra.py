@@ -15,51 +15,69 @@ def available_modes(above, left, corner):
     if left is not None:
         modes.append(HORIZONTAL)
     modes.append(DC)
-    if above is not None:
+    if above is not None and left is not None:
         modes.append(DOWN_LEFT)
     if above is not None and left is not None and corner is not None:
         modes.append(DOWN_RIGHT)
     return modes
 
 
+def top_array(above, corner):
+    # Index 0 holds Q, or the first pixel above when Q does not exist
+    if above is None:
+        return None
+    first = above[0] if corner is None else corner
+    return [first] + list(above[:16]) + [above[15]]
+
+
+def left_array(left, corner):
+    # Only block 0 gets its eight lower left pixels, the others repeat L[7]
+    if left is None:
+        return None
+    first = left[0] if corner is None else corner
+    lower = list(left[8:16]) if len(left) == 16 else [left[7]] * 8
+    return [first] + list(left[:8]) + lower + [lower[7]]
+
+
+def lowpass(array, index):
+    return (array[index - 1] + 2 * array[index] + array[index + 1] + 2) >> 2
+
+
 def predict(mode, above, left, corner):
+    top = top_array(above, corner)
+    side = left_array(left, corner)
+
     if mode == VERTICAL:
-        return [list(above[:8]) for _ in range(8)]
+        return [top[1:9] for _ in range(8)]
 
     if mode == HORIZONTAL:
-        return [[left[y]] * 8 for y in range(8)]
+        return [[side[y + 1]] * 8 for y in range(8)]
 
     if mode == DC:
-        if above is not None and left is not None:
-            value = (sum(above[:8]) + sum(left) + 8) >> 4
-        elif above is not None:
-            value = (sum(above[:8]) + 4) >> 3
-        elif left is not None:
-            value = (sum(left) + 4) >> 3
-        else:
-            value = 128
-        return [[value] * 8 for _ in range(8)]
+        if top is not None and side is not None:
+            return [[(lowpass(top, x + 1) + lowpass(side, y + 1)) >> 1 for x in range(8)]
+                    for y in range(8)]
+        if top is not None:
+            return [[lowpass(top, x + 1) for x in range(8)] for _ in range(8)]
+        if side is not None:
+            return [[lowpass(side, y + 1)] * 8 for y in range(8)]
+        return [[128] * 8 for _ in range(8)]
 
     if mode == DOWN_LEFT:
-        return [[(above[x + y] + 2 * above[x + y + 1] + above[min(x + y + 2, 15)] + 2) >> 2
-                 for x in range(8)] for y in range(8)]
+        return [[(lowpass(top, x + y + 2) + lowpass(side, x + y + 2)) >> 1 for x in range(8)]
+                for y in range(8)]
 
     if mode == DOWN_RIGHT:
-        # Index 0 holds the corner so that A[-1] and L[-1] stand for Q
-        top = [corner] + list(above[:8])
-        side = [corner] + list(left)
         rows = []
         for y in range(8):
             row = []
             for x in range(8):
                 if x > y:
-                    k = x - y
-                    row.append((top[k - 1] + 2 * top[k] + top[k + 1] + 2) >> 2)
+                    row.append(lowpass(top, x - y))
                 elif x < y:
-                    k = y - x
-                    row.append((side[k - 1] + 2 * side[k] + side[k + 1] + 2) >> 2)
+                    row.append(lowpass(side, y - x))
                 else:
-                    row.append((above[0] + 2 * corner + left[0] + 2) >> 2)
+                    row.append((side[1] + 2 * top[0] + top[1] + 2) >> 2)
             rows.append(row)
         return rows
 

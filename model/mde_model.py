@@ -436,8 +436,9 @@ def evaluate_skip(mb, planes, predicted, lambda_value, candidates, log):
 def intra_neighbors(block, recon, neighbors):
     left, above = neighbors.left, neighbors.above
     if block == 0:
+        # Block 0 also takes rows 8 to 15 of the left column as its lower left pixels
         row = list(above.bottom_row) if above else None
-        side = left.right_column[0:8] if left else None
+        side = list(left.right_column) if left else None
         corner = neighbors.above_left.bottom_row[15] if neighbors.above_left else None
     elif block == 1:
         row = None

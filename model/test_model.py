@@ -384,25 +384,69 @@ def test_intra_predicted_mode_from_neighbors():
 
 
 def test_intra_modes_hand_example():
+    # top is 7, 10, 20, ..., 160, 160 and left is 7, 5, 15, ..., 75, then 75 nine times
     above = [10 * (index + 1) for index in range(16)]
     left = [5 + 10 * index for index in range(8)]
     corner = 7
+    assert mde_intra.top_array(above, corner) == [7] + above + [160]
+    assert mde_intra.left_array(left, corner) == [7] + left + [75] * 9
+    assert mde_intra.top_array(above, None)[0] == 10
+    assert mde_intra.left_array(left, None)[0] == 5
+
     vertical = mde_intra.predict(0, above, left, corner)
     assert vertical[5] == above[:8]
     horizontal = mde_intra.predict(1, above, left, corner)
     assert horizontal[6] == [65] * 8
-    assert mde_intra.predict(2, above, left, corner)[0][0] == 43
-    assert mde_intra.predict(2, above, None, None)[0][0] == 45
-    assert mde_intra.predict(2, None, left, None)[0][0] == 40
+
+    # DC at (0, 0): (((7 + 20 + 20 + 2) >> 2) + ((7 + 10 + 15 + 2) >> 2)) >> 1 = (12 + 8) >> 1
+    dc = mde_intra.predict(2, above, left, corner)
+    assert (dc[0][0], dc[0][7], dc[7][0], dc[7][7]) == (10, 44, 42, 76)
+    above_only = mde_intra.predict(2, above, None, None)
+    assert above_only[0][0] == 13 and above_only[5][7] == 80
+    left_only = mde_intra.predict(2, None, left, None)
+    assert left_only[0][0] == 8 and left_only[7][3] == 73
     assert mde_intra.predict(2, None, None, None)[0][0] == 128
+
+    # Down left at (7, 7): (((150 + 320 + 160 + 2) >> 2) + ((75 + 150 + 75 + 2) >> 2)) >> 1
     down_left = mde_intra.predict(3, above, left, corner)
-    assert (down_left[0][0], down_left[4][3], down_left[7][7]) == (20, 90, 158)
+    assert (down_left[0][0], down_left[4][3], down_left[7][7]) == (17, 82, 116)
     down_right = mde_intra.predict(4, above, left, corner)
     assert (down_right[0][0], down_right[0][1], down_right[1][0]) == (7, 12, 8)
     assert (down_right[0][7], down_right[7][0], down_right[3][3]) == (70, 65, 7)
+
     assert mde_intra.available_modes(None, left, None) == [1, 2]
-    assert mde_intra.available_modes(above, None, None) == [0, 2, 3]
+    assert mde_intra.available_modes(above, None, None) == [0, 2]
+    assert mde_intra.available_modes(above, left, None) == [0, 1, 2, 3]
     assert mde_intra.available_modes(above, left, corner) == [0, 1, 2, 3, 4]
+
+
+def test_intra_dc_left_only_example():
+    # Block 1 of a frame's first macroblock: no above, left column 0 0 0 0 255 255 255 255
+    column = [0, 0, 0, 0, 255, 255, 255, 255]
+    recon = {0: [[value] * 8 for value in column]}
+    row, side, corner = intra_neighbors(1, recon, Neighbors())
+    assert (row, side, corner) == (None, column, None)
+    assert mde_intra.available_modes(row, side, corner) == [1, 2]
+    prediction = mde_intra.predict(2, row, side, corner)
+    assert prediction == [[value] * 8 for value in (0, 0, 0, 64, 191, 255, 255, 255)]
+
+
+def test_intra_block0_lower_left():
+    # Block 0 reads all 16 pixels of the left column, the other blocks only 8
+    left = LeftContext(INTER, (0, 0), ((0, 0), (0, 0)), list(range(50, 66)))
+    above = ColumnWord(INTER, (0, 0), ((0, 0), (0, 0)), list(range(100, 116)))
+    recon = {index: [[index * 10 + row] * 8 for row in range(8)] for index in range(3)}
+    _, side, corner = intra_neighbors(0, recon, Neighbors(left=left, above=above))
+    assert side == list(range(50, 66)) and corner is None
+    _, side, corner = intra_neighbors(2, recon, Neighbors(left=left, above=above))
+    assert side == list(range(58, 66)) and corner == 57
+
+    # Down left at (7, 7) takes L[14], L[15] and L[15] again, or L[7] three times
+    # (((114 + 230 + 115 + 2) >> 2) + ((64 + 130 + 65 + 2) >> 2)) >> 1 = (115 + 65) >> 1
+    down_left = mde_intra.predict(3, list(range(100, 116)), list(range(50, 66)), None)
+    assert down_left[7][7] == 90
+    short = mde_intra.predict(3, list(range(100, 116)), list(range(50, 58)), None)
+    assert short[7][7] == (115 + 57) >> 1
 
 
 def test_intra_above_right_substitution():
