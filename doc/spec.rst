@@ -287,9 +287,39 @@ decision.
 Intra prediction
 ----------------
 
-An 8x8 block is predicted from 16 pixels above it ``A[0]`` to ``A[15]`` (8
-above and 8 above and to the right), 8 pixels to its left ``L[0]`` to
-``L[7]``, and the above-left pixel ``Q``.
+The intra modes are the 8x8 luma intra prediction of GB/T 20090.2
+(Information technology - Advanced coding of audio and video - Part 2:
+Video), clause "8x8 luma intra prediction". GB/T 25724 cites that standard as
+a normative reference.
+
+An 8x8 block is predicted from the 16 pixels above it ``A[0]`` to ``A[15]``
+(8 above and 8 above and to the right), the 8 pixels to its left ``L[0]`` to
+``L[7]``, and the above-left pixel ``Q``. Block 0 also takes the 8 pixels
+below its left neighbors, rows 8 to 15 of the left macroblock's right column,
+as ``L[8]`` to ``L[15]``. The pixels form two arrays of 18 entries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - ``top``
+     - ``left``
+   * - 0
+     - ``Q`` if the above-left pixel exists, otherwise ``top[1]``
+     - ``Q`` if the above-left pixel exists, otherwise ``left[1]``
+   * - 1 to 8
+     - ``A[0]`` to ``A[7]``
+     - ``L[0]`` to ``L[7]``
+   * - 9 to 16
+     - ``A[8]`` to ``A[15]``
+     - ``L[8]`` to ``L[15]`` in block 0, ``left[8]`` in blocks 1, 2 and 3
+   * - 17
+     - ``top[16]``
+     - ``left[16]``
+
+The filtered neighbor at index ``i`` of an array ``a`` is ``LP(a, i) =
+(a[i-1] + (2 * a[i]) + a[i+1] + 2) >> 2``. For pixel (``y``, ``x``) of the
+block, with ``x`` and ``y`` from 0 to 7:
 
 .. list-table::
    :header-rows: 1
@@ -301,28 +331,30 @@ above and 8 above and to the right), 8 pixels to its left ``L[0]`` to
    * - 0
      - Vertical
      - above
-     - ``A[x]``
+     - ``top[x+1]``
    * - 1
      - Horizontal
      - left
-     - ``L[y]``
+     - ``left[y+1]``
    * - 2
      - DC
      - nothing
-     - ``(sum A[0..7] + sum L + 8) >> 4`` with both, ``(sum A[0..7] + 4) >>
-       3`` or ``(sum L + 4) >> 3`` with one, 128 with neither
+     - ``(LP(top, x+1) + LP(left, y+1)) >> 1`` with above and left,
+       ``LP(top, x+1)`` with above only, ``LP(left, y+1)`` with left only,
+       and 128 with neither
    * - 3
      - Down left
-     - above
-     - ``(A[x+y] + 2*A[x+y+1] + A[m] + 2) >> 2`` with ``m`` the lower of
-       ``x+y+2`` and 15
+     - above and left
+     - ``(LP(top, x+y+2) + LP(left, x+y+2)) >> 1``
    * - 4
      - Down right
      - above, left and above-left
-     - ``(A[x-y-2] + 2*A[x-y-1] + A[x-y] + 2) >> 2`` for ``x > y``,
-       ``(L[y-x-2] + 2*L[y-x-1] + L[y-x] + 2) >> 2`` for ``x < y``,
-       ``(A[0] + 2*Q + L[0] + 2) >> 2`` for ``x = y``, where ``A[-1]`` and
-       ``L[-1]`` stand for ``Q``
+     - ``LP(top, x-y)`` for ``x > y``, ``LP(left, y-x)`` for ``x < y``, and
+       ``(left[1] + (2 * top[0]) + top[1] + 2) >> 2`` for ``x = y``
+
+For example, block 1 of the first macroblock of a frame has nothing above,
+and if its left pixels are 0, 0, 0, 0, 255, 255, 255, 255, DC predicts rows
+0 to 7 as 0, 0, 0, 64, 191, 255, 255 and 255, each row flat.
 
 A mode whose neighbors are not available is not evaluated. Availability
 follows the picture and the coding order:
@@ -337,7 +369,7 @@ follows the picture and the coding order:
      - Above left
    * - 0
      - macroblock above
-     - macroblock to the left
+     - macroblock to the left, rows 0 to 15
      - macroblock above, pixels 8 to 15
      - macroblock above and to the left, its pixel 15
    * - 1
@@ -347,7 +379,7 @@ follows the picture and the coding order:
      - macroblock above, pixel 7
    * - 2
      - block 0
-     - macroblock to the left
+     - macroblock to the left, rows 8 to 15
      - block 1
      - macroblock to the left, row 7
    * - 3
@@ -363,29 +395,35 @@ A macroblock above exists when ``mb_y > 0``, one to the left when ``mb_x >
 ``frame_start``. When above is available and above right is not, ``A[8]`` to
 ``A[15]`` repeat ``A[7]``.
 
-The five modes and their formulas follow the 8x8 luma intra prediction of
-the AVS family, from which SVAC is derived. The text of the standard's intra
-prediction clause was not available here, so the formulas are the project's
-definition and could not be checked against it.
-
 Reconstruction
 --------------
 
-The reconstruction of an 8x8 block takes the prediction of its mode, the
-residual ``R = original - prediction``, and these steps, with ``T`` the 8x8
-integer transform matrix:
+The reconstruction of an 8x8 block uses the dequantization and the inverse
+transform of GB/T 20090.2, clauses "dequantization" and "inverse transform",
+so that the reconstructed pixels, and with them the neighbors of later
+blocks, equal a decoder's. The forward transform and the forward
+quantization are the project's own, chosen to pair with them. The transform
+and entropy stage must quantize with exactly the same formula, or the levels
+that it codes differ from those reconstructed here and a decoder's neighbors
+differ from the block's.
 
-1. rows: ``a = (R * T' + 4) >> 3``
-2. columns: ``c = (T * a + 32) >> 6``
-3. quantization: ``level = sign(c) * ((|c| * QM[qp % 6] + f) >> (15 + qp / 6))``
-   with ``f = (1 << (15 + qp / 6)) / 3``
-4. dequantization: ``w = ((level * DQ[qp % 6]) << (qp / 6) + 2) >> 2``, then
-   clipped to -2,048 to 2,047
-5. inverse rows: ``e = (w * T + 4) >> 3``
-6. inverse columns: ``g = (T' * e + 32) >> 6``
+With ``R = original - prediction`` and the matrix ``T`` below, the steps are:
+
+1. forward rows: ``a[i][j] = ((sum over k of R[i][k] * T[j][k]) + 4) >> 3``
+2. forward columns: ``c[i][j] = ((sum over k of T[i][k] * a[k][j]) + 32) >> 6``
+3. quantization: ``level[i][j] = sign(c[i][j]) * (((|c[i][j]| *
+   QF[qp][i][j]) + f) >> (16 + (qp / 8)))`` with ``f = (1 << (16 + (qp /
+   8))) / 3``
+4. dequantization: ``w[i][j] = ((level[i][j] * DM[qp]) + (1 << (DS[qp] -
+   1))) >> DS[qp]``
+5. inverse rows: ``e[i][j] = ((sum over k of w[i][k] * T[k][j]) + 4) >> 3``
+6. inverse columns: ``g[i][j] = ((sum over k of T[k][i] * e[k][j]) + 64) >>
+   7``
 7. ``clip(prediction + g)`` into 0 to 255
 
-All shifts are arithmetic, and ``sign(c)`` applies to the shifted magnitude.
+Every shift is arithmetic, and ``/`` is integer division. ``sign(c)`` applies
+to the shifted magnitude, so a level of 0 stays 0. ``qp`` takes every value
+from 0 to 63. No intermediate value is clipped.
 
 .. code-block:: text
 
@@ -398,16 +436,104 @@ All shifts are arithmetic, and ``sign(c)`` applies to the shifted magnitude.
         [  4 -10  10  -4  -4  10 -10   4 ]
         [  2  -6   9 -10  10  -9   6  -2 ]
 
-    QM = 13107, 11916, 10082, 9362, 8192, 7282
-    DQ = 12, 13, 15, 17, 19, 21
+The dequantization shift ``DS`` and multiplier ``DM`` are the standard's, by
+``qp``:
 
-The matrix is the 8x8 integer transform of the AVS family. The quantization
-and dequantization tables and the shifts are the project's own, and they
-were not checked against the standard's quantization clause. The rows of
-``T`` differ in norm, so the gain from residual to reconstructed residual
-lies between about 0.9 and 1.2, depending on the coefficient, at every
-``qp``. Intermediate widths: ``a`` 12 bits, ``c`` 12 bits, ``level`` 11
-bits, ``w`` 12 bits, ``e`` 15 bits, ``g`` 15 bits, all signed.
+.. list-table::
+   :header-rows: 1
+
+   * - ``qp``
+     - ``DS``
+     - ``DM``
+   * - 0 to 7
+     - 14, 14, 14, 14, 14, 14, 14, 14
+     - 32768, 36061, 38968, 42495, 46341, 50535, 55437, 60424
+   * - 8 to 15
+     - 13, 13, 13, 13, 13, 13, 13, 13
+     - 32932, 35734, 38968, 42495, 46177, 50535, 55109, 59933
+   * - 16 to 23
+     - 13, 12, 12, 12, 12, 12, 12, 12
+     - 65535, 35734, 38968, 42577, 46341, 50617, 55027, 60097
+   * - 24 to 31
+     - 11, 11, 11, 11, 11, 11, 11, 11
+     - 32809, 35734, 38968, 42454, 46382, 50576, 55109, 60056
+   * - 32 to 39
+     - 11, 10, 10, 10, 10, 10, 10, 10
+     - 65535, 35734, 38968, 42495, 46320, 50515, 55109, 60076
+   * - 40 to 47
+     - 10, 9, 9, 9, 9, 9, 9, 9
+     - 65535, 35744, 38968, 42495, 46341, 50535, 55099, 60087
+   * - 48 to 55
+     - 9, 8, 8, 8, 8, 8, 8, 8
+     - 65535, 35734, 38973, 42500, 46341, 50535, 55109, 60097
+   * - 56 to 63
+     - 7, 7, 7, 7, 7, 7, 7, 7
+     - 32771, 35734, 38965, 42497, 46341, 50535, 55109, 60099
+
+The forward quantization factor inverts the dequantization and the
+different norms of the rows of ``T``:
+
+``QF[qp][i][j] = ((2 * num) + den) / (2 * den)`` with ``num = 1 << (35 + (qp
+/ 8) + DS[qp])`` and ``den = N[i] * N[j] * DM[qp]``
+
+This is ``num / den`` rounded half up. ``N[k]`` is the squared norm of row
+``k`` of ``T`` (512, 442, 464, 442, 512, 442, 464, 442), so ``QF`` depends
+only on ``i % 4``, ``j % 4`` and ``qp``. It lies between 35,540 and 87,939
+and needs 17 unsigned bits. For example, ``QF[0][0][0]`` is 65,536 and
+``QF[63][1][1]`` is 47,947. Because ``w`` is then close to ``c * 2^19 /
+(N[i] * N[j])``, the inverse steps give back the residual. At ``qp`` 0,
+``g`` differs from ``R`` by at most 2 on the model's self-check blocks.
+
+Intermediate widths
+~~~~~~~~~~~~~~~~~~~
+
+The widths follow from ``|R| <= 255`` and the absolute row sums ``S`` of
+``T`` (64, 54, 56, 54, 64, 54, 56, 54). Every column of ``T`` has an
+absolute sum of 57.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Bound
+     - Signed bits
+   * - ``a``
+     - 2,040
+     - 12
+   * - ``c``
+     - 2,040
+     - 12
+   * - ``level``
+     - 2,040
+     - 12
+   * - ``w``
+     - 4,226
+     - 14
+   * - ``e``
+     - 6,325
+     - 14
+   * - ``g``
+     - 1,255
+     - 12
+
+Column ``j`` of ``a`` is bounded by ``A[j] = ((255 * S[j]) + 4) >> 3``, which
+is 2,040 at most, and ``c[i][j]`` by ``((S[i] * A[j]) + 32) >> 6``, which is
+2,040 at most. Both ``level`` and ``w`` grow with ``|c|``, so their bounds
+are their values at each position's largest ``|c|``, taken over every
+``qp``. The largest level is 2,040 (``qp`` 0, position (0, 0)) and the
+largest ``|w|`` is 4,226. The product ``(|c| * QF) + f`` needs 28 unsigned
+bits and ``(level * DM) + (1 << (DS - 1))`` 28 signed bits.
+
+For ``e`` and ``g``, each ``w[i][k]`` is split into ``c_exact[i][k] * 2^19
+/ (N[i] * N[k])``, where ``c_exact`` is ``c`` before rounding, and an error.
+The exact part passes through the inverse steps without loss, giving ``e =
+(128 / N[i]) * (T * R)[i][j]``, at most 4,080, and ``g = R``. The error is
+the rounding of ``c`` (under one unit) times ``2^19 / (N[i] * N[k])``, plus
+the quantizer's own error, which is found for every position and ``qp`` by
+going through every ``c`` in its range. It is largest at ``qp`` 63 (313 in
+units of ``w``), where it adds at most 2,245 to ``e`` and 1,000 to ``g``.
+At ``qp`` 0 it adds 22 to ``e`` and 12 to ``g``. The model stops with an
+error when a value does not fit its width.
 
 Which blocks are reconstructed:
 

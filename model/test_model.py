@@ -1,10 +1,12 @@
 # Reference model self-checks
 
+import math
 import os
 import random
 import sys
 import tempfile
 import traceback
+from fractions import Fraction
 
 if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -86,6 +88,41 @@ def test_level_and_w_bounds():
                 largest_level = max(largest_level, level)
                 largest_w = max(largest_w, -mde_transform.dequantize_value(-level, qp))
     assert (max(a_bound), largest_level, largest_w) == (2040, 2040, 4226)
+
+
+def inverse_bounds(qp):
+    # Split w into c * 2^19 / (N[i] * N[k]) and an error, from c's rounding (under
+    # 1 unit) and from the quantizer (found by going through every c)
+    transform = mde_transform.T
+    norm = mde_transform.NORM
+    row_sums = [sum(abs(t) for t in row) for row in transform]
+    a_bound = [(255 * total + 4) >> 3 for total in row_sums]
+    error = [[None] * 8 for _ in range(8)]
+    for i in range(8):
+        for k in range(8):
+            scale = norm[i] * norm[k]
+            c_bound = (row_sums[i] * a_bound[k] + 32) >> 6
+            worst = max(abs(mde_transform.dequantize_value(
+                mde_transform.quantize_value(c, i, k, qp), qp) * scale - c * (1 << 19))
+                for c in range(-c_bound, c_bound + 1))
+            error[i][k] = Fraction(worst + (1 << 19), scale)
+
+    # The exact part of e is (128 / N[i]) * (T R)[i][j] and that of g is R
+    row_error = [[sum(abs(transform[m][j]) * error[i][m] for m in range(8)) for j in range(8)]
+                 for i in range(8)]
+    e_bound = max((Fraction(1024 * 255 * row_sums[i], norm[i]) + row_error[i][j] + 4) / 8
+                  for i in range(8) for j in range(8))
+    g_error = max(sum(abs(transform[k][i]) * (row_error[k][j] / 8 + Fraction(1, 2))
+                      for k in range(8)) / 128 + 1 for i in range(8) for j in range(8))
+    return math.floor(e_bound), math.floor(g_error)
+
+
+def test_e_and_g_bounds():
+    e_bound, g_error = inverse_bounds(63)
+    assert (e_bound, 255 + g_error) == (6325, 1255)
+    assert e_bound < 1 << (mde_transform.E_BITS - 1)
+    assert 255 + g_error < 1 << (mde_transform.G_BITS - 1)
+    assert inverse_bounds(0) == (4102, 12)
 
 
 def test_quant_factors():
