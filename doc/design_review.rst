@@ -160,7 +160,7 @@ a review of their own yet.
      - The right column and bottom row leave as one edge beat instead of an
        8-row readout, and the seven cycles gained pay for pipeline
        registers. The edge reaches the lanes 44 cycles after the mode
-       choice, exactly the limit, and the DC value derived from it two
+       choice, exactly the limit, and the DC prediction derived from it two
        cycles later.
      - runs r05 and r08, bench runs ``clipping``, ``tables`` and ``workload``
    * - L4

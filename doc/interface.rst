@@ -251,7 +251,7 @@ Header beat 0:
      - ROI class. Class 0 is background, classes 1 to 3 are foreground
    * - 28:23
      - ``qp``
-     - Quantization parameter, 0 to 51
+     - Quantization parameter, 0 to 63
    * - 63:29
      - reserved
      -
@@ -285,7 +285,7 @@ Pixel beat ``i`` (0 to 31) holds row ``i / 2`` of the macroblock, columns
 ``8*(i % 2)`` to ``8*(i % 2) + 7``.
 
 Macroblocks of a frame arrive in raster order and start with
-``frame_start``. ``qp`` values above 51 are taken as 51.
+``frame_start``.
 
 Decision beats
 --------------
@@ -323,7 +323,7 @@ Beat 0:
      - ROI class
    * - 43:38
      - ``qp``
-     - Quantization parameter after limiting to 51
+     - ``qp`` of the macroblock
    * - 44
      - ``skip_tested``
      - Skip was evaluated
