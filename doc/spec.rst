@@ -423,7 +423,10 @@ With ``R = original - prediction`` and the matrix ``T`` below, the steps are:
 
 Every shift is arithmetic, and ``/`` is integer division. ``sign(c)`` applies
 to the shifted magnitude, so a level of 0 stays 0. ``qp`` takes every value
-from 0 to 63. No intermediate value is clipped.
+from 0 to 63. No intermediate value is clipped. Note that no ``|c|`` up to
+2,040 puts ``(|c| * QF) + f`` exactly on a multiple of the divisor, so
+``f - 1`` gives the same levels as ``f``, while ``f + 1`` and ``f - 2`` do
+not.
 
 .. code-block:: text
 

@@ -140,14 +140,47 @@ def test_quant_factors():
                 assert qf[qp][i][j] == qf[qp][i % 4][j % 4]
 
 
+# c, position, qp and level, each worked by hand from the factors
+QUANTIZATION_CASES = (
+    (5, 1, 1, 0, 7),           # (5 * 87938 + 21845) >> 16 = 461535 >> 16
+    (7, 0, 2, 13, 2),          # (7 * 46891 + 43690) >> 17 = 371927 >> 17
+    (-2040, 1, 1, 63, -11),    # (2040 * 47947 + 2796202) >> 23 = 100608082 >> 23
+    (866, 1, 1, 4, 821),       # (866 * 62181 + 21845) >> 16 = (822 * 65536 - 1) >> 16
+    (679, 1, 2, 7, 471),       # (679 * 45428 + 21845) >> 16 = (471 * 65536 + 1) >> 16
+)
+
+
+def check_quantizer(quantize_value):
+    for c, i, j, qp, expected in QUANTIZATION_CASES:
+        result = quantize_value(c, i, j, qp)
+        assert result == expected, f"c {c} at ({i}, {j}) and qp {qp} gives level {result}, not {expected}"
+
+
 def test_quantization_hand_values():
-    # 5 * 87938 + 21845 = 461535, shifted by 16 gives 7
-    assert mde_transform.quantize_value(5, 1, 1, 0) == 7
-    # 7 * 46891 + 43690 = 371927, shifted by 17 gives 2 (half rounding would give 3)
-    assert mde_transform.quantize_value(7, 0, 2, 13) == 2
-    # 2040 * 47947 + 2796202 = 100608082, shifted by 23 gives 11
-    assert mde_transform.quantize_value(-2040, 1, 1, 63) == -11
-    assert mde_transform.quantize_value(-2, 0, 0, 63) == 0
+    check_quantizer(mde_transform.quantize_value)
+
+
+def test_quantization_check_catches_errors():
+    # No c in range lands exactly on a multiple of 2^shift, so a constant one below f
+    # gives the same levels and is not among these
+    def quantizer(offset):
+        def quantize_value(c, i, j, qp):
+            shift = mde_transform.quant_shift(qp)
+            rounding = offset((1 << shift) // 3, shift)
+            magnitude = (abs(c) * mde_transform.QF[qp][i][j] + rounding) >> shift
+            return -magnitude if c < 0 else magnitude
+        return quantize_value
+
+    wrong = {"f = 0": lambda f, shift: 0, "f = 2^(shift-1)": lambda f, shift: 1 << (shift - 1),
+             "f + 1": lambda f, shift: f + 1, "f - 2": lambda f, shift: f - 2}
+    check_quantizer(quantizer(lambda f, shift: f))
+    for name, offset in wrong.items():
+        try:
+            check_quantizer(quantizer(offset))
+        except AssertionError as error:
+            print(f"  caught {name}: {error}")
+        else:
+            raise RuntimeError(f"rounding constant {name} was not caught")
 
 
 # Level, qp and w, each worked by hand from the tables
@@ -159,6 +192,8 @@ DEQUANTIZATION_CASES = (
     (-7, 41, -489),    # (-7 * 35744 + 256) >> 9 = -249952 >> 9
     (1, 63, 470),      # (60099 + 64) >> 7 = 60163 >> 7
     (-1, 63, -470),    # -60035 >> 7
+    (8, 41, 559),      # (8 * 35744 + 256) >> 9 = 286208 >> 9, a tie
+    (-8, 41, -558),    # -285696 >> 9, a tie
 )
 
 
@@ -187,6 +222,10 @@ def test_dequantization_checks_catch_errors():
     def wide_rounding(level, qp):
         return (level * mde_transform.DM[qp] + (1 << mde_transform.DS[qp])) >> mde_transform.DS[qp]
 
+    def short_rounding(level, qp):
+        rounding = (1 << (mde_transform.DS[qp] - 1)) - 1
+        return (level * mde_transform.DM[qp] + rounding) >> mde_transform.DS[qp]
+
     # Swap in one wrong multiplier at a time and expect each check to stop on it
     saved = mde_transform.DM
     bad_inputs = [(lambda: check_dequantizer(mde_transform.dequantize_value), 63, 60090),
@@ -203,7 +242,7 @@ def test_dequantization_checks_catch_errors():
     finally:
         mde_transform.DM = saved
 
-    for function in (no_rounding, wide_rounding):
+    for function in (no_rounding, wide_rounding, short_rounding):
         try:
             check_dequantizer(function)
         except AssertionError as error:
