@@ -407,18 +407,22 @@ and entropy stage must quantize with exactly the same formula, or the levels
 that it codes differ from those reconstructed here and a decoder's neighbors
 differ from the block's.
 
-With ``R = original - prediction`` and the matrix ``T`` below, the steps are:
+With ``R = original - prediction`` and the standard's transform matrix
+``T`` below, the steps are:
 
-1. forward rows: ``a[i][j] = ((sum over k of R[i][k] * T[j][k]) + 4) >> 3``
-2. forward columns: ``c[i][j] = ((sum over k of T[i][k] * a[k][j]) + 32) >> 6``
-3. quantization: ``level[i][j] = sign(c[i][j]) * (((|c[i][j]| *
-   QF[qp][i][j]) + f) >> (16 + (qp / 8)))`` with ``f = (1 << (16 + (qp /
-   8))) / 3``
-4. dequantization: ``w[i][j] = ((level[i][j] * DM[qp]) + (1 << (DS[qp] -
-   1))) >> DS[qp]``
-5. inverse rows: ``e[i][j] = ((sum over k of w[i][k] * T[k][j]) + 4) >> 3``
-6. inverse columns: ``g[i][j] = ((sum over k of T[k][i] * e[k][j]) + 64) >>
-   7``
+1. forward rows:
+   ``a[i][j] = ((sum over k of R[i][k] * T[j][k]) + 4) >> 3``
+2. forward columns:
+   ``c[i][j] = ((sum over k of T[i][k] * a[k][j]) + 32) >> 6``
+3. quantization:
+   ``level[i][j] = sign(c[i][j]) * (((|c[i][j]| * QF[qp][i][j]) + f) >> (16 + (qp / 8)))``,
+   with ``f = (1 << (16 + (qp / 8))) / 3``
+4. dequantization:
+   ``w[i][j] = ((level[i][j] * DM[qp]) + (1 << (DS[qp] - 1))) >> DS[qp]``
+5. inverse rows:
+   ``e[i][j] = ((sum over k of w[i][k] * T[k][j]) + 4) >> 3``
+6. inverse columns:
+   ``g[i][j] = ((sum over k of T[k][i] * e[k][j]) + 64) >> 7``
 7. ``clip(prediction + g)`` into 0 to 255
 
 Every shift is arithmetic, and ``/`` is integer division. ``sign(c)`` applies
@@ -476,8 +480,11 @@ The dequantization shift ``DS`` and multiplier ``DM`` are the standard's, by
 The forward quantization factor inverts the dequantization and the
 different norms of the rows of ``T``:
 
-``QF[qp][i][j] = ((2 * num) + den) / (2 * den)`` with ``num = 1 << (35 + (qp
-/ 8) + DS[qp])`` and ``den = N[i] * N[j] * DM[qp]``
+.. code-block:: text
+
+    QF[qp][i][j] = ((2 * num) + den) / (2 * den)
+    num = 1 << (35 + (qp / 8) + DS[qp])
+    den = N[i] * N[j] * DM[qp]
 
 This is ``num / den`` rounded half up. ``N[k]`` is the squared norm of row
 ``k`` of ``T`` (512, 442, 464, 442, 512, 442, 464, 442), so ``QF`` depends
