@@ -1,15 +1,17 @@
 # Reference model self-checks
 
+import math
 import os
 import random
 import sys
 import tempfile
 import traceback
+from fractions import Fraction
 
 if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
-from model import mde_intra
+from model import mde_intra, mde_transform
 from model.mde_interp import PatchPlanes, interpolate_pixel, offset_inside
 from model.mde_model import (COST_MAX, DEFAULT_TABLE, INTER, CoreReset, Decision, Engine,
                              ColumnWord, LeftContext, Macroblock, Neighbors, Table, TableLoad,
@@ -47,36 +49,221 @@ def flat_macroblock(**fields):
 # Reconstruction
 
 def test_transform_round_trip_qp0():
-    # The coefficient gains lie between 0.9 and 1.2, so allow a fifth of the residual
+    # At qp 0 the reconstructed residual stays within 2 of the residual
     rng = random.Random(3)
-    for _ in range(20):
-        residual = [[rng.randint(-60, 60) for _ in range(8)] for _ in range(8)]
+    for index in range(200):
+        if index % 2:
+            residual = [[rng.choice((-255, 0, 255)) for _ in range(8)] for _ in range(8)]
+        else:
+            residual = [[rng.randint(-255, 255) for _ in range(8)] for _ in range(8)]
         result = reconstruct_residual(residual, 0)
-        worst = max(abs(r - g) for rr, gg in zip(residual, result) for r, g in zip(rr, gg))
-        limit = 2 + max(abs(r) for rr in residual for r in rr) // 5
-        assert worst <= limit, f"round trip error {worst} at qp 0"
+        errors = [g - r for rr, gg in zip(residual, result) for r, g in zip(rr, gg)]
+        assert -2 <= min(errors) and max(errors) <= 2, f"round trip error {errors} at qp 0"
 
 
 def test_transform_constant_residual():
-    # Pin the specified arithmetic on a hand-worked case (a 80, c 80, level 32, w 96, g 12)
+    # Pin the arithmetic on a hand-worked case (a 80, c 80, level 80, w 160, e 160, g 10)
     result = reconstruct_residual([[10] * 8 for _ in range(8)], 0)
-    assert result == [[12] * 8 for _ in range(8)]
+    assert result == [[10] * 8 for _ in range(8)]
 
 
 def test_transform_widths_at_extremes():
-    for qp in range(52):
+    for qp in range(64):
         for value in (255, -255):
             reconstruct_residual([[value] * 8 for _ in range(8)], qp)
         checker = [[255 if (x + y) % 2 else -255 for x in range(8)] for y in range(8)]
         reconstruct_residual(checker, qp)
 
 
-def test_qp_above_51_is_51():
+def test_level_and_w_bounds():
+    # Level and w grow with |c|, so each position's largest |c| gives their bounds
+    row_sums = [sum(abs(t) for t in row) for row in mde_transform.T]
+    a_bound = [(255 * total + 4) >> 3 for total in row_sums]
+    largest_level = largest_w = 0
+    for qp in range(64):
+        for i in range(8):
+            for j in range(8):
+                c_bound = (row_sums[i] * a_bound[j] + 32) >> 6
+                level = mde_transform.quantize_value(c_bound, i, j, qp)
+                largest_level = max(largest_level, level)
+                largest_w = max(largest_w, -mde_transform.dequantize_value(-level, qp))
+    assert (max(a_bound), largest_level, largest_w) == (2040, 2040, 4226)
+
+
+def inverse_bounds(qp):
+    # Split w into c * 2^19 / (N[i] * N[k]) and an error, from c's rounding (under
+    # 1 unit) and from the quantizer (found by going through every c)
+    transform = mde_transform.T
+    norm = mde_transform.NORM
+    row_sums = [sum(abs(t) for t in row) for row in transform]
+    a_bound = [(255 * total + 4) >> 3 for total in row_sums]
+    error = [[None] * 8 for _ in range(8)]
+    for i in range(8):
+        for k in range(8):
+            scale = norm[i] * norm[k]
+            c_bound = (row_sums[i] * a_bound[k] + 32) >> 6
+            worst = max(abs(mde_transform.dequantize_value(
+                mde_transform.quantize_value(c, i, k, qp), qp) * scale - c * (1 << 19))
+                for c in range(-c_bound, c_bound + 1))
+            error[i][k] = Fraction(worst + (1 << 19), scale)
+
+    # The exact part of e is (128 / N[i]) * (T R)[i][j] and that of g is R
+    row_error = [[sum(abs(transform[m][j]) * error[i][m] for m in range(8)) for j in range(8)]
+                 for i in range(8)]
+    e_bound = max((Fraction(1024 * 255 * row_sums[i], norm[i]) + row_error[i][j] + 4) / 8
+                  for i in range(8) for j in range(8))
+    g_error = max(sum(abs(transform[k][i]) * (row_error[k][j] / 8 + Fraction(1, 2))
+                      for k in range(8)) / 128 + 1 for i in range(8) for j in range(8))
+    return math.floor(e_bound), math.floor(g_error)
+
+
+def test_e_and_g_bounds():
+    e_bound, g_error = inverse_bounds(63)
+    assert (e_bound, 255 + g_error) == (6325, 1255)
+    assert e_bound < 1 << (mde_transform.E_BITS - 1)
+    assert 255 + g_error < 1 << (mde_transform.G_BITS - 1)
+    assert inverse_bounds(0) == (4102, 12)
+
+
+def test_quant_factors():
+    qf = mde_transform.QF
+    values = [value for table in qf for row in table for value in row]
+    assert (min(values), max(values)) == (35540, 87939)
+
+    # 2^49 / (512 * 512 * 32768) = 65536 and 2^34 / (442 * 442) = 87937.74
+    assert qf[0][0][0] == 65536 and qf[0][1][1] == 87938 and qf[0][5][3] == 87938
+    # 2^31 / 60099 = 35732.44 and 2^50 / (442 * 442 * 65535) = 87939.08
+    assert qf[63][0][0] == 35732 and qf[16][1][1] == 87939
+    for qp in range(64):
+        for i in range(8):
+            for j in range(8):
+                assert qf[qp][i][j] == qf[qp][i % 4][j % 4]
+
+
+# c, position, qp and level, each worked by hand from the factors
+QUANTIZATION_CASES = (
+    (5, 1, 1, 0, 7),           # (5 * 87938 + 21845) >> 16 = 461535 >> 16
+    (7, 0, 2, 13, 2),          # (7 * 46891 + 43690) >> 17 = 371927 >> 17
+    (-2040, 1, 1, 63, -11),    # (2040 * 47947 + 2796202) >> 23 = 100608082 >> 23
+    (866, 1, 1, 4, 821),       # (866 * 62181 + 21845) >> 16 = (822 * 65536 - 1) >> 16
+    (679, 1, 2, 7, 471),       # (679 * 45428 + 21845) >> 16 = (471 * 65536 + 1) >> 16
+)
+
+
+def check_quantizer(quantize_value):
+    for c, i, j, qp, expected in QUANTIZATION_CASES:
+        result = quantize_value(c, i, j, qp)
+        assert result == expected, f"c {c} at ({i}, {j}) and qp {qp} gives level {result}, not {expected}"
+
+
+def test_quantization_hand_values():
+    check_quantizer(mde_transform.quantize_value)
+
+
+def test_quantization_check_catches_errors():
+    # No c in range lands exactly on a multiple of 2^shift, so a constant one below f
+    # gives the same levels and is not among these
+    def quantizer(offset):
+        def quantize_value(c, i, j, qp):
+            shift = mde_transform.quant_shift(qp)
+            rounding = offset((1 << shift) // 3, shift)
+            magnitude = (abs(c) * mde_transform.QF[qp][i][j] + rounding) >> shift
+            return -magnitude if c < 0 else magnitude
+        return quantize_value
+
+    wrong = {"f = 0": lambda f, shift: 0, "f = 2^(shift-1)": lambda f, shift: 1 << (shift - 1),
+             "f + 1": lambda f, shift: f + 1, "f - 2": lambda f, shift: f - 2}
+    check_quantizer(quantizer(lambda f, shift: f))
+    for name, offset in wrong.items():
+        try:
+            check_quantizer(quantizer(offset))
+        except AssertionError as error:
+            print(f"  caught {name}: {error}")
+        else:
+            raise RuntimeError(f"rounding constant {name} was not caught")
+
+
+# Level, qp and w, each worked by hand from the tables
+DEQUANTIZATION_CASES = (
+    (5, 0, 10),        # (5 * 32768 + 8192) >> 14 = 172032 >> 14
+    (-5, 0, -10),      # -155648 >> 14
+    (2, 16, 16),       # (2 * 65535 + 4096) >> 13 = 135166 >> 13
+    (3, 17, 26),       # (3 * 35734 + 2048) >> 12 = 109250 >> 12
+    (-7, 41, -489),    # (-7 * 35744 + 256) >> 9 = -249952 >> 9
+    (1, 63, 470),      # (60099 + 64) >> 7 = 60163 >> 7
+    (-1, 63, -470),    # -60035 >> 7
+    (8, 41, 559),      # (8 * 35744 + 256) >> 9 = 286208 >> 9, a tie
+    (-8, 41, -558),    # -285696 >> 9, a tie
+)
+
+
+def check_dequantizer(dequantize_value):
+    for level, qp, expected in DEQUANTIZATION_CASES:
+        result = dequantize_value(level, qp)
+        assert result == expected, f"level {level} at qp {qp} gives w {result}, not {expected}"
+
+
+def check_dequantization_table():
+    # Every step lies within 1.5% of 2^(1 + qp / 8)
+    for qp in range(64):
+        step = mde_transform.DM[qp] / (1 << mde_transform.DS[qp])
+        assert abs(step / 2 ** (1 + qp / 8) - 1) < 0.015, f"DM or DS wrong at qp {qp}"
+
+
+def test_dequantization_hand_values():
+    check_dequantizer(mde_transform.dequantize_value)
+    check_dequantization_table()
+
+
+def test_dequantization_checks_catch_errors():
+    def no_rounding(level, qp):
+        return (level * mde_transform.DM[qp]) >> mde_transform.DS[qp]
+
+    def wide_rounding(level, qp):
+        return (level * mde_transform.DM[qp] + (1 << mde_transform.DS[qp])) >> mde_transform.DS[qp]
+
+    def short_rounding(level, qp):
+        rounding = (1 << (mde_transform.DS[qp] - 1)) - 1
+        return (level * mde_transform.DM[qp] + rounding) >> mde_transform.DS[qp]
+
+    # Swap in one wrong multiplier at a time and expect each check to stop on it
+    saved = mde_transform.DM
+    bad_inputs = [(lambda: check_dequantizer(mde_transform.dequantize_value), 63, 60090),
+                  (check_dequantization_table, 20, 64341)]
+    try:
+        for check, qp, wrong in bad_inputs:
+            mde_transform.DM = saved[:qp] + (wrong,) + saved[qp + 1:]
+            try:
+                check()
+            except AssertionError as error:
+                print(f"  caught DM[{qp}] = {wrong}: {error}")
+            else:
+                raise RuntimeError(f"DM[{qp}] = {wrong} was not caught")
+    finally:
+        mde_transform.DM = saved
+
+    for function in (no_rounding, wide_rounding, short_rounding):
+        try:
+            check_dequantizer(function)
+        except AssertionError as error:
+            print(f"  caught {function.__name__}: {error}")
+        else:
+            raise RuntimeError(f"{function.__name__} was not caught")
+
+
+def test_qp_range():
+    # Every qp up to 63 is used as it stands
     rng = random.Random(5)
     residual = [[rng.randint(-255, 255) for _ in range(8)] for _ in range(8)]
-    assert reconstruct_residual(residual, 63) == reconstruct_residual(residual, 51)
+    assert reconstruct_residual(residual, 63) != reconstruct_residual(residual, 51)
     decision = decide_stream([flat_macroblock(qp=60)])[0]
-    assert decision.qp == 51
+    assert decision.qp == 60
+    try:
+        reconstruct_residual(residual, 64)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("qp 64 was accepted")
 
 
 # Costs
@@ -273,25 +460,69 @@ def test_intra_predicted_mode_from_neighbors():
 
 
 def test_intra_modes_hand_example():
+    # top is 7, 10, 20, ..., 160, 160 and left is 7, 5, 15, ..., 75, then 75 nine times
     above = [10 * (index + 1) for index in range(16)]
     left = [5 + 10 * index for index in range(8)]
     corner = 7
+    assert mde_intra.top_array(above, corner) == [7] + above + [160]
+    assert mde_intra.left_array(left, corner) == [7] + left + [75] * 9
+    assert mde_intra.top_array(above, None)[0] == 10
+    assert mde_intra.left_array(left, None)[0] == 5
+
     vertical = mde_intra.predict(0, above, left, corner)
     assert vertical[5] == above[:8]
     horizontal = mde_intra.predict(1, above, left, corner)
     assert horizontal[6] == [65] * 8
-    assert mde_intra.predict(2, above, left, corner)[0][0] == 43
-    assert mde_intra.predict(2, above, None, None)[0][0] == 45
-    assert mde_intra.predict(2, None, left, None)[0][0] == 40
+
+    # DC at (0, 0): (((7 + 20 + 20 + 2) >> 2) + ((7 + 10 + 15 + 2) >> 2)) >> 1 = (12 + 8) >> 1
+    dc = mde_intra.predict(2, above, left, corner)
+    assert (dc[0][0], dc[0][7], dc[7][0], dc[7][7]) == (10, 44, 42, 76)
+    above_only = mde_intra.predict(2, above, None, None)
+    assert above_only[0][0] == 13 and above_only[5][7] == 80
+    left_only = mde_intra.predict(2, None, left, None)
+    assert left_only[0][0] == 8 and left_only[7][3] == 73
     assert mde_intra.predict(2, None, None, None)[0][0] == 128
+
+    # Down left at (7, 7): (((150 + 320 + 160 + 2) >> 2) + ((75 + 150 + 75 + 2) >> 2)) >> 1
     down_left = mde_intra.predict(3, above, left, corner)
-    assert (down_left[0][0], down_left[4][3], down_left[7][7]) == (20, 90, 158)
+    assert (down_left[0][0], down_left[4][3], down_left[7][7]) == (17, 82, 116)
     down_right = mde_intra.predict(4, above, left, corner)
     assert (down_right[0][0], down_right[0][1], down_right[1][0]) == (7, 12, 8)
     assert (down_right[0][7], down_right[7][0], down_right[3][3]) == (70, 65, 7)
+
     assert mde_intra.available_modes(None, left, None) == [1, 2]
-    assert mde_intra.available_modes(above, None, None) == [0, 2, 3]
+    assert mde_intra.available_modes(above, None, None) == [0, 2]
+    assert mde_intra.available_modes(above, left, None) == [0, 1, 2, 3]
     assert mde_intra.available_modes(above, left, corner) == [0, 1, 2, 3, 4]
+
+
+def test_intra_dc_left_only_example():
+    # Block 1 of a frame's first macroblock: no above, left column 0 0 0 0 255 255 255 255
+    column = [0, 0, 0, 0, 255, 255, 255, 255]
+    recon = {0: [[value] * 8 for value in column]}
+    row, side, corner = intra_neighbors(1, recon, Neighbors())
+    assert (row, side, corner) == (None, column, None)
+    assert mde_intra.available_modes(row, side, corner) == [1, 2]
+    prediction = mde_intra.predict(2, row, side, corner)
+    assert prediction == [[value] * 8 for value in (0, 0, 0, 64, 191, 255, 255, 255)]
+
+
+def test_intra_block0_lower_left():
+    # Block 0 reads all 16 pixels of the left column, the other blocks only 8
+    left = LeftContext(INTER, (0, 0), ((0, 0), (0, 0)), list(range(50, 66)))
+    above = ColumnWord(INTER, (0, 0), ((0, 0), (0, 0)), list(range(100, 116)))
+    recon = {index: [[index * 10 + row] * 8 for row in range(8)] for index in range(3)}
+    _, side, corner = intra_neighbors(0, recon, Neighbors(left=left, above=above))
+    assert side == list(range(50, 66)) and corner is None
+    _, side, corner = intra_neighbors(2, recon, Neighbors(left=left, above=above))
+    assert side == list(range(58, 66)) and corner == 57
+
+    # Down left at (7, 7) takes L[14], L[15] and L[15] again, or L[7] three times
+    # (((114 + 230 + 115 + 2) >> 2) + ((64 + 130 + 65 + 2) >> 2)) >> 1 = (115 + 65) >> 1
+    down_left = mde_intra.predict(3, list(range(100, 116)), list(range(50, 66)), None)
+    assert down_left[7][7] == 90
+    short = mde_intra.predict(3, list(range(100, 116)), list(range(50, 58)), None)
+    assert short[7][7] == (115 + 57) >> 1
 
 
 def test_intra_above_right_substitution():
