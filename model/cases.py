@@ -5,7 +5,7 @@ import math
 import random
 import re
 import sys
-from dataclasses import replace
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -114,6 +114,14 @@ class Picture:
         return clip((total + 32) >> 6)
 
 
+# A patch burst that no macroblock burst pairs with. The block discards it, so
+# the model never sees it and only the bench sends it.
+@dataclass
+class OrphanPatches:
+    tag: int
+    patches: list
+
+
 # One run's stream, tables and expectations
 
 class Case:
@@ -131,6 +139,9 @@ class Case:
         self.decisions = None
         self.since_reset = True
         self.last_frame = None
+        self.holds = {}
+        self.orphans = {}
+        self.tag_skew = 0
 
     def table(self, table):
         self.tables.append(table)
@@ -162,11 +173,27 @@ class Case:
         self.mbs.append(mb)
 
     def next_tag(self):
-        return len(self.mbs) % 16
+        return (len(self.mbs) + self.tag_skew) % 16
+
+    # Hold the next macroblock's burst until a delay after another's decision
+    def hold(self, after, delay):
+        check(after < len(self.mbs), f"{self.name}: a hold must wait for an earlier macroblock")
+        self.holds[len(self.mbs)] = (after, delay)
+
+    # Send a patch burst with the next tag and no macroblock, in front of the next
+    # macroblock's patches. The next macroblock takes the tag after it.
+    def orphan(self, patches):
+        event = OrphanPatches(self.next_tag(), patches)
+        self.orphans[len(self.mbs)] = event
+        self.events.append(event)
+        self.tag_skew += 1
+
+    def model_events(self):
+        return [event for event in self.events if not isinstance(event, OrphanPatches)]
 
     # Decide the stream
     def decide(self):
-        decisions = decide_stream(self.events)
+        decisions = decide_stream(self.model_events())
         if len(decisions) != len(self.mbs):
             raise RuntimeError(f"{self.name}: {len(decisions)} decisions for {len(self.mbs)} macroblocks")
         self.decisions = [decision.beats() for decision in decisions]
@@ -209,13 +236,22 @@ class Case:
             pixel_index = pixel_sets.setdefault(pixels, len(pixel_sets))
             patch_index = patch_sets.setdefault(patch, len(patch_sets))
             table, wait = self.auto_load.get(index, (NONE, NONE))
-            stream.append((wait << 176) | (table << 160) | (patch_index << 144)
+            after, delay = self.holds.get(index, (NONE, 0))
+            orphan_set, orphan_tag = NONE, 0
+            if index in self.orphans:
+                orphan = self.orphans[index]
+                orphan_mb = replace(mb, tag=orphan.tag, patches=orphan.patches)
+                orphan_beats = tuple(data for _, _, data in ref_beats(orphan_mb))
+                orphan_set = patch_sets.setdefault(orphan_beats, len(patch_sets))
+                orphan_tag = orphan.tag
+            stream.append((orphan_tag << 240) | (orphan_set << 224) | (delay << 208) | (after << 192)
+                          | (wait << 176) | (table << 160) | (patch_index << 144)
                           | (pixel_index << 128) | (beats[1][1] << 64) | beats[0][1])
         check(len(pixel_sets) <= MAX_PIXEL_SETS, f"{self.name}: too many pixel sets")
         check(len(patch_sets) <= MAX_PATCH_SETS, f"{self.name}: too many patch sets")
 
         # Write the bench's files
-        write_hex(folder / "stream.hex", [f"{word:048x}" for word in stream])
+        write_hex(folder / "stream.hex", [f"{word:064x}" for word in stream])
         write_hex(folder / "pixels.hex",
                   [f"{data:016x}" for pixels in pixel_sets for data in pixels])
         write_hex(folder / "patches.hex",
@@ -246,8 +282,13 @@ class Case:
                 lines.append(f"table  {event.table.to_ring():016x}  {describe(event.table)}")
             elif isinstance(event, CoreReset):
                 lines.append("core reset")
+            elif isinstance(event, OrphanPatches):
+                lines.append(f"patch burst with tag {event.tag} and no macroblock")
             else:
                 fields = decode(*self.decisions[position])
+                if position in self.holds:
+                    after, delay = self.holds[position]
+                    lines.append(f"      burst held until {delay} cycles after decision {after}")
                 lines.append(f"{position:4d}  {summary(event, fields)}")
                 position += 1
         write_hex(folder / "decisions.txt", lines)
@@ -403,7 +444,7 @@ def extreme_pixels(rng):
 # Find the intra edge pixels beyond 0 to 255 before clipping, from the model's trace
 def intra_edge_extremes(case):
     trace = []
-    decide_stream(case.events, trace)
+    decide_stream(case.model_events(), trace)
 
     def text(values):
         return None if values == "-" else [int(value) for value in values.split()]
@@ -701,7 +742,7 @@ def skip_edges():
             case.add(make_mb(case, picture, mb_x, mb_y, rng.randint(1, 3), "motion", setup_motion,
                              [(1, 1), (rng.randint(-3, 3), rng.randint(-3, 3))], noise=0))
             continue
-        fields = [decode(*decision.beats()) for decision in decide_stream(case.events)]
+        fields = [decode(*decision.beats()) for decision in decide_stream(case.model_events())]
         skip = predicted(fields, index)
         residue = 0 if mb_y == 0 else 3
         check(skip[0] % 4 == residue and skip[1] % 4 == residue,
@@ -722,7 +763,101 @@ def skip_edges():
               f"{item['skip_tested']}")
     check(all(fields[index]["mv"][2] == setup_motion for index in range(width, 2 * width)),
           "skip_edges: the setup row did not settle on its motion")
+
+    above_right_sweep(case, ABOVE_RIGHT_WIDTHS, NEIGHBOR_WRITE_DELAYS, False)
+    above_right_sweep(case, ABOVE_RIGHT_WIDTHS, ROW_WRITE_DELAYS, True)
     return case
+
+
+# Release delays of macroblock (0, 1) after the decision of (width - 2, 0), in
+# cycles, for a background (0, 1) that meets the neighbor word write of
+# (width - 1, 0) and a foreground one that meets its row-above write
+ABOVE_RIGHT_WIDTHS = (3, 4, 5, 6)
+NEIGHBOR_WRITE_DELAYS = range(172, 188)
+ROW_WRITE_DELAYS = range(358, 374)
+
+
+# Build a frame of one row and macroblock (0, 1). Blocks 2 of (0, 0) and (1, 0)
+# carry (20, 20) and (-20, -20), so (0, 1) predicts (0, 0) and tests skip in its
+# candidate 0 patch only when word 1 of the neighbor store is read.
+def above_right_frame(case, width, foreground):
+    rng = case.rng
+    picture = Picture(rng)
+    frame = []
+    for mb_x, motion in enumerate(((20, 20), (-20, -20))):
+        frame.append(make_mb(case, picture, mb_x, 0, 0, "motion", motion,
+                             [nearest_full_pel(motion), (0, 0)], noise=0))
+    for mb_x in range(2, width):
+        motion = (rng.randint(-8, 8), rng.randint(-8, 8))
+        frame.append(make_mb(case, picture, mb_x, 0, 0, "motion", motion, noise=2))
+    motion = (rng.randint(-6, 6), rng.randint(-6, 6))
+    last = make_mb(case, picture, 0, 1, rng.randint(1, 3) if foreground else 0, "motion", motion,
+                   [(0, 0), nearest_full_pel(motion)], noise=2)
+    if not foreground:
+        return frame + [last]
+
+    # Continue the row above down and to the left in block 1, so that its intra
+    # cost depends on pixels 0 to 7 of word 1 of the row-above store
+    table = Table(lambdas=(40, 40, 40, 40), width_minus_1=width - 1)
+    above = frame[0].pixels[15][8:16] + frame[1].pixels[15][0:8]
+    for spread in range(20):
+        pixels = [row[:] for row in last.pixels]
+        for y in range(8):
+            for x in range(8):
+                pixels[y][8 + x] = clip(above[min(x + y + 1, 15)] + rng.randint(-spread, spread))
+        candidate = replace(last, pixels=pixels)
+        if row_word_matters(table, frame + [candidate]):
+            return frame + [candidate]
+    raise RuntimeError(f"skip_edges: no block 1 content of (0, 1) at width {width} reads word 1")
+
+
+# Decide the frame again with word 1's first eight pixels taken from word 0,
+# which is what (0, 1) reads when a row-above write takes the port of its
+# second read. Macroblock (1, 0) is predicted exactly at full pel, so changing
+# its bottom row and the patch pixels behind it changes nothing else.
+def row_word_matters(table, frame):
+    width = len(frame) - 1
+    second = frame[1]
+    pixels = [row[:] for row in second.pixels]
+    patch = [row[:] for row in second.patches[0]]
+    for x in range(8):
+        pixels[15][x] = frame[0].pixels[15][x]
+        patch[19][4 + x] = frame[0].pixels[15][x]
+    faulted = replace(second, pixels=pixels, patches=[patch, second.patches[1]])
+    normal = decide_stream([TableLoad(table)] + frame)
+    wrong = decide_stream([TableLoad(table), frame[0], faulted] + frame[2:])
+    return normal[width].beats() != wrong[width].beats()
+
+
+# Repeat each frame at every release delay, holding the burst of (0, 1) back
+# from the decision of (width - 2, 0)
+def above_right_sweep(case, widths, delays, foreground):
+    start = len(case.mbs)
+    frames = []
+    for width in widths:
+        case.load(Table(lambdas=(40, 40, 40, 40), width_minus_1=width - 1))
+        frame = above_right_frame(case, width, foreground)
+        for delay in delays:
+            first = len(case.mbs)
+            for position, mb in enumerate(frame):
+                if position == width:
+                    case.hold(first + width - 2, delay)
+                case.add(replace(mb, tag=case.next_tag()))
+            frames.append((first, width, delay))
+
+    # Check that the setup row carries its vectors and that (0, 1) tests skip
+    fields = case.decide()
+    for first, width, delay in frames:
+        for mb_x, vector in enumerate(((20, 20), (-20, -20))):
+            item = fields[first + mb_x]
+            check(item["mb_type"] == INTER and item["mv"][2] == vector,
+                  f"skip_edges: macroblock {first + mb_x} does not carry {vector} in block 2")
+        item = fields[first + width]
+        check(item["skip_tested"] == 1 and item["intra_tested"] == int(foreground),
+              f"skip_edges: macroblock {first + width} at delay {delay} skips a test")
+    print(f"skip_edges: {len(frames)} frames from macroblock {start}, widths {list(widths)}, "
+          f"release delays {delays.start} to {delays.stop - 1}, (0, 1) "
+          f"{'foreground' if foreground else 'background'}")
 
 
 def back_to_back():

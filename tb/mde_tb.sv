@@ -90,7 +90,7 @@ module mde_tb;
   );
 
   // Case data
-  logic [191:0] stream       [MAX_MBS];
+  logic [255:0] stream       [MAX_MBS];
   logic [63:0]  pixels       [MAX_PIXEL_SETS * 32];
   logic [255:0] patches      [MAX_PATCH_SETS * REF_BEATS];
   logic [63:0]  tables       [MAX_TABLES];
@@ -130,6 +130,12 @@ module mde_tb;
   logic ref_moved = 1'b1;
   logic mb_moved  = 1'b1;
 
+  // Patch bursts with no macroblock
+  logic orphan_active = 1'b0;
+  int   orphan_beat   = 0;
+  int   orphan_total  = 0;
+  logic orphan_sent [MAX_MBS];
+
   // Reset bookkeeping
   int   epoch        = 0;
   int   reset_number = -1;
@@ -151,6 +157,7 @@ module mde_tb;
   int     dec_total     = 0;
   logic   decided   [MAX_MBS];
   longint dec_cycle [MAX_MBS];
+  longint dec_end_cycle [MAX_MBS];
   logic   hold_pending  = 1'b0;
   logic [128:0] held_beat = '0;
 
@@ -182,6 +189,44 @@ module mde_tb;
 
   function automatic int load_wait_of(int index);
     return int'(stream[index][191:176]);
+  endfunction
+
+  function automatic int hold_after_of(int index);
+    return int'(stream[index][207:192]);
+  endfunction
+
+  function automatic int hold_delay_of(int index);
+    return int'(stream[index][223:208]);
+  endfunction
+
+  function automatic int orphan_set_of(int index);
+    return int'(stream[index][239:224]);
+  endfunction
+
+  function automatic logic [3:0] orphan_tag_of(int index);
+    return stream[index][243:240];
+  endfunction
+
+  // A held macroblock waits a set delay after another decision's last beat
+  function automatic logic hold_over(int index);
+    int after;
+    after = hold_after_of(index);
+    return after == NONE || (decided[after] && cycle >= dec_end_cycle[after] + longint'(hold_delay_of(index)));
+  endfunction
+
+  // A patch burst with no macroblock goes first, then the macroblock burst, then its own patches
+  function automatic logic orphan_due();
+    return orphan_active
+        || (ref_beat == 0 && ref_mb < mb_count && ref_mb < ref_limit && orphan_set_of(ref_mb) != NONE
+            && !orphan_sent[ref_mb] && hold_over(ref_mb));
+  endfunction
+
+  function automatic logic patches_due();
+    return ref_beat > 0 || orphan_set_of(ref_mb) == NONE || (orphan_sent[ref_mb] && mb_mb > ref_mb);
+  endfunction
+
+  function automatic logic macroblock_due();
+    return mb_beat > 0 || (hold_over(mb_mb) && (orphan_set_of(mb_mb) == NONE || orphan_sent[mb_mb]));
   endfunction
 
   function automatic int param(int index);
@@ -384,6 +429,7 @@ module mde_tb;
         return;
       end
       decided[dec_index] = 1'b1;
+      dec_end_cycle[dec_index] = cycle;
       dec_total++;
       if (mb_count <= 96 || dec_index % 64 == 0 || dec_index == mb_count - 1) begin
         $display("[%0d] decision %0d matches (tag %0d, mb (%0d, %0d), type %0d)", cycle, dec_index,
@@ -458,7 +504,19 @@ module mde_tb;
       end
 
       // Account the transfers
-      if (ref_valid && ref_ready) begin
+      if (ref_valid && ref_ready && orphan_active) begin
+        if (orphan_beat == REF_BEATS - 1) begin
+          orphan_sent[ref_mb] = 1'b1;
+          orphan_active = 1'b0;
+          orphan_beat = 0;
+          orphan_total++;
+          $display("[%0d] patch burst with tag %0d and no macroblock sent in front of macroblock %0d",
+                   cycle, orphan_tag_of(ref_mb), ref_mb);
+        end else begin
+          orphan_beat++;
+        end
+        ref_moved = 1'b1;
+      end else if (ref_valid && ref_ready) begin
         if (ref_beat == 0) begin
           ref_first_epoch[ref_mb] = epoch;
         end
@@ -496,7 +554,14 @@ module mde_tb;
   always @(negedge core_clk) begin
     if (ref_valid && !ref_moved) begin
       ref_valid <= 1'b1;
-    end else if (checks_armed && ref_mb < mb_count && (ref_beat > 0 || ref_mb < ref_limit)
+    end else if (checks_armed && orphan_due() && (ref_gap == 0 || next_core_random() % 100 >= ref_gap)) begin
+      ref_valid <= 1'b1;
+      ref_first <= orphan_beat == 0;
+      ref_tag   <= orphan_beat == 0 ? orphan_tag_of(ref_mb) : (junk_inputs ? 4'(next_core_random()) : 4'd0);
+      ref_data  <= patches[orphan_set_of(ref_mb) * REF_BEATS + orphan_beat];
+      orphan_active = 1'b1;
+      ref_moved = 1'b0;
+    end else if (checks_armed && ref_mb < mb_count && (ref_beat > 0 || ref_mb < ref_limit) && patches_due()
                  && (ref_gap == 0 || next_core_random() % 100 >= ref_gap)) begin
       ref_valid <= 1'b1;
       ref_first <= ref_beat == 0;
@@ -519,7 +584,7 @@ module mde_tb;
     if (mb_valid && !mb_moved) begin
       mb_valid <= 1'b1;
     end else if (checks_armed && mb_mb < mb_count && (mb_beat > 0 || mb_mb < mb_limit)
-                 && !(mb_mb == mb_held && mb_beat == MB_BEATS - 1)
+                 && !(mb_mb == mb_held && mb_beat == MB_BEATS - 1) && macroblock_due()
                  && (mb_gap == 0 || next_core_random() % 100 >= mb_gap)) begin
       if (mb_beat == 0) begin
         data = header0(mb_mb);
@@ -785,6 +850,11 @@ module mde_tb;
     if (ref_mb != mb_count || mb_mb != mb_count) begin
       fail($sformatf("streams not all taken: %0d patch bursts, %0d macroblock bursts of %0d",
                      ref_mb, mb_mb, mb_count));
+    end
+    for (int i = 0; i < mb_count; i++) begin
+      if (orphan_set_of(i) != NONE && !orphan_sent[i]) begin
+        fail($sformatf("the patch burst with no macroblock in front of macroblock %0d was not sent", i));
+      end
     end
     if (reset_number + 1 != int'(plan[2])) begin
       fail($sformatf("%0d core resets applied, the case has %0d", reset_number + 1, int'(plan[2])));
@@ -1093,6 +1163,8 @@ module mde_tb;
       mb_last_epoch[i]   = -1;
       decided[i]         = 1'b0;
       dec_cycle[i]       = 0;
+      dec_end_cycle[i]   = 0;
+      orphan_sent[i]     = 1'b0;
     end
 
     if (!$value$plusargs("test=%s", test_name)) begin
