@@ -554,6 +554,16 @@ def core_reset():
         mb_y, mb_x = divmod(index, width)
         case.add(make_mb(case, picture, mb_x, mb_y, random_roi(rng), motion=(-3, 6)))
 
+    # Send a patch burst whose tag no macroblock carries after a decided background
+    # macroblock, then the next macroblock's burst ahead of its patches. Its
+    # original is job 2 of its own patch 0, so a first round that reuses the
+    # lane window of the last round cannot match.
+    case.add(make_mb(case, picture, 0, 3, 0, "motion", (5, 3), [(1, 1), (0, 0)], noise=2))
+    orphan_cand = [(3, -2), (-1, 2)]
+    case.orphan(patches_at(picture, 1, 3, orphan_cand))
+    case.hold(len(case.mbs) - 1, 0)
+    case.add(make_mb(case, picture, 1, 3, 0, "motion", (-8, -14), [(-2, -3), (1, 0)], noise=0, qp=10))
+
     case.param(0, "first reset: macroblock bursts sent", 6)
     case.param(1, "first reset: patch bursts sent", 8)
     case.param(2, "first reset: patch beat that triggers it", 7 * 36 + 20)
@@ -562,6 +572,10 @@ def core_reset():
     case.param(5, "third frame", 24)
     case.param(6, "fourth reset: patch bursts sent before it", 40)
     check(case.windows == [6, 17, 30, 40], "core_reset: reset positions moved")
+    last = case.decide()[-1]
+    check(last["mb_type"] == INTER and last["partition"] == 0 and last["mv"] == [(-8, -14)] * 4
+          and last["best_cost"] == 25, "core_reset: the macroblock behind the discarded patch burst "
+          "is not decided from job 2 of its own patch 0")
     return case
 
 
