@@ -979,14 +979,152 @@ def clipping():
                             cand=[(0, 0), (0, 0)], pixels=[[rows[y % 8]] * 16 for y in range(16)],
                             patches=[patch, patch]))
 
+    carry_first = len(case.mbs) - len(CARRY_COEFFICIENTS)
+    standard_intra(case)
+
     fields = case.decide()
-    carried = fields[-len(CARRY_COEFFICIENTS):]
+    carried = fields[carry_first:carry_first + len(CARRY_COEFFICIENTS)]
     check(all(item["intra_tested"] for item in carried), "clipping: a quantizer 2 macroblock skipped intra")
     low, high = intra_edge_extremes(case)
     intra = sum(item["mb_type"] == INTRA for item in fields)
     print(f"clipping: {intra} intra, {low} intra edge pixels below 0 and {high} above 255 before clipping")
     check(intra >= len(fields) // 2 and low >= 64 and high >= 64, "clipping: too little clipping")
     return case
+
+
+# The standard's 8x8 intra predictors, used only to build originals that one
+# mode predicts exactly. above holds A[0..15], left L[0..7], and low the left
+# pixels of rows 8 to 15, which only block 0 has.
+def smoothed(line, index):
+    return (line[index - 1] + 2 * line[index] + line[index + 1] + 2) >> 2
+
+
+def standard_prediction(mode, above, left, corner, low=None):
+    top = left_line = None
+    if above is not None:
+        top = [above[0] if corner is None else corner] + list(above) + [above[15]]
+    if left is not None:
+        tail = list(low) if low is not None else [left[7]] * 8
+        left_line = [left[0] if corner is None else corner] + list(left) + tail + [tail[7]]
+    if mode == 2 and top is not None and left_line is not None:
+        return [[(smoothed(top, x + 1) + smoothed(left_line, y + 1)) >> 1 for x in range(8)] for y in range(8)]
+    if mode == 2 and top is not None:
+        return [[smoothed(top, x + 1) for x in range(8)] for _ in range(8)]
+    if mode == 2 and left_line is not None:
+        return [[smoothed(left_line, y + 1)] * 8 for y in range(8)]
+    if mode == 2:
+        return [[128] * 8 for _ in range(8)]
+    if mode == 3:
+        return [[(smoothed(top, x + y + 2) + smoothed(left_line, x + y + 2)) >> 1 for x in range(8)]
+                for y in range(8)]
+    raise ValueError(f"mode {mode} is not built here")
+
+
+def noise_patches(rng):
+    return [[[rng.randint(0, 255) for _ in range(24)] for _ in range(24)] for _ in range(2)]
+
+
+def put_block(pixels, block, values):
+    top, left = 8 * (block // 2), 8 * (block % 2)
+    for y in range(8):
+        pixels[top + y][left:left + 8] = values[y]
+
+
+# The standard's worked example: block 1 of a frame's first macroblock has only
+# its left neighbors 0, 0, 0, 0, 255, 255, 255, 255, and DC predicts the rows
+# 0, 0, 0, 64, 191, 255, 255, 255. Block 0 is searched for at low qp until its
+# reconstructed right column is exactly those pixels.
+WORKED_LEFT = [0, 0, 0, 0, 255, 255, 255, 255]
+WORKED_ROWS = [0, 0, 0, 64, 191, 255, 255, 255]
+
+
+def worked_example(case, table):
+    rng = case.rng
+    patches = noise_patches(rng)
+    for attempt in range(400):
+        qp = attempt % 24
+        pixels = [[255] * 16 for _ in range(16)]
+        block = [[WORKED_LEFT[y]] * 8 for y in range(8)]
+        for y in range(8):
+            for x in range(7):
+                block[y][x] = clip(block[y][x] + rng.randint(-attempt // 8, attempt // 8))
+        put_block(pixels, 0, block)
+        put_block(pixels, 1, [[value] * 8 for value in WORKED_ROWS])
+        mb = Macroblock(tag=case.next_tag(), mb_x=0, mb_y=0, frame_start=1, roi=1, qp=qp,
+                        cand=[(0, 0), (0, 0)], pixels=pixels, patches=patches)
+        decision = decide_stream([TableLoad(table), mb])[0]
+        blocks = decision.recon.get("blocks", {}) if isinstance(decision.recon, dict) else {}
+        if 0 in blocks and [row[7] for row in blocks[0]] == WORKED_LEFT:
+            return mb, True
+    return mb, False
+
+
+# Macroblocks for the standard's intra prediction: the worked example, a frame
+# of two by two whose (1, 1) is predicted from skip neighbors, so that its
+# neighbor pixels are known exactly, and macroblocks at qp 52 to 63
+def standard_intra(case):
+    rng = case.rng
+    table = Table(lambdas=(16, 16, 16, 16), width_minus_1=1)
+    case.load(table)
+    example = len(case.mbs)
+    mb, exact = worked_example(case, table)
+    case.add(mb)
+
+    # Send skip neighbors, each its own patch 0 at offset (0, 0)
+    neighbors = {}
+    for mb_x, mb_y in ((0, 0), (1, 0), (0, 1)):
+        pixels = [[rng.randint(0, 255) for _ in range(16)] for _ in range(16)]
+        patch = [[rng.randint(0, 255) for _ in range(24)] for _ in range(24)]
+        for y in range(16):
+            patch[4 + y][4:20] = pixels[y]
+        neighbors[(mb_x, mb_y)] = pixels
+        case.add(Macroblock(tag=case.next_tag(), mb_x=mb_x, mb_y=mb_y, frame_start=int(mb_x == mb_y == 0),
+                            roi=0, qp=30, cand=[(0, 0), (0, 0)], pixels=pixels,
+                            patches=[patch, noise_patches(rng)[0]]))
+
+    # Build (1, 1) block by block: down left, DC, DC, down left
+    above_mb = neighbors[(1, 0)][15]
+    left_mb = [row[15] for row in neighbors[(0, 1)]]
+    corner_mb = neighbors[(0, 0)][15][15]
+    pixels = [[0] * 16 for _ in range(16)]
+    block0 = standard_prediction(3, above_mb, left_mb[0:8], corner_mb, left_mb[8:16])
+    block1 = standard_prediction(2, above_mb[8:16] + [above_mb[15]] * 8, [row[7] for row in block0],
+                                 above_mb[7])
+    block2 = standard_prediction(2, block0[7] + block1[7], left_mb[8:16], left_mb[7])
+    block3 = standard_prediction(3, block1[7] + [block1[7][7]] * 8, [row[7] for row in block2],
+                                 block0[7][7])
+    for block, values in enumerate((block0, block1, block2, block3)):
+        put_block(pixels, block, values)
+    both = len(case.mbs)
+    case.add(Macroblock(tag=case.next_tag(), mb_x=1, mb_y=1, frame_start=0, roi=3, qp=24,
+                        cand=[(0, 0), (0, 0)], pixels=pixels, patches=noise_patches(rng)))
+
+    # Run qp 52 to 63 in frames of four foreground macroblocks
+    high = len(case.mbs)
+    case.load(Table(lambdas=(16, 16, 16, 16), width_minus_1=3))
+    for qp in range(52, 64):
+        mb_x = (qp - 52) % 4
+        cand = [(rng.randint(-4, 4), rng.randint(-4, 4)) for _ in range(2)]
+        case.add(Macroblock(tag=case.next_tag(), mb_x=mb_x, mb_y=0, frame_start=int(mb_x == 0), roi=2,
+                            qp=qp, cand=cand, pixels=extreme_pixels(rng), patches=noise_patches(rng)))
+
+    # Check the intended modes once the model follows the standard, which it
+    # does when it reports qp above 51 unlimited
+    fields = case.decide()
+    standard = fields[high + 11]["qp"] == 63
+    check(all(fields[high + index]["qp"] == (52 + index if standard else 51) for index in range(12)),
+          "clipping: qp 52 to 63 are reported neither limited nor as given")
+    check(all(fields[high + index]["intra_tested"] for index in range(12)),
+          "clipping: a macroblock at qp 52 to 63 skipped intra")
+    if standard:
+        check(exact and fields[example]["mb_type"] == INTRA and fields[example]["modes"][1] == 2,
+              "clipping: block 1 of the worked example has other left pixels or is not decided DC")
+        check(fields[both]["mb_type"] == INTRA and fields[both]["modes"] == [3, 2, 2, 3],
+              f"clipping: (1, 1) takes modes {fields[both]['modes']}, not 3, 2, 2, 3")
+    print(f"clipping: worked example at qp {case.mbs[example].qp} ({'exact' if exact else 'inexact'} "
+          f"left pixels) modes {fields[example]['modes']}, "
+          f"(1, 1) modes {fields[both]['modes']}, qp 63 reported as {fields[high + 11]['qp']}, "
+          f"{'standard' if standard else 'earlier'} intra checks")
 
 
 # Background traffic behind a sink that takes one decision at a time. Noise
