@@ -859,7 +859,7 @@ def above_right_sweep(case, widths, delays, foreground):
                 case.add(replace(mb, tag=case.next_tag()))
             frames.append((first, width, delay))
 
-    # Check that the setup row carries its vectors and that (0, 1) tests skip
+    # Check that the setup row carries its vectors and that (0, 1) runs its tests
     fields = case.decide()
     for first, width, delay in frames:
         for mb_x, vector in enumerate(((20, 20), (-20, -20))):

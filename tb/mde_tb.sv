@@ -133,7 +133,6 @@ module mde_tb;
   // Patch bursts with no macroblock
   logic orphan_active = 1'b0;
   int   orphan_beat   = 0;
-  int   orphan_total  = 0;
   logic orphan_sent [MAX_MBS];
 
   // Reset bookkeeping
@@ -509,7 +508,6 @@ module mde_tb;
           orphan_sent[ref_mb] = 1'b1;
           orphan_active = 1'b0;
           orphan_beat = 0;
-          orphan_total++;
           $display("[%0d] patch burst with tag %0d and no macroblock sent in front of macroblock %0d",
                    cycle, orphan_tag_of(ref_mb), ref_mb);
         end else begin
