@@ -5,7 +5,7 @@ import math
 import random
 import re
 import sys
-from dataclasses import replace
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -114,6 +114,14 @@ class Picture:
         return clip((total + 32) >> 6)
 
 
+# A patch burst that no macroblock burst pairs with. The block discards it, so
+# the model never sees it and only the bench sends it.
+@dataclass
+class OrphanPatches:
+    tag: int
+    patches: list
+
+
 # One run's stream, tables and expectations
 
 class Case:
@@ -131,6 +139,9 @@ class Case:
         self.decisions = None
         self.since_reset = True
         self.last_frame = None
+        self.holds = {}
+        self.orphans = {}
+        self.tag_skew = 0
 
     def table(self, table):
         self.tables.append(table)
@@ -162,11 +173,27 @@ class Case:
         self.mbs.append(mb)
 
     def next_tag(self):
-        return len(self.mbs) % 16
+        return (len(self.mbs) + self.tag_skew) % 16
+
+    # Hold the next macroblock's burst until a delay after another's decision
+    def hold(self, after, delay):
+        check(after < len(self.mbs), f"{self.name}: a hold must wait for an earlier macroblock")
+        self.holds[len(self.mbs)] = (after, delay)
+
+    # Send a patch burst with the next tag and no macroblock, in front of the next
+    # macroblock's patches. The next macroblock takes the tag after it.
+    def orphan(self, patches):
+        event = OrphanPatches(self.next_tag(), patches)
+        self.orphans[len(self.mbs)] = event
+        self.events.append(event)
+        self.tag_skew += 1
+
+    def model_events(self):
+        return [event for event in self.events if not isinstance(event, OrphanPatches)]
 
     # Decide the stream
     def decide(self):
-        decisions = decide_stream(self.events)
+        decisions = decide_stream(self.model_events())
         if len(decisions) != len(self.mbs):
             raise RuntimeError(f"{self.name}: {len(decisions)} decisions for {len(self.mbs)} macroblocks")
         self.decisions = [decision.beats() for decision in decisions]
@@ -209,13 +236,22 @@ class Case:
             pixel_index = pixel_sets.setdefault(pixels, len(pixel_sets))
             patch_index = patch_sets.setdefault(patch, len(patch_sets))
             table, wait = self.auto_load.get(index, (NONE, NONE))
-            stream.append((wait << 176) | (table << 160) | (patch_index << 144)
+            after, delay = self.holds.get(index, (NONE, 0))
+            orphan_set, orphan_tag = NONE, 0
+            if index in self.orphans:
+                orphan = self.orphans[index]
+                orphan_mb = replace(mb, tag=orphan.tag, patches=orphan.patches)
+                orphan_beats = tuple(data for _, _, data in ref_beats(orphan_mb))
+                orphan_set = patch_sets.setdefault(orphan_beats, len(patch_sets))
+                orphan_tag = orphan.tag
+            stream.append((orphan_tag << 240) | (orphan_set << 224) | (delay << 208) | (after << 192)
+                          | (wait << 176) | (table << 160) | (patch_index << 144)
                           | (pixel_index << 128) | (beats[1][1] << 64) | beats[0][1])
         check(len(pixel_sets) <= MAX_PIXEL_SETS, f"{self.name}: too many pixel sets")
         check(len(patch_sets) <= MAX_PATCH_SETS, f"{self.name}: too many patch sets")
 
         # Write the bench's files
-        write_hex(folder / "stream.hex", [f"{word:048x}" for word in stream])
+        write_hex(folder / "stream.hex", [f"{word:064x}" for word in stream])
         write_hex(folder / "pixels.hex",
                   [f"{data:016x}" for pixels in pixel_sets for data in pixels])
         write_hex(folder / "patches.hex",
@@ -246,8 +282,13 @@ class Case:
                 lines.append(f"table  {event.table.to_ring():016x}  {describe(event.table)}")
             elif isinstance(event, CoreReset):
                 lines.append("core reset")
+            elif isinstance(event, OrphanPatches):
+                lines.append(f"patch burst with tag {event.tag} and no macroblock")
             else:
                 fields = decode(*self.decisions[position])
+                if position in self.holds:
+                    after, delay = self.holds[position]
+                    lines.append(f"      burst held until {delay} cycles after decision {after}")
                 lines.append(f"{position:4d}  {summary(event, fields)}")
                 position += 1
         write_hex(folder / "decisions.txt", lines)
@@ -403,7 +444,7 @@ def extreme_pixels(rng):
 # Find the intra edge pixels beyond 0 to 255 before clipping, from the model's trace
 def intra_edge_extremes(case):
     trace = []
-    decide_stream(case.events, trace)
+    decide_stream(case.model_events(), trace)
 
     def text(values):
         return None if values == "-" else [int(value) for value in values.split()]
@@ -513,6 +554,16 @@ def core_reset():
         mb_y, mb_x = divmod(index, width)
         case.add(make_mb(case, picture, mb_x, mb_y, random_roi(rng), motion=(-3, 6)))
 
+    # Send a patch burst whose tag no macroblock carries after a decided background
+    # macroblock, then the next macroblock's burst ahead of its patches. Its
+    # original is job 2 of its own patch 0, so a first round that reuses the
+    # lane window of the last round cannot match.
+    case.add(make_mb(case, picture, 0, 3, 0, "motion", (5, 3), [(1, 1), (0, 0)], noise=2))
+    orphan_cand = [(3, -2), (-1, 2)]
+    case.orphan(patches_at(picture, 1, 3, orphan_cand))
+    case.hold(len(case.mbs) - 1, 0)
+    case.add(make_mb(case, picture, 1, 3, 0, "motion", (-8, -14), [(-2, -3), (1, 0)], noise=0, qp=10))
+
     case.param(0, "first reset: macroblock bursts sent", 6)
     case.param(1, "first reset: patch bursts sent", 8)
     case.param(2, "first reset: patch beat that triggers it", 7 * 36 + 20)
@@ -521,6 +572,10 @@ def core_reset():
     case.param(5, "third frame", 24)
     case.param(6, "fourth reset: patch bursts sent before it", 40)
     check(case.windows == [6, 17, 30, 40], "core_reset: reset positions moved")
+    last = case.decide()[-1]
+    check(last["mb_type"] == INTER and last["partition"] == 0 and last["mv"] == [(-8, -14)] * 4
+          and last["best_cost"] == 25, "core_reset: the macroblock behind the discarded patch burst "
+          "is not decided from job 2 of its own patch 0")
     return case
 
 
@@ -701,7 +756,7 @@ def skip_edges():
             case.add(make_mb(case, picture, mb_x, mb_y, rng.randint(1, 3), "motion", setup_motion,
                              [(1, 1), (rng.randint(-3, 3), rng.randint(-3, 3))], noise=0))
             continue
-        fields = [decode(*decision.beats()) for decision in decide_stream(case.events)]
+        fields = [decode(*decision.beats()) for decision in decide_stream(case.model_events())]
         skip = predicted(fields, index)
         residue = 0 if mb_y == 0 else 3
         check(skip[0] % 4 == residue and skip[1] % 4 == residue,
@@ -722,7 +777,101 @@ def skip_edges():
               f"{item['skip_tested']}")
     check(all(fields[index]["mv"][2] == setup_motion for index in range(width, 2 * width)),
           "skip_edges: the setup row did not settle on its motion")
+
+    above_right_sweep(case, ABOVE_RIGHT_WIDTHS, NEIGHBOR_WRITE_DELAYS, False)
+    above_right_sweep(case, ABOVE_RIGHT_WIDTHS, ROW_WRITE_DELAYS, True)
     return case
+
+
+# Release delays of macroblock (0, 1) after the decision of (width - 2, 0), in
+# cycles, for a background (0, 1) that meets the neighbor word write of
+# (width - 1, 0) and a foreground one that meets its row-above write
+ABOVE_RIGHT_WIDTHS = (3, 4, 5, 6)
+NEIGHBOR_WRITE_DELAYS = range(172, 188)
+ROW_WRITE_DELAYS = range(358, 374)
+
+
+# Build a frame of one row and macroblock (0, 1). Blocks 2 of (0, 0) and (1, 0)
+# carry (20, 20) and (-20, -20), so (0, 1) predicts (0, 0) and tests skip in its
+# candidate 0 patch only when word 1 of the neighbor store is read.
+def above_right_frame(case, width, foreground):
+    rng = case.rng
+    picture = Picture(rng)
+    frame = []
+    for mb_x, motion in enumerate(((20, 20), (-20, -20))):
+        frame.append(make_mb(case, picture, mb_x, 0, 0, "motion", motion,
+                             [nearest_full_pel(motion), (0, 0)], noise=0))
+    for mb_x in range(2, width):
+        motion = (rng.randint(-8, 8), rng.randint(-8, 8))
+        frame.append(make_mb(case, picture, mb_x, 0, 0, "motion", motion, noise=2))
+    motion = (rng.randint(-6, 6), rng.randint(-6, 6))
+    last = make_mb(case, picture, 0, 1, rng.randint(1, 3) if foreground else 0, "motion", motion,
+                   [(0, 0), nearest_full_pel(motion)], noise=2)
+    if not foreground:
+        return frame + [last]
+
+    # Continue the row above down and to the left in block 1, so that its intra
+    # cost depends on pixels 0 to 7 of word 1 of the row-above store
+    table = Table(lambdas=(40, 40, 40, 40), width_minus_1=width - 1)
+    above = frame[0].pixels[15][8:16] + frame[1].pixels[15][0:8]
+    for spread in range(20):
+        pixels = [row[:] for row in last.pixels]
+        for y in range(8):
+            for x in range(8):
+                pixels[y][8 + x] = clip(above[min(x + y + 1, 15)] + rng.randint(-spread, spread))
+        candidate = replace(last, pixels=pixels)
+        if row_word_matters(table, frame + [candidate]):
+            return frame + [candidate]
+    raise RuntimeError(f"skip_edges: no block 1 content of (0, 1) at width {width} reads word 1")
+
+
+# Decide the frame again with word 1's first eight pixels taken from word 0,
+# which is what (0, 1) reads when a row-above write takes the port of its
+# second read. Macroblock (1, 0) is predicted exactly at full pel, so changing
+# its bottom row and the patch pixels behind it changes nothing else.
+def row_word_matters(table, frame):
+    width = len(frame) - 1
+    second = frame[1]
+    pixels = [row[:] for row in second.pixels]
+    patch = [row[:] for row in second.patches[0]]
+    for x in range(8):
+        pixels[15][x] = frame[0].pixels[15][x]
+        patch[19][4 + x] = frame[0].pixels[15][x]
+    faulted = replace(second, pixels=pixels, patches=[patch, second.patches[1]])
+    normal = decide_stream([TableLoad(table)] + frame)
+    wrong = decide_stream([TableLoad(table), frame[0], faulted] + frame[2:])
+    return normal[width].beats() != wrong[width].beats()
+
+
+# Repeat each frame at every release delay, holding the burst of (0, 1) back
+# from the decision of (width - 2, 0)
+def above_right_sweep(case, widths, delays, foreground):
+    start = len(case.mbs)
+    frames = []
+    for width in widths:
+        case.load(Table(lambdas=(40, 40, 40, 40), width_minus_1=width - 1))
+        frame = above_right_frame(case, width, foreground)
+        for delay in delays:
+            first = len(case.mbs)
+            for position, mb in enumerate(frame):
+                if position == width:
+                    case.hold(first + width - 2, delay)
+                case.add(replace(mb, tag=case.next_tag()))
+            frames.append((first, width, delay))
+
+    # Check that the setup row carries its vectors and that (0, 1) runs its tests
+    fields = case.decide()
+    for first, width, delay in frames:
+        for mb_x, vector in enumerate(((20, 20), (-20, -20))):
+            item = fields[first + mb_x]
+            check(item["mb_type"] == INTER and item["mv"][2] == vector,
+                  f"skip_edges: macroblock {first + mb_x} does not carry {vector} in block 2")
+        item = fields[first + width]
+        check(item["skip_tested"] == 1 and item["intra_tested"] == int(foreground),
+              f"skip_edges: macroblock {first + width} at delay {delay} skips a test")
+    print(f"skip_edges: {len(frames)} frames from macroblock {start}, widths {list(widths)}, "
+          f"release delays {delays.start} to {delays.stop - 1}, (0, 1) "
+          f"{'foreground' if foreground else 'background'}")
 
 
 def back_to_back():
@@ -846,14 +995,152 @@ def clipping():
                             cand=[(0, 0), (0, 0)], pixels=[[rows[y % 8]] * 16 for y in range(16)],
                             patches=[patch, patch]))
 
+    boundary_first = len(case.mbs) - len(BOUNDARY_QPS)
+    standard_intra(case)
+
     fields = case.decide()
-    boundary = fields[-len(BOUNDARY_QPS):]
+    boundary = fields[boundary_first:boundary_first + len(BOUNDARY_QPS)]
     check(all(item["intra_tested"] for item in boundary), "clipping: a rounding boundary macroblock skipped intra")
     low, high = intra_edge_extremes(case)
     intra = sum(item["mb_type"] == INTRA for item in fields)
     print(f"clipping: {intra} intra, {low} intra edge pixels below 0 and {high} above 255 before clipping")
     check(intra >= len(fields) // 2 and low >= 64 and high >= 64, "clipping: too little clipping")
     return case
+
+
+# The standard's 8x8 intra predictors, used only to build originals that one
+# mode predicts exactly. above holds A[0..15], left L[0..7], and low the left
+# pixels of rows 8 to 15, which only block 0 has.
+def smoothed(line, index):
+    return (line[index - 1] + 2 * line[index] + line[index + 1] + 2) >> 2
+
+
+def standard_prediction(mode, above, left, corner, low=None):
+    top = left_line = None
+    if above is not None:
+        top = [above[0] if corner is None else corner] + list(above) + [above[15]]
+    if left is not None:
+        tail = list(low) if low is not None else [left[7]] * 8
+        left_line = [left[0] if corner is None else corner] + list(left) + tail + [tail[7]]
+    if mode == 2 and top is not None and left_line is not None:
+        return [[(smoothed(top, x + 1) + smoothed(left_line, y + 1)) >> 1 for x in range(8)] for y in range(8)]
+    if mode == 2 and top is not None:
+        return [[smoothed(top, x + 1) for x in range(8)] for _ in range(8)]
+    if mode == 2 and left_line is not None:
+        return [[smoothed(left_line, y + 1)] * 8 for y in range(8)]
+    if mode == 2:
+        return [[128] * 8 for _ in range(8)]
+    if mode == 3:
+        return [[(smoothed(top, x + y + 2) + smoothed(left_line, x + y + 2)) >> 1 for x in range(8)]
+                for y in range(8)]
+    raise ValueError(f"mode {mode} is not built here")
+
+
+def noise_patches(rng):
+    return [[[rng.randint(0, 255) for _ in range(24)] for _ in range(24)] for _ in range(2)]
+
+
+def put_block(pixels, block, values):
+    top, left = 8 * (block // 2), 8 * (block % 2)
+    for y in range(8):
+        pixels[top + y][left:left + 8] = values[y]
+
+
+# The standard's worked example: block 1 of a frame's first macroblock has only
+# its left neighbors 0, 0, 0, 0, 255, 255, 255, 255, and DC predicts the rows
+# 0, 0, 0, 64, 191, 255, 255, 255. Block 0 is searched for at low qp until its
+# reconstructed right column is exactly those pixels.
+WORKED_LEFT = [0, 0, 0, 0, 255, 255, 255, 255]
+WORKED_ROWS = [0, 0, 0, 64, 191, 255, 255, 255]
+
+
+def worked_example(case, table):
+    rng = case.rng
+    patches = noise_patches(rng)
+    for attempt in range(400):
+        qp = attempt % 24
+        pixels = [[255] * 16 for _ in range(16)]
+        block = [[WORKED_LEFT[y]] * 8 for y in range(8)]
+        for y in range(8):
+            for x in range(7):
+                block[y][x] = clip(block[y][x] + rng.randint(-attempt // 8, attempt // 8))
+        put_block(pixels, 0, block)
+        put_block(pixels, 1, [[value] * 8 for value in WORKED_ROWS])
+        mb = Macroblock(tag=case.next_tag(), mb_x=0, mb_y=0, frame_start=1, roi=1, qp=qp,
+                        cand=[(0, 0), (0, 0)], pixels=pixels, patches=patches)
+        decision = decide_stream([TableLoad(table), mb])[0]
+        blocks = decision.recon.get("blocks", {}) if isinstance(decision.recon, dict) else {}
+        if 0 in blocks and [row[7] for row in blocks[0]] == WORKED_LEFT:
+            return mb, True
+    return mb, False
+
+
+# Macroblocks for the standard's intra prediction: the worked example, a frame
+# of two by two whose (1, 1) is predicted from skip neighbors, so that its
+# neighbor pixels are known exactly, and macroblocks at qp 52 to 63
+def standard_intra(case):
+    rng = case.rng
+    table = Table(lambdas=(16, 16, 16, 16), width_minus_1=1)
+    case.load(table)
+    example = len(case.mbs)
+    mb, exact = worked_example(case, table)
+    case.add(mb)
+
+    # Send skip neighbors, each its own patch 0 at offset (0, 0)
+    neighbors = {}
+    for mb_x, mb_y in ((0, 0), (1, 0), (0, 1)):
+        pixels = [[rng.randint(0, 255) for _ in range(16)] for _ in range(16)]
+        patch = [[rng.randint(0, 255) for _ in range(24)] for _ in range(24)]
+        for y in range(16):
+            patch[4 + y][4:20] = pixels[y]
+        neighbors[(mb_x, mb_y)] = pixels
+        case.add(Macroblock(tag=case.next_tag(), mb_x=mb_x, mb_y=mb_y, frame_start=int(mb_x == mb_y == 0),
+                            roi=0, qp=30, cand=[(0, 0), (0, 0)], pixels=pixels,
+                            patches=[patch, noise_patches(rng)[0]]))
+
+    # Build (1, 1) block by block: down left, DC, DC, down left
+    above_mb = neighbors[(1, 0)][15]
+    left_mb = [row[15] for row in neighbors[(0, 1)]]
+    corner_mb = neighbors[(0, 0)][15][15]
+    pixels = [[0] * 16 for _ in range(16)]
+    block0 = standard_prediction(3, above_mb, left_mb[0:8], corner_mb, left_mb[8:16])
+    block1 = standard_prediction(2, above_mb[8:16] + [above_mb[15]] * 8, [row[7] for row in block0],
+                                 above_mb[7])
+    block2 = standard_prediction(2, block0[7] + block1[7], left_mb[8:16], left_mb[7])
+    block3 = standard_prediction(3, block1[7] + [block1[7][7]] * 8, [row[7] for row in block2],
+                                 block0[7][7])
+    for block, values in enumerate((block0, block1, block2, block3)):
+        put_block(pixels, block, values)
+    both = len(case.mbs)
+    case.add(Macroblock(tag=case.next_tag(), mb_x=1, mb_y=1, frame_start=0, roi=3, qp=24,
+                        cand=[(0, 0), (0, 0)], pixels=pixels, patches=noise_patches(rng)))
+
+    # Run qp 52 to 63 in frames of four foreground macroblocks
+    high = len(case.mbs)
+    case.load(Table(lambdas=(16, 16, 16, 16), width_minus_1=3))
+    for qp in range(52, 64):
+        mb_x = (qp - 52) % 4
+        cand = [(rng.randint(-4, 4), rng.randint(-4, 4)) for _ in range(2)]
+        case.add(Macroblock(tag=case.next_tag(), mb_x=mb_x, mb_y=0, frame_start=int(mb_x == 0), roi=2,
+                            qp=qp, cand=cand, pixels=extreme_pixels(rng), patches=noise_patches(rng)))
+
+    # Check the intended modes once the model follows the standard, which it
+    # does when it reports qp above 51 unlimited
+    fields = case.decide()
+    standard = fields[high + 11]["qp"] == 63
+    check(all(fields[high + index]["qp"] == (52 + index if standard else 51) for index in range(12)),
+          "clipping: qp 52 to 63 are reported neither limited nor as given")
+    check(all(fields[high + index]["intra_tested"] for index in range(12)),
+          "clipping: a macroblock at qp 52 to 63 skipped intra")
+    if standard:
+        check(exact and fields[example]["mb_type"] == INTRA and fields[example]["modes"][1] == 2,
+              "clipping: block 1 of the worked example has other left pixels or is not decided DC")
+        check(fields[both]["mb_type"] == INTRA and fields[both]["modes"] == [3, 2, 2, 3],
+              f"clipping: (1, 1) takes modes {fields[both]['modes']}, not 3, 2, 2, 3")
+    print(f"clipping: worked example at qp {case.mbs[example].qp} ({'exact' if exact else 'inexact'} "
+          f"left pixels) modes {fields[example]['modes']}, "
+          f"(1, 1) modes {fields[both]['modes']}, qp 63 reported as {fields[high + 11]['qp']}, "
+          f"{'standard' if standard else 'earlier'} intra checks")
 
 
 # Background traffic behind a sink that takes one decision at a time. Noise
