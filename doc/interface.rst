@@ -285,7 +285,7 @@ Pixel beat ``i`` (0 to 31) holds row ``i / 2`` of the macroblock, columns
 ``8*(i % 2)`` to ``8*(i % 2) + 7``.
 
 Macroblocks of a frame arrive in raster order and start with
-``frame_start``.
+``frame_start``. A frame may end after any macroblock.
 
 Decision beats
 --------------
