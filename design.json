@@ -2,6 +2,7 @@
   "top": "mde_top",
   "files": [
     "rtl/mde_pkg.sv",
+    "rtl/mde_recon_table_pkg.sv",
     "rtl/mde_clock_gate.sv",
     "rtl/mde_sync.sv",
     "rtl/mde_reset_sync.sv",
