@@ -1,6 +1,8 @@
 // Block reconstruction
 
-module mde_recon (
+module mde_recon
+  import mde_recon_table_pkg::*;
+(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               orig_wr_valid,
@@ -106,24 +108,9 @@ module mde_recon (
   logic [4:0] fill_mode;
   logic fill_above_avail;
   logic fill_left_avail;
-  logic [3:0] fill_qp_div;
-  logic [2:0] fill_qp_rem;
+  logic [5:0] fill_qp;
   logic [1:0] fill_fraction_y;
   logic [4:0] fill_first_row;
-  logic [3:0] qp_div;
-  logic [5:0] qp_six;
-
-  // Split qp into qp / 6 and qp % 6
-  always_comb begin
-    qp_div = 4'd0;
-    for (int step = 1; step <= 8; step++) begin
-      if (job_qp >= 6'(6 * step)) begin
-        qp_div = 4'(step);
-      end
-    end
-  end
-
-  assign qp_six = 6'(qp_div * 6);
 
   always_ff @(posedge clk) begin
     if (job_accept) begin
@@ -132,8 +119,7 @@ module mde_recon (
       fill_mode <= 5'b00001 << job_mode;
       fill_above_avail <= job_above_avail;
       fill_left_avail <= job_left_avail;
-      fill_qp_div <= qp_div;
-      fill_qp_rem <= 3'(job_qp - qp_six);
+      fill_qp <= job_qp;
       fill_fraction_y <= job_dy[1:0];
       fill_first_row <= {job_block[1], 3'd3} + 5'(job_dy >>> 2);
     end
@@ -799,11 +785,6 @@ module mde_recon (
 
   // Quantize the forward columns
 
-  logic [22:0] quant_round;
-  logic [9:0] level_mask;
-  logic dequant_sixteen;
-  logic [1:0] dequant_middle;
-  logic [1:0] dequant_low;
   logic [7:0] coefficient_column;
   logic coefficient_valid;
   logic [7:0] level_column;
@@ -811,48 +792,64 @@ module mde_recon (
   logic [7:0] product_column;
   logic level_valid;
   logic [7:0] result_column;
-  logic signed [11:0] dequantized [8];
+  logic signed [13:0] dequantized [8];
+  logic [5:0][23:0] block_scale;
+  logic [21:0] round_positive;
+  logic [22:0] round_negative;
 
-  // Take the block's constants when it enters the work array. DQ is split
-  // into 8 or 16, plus 0, 2 or 4, plus 0, 1 or -1.
-  always_ff @(posedge clk) begin
-    if (fill_done) begin
-      case (fill_qp_rem)
-        3'd0: {dequant_sixteen, dequant_middle, dequant_low} <= {1'b0, 2'd2, 2'd0};
-        3'd1: {dequant_sixteen, dequant_middle, dequant_low} <= {1'b0, 2'd2, 2'd1};
-        3'd2: {dequant_sixteen, dequant_middle, dequant_low} <= {1'b1, 2'd0, 2'd2};
-        3'd3: {dequant_sixteen, dequant_middle, dequant_low} <= {1'b1, 2'd0, 2'd1};
-        3'd4: {dequant_sixteen, dequant_middle, dequant_low} <= {1'b1, 2'd1, 2'd1};
-        default: {dequant_sixteen, dequant_middle, dequant_low} <= {1'b1, 2'd2, 2'd1};
-      endcase
-      // (1 << (15 + qp / 6)) / 3 is the bit pattern 1010... cut to length
-      quant_round <= 23'h2aaaaa >> (4'd8 - fill_qp_div);
-      level_mask <= 10'h3ff << fill_qp_div;
+  // Look up the block's factors when it enters the work array. Each is
+  // shifted by 7 - qp / 8 (quantizer) or 14 - DS (dequantizer), so that the
+  // lanes take the level and the result from fixed bits.
+  for (genvar pair = 0; pair < 6; pair++) begin : g_block_scale
+    always_ff @(posedge clk) begin
+      if (fill_done) begin
+        block_scale[pair] <= 24'(QUANT_SCALE[pair][fill_qp]) << (3'd7 - fill_qp[5:3]);
+      end
     end
   end
 
-  // Give each pair of quantizers its own copy of the scale, which feeds
-  // every partial product of their multipliers
-  logic [3:0][13:0] quant_scale_pair;
+  always_ff @(posedge clk) begin
+    if (fill_done) begin
+      round_positive <= 22'(QUANT_ROUND[fill_qp[5:3]]) << (3'd7 - fill_qp[5:3]);
+      round_negative <= 23'd0 - (23'(QUANT_ROUND[fill_qp[5:3]]) << (3'd7 - fill_qp[5:3]));
+    end
+  end
+
+  // Select each row class's scale for the column that enters the lanes
+  // next. Rows 1 and 3 and rows 5 and 7 share the odd class, so that every
+  // copy feeds two lanes, as the dequantizer copies do.
+  logic [3:0][23:0] quant_scale_pair;
+  logic [3:0][22:0] dequant_scale_pair;
+  logic column_class_zero;
+  logic column_class_two;
+
+  assign column_class_zero = forward_select[0][0] || forward_select[0][4];
+  assign column_class_two = forward_select[0][2] || forward_select[0][6];
 
   for (genvar pair = 0; pair < 4; pair++) begin : g_scale
-    logic [13:0] scale_q;
+    localparam int ROW_CLASS = pair == 0 ? 0 : pair == 2 ? 2 : 1;
+    localparam int CLASS_ZERO_PAIR = ROW_CLASS == 0 ? 0 : ROW_CLASS == 1 ? 1 : 2;
+    localparam int CLASS_ONE_PAIR = ROW_CLASS == 0 ? 1 : ROW_CLASS == 1 ? 3 : 4;
+    localparam int CLASS_TWO_PAIR = ROW_CLASS == 0 ? 2 : ROW_CLASS == 1 ? 4 : 5;
+
+    logic [23:0] scale_q;
+    logic [22:0] dequant_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      scale_q <= column_class_zero ? block_scale[CLASS_ZERO_PAIR]
+                 : column_class_two ? block_scale[CLASS_TWO_PAIR] : block_scale[CLASS_ONE_PAIR];
+    end
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (fill_done) begin
-        case (fill_qp_rem)
-          3'd0: scale_q <= 14'd13107;
-          3'd1: scale_q <= 14'd11916;
-          3'd2: scale_q <= 14'd10082;
-          3'd3: scale_q <= 14'd9362;
-          3'd4: scale_q <= 14'd8192;
-          default: scale_q <= 14'd7282;
-        endcase
+        dequant_q <= 23'(DEQUANT_SCALE[fill_qp]) << (4'd14 - DEQUANT_SHIFT[fill_qp]);
       end
     end
 
     assign quant_scale_pair[pair] = scale_q;
+    assign dequant_scale_pair[pair] = dequant_q;
   end
 
   always_ff @(posedge clk) begin
@@ -882,17 +879,19 @@ module mde_recon (
     end
   end
 
+  // Rows 0 and 4 take scale copy 0, rows 2 and 6 copy 2, rows 1 and 3
+  // copy 1, and rows 5 and 7 copy 3
   for (genvar element = 0; element < 8; element++) begin : g_quantizer
+    localparam int COPY = element % 4 == 0 ? 0 : element % 4 == 2 ? 2 : element < 4 ? 1 : 3;
+
     mde_recon_quant u_quant (
-      .clk              (clk),
-      .coefficient      (12'($signed(forward_out[0][element]) >>> 3)),
-      .quant_scale      (quant_scale_pair[element / 2]),
-      .quant_round      (quant_round),
-      .level_mask       (level_mask),
-      .dequant_sixteen  (dequant_sixteen),
-      .dequant_middle   (dequant_middle),
-      .dequant_low      (dequant_low),
-      .dequantized      (dequantized[element])
+      .clk            (clk),
+      .coefficient    (12'($signed(forward_out[0][element]) >>> 3)),
+      .quant_scale    (quant_scale_pair[COPY]),
+      .round_positive (round_positive),
+      .round_negative (round_negative),
+      .dequant_scale  (dequant_scale_pair[element / 2]),
+      .dequantized    (dequantized[element])
     );
   end
 
