@@ -54,7 +54,7 @@ module mde_recon_inverse #(
     end
   end
 
-  assign round = columns_first ? 19'sd32 : 19'sd4;
+  assign round = columns_first ? 19'sd64 : 19'sd4;
 
   // Form the even parts and the factors of the odd matrix
   always_ff @(posedge clk) begin
@@ -119,7 +119,7 @@ module mde_recon_inverse #(
       assign pixel = 8'd0;
     end
 
-    assign bias = columns_second ? {7'd0, pixel, 6'd0} : 21'd0;
+    assign bias = columns_second ? {6'd0, pixel, 7'd0} : 21'd0;
 
     if (element == 0) begin : g_y0
       assign term = '{even_term[0], even_term[2], odd_twice[0], odd_twice[1], odd_once[1], bias};
@@ -158,10 +158,12 @@ module mde_recon_inverse #(
     assign y[element] = {high[element] + 11'(low[element][12:10]), low[element][9:0]};
   end
 
-  // Scale the results of both passes
+  // Scale the results of both passes. A reconstructed pixel lies within
+  // -1,256 to 1,511 before the clip, so the column result needs only bits
+  // 20 to 7.
   for (genvar element = 0; element < 8; element++) begin : g_result
     assign row_result[element] = y[element][17:3];
-    assign column_result[element] = y[element][20:6];
+    assign column_result[element] = 15'($signed(y[element][20:7]));
   end
 
 endmodule
