@@ -178,7 +178,7 @@ module mde_ctrl
   assign head_mb_x   = header0_q[11:4];
   assign head_mb_y   = header0_q[19:12];
   assign head_roi    = header0_q[22:21];
-  assign head_qp     = (header0_q[28:23] > 6'd51) ? 6'd51 : header0_q[28:23];
+  assign head_qp     = header0_q[28:23];
 
   always_comb begin
     logic [7:0] lambda;
