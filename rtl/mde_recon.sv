@@ -794,8 +794,7 @@ module mde_recon
   logic [7:0] result_column;
   logic signed [13:0] dequantized [8];
   logic [5:0][23:0] block_scale;
-  logic [21:0] round_positive;
-  logic [22:0] round_negative;
+  logic [21:0] quant_round;
 
   // Look up the block's factors when it enters the work array. Each is
   // shifted by 7 - qp / 8 (quantizer) or 14 - DS (dequantizer), so that the
@@ -810,8 +809,7 @@ module mde_recon
 
   always_ff @(posedge clk) begin
     if (fill_done) begin
-      round_positive <= 22'(QUANT_ROUND[fill_qp[5:3]]) << (3'd7 - fill_qp[5:3]);
-      round_negative <= 23'd0 - (23'(QUANT_ROUND[fill_qp[5:3]]) << (3'd7 - fill_qp[5:3]));
+      quant_round <= QUANT_ROUND[fill_qp[5:3]] << (3'd7 - fill_qp[5:3]);
     end
   end
 
@@ -888,8 +886,7 @@ module mde_recon
       .clk            (clk),
       .coefficient    (12'($signed(forward_out[0][element]) >>> 3)),
       .quant_scale    (quant_scale_pair[COPY]),
-      .round_positive (round_positive),
-      .round_negative (round_negative),
+      .quant_round    (quant_round),
       .dequant_scale  (dequant_scale_pair[element / 2]),
       .dequantized    (dequantized[element])
     );
