@@ -539,10 +539,19 @@ columns, with quantization and dequantization, one column a cycle.
 The arithmetic is cut into stages that aim at about 650 ps of logic at SS.
 A sum wider than about 16 bits is added as its low bits and the rest in one
 cycle, and the carry between them is added in the next, because a carry
-chain over the whole width does not fit in one stage. The quantizer reduces
-its partial products to a sum and a carry vector in one cycle and finishes
-the product in the next. Pipeline registers whose value is used exactly once
-have no load enable.
+chain over the whole width does not fit in one stage. Pipeline registers
+whose value is used exactly once have no load enable.
+
+Each quantizer lane has two multipliers, the coefficient by its factor
+``QF`` and the level by ``DM``. Both recode their 12-bit signed operand into
+six radix-4 digits, reduce the six rows to a sum and a carry vector in one
+cycle, and finish the product in the next. The factors are looked up once
+for each block, when it enters the work array. ``QF`` and the rounding
+offset are shifted left by ``7 - qp / 8`` and ``DM`` by ``14 - DS``, so the
+level is always bits 34 to 23 of its product and the dequantized value bits
+27 to 14 of its own, and no shifter is needed. A negative coefficient takes
+the complemented offset, which gives the level of its magnitude with the
+sign applied.
 
 .. list-table::
    :header-rows: 1
@@ -553,8 +562,8 @@ have no load enable.
      - column select (columns only), mirrored sums, butterflies, split output
        sums
    * - Quantizer and dequantizer
-     - magnitude, partial product reduction, level, split dequantized sum,
-       clip and write
+     - coefficient, row reduction of the quantizer, level, row reduction of
+       the dequantizer, dequantized sum and write
    * - Inverse transform, each pass
      - operand select, butterflies, split output sums, write
    * - Interpolator
