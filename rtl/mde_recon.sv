@@ -108,7 +108,6 @@ module mde_recon
   logic [4:0] fill_mode;
   logic fill_above_avail;
   logic fill_left_avail;
-  logic [5:0] fill_qp;
   logic [1:0] fill_fraction_y;
   logic [4:0] fill_first_row;
 
@@ -119,7 +118,6 @@ module mde_recon
       fill_mode <= 5'b00001 << job_mode;
       fill_above_avail <= job_above_avail;
       fill_left_avail <= job_left_avail;
-      fill_qp <= job_qp;
       fill_fraction_y <= job_dy[1:0];
       fill_first_row <= {job_block[1], 3'd3} + 5'(job_dy >>> 2);
     end
@@ -795,21 +793,42 @@ module mde_recon
   logic signed [13:0] dequantized [8];
   logic [5:0][23:0] block_scale;
   logic [21:0] quant_round;
+  logic [5:0] dequant_qp;
+  logic [2:0] round_step;
 
   // Look up the block's factors when it enters the work array. Each is
   // shifted by 7 - qp / 8 (quantizer) or 14 - DS (dequantizer), so that the
-  // lanes take the level and the result from fixed bits.
+  // lanes take the level and the result from fixed bits. Every table has
+  // its own copy of qp, because a single register would drive about 200
+  // inputs of the table decoders.
   for (genvar pair = 0; pair < 6; pair++) begin : g_block_scale
+    logic [5:0] qp_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (job_accept) begin
+        qp_q <= job_qp;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (fill_done) begin
-        block_scale[pair] <= 24'(QUANT_SCALE[pair][fill_qp]) << (3'd7 - fill_qp[5:3]);
+        block_scale[pair] <= 24'(QUANT_SCALE[pair][qp_q]) << (3'd7 - qp_q[5:3]);
       end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (job_accept) begin
+      dequant_qp <= job_qp;
+      round_step <= job_qp[5:3];
     end
   end
 
   always_ff @(posedge clk) begin
     if (fill_done) begin
-      quant_round <= QUANT_ROUND[fill_qp[5:3]] << (3'd7 - fill_qp[5:3]);
+      quant_round <= QUANT_ROUND[round_step] << (3'd7 - round_step);
     end
   end
 
@@ -842,7 +861,7 @@ module mde_recon
     (* keep *)
     always_ff @(posedge clk) begin
       if (fill_done) begin
-        dequant_q <= 23'(DEQUANT_SCALE[fill_qp]) << (4'd14 - DEQUANT_SHIFT[fill_qp]);
+        dequant_q <= 23'(DEQUANT_SCALE[dequant_qp]) << (4'd14 - DEQUANT_SHIFT[dequant_qp]);
       end
     end
 
