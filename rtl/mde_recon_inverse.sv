@@ -159,7 +159,7 @@ module mde_recon_inverse #(
   end
 
   // Scale the results of both passes. A reconstructed pixel lies within
-  // -1,256 to 1,511 before the clip, so the column result needs only bits
+  // -1,255 to 1,510 before the clip, so the column result needs only bits
   // 20 to 7.
   for (genvar element = 0; element < 8; element++) begin : g_result
     assign row_result[element] = y[element][17:3];
