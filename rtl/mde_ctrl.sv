@@ -361,7 +361,7 @@ module mde_ctrl
     mode_avail[0] = above;
     mode_avail[1] = left;
     mode_avail[2] = 1'b1;
-    mode_avail[3] = above;
+    mode_avail[3] = above && left;
     mode_avail[4] = above && left;
     intra_last_round = (32'(phase_round) == INTRA_ROUNDS - 1)
                     || ((INTRA_ROUNDS == 2) && !mode_avail[4]);
