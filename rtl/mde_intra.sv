@@ -64,7 +64,7 @@ module mde_intra
   output logic [1:0]    release_slot
 );
 
-  // Three-tap smoothing of the directional modes
+  // Three-tap low-pass filter of the edges
   function automatic logic [7:0] smooth(input logic [7:0] a, input logic [7:0] b, input logic [7:0] c);
     logic [9:0] sum;
     sum = 10'(a) + {1'b0, b, 1'b0} + 10'(c) + 10'd2;
@@ -331,6 +331,7 @@ module mde_intra
   logic [7:0]       set_corner;
   logic             set_has_above;
   logic             set_has_left;
+  logic             set_has_corner;
 
   // Chosen mode, registered before the set is taken for its job
   logic       choice_seen;
@@ -355,15 +356,17 @@ module mde_intra
   assign set_select = choice_seen ? choice_block_q : set_block;
 
   always_comb begin
-    set_has_above = 1'b1;
-    set_has_left  = 1'b1;
+    set_has_above  = 1'b1;
+    set_has_left   = 1'b1;
+    set_has_corner = 1'b1;
     case (set_select)
       2'd0: begin
-        set_above     = above_row;
-        set_left      = left_column[63:0];
-        set_corner    = held_pixel;
-        set_has_above = has_above;
-        set_has_left  = has_left;
+        set_above      = above_row;
+        set_left       = left_column[63:0];
+        set_corner     = held_pixel;
+        set_has_above  = has_above;
+        set_has_left   = has_left;
+        set_has_corner = has_above && has_left;
       end
       2'd1: begin
         set_above[7:0] = above_row[127:64];
@@ -372,15 +375,17 @@ module mde_intra
         end else begin
           set_above[15:8] = {8{above_row[127:120]}};
         end
-        set_left      = block0_right;
-        set_corner    = above_row[63:56];
-        set_has_above = has_above;
+        set_left       = block0_right;
+        set_corner     = above_row[63:56];
+        set_has_above  = has_above;
+        set_has_corner = has_above;
       end
       2'd2: begin
-        set_above     = {block1_bottom, block0_bottom};
-        set_left      = left_column[127:64];
-        set_corner    = left_corner;
-        set_has_left  = has_left;
+        set_above      = {block1_bottom, block0_bottom};
+        set_left       = left_column[127:64];
+        set_corner     = left_corner;
+        set_has_left   = has_left;
+        set_has_corner = has_left;
       end
       default: begin
         set_above  = {{8{block1_bottom[63:56]}}, block1_bottom};
@@ -390,91 +395,113 @@ module mde_intra
     endcase
   end
 
-  // Registered copy of the set. The broadcast and the DC value read this
-  // copy, so the set multiplexer stays out of their paths.
+  // Registered copy of the set. The filters read this copy, so the set
+  // multiplexer stays out of their paths.
   logic [15:0][7:0] set_above_q;
   logic [7:0][7:0]  set_left_q;
+  logic             set_lower_q;
   logic [7:0]       set_corner_q;
   logic             set_has_above_q;
   logic             set_has_left_q;
+  logic             set_has_corner_q;
 
   always_ff @(posedge clk) begin
-    set_above_q     <= set_above;
-    set_left_q      <= set_left;
-    set_corner_q    <= set_corner;
-    set_has_above_q <= set_has_above;
-    set_has_left_q  <= set_has_left;
+    set_above_q      <= set_above;
+    set_left_q       <= set_left;
+    set_lower_q      <= (set_select == 2'd0);
+    set_corner_q     <= set_corner;
+    set_has_above_q  <= set_has_above;
+    set_has_left_q   <= set_has_left;
+    set_has_corner_q <= set_has_corner;
   end
 
-  // DC value, registered because it sums sixteen pixels
-  logic [10:0] sum_above;
-  logic [10:0] sum_left;
-  logic [7:0]  dc_value;
+  // Filter both edges. Entry 0 of each line is the corner where it exists
+  // and the first pixel otherwise, and entry 17 repeats entry 16. Below the
+  // block, block 0 reads rows 8 to 15 of the left macroblock straight from
+  // their edge register, which holds them from the final reconstruction of
+  // that macroblock to the edge of block 3, and the other blocks repeat
+  // their last left pixel.
+  logic [17:0][7:0] top_line;
+  logic [17:0][7:0] side_line;
+  logic [16:1][7:0] top_filtered;
+  logic [16:1][7:0] side_filtered;
 
   always_comb begin
-    logic [8:0] above_pair [4];
-    logic [8:0] left_pair [4];
-    for (int i = 0; i < 4; i++) begin
-      above_pair[i] = 9'(set_above_q[2*i]) + 9'(set_above_q[2*i+1]);
-      left_pair[i]  = 9'(set_left_q[2*i]) + 9'(set_left_q[2*i+1]);
-    end
-    sum_above = (11'(above_pair[0]) + 11'(above_pair[1])) + (11'(above_pair[2]) + 11'(above_pair[3]));
-    sum_left  = (11'(left_pair[0]) + 11'(left_pair[1])) + (11'(left_pair[2]) + 11'(left_pair[3]));
-  end
-
-  logic [10:0] sum_above_q;
-  logic [10:0] sum_left_q;
-  logic        dc_above;
-  logic        dc_left;
-
-  always_ff @(posedge clk) begin
-    sum_above_q <= sum_above;
-    sum_left_q  <= sum_left;
-    dc_above    <= set_has_above_q;
-    dc_left     <= set_has_left_q;
-    if (dc_above && dc_left) begin
-      dc_value <= 8'((12'(sum_above_q) + 12'(sum_left_q) + 12'd8) >> 4);
-    end else if (dc_above) begin
-      dc_value <= 8'((sum_above_q + 11'd4) >> 3);
-    end else if (dc_left) begin
-      dc_value <= 8'((sum_left_q + 11'd4) >> 3);
-    end else begin
-      dc_value <= 8'd128;
+    top_line[0]     = set_has_corner_q ? set_corner_q : set_above_q[0];
+    top_line[16:1]  = set_above_q;
+    top_line[17]    = set_above_q[15];
+    side_line[0]    = set_has_corner_q ? set_corner_q : set_left_q[0];
+    side_line[8:1]  = set_left_q;
+    side_line[16:9] = set_lower_q ? left_column[127:64] : {8{set_left_q[7]}};
+    side_line[17]   = side_line[16];
+    for (int k = 1; k <= 16; k++) begin
+      top_filtered[k]  = smooth(top_line[k-1], top_line[k], top_line[k+1]);
+      side_filtered[k] = smooth(side_line[k-1], side_line[k], side_line[k+1]);
     end
   end
 
-  // Smoothed edges of the two diagonal modes
+  // Register the filtered pixels that the broadcast selects from. The
+  // filtered left pixels are forced to 128 without a left edge, so that
+  // DC without any edge needs no term of its own.
+  logic [7:0][7:0]  dc_top;
+  logic [7:0][7:0]  dc_left;
   logic [14:0][7:0] down_left;
-  logic [14:0][7:0] down_right;
-  logic [16:0][7:0] edge_line;
+  logic [7:0]       corner_filtered;
+  logic             dc_both;
+  logic             dc_above;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      dc_top[k]  <= top_filtered[k+1];
+      dc_left[k] <= set_has_left_q ? side_filtered[k+1] : 8'd128;
+    end
     for (int k = 0; k < 15; k++) begin
-      down_left[k] = smooth(set_above_q[k], set_above_q[k+1], set_above_q[(k + 2 > 15) ? 15 : k + 2]);
+      down_left[k] <= 8'((9'(top_filtered[k+2]) + 9'(side_filtered[k+2])) >> 1);
     end
-    for (int i = 0; i < 8; i++) begin
-      edge_line[7 - i] = set_left_q[i];
-      edge_line[9 + i] = set_above_q[i];
-    end
-    edge_line[8] = set_corner_q;
-    for (int k = 0; k < 15; k++) begin
-      down_right[k] = smooth(edge_line[k], edge_line[k+1], edge_line[k+2]);
-    end
+    corner_filtered <= smooth(set_left_q[0], set_corner_q, set_above_q[0]);
+    dc_both         <= set_has_above_q && set_has_left_q;
+    dc_above        <= set_has_above_q;
   end
 
-  // Five predictions of four pixels for the step at (intra_y, intra_half)
+  // Filtered line of down right, left pixels upwards, corner, pixels above
+  logic [14:0][7:0] down_right;
+
+  always_comb begin
+    for (int k = 0; k < 7; k++) begin
+      down_right[6 - k] = dc_left[k];
+      down_right[8 + k] = dc_top[k];
+    end
+    down_right[7] = corner_filtered;
+  end
+
+  // Five predictions of four pixels for the step at (intra_y, intra_half).
+  // DC adds both halves and takes the half last, so that the position
+  // flops, which end the critical path into the broadcast register, reach
+  // no adder through the column select.
   always_comb begin
     intra_pix = '0;
     for (int j = 0; j < 4; j++) begin
       logic [2:0] x;
       logic [3:0] diag;
       logic [3:0] anti;
+      logic [7:0] left_pixel;
+      logic [8:0] sum_left_half;
+      logic [8:0] sum_right_half;
       x = {intra_half[j], 2'(j)};
       diag = 4'(x) + 4'(intra_y[j]);
       anti = 4'(x) + 4'd7 - 4'(intra_y[j]);
-      intra_pix[8*j +: 8]       = set_above_q[x];
-      intra_pix[32 + 8*j +: 8]  = set_left_q[intra_y[j]];
-      intra_pix[64 + 8*j +: 8]  = dc_value;
+      left_pixel = dc_left[intra_y[j]];
+      sum_left_half = 9'(dc_top[j]) + 9'(left_pixel);
+      sum_right_half = 9'(dc_top[4 + j]) + 9'(left_pixel);
+      intra_pix[8*j +: 8]      = set_above_q[x];
+      intra_pix[32 + 8*j +: 8] = set_left_q[intra_y[j]];
+      if (dc_both) begin
+        intra_pix[64 + 8*j +: 8] = intra_half[j] ? sum_right_half[8:1] : sum_left_half[8:1];
+      end else if (dc_above) begin
+        intra_pix[64 + 8*j +: 8] = dc_top[x];
+      end else begin
+        intra_pix[64 + 8*j +: 8] = left_pixel;
+      end
       intra_pix[96 + 8*j +: 8]  = down_left[diag];
       intra_pix[128 + 8*j +: 8] = down_right[anti];
     end
@@ -574,10 +601,10 @@ module mde_intra
   logic [2:0]  intra_mode;
   logic [5:0]  intra_qp;
   logic [127:0] intra_above_n;
-  logic [63:0] intra_left_n;
-  logic [7:0]  intra_corner_n;
-  logic        intra_has_above;
-  logic        intra_has_left;
+  logic [63:0]  intra_left_n;
+  logic [7:0]   intra_corner_n;
+  logic         intra_has_above;
+  logic         intra_has_left;
   logic        job_from_intra;
   logic        job_from_final;
 
@@ -590,14 +617,14 @@ module mde_intra
       intra_pending <= 1'b0;
     end
     if (choice_seen) begin
-      intra_block     <= choice_block_q;
-      intra_mode      <= choice_mode_q;
-      intra_qp        <= choice_qp_q;
-      intra_above_n   <= ~set_above;
-      intra_left_n    <= ~set_left;
-      intra_corner_n  <= ~set_corner;
-      intra_has_above <= set_has_above;
-      intra_has_left  <= set_has_left;
+      intra_block      <= choice_block_q;
+      intra_mode       <= choice_mode_q;
+      intra_qp         <= choice_qp_q;
+      intra_above_n    <= ~set_above;
+      intra_left_n     <= ~set_left;
+      intra_corner_n   <= ~set_corner;
+      intra_has_above  <= set_has_above;
+      intra_has_left   <= set_has_left;
     end
   end
 
@@ -723,11 +750,11 @@ module mde_intra
   // only and come straight from the registers of the pending intra job.
   // The neighbors of the job are held inverted, so that the ports come
   // straight from the flops, which have only an inverted output
-  assign job_above       = ~intra_above_n;
-  assign job_left        = ~intra_left_n;
-  assign job_corner      = ~intra_corner_n;
-  assign job_above_avail = intra_has_above;
-  assign job_left_avail  = intra_has_left;
+  assign job_above        = ~intra_above_n;
+  assign job_left         = ~intra_left_n;
+  assign job_corner       = ~intra_corner_n;
+  assign job_above_avail  = intra_has_above;
+  assign job_left_avail   = intra_has_left;
 
   logic [1:0] kind_fifo;
 
