@@ -45,7 +45,9 @@ module mde_intra
   output logic [2:0]    job_mode,
   output logic [127:0]  job_above,
   output logic [63:0]   job_left,
+  output logic [63:0]   job_lower_left,
   output logic [7:0]    job_corner,
+  output logic          job_corner_avail,
   output logic          job_above_avail,
   output logic          job_left_avail,
   output logic [4:0]    job_dx,
@@ -605,6 +607,7 @@ module mde_intra
   logic [7:0]   intra_corner_n;
   logic         intra_has_above;
   logic         intra_has_left;
+  logic         intra_has_corner;
   logic        job_from_intra;
   logic        job_from_final;
 
@@ -625,6 +628,7 @@ module mde_intra
       intra_corner_n   <= ~set_corner;
       intra_has_above  <= set_has_above;
       intra_has_left   <= set_has_left;
+      intra_has_corner <= set_has_corner;
     end
   end
 
@@ -752,9 +756,11 @@ module mde_intra
   // straight from the flops, which have only an inverted output
   assign job_above        = ~intra_above_n;
   assign job_left         = ~intra_left_n;
+  assign job_lower_left   = left_column[127:64];
   assign job_corner       = ~intra_corner_n;
   assign job_above_avail  = intra_has_above;
   assign job_left_avail   = intra_has_left;
+  assign job_corner_avail = intra_has_corner;
 
   logic [1:0] kind_fifo;
 

@@ -16,7 +16,9 @@ module mde_recon (
   input  logic [2:0]         job_mode,
   input  logic [127:0]       job_above,
   input  logic [63:0]        job_left,
+  input  logic [63:0]        job_lower_left,
   input  logic [7:0]         job_corner,
+  input  logic               job_corner_avail,
   input  logic               job_above_avail,
   input  logic               job_left_avail,
   input  logic signed [4:0]  job_dx,
@@ -160,14 +162,13 @@ module mde_recon (
   // Predict intra blocks
 
   logic [7:0] above [16];
-  logic [7:0] left [8];
-  logic [10:0] above_sum_next;
-  logic [10:0] left_sum_next;
-  logic [10:0] above_sum;
-  logic [10:0] left_sum;
-  logic [7:0] dc_value;
+  logic [7:0] left [16];
   logic [7:0] source [17];
+  logic [7:0] side [17];
   logic [7:0] filtered [9];
+  logic [7:0] side_filtered [10];
+  logic [7:0] down_left [9];
+  logic [7:0] dc_pixel [2][8];
   logic [2:0] intra_pair;
   logic intra_go;
   logic [63:0] intra_row [2];
@@ -176,45 +177,21 @@ module mde_recon (
     assign above[index] = job_above[8 * index +: 8];
   end
 
+  // Only block 0 has pixels below and to the left, and the other blocks
+  // repeat L[7]
   for (genvar index = 0; index < 8; index++) begin : g_left
     assign left[index] = job_left[8 * index +: 8];
-  end
-
-  // Sum the edges at acceptance and finish DC when the pairs run
-  always_comb begin
-    above_sum_next = '0;
-    left_sum_next = '0;
-    for (int index = 0; index < 8; index++) begin
-      above_sum_next = above_sum_next + 11'(above[index]);
-      left_sum_next = left_sum_next + 11'(left[index]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (job_accept) begin
-      above_sum <= above_sum_next;
-      left_sum <= left_sum_next;
-    end
-  end
-
-  always_comb begin
-    if (fill_above_avail && fill_left_avail) begin
-      dc_value = 8'((12'(above_sum) + 12'(left_sum) + 12'd8) >> 4);
-    end else if (fill_above_avail) begin
-      dc_value = 8'((above_sum + 11'd4) >> 3);
-    end else if (fill_left_avail) begin
-      dc_value = 8'((left_sum + 11'd4) >> 3);
-    end else begin
-      dc_value = 8'd128;
-    end
+    assign left[8 + index] = (job_block == 2'd0) ? job_lower_left[8 * index +: 8] : job_left[63:56];
   end
 
   // Load the edge so that a shift by two pixels moves the prediction down
   // two rows. Vertical and down-left take A[0..15] with A[15] repeated,
-  // horizontal and down-right take A[7..0], Q and L[0..7].
+  // horizontal and down-right take A[7..0], Q and L[0..7], and DC takes
+  // the corner or A[0], then A[0..15]. Vertical and DC do not shift.
   for (genvar index = 0; index < 17; index++) begin : g_source
     logic [7:0] straight;
     logic [7:0] turned;
+    logic [7:0] offset;
     logic [7:0] shifted;
 
     if (index < 16) begin : g_straight_above
@@ -231,6 +208,12 @@ module mde_recon (
       assign turned = left[index - 9];
     end
 
+    if (index == 0) begin : g_offset_corner
+      assign offset = job_corner_avail ? job_corner : above[0];
+    end else begin : g_offset_above
+      assign offset = above[index - 1];
+    end
+
     if (index < 15) begin : g_next
       assign shifted = source[index + 2];
     end else begin : g_end
@@ -239,17 +222,74 @@ module mde_recon (
 
     always_ff @(posedge clk) begin
       if (job_accept) begin
-        source[index] <= (job_mode == MODE_VERTICAL || job_mode == MODE_DOWN_LEFT) ? straight : turned;
-      end else if (intra_go && !fill_mode[MODE_VERTICAL]) begin
+        if (job_mode == MODE_VERTICAL || job_mode == MODE_DOWN_LEFT) begin
+          source[index] <= straight;
+        end else if (job_mode == MODE_DC) begin
+          source[index] <= offset;
+        end else begin
+          source[index] <= turned;
+        end
+      end else if (intra_go && !fill_mode[MODE_VERTICAL] && !fill_mode[MODE_DC]) begin
         source[index] <= shifted;
       end
     end
   end
 
-  // Filter the edge
+  // Load the left edge for DC and down-left, the corner or L[0], then
+  // L[0..15], and repeat the last entry as it shifts
+  for (genvar index = 0; index < 17; index++) begin : g_side
+    logic [7:0] loaded;
+
+    if (index == 0) begin : g_side_corner
+      assign loaded = job_corner_avail ? job_corner : left[0];
+    end else begin : g_side_left
+      assign loaded = left[index - 1];
+    end
+
+    always_ff @(posedge clk) begin
+      if (job_accept) begin
+        side[index] <= loaded;
+      end else if (intra_go) begin
+        side[index] <= side[(index + 2 > 16) ? 16 : index + 2];
+      end
+    end
+  end
+
+  // Filter the edges
   for (genvar index = 0; index < 9; index++) begin : g_filtered
     assign filtered[index] = 8'((10'(source[index]) + 10'({source[index + 1], 1'b0}) + 10'(source[index + 2])
                                  + 10'd2) >> 2);
+  end
+
+  for (genvar index = 0; index < 10; index++) begin : g_side_filtered
+    assign side_filtered[index] = 8'((10'(side[index]) + 10'({side[index + 1], 1'b0}) + 10'(side[index + 2])
+                                      + 10'd2) >> 2);
+  end
+
+  // Average the filtered edges along each diagonal of down-left
+  for (genvar index = 0; index < 9; index++) begin : g_down_left
+    assign down_left[index] = 8'((9'(filtered[index]) + 9'(side_filtered[index + 1])) >> 1);
+  end
+
+  // Form DC from the filtered column above and the filtered row to the left
+  for (genvar slot = 0; slot < 2; slot++) begin : g_dc_row
+    for (genvar column = 0; column < 8; column++) begin : g_dc_pixel
+      logic [8:0] sum;
+
+      assign sum = 9'(filtered[column]) + 9'(side_filtered[slot]);
+
+      always_comb begin
+        if (fill_above_avail && fill_left_avail) begin
+          dc_pixel[slot][column] = sum[8:1];
+        end else if (fill_above_avail) begin
+          dc_pixel[slot][column] = filtered[column];
+        end else if (fill_left_avail) begin
+          dc_pixel[slot][column] = side_filtered[slot];
+        end else begin
+          dc_pixel[slot][column] = 8'd128;
+        end
+      end
+    end
   end
 
   // Predict two rows
@@ -257,8 +297,8 @@ module mde_recon (
     for (genvar column = 0; column < 8; column++) begin : g_pixel
       assign intra_row[slot][8 * column +: 8] = ({8{fill_mode[MODE_VERTICAL]}} & source[column])
                                                 | ({8{fill_mode[MODE_HORIZONTAL]}} & source[9 + slot])
-                                                | ({8{fill_mode[MODE_DC]}} & dc_value)
-                                                | ({8{fill_mode[MODE_DOWN_LEFT]}} & filtered[column + slot])
+                                                | ({8{fill_mode[MODE_DC]}} & dc_pixel[slot][column])
+                                                | ({8{fill_mode[MODE_DOWN_LEFT]}} & down_left[column + slot])
                                                 | ({8{fill_mode[MODE_DOWN_RIGHT]}} & filtered[7 - column + slot]);
     end
   end

@@ -334,7 +334,9 @@ module mde_top
   logic [2:0]   job_mode;
   logic [127:0] job_above;
   logic [63:0]  job_left;
+  logic [63:0]  job_lower_left;
   logic [7:0]   job_corner;
+  logic         job_corner_avail;
   logic         job_above_avail;
   logic         job_left_avail;
   logic [4:0]   job_dx;
@@ -381,7 +383,9 @@ module mde_top
     .job_mode         (job_mode),
     .job_above        (job_above),
     .job_left         (job_left),
+    .job_lower_left   (job_lower_left),
     .job_corner       (job_corner),
+    .job_corner_avail (job_corner_avail),
     .job_above_avail  (job_above_avail),
     .job_left_avail   (job_left_avail),
     .job_dx           (job_dx),
@@ -416,7 +420,9 @@ module mde_top
     .job_mode        (job_mode),
     .job_above       (job_above),
     .job_left        (job_left),
+    .job_lower_left  (job_lower_left),
     .job_corner      (job_corner),
+    .job_corner_avail (job_corner_avail),
     .job_above_avail (job_above_avail),
     .job_left_avail  (job_left_avail),
     .job_dx          (job_dx),
