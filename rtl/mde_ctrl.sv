@@ -73,6 +73,8 @@ module mde_ctrl
   output logic [3:0]              intra_step,
   output logic [3:0][2:0]         intra_y,
   output logic [3:0]              intra_half,
+  output logic [2:0]              intra_next_y,
+  output logic                    intra_next_half,
   // lane broadcast
   output logic [5:0]              lane_row_write,
   output lane_step_t              lane_step,
@@ -698,5 +700,11 @@ module mde_ctrl
     assign intra_y[j]    = y_q;
     assign intra_half[j] = half_q;
   end
+
+  // Position of the next step, which mde_intra registers its DC pixels
+  // for. An intra walk has no warm-up, so its count is that position and
+  // leaves the step arithmetic out of the path.
+  assign intra_next_y    = walk_count[3:1];
+  assign intra_next_half = walk_count[0];
 
 endmodule

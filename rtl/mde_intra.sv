@@ -22,6 +22,9 @@ module mde_intra
   // predictions of the five modes for one broadcast step
   input  logic [3:0][2:0] intra_y,
   input  logic [3:0]    intra_half,
+  input  logic [2:0]    intra_next_y,
+  input  logic          intra_next_half,
+  input  logic          hold,
   output logic [159:0]  intra_pix,
   // chosen intra modes and decisions
   input  logic          choice_valid,
@@ -476,34 +479,43 @@ module mde_intra
     down_right[7] = corner_filtered;
   end
 
-  // Five predictions of four pixels for the step at (intra_y, intra_half).
-  // DC adds both halves and takes the half last, so that the position
-  // flops, which end the critical path into the broadcast register, reach
-  // no adder through the column select.
+  // Register the DC pixels of the next step whenever the sequencer's
+  // position flops load, so that DC reaches the broadcast register from
+  // flops. The position flops start the critical path into that register,
+  // and an adder behind them would lengthen it.
+  logic [3:0][7:0] dc_pixel;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      logic [2:0] x;
+      logic [8:0] sum;
+      x = {intra_next_half, 2'(j)};
+      sum = 9'(dc_top[x]) + 9'(dc_left[intra_next_y]);
+      if (!hold) begin
+        if (dc_both) begin
+          dc_pixel[j] <= sum[8:1];
+        end else if (dc_above) begin
+          dc_pixel[j] <= dc_top[x];
+        end else begin
+          dc_pixel[j] <= dc_left[intra_next_y];
+        end
+      end
+    end
+  end
+
+  // Five predictions of four pixels for the step at (intra_y, intra_half)
   always_comb begin
     intra_pix = '0;
     for (int j = 0; j < 4; j++) begin
       logic [2:0] x;
       logic [3:0] diag;
       logic [3:0] anti;
-      logic [7:0] left_pixel;
-      logic [8:0] sum_left_half;
-      logic [8:0] sum_right_half;
       x = {intra_half[j], 2'(j)};
       diag = 4'(x) + 4'(intra_y[j]);
       anti = 4'(x) + 4'd7 - 4'(intra_y[j]);
-      left_pixel = dc_left[intra_y[j]];
-      sum_left_half = 9'(dc_top[j]) + 9'(left_pixel);
-      sum_right_half = 9'(dc_top[4 + j]) + 9'(left_pixel);
-      intra_pix[8*j +: 8]      = set_above_q[x];
-      intra_pix[32 + 8*j +: 8] = set_left_q[intra_y[j]];
-      if (dc_both) begin
-        intra_pix[64 + 8*j +: 8] = intra_half[j] ? sum_right_half[8:1] : sum_left_half[8:1];
-      end else if (dc_above) begin
-        intra_pix[64 + 8*j +: 8] = dc_top[x];
-      end else begin
-        intra_pix[64 + 8*j +: 8] = left_pixel;
-      end
+      intra_pix[8*j +: 8]       = set_above_q[x];
+      intra_pix[32 + 8*j +: 8]  = set_left_q[intra_y[j]];
+      intra_pix[64 + 8*j +: 8]  = dc_pixel[j];
       intra_pix[96 + 8*j +: 8]  = down_left[diag];
       intra_pix[128 + 8*j +: 8] = down_right[anti];
     end

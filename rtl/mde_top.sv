@@ -151,6 +151,8 @@ module mde_top
   logic [3:0]            intra_step;
   logic [3:0][2:0]       intra_y;
   logic [3:0]            intra_half;
+  logic [2:0]            intra_next_y;
+  logic                  intra_next_half;
   logic [5:0]            lane_row_write;
   lane_step_t            lane_step;
   lane_job_t [LANES-1:0] lane_jobs;
@@ -216,6 +218,8 @@ module mde_top
     .intra_step            (intra_step),
     .intra_y               (intra_y),
     .intra_half            (intra_half),
+    .intra_next_y          (intra_next_y),
+    .intra_next_half       (intra_next_half),
     .lane_row_write        (lane_row_write),
     .lane_step             (lane_step),
     .lane_jobs             (lane_jobs)
@@ -363,6 +367,9 @@ module mde_top
     .set_block        (set_block),
     .intra_y          (intra_y),
     .intra_half       (intra_half),
+    .intra_next_y     (intra_next_y),
+    .intra_next_half  (intra_next_half),
+    .hold             (hold),
     .intra_pix        (intra_pix),
     .choice_valid     (choice_valid),
     .choice_block     (choice_block),
