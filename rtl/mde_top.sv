@@ -151,6 +151,8 @@ module mde_top
   logic [3:0]            intra_step;
   logic [3:0][2:0]       intra_y;
   logic [3:0]            intra_half;
+  logic [2:0]            intra_next_y;
+  logic                  intra_next_half;
   logic [5:0]            lane_row_write;
   lane_step_t            lane_step;
   lane_job_t [LANES-1:0] lane_jobs;
@@ -216,6 +218,8 @@ module mde_top
     .intra_step            (intra_step),
     .intra_y               (intra_y),
     .intra_half            (intra_half),
+    .intra_next_y          (intra_next_y),
+    .intra_next_half       (intra_next_half),
     .lane_row_write        (lane_row_write),
     .lane_step             (lane_step),
     .lane_jobs             (lane_jobs)
@@ -334,7 +338,9 @@ module mde_top
   logic [2:0]   job_mode;
   logic [127:0] job_above;
   logic [63:0]  job_left;
+  logic [63:0]  job_lower_left;
   logic [7:0]   job_corner;
+  logic         job_corner_avail;
   logic         job_above_avail;
   logic         job_left_avail;
   logic [4:0]   job_dx;
@@ -361,6 +367,9 @@ module mde_top
     .set_block        (set_block),
     .intra_y          (intra_y),
     .intra_half       (intra_half),
+    .intra_next_y     (intra_next_y),
+    .intra_next_half  (intra_next_half),
+    .hold             (hold),
     .intra_pix        (intra_pix),
     .choice_valid     (choice_valid),
     .choice_block     (choice_block),
@@ -381,7 +390,9 @@ module mde_top
     .job_mode         (job_mode),
     .job_above        (job_above),
     .job_left         (job_left),
+    .job_lower_left   (job_lower_left),
     .job_corner       (job_corner),
+    .job_corner_avail (job_corner_avail),
     .job_above_avail  (job_above_avail),
     .job_left_avail   (job_left_avail),
     .job_dx           (job_dx),
@@ -416,7 +427,9 @@ module mde_top
     .job_mode        (job_mode),
     .job_above       (job_above),
     .job_left        (job_left),
+    .job_lower_left  (job_lower_left),
     .job_corner      (job_corner),
+    .job_corner_avail (job_corner_avail),
     .job_above_avail (job_above_avail),
     .job_left_avail  (job_left_avail),
     .job_dx          (job_dx),
