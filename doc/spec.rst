@@ -416,8 +416,8 @@ With ``R = original - prediction`` and the standard's transform matrix
 2. forward columns:
    ``c[i][j] = ((sum over k of T[i][k] * a[k][j]) + 32) >> 6``
 3. quantization:
-   ``level[i][j] = sign(c[i][j]) * (((|c[i][j]| * QF[qp][i][j]) + f) >> (16 + (qp / 8)))``,
-   with ``f = (1 << (16 + (qp / 8))) / 3``
+   ``level[i][j] = sign(c[i][j]) * (((|c[i][j]| * QF[qp % 8][i][j]) + f) >> (11 + (qp / 8)))``,
+   with ``f = (1 << (11 + (qp / 8))) / 3``
 4. dequantization:
    ``w[i][j] = ((level[i][j] * DM[qp]) + (1 << (DS[qp] - 1))) >> DS[qp]``
 5. inverse rows:
@@ -428,10 +428,7 @@ With ``R = original - prediction`` and the standard's transform matrix
 
 Every shift is arithmetic, and ``/`` is integer division. ``sign(c)`` applies
 to the shifted magnitude, so a level of 0 stays 0. ``qp`` takes every value
-from 0 to 63. No intermediate value is clipped. Note that no ``|c|`` up to
-2,040 puts ``(|c| * QF) + f`` exactly on a multiple of the divisor, so
-``f - 1`` gives the same levels as ``f``, while ``f + 1`` and ``f - 2`` do
-not.
+from 0 to 63. No intermediate value is clipped.
 
 .. code-block:: text
 
@@ -478,22 +475,25 @@ The dequantization shift ``DS`` and multiplier ``DM`` are the standard's, by
      - 7, 7, 7, 7, 7, 7, 7, 7
      - 32771, 35734, 38965, 42497, 46341, 50535, 55109, 60099
 
-The forward quantization factor inverts the dequantization and the
-different norms of the rows of ``T``:
+The forward quantization factor inverts the dequantization of ``qp`` 0 to
+7 and the different norms of the rows of ``T``, and the shift by ``qp / 8``
+doubles the step every eight ``qp``, as the standard's step nearly does:
 
 .. code-block:: text
 
-    QF[qp][i][j] = ((2 * num) + den) / (2 * den)
-    num = 1 << (35 + (qp / 8) + DS[qp])
-    den = N[i] * N[j] * DM[qp]
+    QF[m][i][j] = ((2 * num) + den) / (2 * den),  m = 0 to 7
+    num = 1 << (30 + DS[m])
+    den = N[i] * N[j] * DM[m]
 
 This is ``num / den`` rounded half up. ``N[k]`` is the squared norm of row
 ``k`` of ``T`` (512, 442, 464, 442, 512, 442, 464, 442), so ``QF`` depends
-only on ``i % 4``, ``j % 4`` and ``qp``. It lies between 35,540 and 87,939
-and needs 17 unsigned bits. For example, ``QF[0][0][0]`` is 65,536 and
-``QF[63][1][1]`` is 47,947. Because ``w`` is then close to ``c * 2^19 /
-(N[i] * N[j])``, the inverse steps give back the residual. At ``qp`` 0,
-``g`` differs from ``R`` by at most 2 on the model's self-check blocks.
+only on ``qp % 8``, ``i % 4`` and ``j % 4``, 48 values in all. It lies
+between 1,111 and 2,748 and needs 12 unsigned bits. For example,
+``QF[0][0][0]`` is 2,048 and ``QF[7][1][1]`` is 1,490. Because ``w`` is then
+close to ``c * 2^19 / (N[i] * N[j])``, within 0.5% where the standard's step
+is not an exact power of two times that of ``qp % 8``, the inverse steps
+give back the residual. At ``qp`` 0, ``g`` differs from ``R`` by at most 2
+on the model's self-check blocks.
 
 Intermediate widths
 ~~~~~~~~~~~~~~~~~~~
@@ -518,13 +518,13 @@ absolute sum of 57.
      - 2,040
      - 12
    * - ``w``
-     - 4,226
+     - 4,145
      - 14
    * - ``e``
-     - 6,325
+     - 6,443
      - 14
    * - ``g``
-     - 1,255
+     - 1,311
      - 12
 
 Column ``j`` of ``a`` is bounded by ``A[j] = ((255 * S[j]) + 4) >> 3``, which
@@ -532,7 +532,7 @@ is 2,040 at most, and ``c[i][j]`` by ``((S[i] * A[j]) + 32) >> 6``, which is
 2,040 at most. Both ``level`` and ``w`` grow with ``|c|``, so their bounds
 are their values at each position's largest ``|c|``, taken over every
 ``qp``. The largest level is 2,040 (``qp`` 0, position (0, 0)) and the
-largest ``|w|`` is 4,226. The product ``(|c| * QF) + f`` needs 28 unsigned
+largest ``|w|`` is 4,145. The product ``(|c| * QF) + f`` needs 23 unsigned
 bits and ``(level * DM) + (1 << (DS - 1))`` 28 signed bits.
 
 For ``e`` and ``g``, each ``w[i][k]`` is split into ``c_exact[i][k] * 2^19
@@ -541,9 +541,9 @@ The exact part passes through the inverse steps without loss, giving ``e =
 (128 / N[i]) * (T * R)[i][j]``, at most 4,080, and ``g = R``. The error is
 the rounding of ``c`` (under one unit) times ``2^19 / (N[i] * N[k])``, plus
 the quantizer's own error, which is found for every position and ``qp`` by
-going through every ``c`` in its range. It is largest at ``qp`` 63 (313 in
-units of ``w``), where it adds at most 2,245 to ``e`` and 1,000 to ``g``.
-At ``qp`` 0 it adds 22 to ``e`` and 12 to ``g``. The model stops with an
+going through every ``c`` in its range. It is largest at ``qp`` 63 (332 in
+units of ``w``), where it adds at most 2,363 to ``e`` and 1,056 to ``g``.
+At ``qp`` 0 it adds 24 to ``e`` and 13 to ``g``. The model stops with an
 error when a value does not fit its width.
 
 Which blocks are reconstructed:

@@ -44,13 +44,15 @@ G_BITS = 12
 
 
 def quant_shift(qp):
-    return 16 + qp // 8
+    return 11 + qp // 8
 
 
 def quant_factor(i, j, qp):
-    # Round half up, as floor((2 * num + den) / (2 * den))
-    numerator = 1 << (35 + qp // 8 + DS[qp])
-    denominator = NORM[i] * NORM[j] * DM[qp]
+    # Take the step of qp % 8 and let the shift double it every 8 qp.
+    # Round half up, as floor((2 * num + den) / (2 * den)).
+    step = qp % 8
+    numerator = 1 << (30 + DS[step])
+    denominator = NORM[i] * NORM[j] * DM[step]
     return (2 * numerator + denominator) // (2 * denominator)
 
 

@@ -87,7 +87,7 @@ def test_level_and_w_bounds():
                 level = mde_transform.quantize_value(c_bound, i, j, qp)
                 largest_level = max(largest_level, level)
                 largest_w = max(largest_w, -mde_transform.dequantize_value(-level, qp))
-    assert (max(a_bound), largest_level, largest_w) == (2040, 2040, 4226)
+    assert (max(a_bound), largest_level, largest_w) == (2040, 2040, 4145)
 
 
 def inverse_bounds(qp):
@@ -119,34 +119,35 @@ def inverse_bounds(qp):
 
 def test_e_and_g_bounds():
     e_bound, g_error = inverse_bounds(63)
-    assert (e_bound, 255 + g_error) == (6325, 1255)
+    assert (e_bound, 255 + g_error) == (6443, 1311)
     assert e_bound < 1 << (mde_transform.E_BITS - 1)
     assert 255 + g_error < 1 << (mde_transform.G_BITS - 1)
-    assert inverse_bounds(0) == (4102, 12)
+    assert inverse_bounds(0) == (4104, 13)
 
 
 def test_quant_factors():
     qf = mde_transform.QF
     values = [value for table in qf for row in table for value in row]
-    assert (min(values), max(values)) == (35540, 87939)
+    assert (min(values), max(values)) == (1111, 2748)
 
-    # 2^49 / (512 * 512 * 32768) = 65536 and 2^34 / (442 * 442) = 87937.74
-    assert qf[0][0][0] == 65536 and qf[0][1][1] == 87938 and qf[0][5][3] == 87938
-    # 2^31 / 60099 = 35732.44 and 2^50 / (442 * 442 * 65535) = 87939.08
-    assert qf[63][0][0] == 35732 and qf[16][1][1] == 87939
+    # 2^44 / (512 * 512 * 32768) = 2048 and 2^44 / (442 * 442 * 32768) = 2748.05
+    assert qf[0][0][0] == 2048 and qf[0][1][1] == 2748 and qf[0][5][3] == 2748
+    # 2^44 / (512 * 512 * 60424) = 1110.62 and 2^44 / (442 * 442 * 36061) = 2497.10
+    assert qf[7][0][0] == 1111 and qf[1][1][1] == 2497 and qf[63][1][1] == 1490
     for qp in range(64):
         for i in range(8):
             for j in range(8):
-                assert qf[qp][i][j] == qf[qp][i % 4][j % 4]
+                assert qf[qp][i][j] == qf[qp % 8][i % 4][j % 4]
 
 
 # c, position, qp and level, each worked by hand from the factors
 QUANTIZATION_CASES = (
-    (5, 1, 1, 0, 7),           # (5 * 87938 + 21845) >> 16 = 461535 >> 16
-    (7, 0, 2, 13, 2),          # (7 * 46891 + 43690) >> 17 = 371927 >> 17
-    (-2040, 1, 1, 63, -11),    # (2040 * 47947 + 2796202) >> 23 = 100608082 >> 23
-    (866, 1, 1, 4, 821),       # (866 * 62181 + 21845) >> 16 = (822 * 65536 - 1) >> 16
-    (679, 1, 2, 7, 471),       # (679 * 45428 + 21845) >> 16 = (471 * 65536 + 1) >> 16
+    (5, 1, 1, 0, 7),           # (5 * 2748 + 682) >> 11 = 14422 >> 11
+    (7, 0, 2, 13, 2),          # (7 * 1465 + 1365) >> 12 = 11620 >> 12
+    (-2040, 1, 1, 63, -11),    # (2040 * 1490 + 87381) >> 18 = 3126981 >> 18
+    (149, 1, 1, 1, 181),       # (149 * 2497 + 682) >> 11 = (182 * 2048 - 1) >> 11
+    (1303, 1, 1, 1, 1589),     # (1303 * 2497 + 682) >> 11 = (1589 * 2048 + 1) >> 11
+    (103, 1, 2, 0, 132),       # (103 * 2618 + 682) >> 11 = (132 * 2048) >> 11
 )
 
 
@@ -161,8 +162,6 @@ def test_quantization_hand_values():
 
 
 def test_quantization_check_catches_errors():
-    # No c in range lands exactly on a multiple of 2^shift, so a constant one below f
-    # gives the same levels and is not among these
     def quantizer(offset):
         def quantize_value(c, i, j, qp):
             shift = mde_transform.quant_shift(qp)
@@ -172,7 +171,7 @@ def test_quantization_check_catches_errors():
         return quantize_value
 
     wrong = {"f = 0": lambda f, shift: 0, "f = 2^(shift-1)": lambda f, shift: 1 << (shift - 1),
-             "f + 1": lambda f, shift: f + 1, "f - 2": lambda f, shift: f - 2}
+             "f + 1": lambda f, shift: f + 1, "f - 1": lambda f, shift: f - 1}
     check_quantizer(quantizer(lambda f, shift: f))
     for name, offset in wrong.items():
         try:
