@@ -291,7 +291,9 @@ Intra prediction
 The intra modes are the 8x8 luma intra prediction of GB/T 20090.2
 (Information technology - Advanced coding of audio and video - Part 2:
 Video), clause "8x8 luma intra prediction". GB/T 25724 cites that standard as
-a normative reference.
+a normative reference. The standard's text was not available here, so the
+formulas and tables of this section and the next follow its decoding
+process as the public FFmpeg AVS decoder (``cavs``) implements it.
 
 An 8x8 block is predicted from the 16 pixels above it ``A[0]`` to ``A[15]``
 (8 above and 8 above and to the right), the 8 pixels to its left ``L[0]`` to
