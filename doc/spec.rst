@@ -290,7 +290,7 @@ Intra prediction
 
 The intra modes are the 8x8 luma intra prediction of GB/T 20090.2
 (Information technology - Advanced coding of audio and video - Part 2:
-Video), clause "8x8 luma intra prediction". GB/T 25724 cites that standard as
+Video). GB/T 25724 cites that standard as
 a normative reference. The standard's text was not available here, so the
 formulas and tables of this section and the next follow its decoding
 process as the public FFmpeg AVS decoder (``cavs``) implements it.
@@ -402,8 +402,7 @@ Reconstruction
 --------------
 
 The reconstruction of an 8x8 block uses the dequantization and the inverse
-transform of GB/T 20090.2, clauses "dequantization" and "inverse transform",
-so that the reconstructed pixels, and with them the neighbors of later
+transform of GB/T 20090.2, so that the reconstructed pixels, and with them the neighbors of later
 blocks, equal a decoder's. The forward transform and the forward
 quantization are the project's own, chosen to pair with them. The transform
 and entropy stage must quantize with exactly the same formula, or the levels
