@@ -662,13 +662,15 @@ Macroblocks 4 to 15 are foreground and 28 to 41 background.
      - 220
      - 300
 
-The figures at 4 lanes come from the bench's ``workload`` run, and those at
-5 lanes from the same stream with ``LANES`` set to 5. ``make throughput``
-builds the bench at both lane counts and repeats every figure of this
-section. A background macroblock at 5 lanes is paced by the release and
-refill of its patch bank rather than by its rounds, so its intervals vary
-(157 to 220 cycles in the workload). On noise content in frames eight
-macroblocks wide they alternate between 220 and 175, a mean of 197.5.
+The figures at 4 lanes come from the bench's ``workload`` run, and those at 5
+lanes from the same stream with ``LANES`` set to 5. The run fails when an
+interval of its lane count is above the figure in the table, which catches a
+round that takes longer than the schedule above while the limit is still met.
+``make throughput`` builds the bench at both lane counts and repeats every
+figure of this section. A background macroblock at 5 lanes is paced by the
+release and refill of its patch bank rather than by its rounds, so its
+intervals vary (157 to 220 cycles in the workload). On noise content in frames
+eight macroblocks wide they alternate between 220 and 175, a mean of 197.5.
 
 Frames one or two macroblocks wide are slower, because a macroblock cannot
 load its neighbors while the macroblock above it or above and to the right

@@ -488,6 +488,11 @@ def count_types(fields):
 
 # Runs
 
+# Largest workload intervals by lane count (Cliffrose-MDE specification,
+# Schedule). A window refilled where it could be reused adds 5 cycles a round.
+WORKLOAD_INTERVALS = {4: (908, 237), 5: (692, 220)}
+
+
 def workload():
     case = Case("workload", 1)
     rng = case.rng
@@ -508,6 +513,9 @@ def workload():
     case.param(1, "foreground segment last", foreground.stop - 1)
     case.param(2, "background segment first", background.start)
     case.param(3, "background segment last", background.stop - 1)
+    for index, (lanes, (fg_cycles, bg_cycles)) in enumerate(sorted(WORKLOAD_INTERVALS.items())):
+        case.param(4 + 2 * index, f"largest foreground interval at {lanes} lanes", fg_cycles)
+        case.param(5 + 2 * index, f"largest background interval at {lanes} lanes", bg_cycles)
     fields = case.decide()
     check(all(fields[i]["intra_tested"] for i in foreground), "workload: a foreground macroblock skipped intra")
     return case

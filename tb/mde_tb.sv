@@ -116,6 +116,7 @@ module mde_tb;
   logic   sink_high     = 1'b1;
   int     sink_gap      = 0;
   int     sink_mark     = 0;
+  int     sink_waits    = 0;
   logic [31:0] core_random = 32'h1;
   logic [31:0] ring_random = 32'h1;
 
@@ -544,6 +545,9 @@ module mde_tb;
         take_decision_beat();
       end
       hold_pending = dec_valid && !dec_ready && core_rst_n;
+      if (hold_pending) begin
+        sink_waits++;
+      end
       held_beat = {dec_first, dec_data};
     end
   end
@@ -868,6 +872,7 @@ module mde_tb;
       $display("FIGURE fg_mb_cycles %0d", fg_cycles);
       $display("FIGURE bg_mb_cycles %0d", bg_cycles);
       $display("FIGURE lanes %0d", mde_pkg::LANES);
+      check_intervals(fg_cycles, bg_cycles);
     end
     $display("FIGURE cycles %0d", cycle);
     $display("[%0d] %0d decisions matched the model, nothing more came out in %0d cycles",
@@ -891,6 +896,33 @@ module mde_tb;
              largest, (dec_cycle[last] - dec_cycle[first + 1]) / (last - first - 1));
     return largest;
   endfunction
+
+  // Hold the workload to the intervals of its lane count. A round that
+  // refills a window it could have reused shows only here, as 5 more cycles.
+  task automatic check_intervals(input longint fg_cycles, input longint bg_cycles);
+    int fg_most;
+    int bg_most;
+    fg_most = 0;
+    bg_most = 0;
+    if (mde_pkg::LANES == 4) begin
+      fg_most = param(4);
+      bg_most = param(5);
+    end else if (mde_pkg::LANES == 5) begin
+      fg_most = param(6);
+      bg_most = param(7);
+    end
+    if (fg_most == 0 || bg_most == 0) begin
+      $display("[%0d] the case gives no intervals for %0d lanes, none checked", cycle, mde_pkg::LANES);
+    end else if (sink_waits > 0) begin
+      $display("[%0d] the sink held decisions back for %0d cycles, intervals not checked", cycle, sink_waits);
+    end else if (fg_cycles > longint'(fg_most) || bg_cycles > longint'(bg_most)) begin
+      fail($sformatf("intervals of %0d foreground and %0d background cycles, at most %0d and %0d at %0d lanes",
+                     fg_cycles, bg_cycles, fg_most, bg_most, mde_pkg::LANES));
+    end else begin
+      $display("[%0d] intervals within %0d foreground and %0d background cycles at %0d lanes", cycle,
+               fg_most, bg_most, mde_pkg::LANES);
+    end
+  endtask
 
   // Runs
   task automatic run_core_reset();
