@@ -659,7 +659,7 @@ Macroblocks 4 to 15 are foreground and 28 to 41 background.
      - 800
    * - Background
      - 5
-     - 220
+     - 236
      - 300
 
 The figures at 4 lanes come from the bench's ``workload`` run, and those at 5
@@ -669,8 +669,9 @@ round that takes longer than the schedule above while the limit is still met.
 ``make throughput`` builds the bench at both lane counts and repeats every
 figure of this section. A background macroblock at 5 lanes is paced by the
 release and refill of its patch bank rather than by its rounds, so its
-intervals vary (157 to 220 cycles in the workload). On noise content in frames
-eight macroblocks wide they alternate between 220 and 175, a mean of 197.5.
+intervals vary (157 to 236 cycles in the workload). On noise content in frames
+eight macroblocks wide they mostly alternate between 220 and 175, and now and
+then between 236 and 157, a mean of 196.7.
 
 Frames one or two macroblocks wide are slower, because a macroblock cannot
 load its neighbors while the macroblock above it or above and to the right
@@ -702,7 +703,7 @@ macroblock before it. At full input rate the largest intervals are:
      - 908
 
 These intervals miss the limits of 300 and 1,000 or 800 cycles. Frames three
-macroblocks wide meet them (935 and 237 cycles at 4 lanes, 722 and 234 at 5
+macroblocks wide meet them (935 and 237 cycles at 4 lanes, 722 and 236 at 5
 lanes).
 
 Intra loop

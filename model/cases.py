@@ -490,7 +490,7 @@ def count_types(fields):
 
 # Largest workload intervals by lane count (Cliffrose-MDE specification,
 # Schedule). A window refilled where it could be reused adds 5 cycles a round.
-WORKLOAD_INTERVALS = {4: (908, 237), 5: (692, 220)}
+WORKLOAD_INTERVALS = {4: (908, 237), 5: (692, 236)}
 
 
 def workload():
