@@ -831,29 +831,29 @@ module mde_recon
   logic level_valid;
   logic [7:0] result_column;
   logic signed [13:0] dequantized [8];
-  logic [5:0][23:0] block_scale;
-  logic [21:0] quant_round;
+  logic [5:0][11:0] block_scale;
+  logic [17:0] quant_round;
+  logic [17:0] quant_round_negative;
   logic [5:0] dequant_qp;
   logic [2:0] round_step;
 
-  // Look up the block's factors when it enters the work array. Each is
-  // shifted by 7 - qp / 8 (quantizer) or 14 - DS (dequantizer), so that the
-  // lanes take the level and the result from fixed bits. Every table has
-  // its own copy of qp, because a single register would drive about 200
-  // inputs of the table decoders.
+  // Look up the block's factors when it enters the work array. The
+  // quantizer factors depend on qp % 8 and the lanes shift the level by
+  // qp / 8. DM is shifted by 14 - DS, so that the lanes take the
+  // dequantized value from fixed bits.
   for (genvar pair = 0; pair < 6; pair++) begin : g_block_scale
-    logic [5:0] qp_q;
+    logic [2:0] step_q;
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (job_accept) begin
-        qp_q <= job_qp;
+        step_q <= job_qp[2:0];
       end
     end
 
     always_ff @(posedge clk) begin
       if (fill_done) begin
-        block_scale[pair] <= 24'(QUANT_SCALE[pair][qp_q]) << (3'd7 - qp_q[5:3]);
+        block_scale[pair] <= QUANT_SCALE[pair][step_q];
       end
     end
   end
@@ -868,15 +868,17 @@ module mde_recon
 
   always_ff @(posedge clk) begin
     if (fill_done) begin
-      quant_round <= QUANT_ROUND[round_step] << (3'd7 - round_step);
+      quant_round <= QUANT_ROUND[round_step];
+      quant_round_negative <= QUANT_ROUND_NEGATIVE[round_step];
     end
   end
 
   // Select each row class's scale for the column that enters the lanes
   // next. Rows 1 and 3 and rows 5 and 7 share the odd class, so that every
-  // copy feeds two lanes, as the dequantizer copies do.
-  logic [3:0][23:0] quant_scale_pair;
+  // copy feeds two lanes, as the dequantizer and shift copies do.
+  logic [3:0][11:0] quant_scale_pair;
   logic [3:0][22:0] dequant_scale_pair;
+  logic [3:0][2:0] quant_step_pair;
   logic column_class_zero;
   logic column_class_two;
 
@@ -889,8 +891,9 @@ module mde_recon
     localparam int CLASS_ONE_PAIR = ROW_CLASS == 0 ? 1 : ROW_CLASS == 1 ? 3 : 4;
     localparam int CLASS_TWO_PAIR = ROW_CLASS == 0 ? 2 : ROW_CLASS == 1 ? 4 : 5;
 
-    logic [23:0] scale_q;
+    logic [11:0] scale_q;
     logic [22:0] dequant_q;
+    logic [2:0] step_q;
 
     (* keep *)
     always_ff @(posedge clk) begin
@@ -902,11 +905,13 @@ module mde_recon
     always_ff @(posedge clk) begin
       if (fill_done) begin
         dequant_q <= 23'(DEQUANT_SCALE[dequant_qp]) << (4'd14 - DEQUANT_SHIFT[dequant_qp]);
+        step_q <= round_step;
       end
     end
 
     assign quant_scale_pair[pair] = scale_q;
     assign dequant_scale_pair[pair] = dequant_q;
+    assign quant_step_pair[pair] = step_q;
   end
 
   always_ff @(posedge clk) begin
@@ -946,6 +951,8 @@ module mde_recon
       .coefficient    (12'($signed(forward_out[0][element]) >>> 3)),
       .quant_scale    (quant_scale_pair[COPY]),
       .quant_round    (quant_round),
+      .quant_round_negative (quant_round_negative),
+      .quant_step     (quant_step_pair[element / 2]),
       .dequant_scale  (dequant_scale_pair[element / 2]),
       .dequantized    (dequantized[element])
     );
