@@ -832,6 +832,7 @@ module mde_recon
   logic [7:0] result_column;
   logic signed [13:0] dequantized [8];
   logic [5:0][11:0] block_scale;
+  logic [5:0][13:0] block_triple;
   logic [17:0] quant_round;
   logic [17:0] quant_round_negative;
   logic [5:0] dequant_qp;
@@ -840,7 +841,8 @@ module mde_recon
   // Look up the block's factors when it enters the work array. The
   // quantizer factors depend on qp % 8 and the lanes shift the level by
   // qp / 8. DM is shifted by 14 - DS, so that the lanes take the
-  // dequantized value from fixed bits.
+  // dequantized value from fixed bits. Each factor comes with its triple,
+  // the hard multiple of the lanes' radix-8 recoding.
   for (genvar pair = 0; pair < 6; pair++) begin : g_block_scale
     logic [2:0] step_q;
 
@@ -854,6 +856,7 @@ module mde_recon
     always_ff @(posedge clk) begin
       if (fill_done) begin
         block_scale[pair] <= QUANT_SCALE[pair][step_q];
+        block_triple[pair] <= QUANT_TRIPLE[pair][step_q];
       end
     end
   end
@@ -877,7 +880,9 @@ module mde_recon
   // next. Rows 1 and 3 and rows 5 and 7 share the odd class, so that every
   // copy feeds two lanes, as the dequantizer and shift copies do.
   logic [3:0][11:0] quant_scale_pair;
+  logic [3:0][13:0] quant_triple_pair;
   logic [3:0][22:0] dequant_scale_pair;
+  logic [3:0][24:0] dequant_triple_pair;
   logic [3:0][2:0] quant_step_pair;
   logic column_class_zero;
   logic column_class_two;
@@ -892,25 +897,32 @@ module mde_recon
     localparam int CLASS_TWO_PAIR = ROW_CLASS == 0 ? 2 : ROW_CLASS == 1 ? 4 : 5;
 
     logic [11:0] scale_q;
+    logic [13:0] triple_q;
     logic [22:0] dequant_q;
+    logic [24:0] dequant_triple_q;
     logic [2:0] step_q;
 
     (* keep *)
     always_ff @(posedge clk) begin
       scale_q <= column_class_zero ? block_scale[CLASS_ZERO_PAIR]
                  : column_class_two ? block_scale[CLASS_TWO_PAIR] : block_scale[CLASS_ONE_PAIR];
+      triple_q <= column_class_zero ? block_triple[CLASS_ZERO_PAIR]
+                  : column_class_two ? block_triple[CLASS_TWO_PAIR] : block_triple[CLASS_ONE_PAIR];
     end
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (fill_done) begin
         dequant_q <= 23'(DEQUANT_SCALE[dequant_qp]) << (4'd14 - DEQUANT_SHIFT[dequant_qp]);
+        dequant_triple_q <= 25'(DEQUANT_TRIPLE[dequant_qp]) << (4'd14 - DEQUANT_SHIFT[dequant_qp]);
         step_q <= round_step;
       end
     end
 
     assign quant_scale_pair[pair] = scale_q;
+    assign quant_triple_pair[pair] = triple_q;
     assign dequant_scale_pair[pair] = dequant_q;
+    assign dequant_triple_pair[pair] = dequant_triple_q;
     assign quant_step_pair[pair] = step_q;
   end
 
@@ -950,10 +962,12 @@ module mde_recon
       .clk            (clk),
       .coefficient    (12'($signed(forward_out[0][element]) >>> 3)),
       .quant_scale    (quant_scale_pair[COPY]),
+      .quant_triple   (quant_triple_pair[COPY]),
       .quant_round    (quant_round),
       .quant_round_negative (quant_round_negative),
       .quant_step     (quant_step_pair[element / 2]),
       .dequant_scale  (dequant_scale_pair[element / 2]),
+      .dequant_triple (dequant_triple_pair[element / 2]),
       .dequantized    (dequantized[element])
     );
   end
