@@ -723,14 +723,19 @@ whose value is used exactly once have no load enable.
 
 Each quantizer lane has two multipliers, the coefficient by its factor
 ``QF`` and the level by ``DM``. Both recode their 12-bit signed operand into
-six radix-4 digits, reduce the six rows to a sum and a carry vector in one
-cycle, and finish the product in the next. The factors are looked up once
-for each block, when it enters the work array. ``QF`` and the rounding
-offset are shifted left by ``7 - qp / 8`` and ``DM`` by ``14 - DS``, so the
-level is always bits 34 to 23 of its product and the dequantized value bits
-27 to 14 of its own, and no shifter is needed. A negative coefficient takes
-the complemented offset, which gives the level of its magnitude with the
-sign applied.
+four radix-8 digits, so that each of the four rows selects 0, 1, 2, 3 or 4
+times the factor, reduce the rows to a sum and a carry vector in three adder
+levels within one cycle, and finish the product in the next. Three times the
+factor is the only multiple that takes an adder, so it is looked up beside
+the factor and never formed in a lane. The factors are looked up once for
+each block, when it enters the work array. ``QF`` and its triple are the
+12-bit and 14-bit values of ``qp % 8``, and the lane shifts the level right
+by ``qp / 8`` after the carry into bit 11 of the product is added. ``DM`` and
+its triple are shifted left by ``14 - DS``, so the dequantized value is
+always bits 27 to 14 of its product and no shifter is needed there. A
+negative coefficient takes the offset ``2^s - 1 - f`` in place of ``f``,
+where ``s`` is the quantizer shift, which gives the level of its magnitude
+with the sign applied.
 
 .. list-table::
    :header-rows: 1
@@ -741,8 +746,8 @@ sign applied.
      - column select (columns only), mirrored sums, butterflies, split output
        sums
    * - Quantizer and dequantizer
-     - coefficient, row reduction of the quantizer, level, row reduction of
-       the dequantizer, dequantized sum and write
+     - coefficient, row reduction of the quantizer, level sum and shift,
+       row reduction of the dequantizer, dequantized sum and write
    * - Inverse transform, each pass
      - operand select, butterflies, split output sums, write
    * - Interpolator
