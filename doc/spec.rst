@@ -741,6 +741,10 @@ negative coefficient takes the offset ``2^s - 1 - f`` in place of ``f``,
 where ``s`` is the quantizer shift, which gives the level of its magnitude
 with the sign applied.
 
+The work array holds 14-bit entries, the width of ``w`` and ``e``, and the
+inverse units add their output sums modulo 2^19, which holds both a row
+result and a reconstructed pixel before the clip.
+
 .. list-table::
    :header-rows: 1
 

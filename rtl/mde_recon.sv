@@ -636,8 +636,8 @@ module mde_recon
 
   // Schedule the work array
 
-  logic signed [14:0] work [8][8];
-  logic [14:0] work_n [8][8];
+  logic signed [13:0] work [8][8];
+  logic [13:0] work_n [8][8];
   logic forward_columns;
   logic [7:0] forward_column;
   logic [3:0] inverse_row_pair;
@@ -714,7 +714,7 @@ module mde_recon
 
   // Run the transform units
 
-  logic [959:0] work_flat;
+  logic [895:0] work_flat;
   logic forward_fill [2];
   logic forward_columns_late;
   logic forward_columns_read;
@@ -730,7 +730,7 @@ module mde_recon
 
   for (genvar row = 0; row < 8; row++) begin : g_flat
     for (genvar column = 0; column < 8; column++) begin : g_entry
-      assign work_flat[15 * (8 * row + column) +: 15] = work[row][column];
+      assign work_flat[14 * (8 * row + column) +: 14] = work[row][column];
     end
   end
 
@@ -890,6 +890,13 @@ module mde_recon
   assign column_class_zero = forward_select[0][0] || forward_select[0][4];
   assign column_class_two = forward_select[0][2] || forward_select[0][6];
 
+  // Look up DM once for all copies
+  logic [22:0] dequant_scale;
+  logic [24:0] dequant_triple;
+
+  assign dequant_scale = 23'(DEQUANT_SCALE[dequant_qp]) << (4'd14 - DEQUANT_SHIFT[dequant_qp]);
+  assign dequant_triple = 25'(DEQUANT_TRIPLE[dequant_qp]) << (4'd14 - DEQUANT_SHIFT[dequant_qp]);
+
   for (genvar pair = 0; pair < 4; pair++) begin : g_scale
     localparam int ROW_CLASS = pair == 0 ? 0 : pair == 2 ? 2 : 1;
     localparam int CLASS_ZERO_PAIR = ROW_CLASS == 0 ? 0 : ROW_CLASS == 1 ? 1 : 2;
@@ -913,8 +920,8 @@ module mde_recon
     (* keep *)
     always_ff @(posedge clk) begin
       if (fill_done) begin
-        dequant_q <= 23'(DEQUANT_SCALE[dequant_qp]) << (4'd14 - DEQUANT_SHIFT[dequant_qp]);
-        dequant_triple_q <= 25'(DEQUANT_TRIPLE[dequant_qp]) << (4'd14 - DEQUANT_SHIFT[dequant_qp]);
+        dequant_q <= dequant_scale;
+        dequant_triple_q <= dequant_triple;
         step_q <= round_step;
       end
     end
@@ -993,15 +1000,15 @@ module mde_recon
   // writes never meet, not even on different rows of one unit, so the
   // sources are merged without priority.
   logic skip_fill [2];
-  logic [7:0][14:0] row_source [2];
+  logic [7:0][13:0] row_source [2];
 
   for (genvar unit = 0; unit < 2; unit++) begin : g_row_source
     assign skip_fill[unit] = fill_valid[unit] && fill_kind == KIND_SKIP;
 
     for (genvar column = 0; column < 8; column++) begin : g_column
-      assign row_source[unit][column] = ({15{skip_fill[unit]}} & {7'd0, fill_pred[unit][8 * column +: 8]})
-                                        | ({15{forward_fill[unit]}} & forward_out[unit][column])
-                                        | ({15{inverse_rows_stage[2]}} & inverse_row_result[unit][column]);
+      assign row_source[unit][column] = ({14{skip_fill[unit]}} & {6'd0, fill_pred[unit][8 * column +: 8]})
+                                        | ({14{forward_fill[unit]}} & forward_out[unit][column][13:0])
+                                        | ({14{inverse_rows_stage[2]}} & inverse_row_result[unit][column][13:0]);
     end
   end
 
@@ -1019,8 +1026,8 @@ module mde_recon
     for (genvar column = 0; column < 8; column++) begin : g_work_column
       logic quant_write;
       logic column_write;
-      logic signed [14:0] column_value;
-      logic signed [14:0] value;
+      logic signed [13:0] column_value;
+      logic signed [13:0] value;
 
       assign quant_write = level_row_valid[row] && result_column[column];
       // Write back only the inverse columns that the edge reads from the
@@ -1028,10 +1035,10 @@ module mde_recon
       // straight from the inverse units.
       if (row == 7 && column < 6) begin : g_column_write
         assign column_write = inverse_columns_stage[2] && inverse_stage_pair[2][column / 2];
-        assign column_value = column_write ? inverse_column_result[column % 2][row] : 15'(dequantized[row]);
+        assign column_value = column_write ? inverse_column_result[column % 2][row][13:0] : dequantized[row];
       end else begin : g_no_column_write
         assign column_write = 1'b0;
-        assign column_value = 15'(dequantized[row]);
+        assign column_value = dequantized[row];
       end
 
       // Quantizer and inverse column writes never meet. Rows win where a
@@ -1078,8 +1085,8 @@ module mde_recon
 
   // Clip a reconstructed pixel, which the array keeps unclipped so that
   // the inverse columns write it a few gates earlier
-  function automatic logic [7:0] clip_pixel(input logic [14:0] value);
-    return value[14] ? 8'd0 : value[13:8] != 6'd0 ? 8'd255 : value[7:0];
+  function automatic logic [7:0] clip_pixel(input logic [13:0] value);
+    return value[13] ? 8'd0 : value[12:8] != 5'd0 ? 8'd255 : value[7:0];
   endfunction
 
   // Take the last two columns from the inverse units, which write them into
@@ -1088,13 +1095,13 @@ module mde_recon
   logic [63:0] rec_bottom_n;
 
   for (genvar index = 0; index < 8; index++) begin : g_output
-    logic [14:0] right_value;
-    logic [14:0] bottom_value;
+    logic [13:0] right_value;
+    logic [13:0] bottom_value;
 
-    assign right_value = output_bypass ? inverse_column_result[1][index] : work[index][7];
+    assign right_value = output_bypass ? inverse_column_result[1][index][13:0] : work[index][7];
 
     if (index >= 6) begin : g_bottom_bypass
-      assign bottom_value = output_bypass ? inverse_column_result[index % 2][7] : work[7][index];
+      assign bottom_value = output_bypass ? inverse_column_result[index % 2][7][13:0] : work[7][index];
     end else begin : g_bottom_array
       assign bottom_value = work[7][index];
     end

@@ -11,7 +11,7 @@ module mde_recon_forward #(
   input  logic [63:0]            prediction,
   input  logic                   columns,
   input  logic [7:0]             column,
-  input  logic [959:0]           work,
+  input  logic [895:0]           work,
   output logic                   fill_out,
   output logic [7:0]             select_out,
   output logic [7:0][14:0]       result
@@ -50,12 +50,12 @@ module mde_recon_forward #(
 
   // Select a work array column a cycle ahead, or the row less its prediction
   for (genvar element = 0; element < 8; element++) begin : g_input
-    logic [14:0] column_value;
+    logic [13:0] column_value;
 
     always_comb begin
       column_value = '0;
       for (int index = 0; index < 8; index++) begin
-        column_value = column_value | ({15{column[index]}} & work[15 * (8 * element + index) +: 15]);
+        column_value = column_value | ({14{column[index]}} & work[14 * (8 * element + index) +: 14]);
       end
     end
 

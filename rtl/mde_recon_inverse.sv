@@ -7,34 +7,34 @@ module mde_recon_inverse #(
   input  logic                   rst_n,
   input  logic [1:0][3:0]        row_pair,
   input  logic [1:0][3:0]        column_pair,
-  input  logic [959:0]           work,
+  input  logic [895:0]           work,
   input  logic [63:0]            bottom,
   input  logic [6:0][7:0]        right,
   output logic [7:0][14:0]       row_result,
   output logic [7:0][14:0]       column_result
 );
 
-  logic signed [14:0] x [8];
+  logic signed [13:0] x [8];
   logic signed [18:0] even [4];
-  logic signed [17:0] odd [8];
+  logic signed [16:0] odd [8];
   logic signed [18:0] round;
   logic columns_first;
   logic columns_second;
   logic [3:0] pair_first;
   logic [3:0] pair_second;
   logic [12:0] low [8];
-  logic [10:0] high [8];
-  logic [20:0] y [8];
+  logic [8:0] high [8];
+  logic [18:0] y [8];
 
   // Read row or column UNIT of the pair
   for (genvar element = 0; element < 8; element++) begin : g_input
-    logic [14:0] value;
+    logic [13:0] value;
 
     always_comb begin
       value = '0;
       for (int pair = 0; pair < 4; pair++) begin
-        value = value | ({15{row_pair[element / 4][pair]}} & work[15 * (8 * (2 * pair + UNIT) + element) +: 15])
-                | ({15{column_pair[element / 4][pair]}} & work[15 * (8 * element + 2 * pair + UNIT) +: 15]);
+        value = value | ({14{row_pair[element / 4][pair]}} & work[14 * (8 * (2 * pair + UNIT) + element) +: 14])
+                | ({14{column_pair[element / 4][pair]}} & work[14 * (8 * element + 2 * pair + UNIT) +: 14]);
       end
     end
 
@@ -65,14 +65,14 @@ module mde_recon_inverse #(
   end
 
   always_ff @(posedge clk) begin
-    odd[0] <= 18'sd5 * 18'(x[1]) + 18'(x[7]);
-    odd[1] <= 18'sd3 * 18'(x[3]) + 18'sd2 * 18'(x[5]);
-    odd[2] <= 18'sd3 * 18'(x[1]) - 18'sd2 * 18'(x[7]);
-    odd[3] <= 18'(x[3]) + 18'sd5 * 18'(x[5]);
-    odd[4] <= 18'sd2 * 18'(x[1]) + 18'sd3 * 18'(x[7]);
-    odd[5] <= 18'sd5 * 18'(x[3]) - 18'(x[5]);
-    odd[6] <= 18'(x[1]) - 18'sd5 * 18'(x[7]);
-    odd[7] <= 18'sd2 * 18'(x[3]) - 18'sd3 * 18'(x[5]);
+    odd[0] <= 17'sd5 * 17'(x[1]) + 17'(x[7]);
+    odd[1] <= 17'sd3 * 17'(x[3]) + 17'sd2 * 17'(x[5]);
+    odd[2] <= 17'sd3 * 17'(x[1]) - 17'sd2 * 17'(x[7]);
+    odd[3] <= 17'(x[3]) + 17'sd5 * 17'(x[5]);
+    odd[4] <= 17'sd2 * 17'(x[1]) + 17'sd3 * 17'(x[7]);
+    odd[5] <= 17'sd5 * 17'(x[3]) - 17'(x[5]);
+    odd[6] <= 17'(x[1]) - 17'sd5 * 17'(x[7]);
+    odd[7] <= 17'sd2 * 17'(x[3]) - 17'sd3 * 17'(x[5]);
   end
 
   // Keep the column pair for the bias
@@ -82,25 +82,27 @@ module mde_recon_inverse #(
   end
 
   // Sum each output as six terms, the low ten bits apart from the rest, so
-  // that no carry runs through all 21 bits in one cycle. A subtracted term
-  // is added as its complement, and its one is added to the low part.
-  logic [20:0] even_term [4];
-  logic [20:0] odd_once [8];
-  logic [20:0] odd_twice [8];
+  // that no carry runs through all 19 bits in one cycle. A subtracted term
+  // is added as its complement, and its one is added to the low part. The
+  // sums are kept modulo 2^19, which holds every row result (e) and every
+  // column result (the pixel before the clip) with its sign.
+  logic [18:0] even_term [4];
+  logic [18:0] odd_once [8];
+  logic [18:0] odd_twice [8];
 
   for (genvar index = 0; index < 4; index++) begin : g_even_term
-    assign even_term[index] = 21'(even[index]);
+    assign even_term[index] = even[index];
   end
 
   for (genvar index = 0; index < 8; index++) begin : g_odd_term
-    assign odd_once[index] = 21'(odd[index]);
-    assign odd_twice[index] = 21'(odd[index]) << 1;
+    assign odd_once[index] = 19'(odd[index]);
+    assign odd_twice[index] = 19'(odd[index]) << 1;
   end
 
   for (genvar element = 0; element < 8; element++) begin : g_sum
     logic [7:0] pixel;
-    logic [20:0] bias;
-    logic [20:0] term [6];
+    logic [18:0] bias;
+    logic [18:0] term [6];
     logic [1:0] ones;
 
     // Fold the prediction into the columns, scaled by the final shift. Of a
@@ -119,7 +121,7 @@ module mde_recon_inverse #(
       assign pixel = 8'd0;
     end
 
-    assign bias = columns_second ? {6'd0, pixel, 7'd0} : 21'd0;
+    assign bias = columns_second ? {4'd0, pixel, 7'd0} : 19'd0;
 
     if (element == 0) begin : g_y0
       assign term = '{even_term[0], even_term[2], odd_twice[0], odd_twice[1], odd_once[1], bias};
@@ -150,20 +152,19 @@ module mde_recon_inverse #(
     always_ff @(posedge clk) begin
       low[element] <= 13'(term[0][9:0]) + 13'(term[1][9:0]) + 13'(term[2][9:0]) + 13'(term[3][9:0])
                       + 13'(term[4][9:0]) + 13'(term[5][9:0]) + 13'(ones);
-      high[element] <= term[0][20:10] + term[1][20:10] + term[2][20:10] + term[3][20:10] + term[4][20:10]
-                       + term[5][20:10];
+      high[element] <= term[0][18:10] + term[1][18:10] + term[2][18:10] + term[3][18:10] + term[4][18:10]
+                       + term[5][18:10];
     end
 
     // Carry the low part into the rest
-    assign y[element] = {high[element] + 11'(low[element][12:10]), low[element][9:0]};
+    assign y[element] = {high[element] + 9'(low[element][12:10]), low[element][9:0]};
   end
 
-  // Scale the results of both passes. A reconstructed pixel lies within
-  // -1,255 to 1,510 before the clip, so the column result needs only bits
-  // 20 to 7.
+  // Scale the results of both passes. A row result fits 14 bits and a
+  // reconstructed pixel lies within -1,255 to 1,510 before the clip.
   for (genvar element = 0; element < 8; element++) begin : g_result
-    assign row_result[element] = y[element][17:3];
-    assign column_result[element] = 15'($signed(y[element][20:7]));
+    assign row_result[element] = 15'($signed(y[element][16:3]));
+    assign column_result[element] = 15'($signed(y[element][18:7]));
   end
 
 endmodule
