@@ -904,9 +904,13 @@ Because the platform's flops have no enable input, a wide register that loads
 only now and then is clocked through its own ``mde_clock_gate`` rather than
 held through a multiplexer on every bit. This applies to the slot quarters of
 the output FIFO, the header and context registers of ``mde_ctrl``, the next
-and current contexts of ``mde_cost``, and the words read for a starting
-macroblock and the reconstructed edges in ``mde_intra``. Every such gate takes
-its enable from flops through a few gates.
+and current contexts of ``mde_cost``, the words read for a starting
+macroblock, the reconstructed edges and the neighbors of an intra job in
+``mde_intra``, and in ``mde_recon`` the original pixels and their copy, each
+entry of the work array, both edge lines of the prediction, the columns of
+the interpolator's row stack, the block's quantizer factors, each kept row of
+the prediction and the edge beat. Every such gate takes its enable from flops
+through a few gates.
 
 The outline is 4:1. Its core area is the synthesized standard-cell area,
 plus the expected growth from scan flops, plus the macros, divided by the

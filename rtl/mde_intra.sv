@@ -451,6 +451,7 @@ module mde_intra
   logic [7:0][7:0]  dc_top;
   logic [7:0][7:0]  dc_left;
   logic [14:0][7:0] down_left;
+  logic [14:0][7:0] down_left_n;
   logic [7:0]       corner_filtered;
   logic             dc_both;
   logic             dc_above;
@@ -461,12 +462,16 @@ module mde_intra
       dc_left[k] <= set_has_left_q ? side_filtered[k+1] : 8'd128;
     end
     for (int k = 0; k < 15; k++) begin
-      down_left[k] <= 8'((9'(top_filtered[k+2]) + 9'(side_filtered[k+2])) >> 1);
+      down_left_n[k] <= ~8'((9'(top_filtered[k+2]) + 9'(side_filtered[k+2])) >> 1);
     end
     corner_filtered <= smooth(set_left_q[0], set_corner_q, set_above_q[0]);
     dc_both         <= set_has_above_q && set_has_left_q;
     dc_above        <= set_has_above_q;
   end
+
+  // Down-left is held inverted, so that the broadcast takes the flops'
+  // inverted outputs without an inverter on every bit
+  assign down_left = ~down_left_n;
 
   // Filtered line of down right, left pixels upwards, corner, pixels above
   logic [14:0][7:0] down_right;
@@ -631,17 +636,28 @@ module mde_intra
     end else if (job_from_intra) begin
       intra_pending <= 1'b0;
     end
-    if (choice_seen) begin
-      intra_block      <= choice_block_q;
-      intra_mode       <= choice_mode_q;
-      intra_qp         <= choice_qp_q;
-      intra_above_n    <= ~set_above;
-      intra_left_n     <= ~set_left;
-      intra_corner_n   <= ~set_corner;
-      intra_has_above  <= set_has_above;
-      intra_has_left   <= set_has_left;
-      intra_has_corner <= set_has_corner;
-    end
+  end
+
+  // Take the job's neighbors through a clock gate of their own
+  logic choice_clk;
+
+  mde_clock_gate u_choice_gate (
+    .clk         (clk),
+    .enable      (choice_seen),
+    .test_enable (scan_en),
+    .gated_clk   (choice_clk)
+  );
+
+  always_ff @(posedge choice_clk) begin
+    intra_block      <= choice_block_q;
+    intra_mode       <= choice_mode_q;
+    intra_qp         <= choice_qp_q;
+    intra_above_n    <= ~set_above;
+    intra_left_n     <= ~set_left;
+    intra_corner_n   <= ~set_corner;
+    intra_has_above  <= set_has_above;
+    intra_has_left   <= set_has_left;
+    intra_has_corner <= set_has_corner;
   end
 
   // Final reconstruction of blocks 1 to 3. A block's job is issued as soon

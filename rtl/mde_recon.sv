@@ -5,6 +5,7 @@ module mde_recon
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               orig_wr_valid,
   input  logic [2:0]         orig_wr_row,
   input  logic [1:0]         orig_wr_mask,
@@ -73,19 +74,30 @@ module mde_recon
   logic [63:0] original_copy [8];
 
   for (genvar row = 0; row < 8; row++) begin : g_original
-    always_ff @(posedge clk) begin
-      if (orig_wr_valid && orig_wr_row == row && orig_wr_mask[0]) begin
-        original[row][31:0] <= orig_wr_pix[31:0];
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic half_clk;
+      logic [31:0] pixels;
+
+      mde_clock_gate u_half_gate (
+        .clk         (clk),
+        .enable      (orig_wr_valid && orig_wr_row == row && orig_wr_mask[half]),
+        .test_enable (scan_en),
+        .gated_clk   (half_clk)
+      );
+
+      always_ff @(posedge half_clk) begin
+        pixels <= orig_wr_pix[32 * half +: 32];
       end
-      if (orig_wr_valid && orig_wr_row == row && orig_wr_mask[1]) begin
-        original[row][63:32] <= orig_wr_pix[63:32];
-      end
+
+      assign original[row][32 * half +: 32] = pixels;
     end
 
     // Copy at acceptance, because the next block may be written at once.
-    // Each row has its own copies of the valid and ready flops, because
-    // acceptance enables all 512 flops of the copy.
+    // Each row has its own copies of the valid and ready flops for its own
+    // clock gate.
     logic ready_q;
+    logic copy_clk;
+    logic [63:0] copy_n;
 
     (* keep *)
     always_ff @(posedge clk) begin
@@ -96,11 +108,20 @@ module mde_recon
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (job_valid_row[row] && ready_q) begin
-        original_copy[row] <= original[row];
-      end
+    mde_clock_gate u_copy_gate (
+      .clk         (clk),
+      .enable      (job_valid_row[row] && ready_q),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk)
+    );
+
+    // Hold the copy inverted, so that it loads from the flops' inverted
+    // outputs without an inverter on every bit
+    always_ff @(posedge copy_clk) begin
+      copy_n <= ~original[row];
     end
+
+    assign original_copy[row] = ~copy_n;
   end
 
   // Latch the job
@@ -168,6 +189,24 @@ module mde_recon
     assign left[8 + index] = (job_block == 2'd0) ? job_lower_left[8 * index +: 8] : job_left[63:56];
   end
 
+  // Clock both edge lines through their own gates
+  logic source_clk;
+  logic side_clk;
+
+  mde_clock_gate u_source_gate (
+    .clk         (clk),
+    .enable      (job_accept || (intra_go && !fill_mode[MODE_VERTICAL] && !fill_mode[MODE_DC])),
+    .test_enable (scan_en),
+    .gated_clk   (source_clk)
+  );
+
+  mde_clock_gate u_side_gate (
+    .clk         (clk),
+    .enable      (job_accept || intra_go),
+    .test_enable (scan_en),
+    .gated_clk   (side_clk)
+  );
+
   // Load the edge so that a shift by two pixels moves the prediction down
   // two rows. Vertical and down-left take A[0..15] with A[15] repeated,
   // horizontal and down-right take A[7..0], Q and L[0..7], and DC takes
@@ -204,7 +243,7 @@ module mde_recon
       assign shifted = 8'd0;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge source_clk) begin
       if (job_accept) begin
         if (job_mode == MODE_VERTICAL || job_mode == MODE_DOWN_LEFT) begin
           source[index] <= straight;
@@ -213,7 +252,7 @@ module mde_recon
         end else begin
           source[index] <= turned;
         end
-      end else if (intra_go && !fill_mode[MODE_VERTICAL] && !fill_mode[MODE_DC]) begin
+      end else begin
         source[index] <= shifted;
       end
     end
@@ -230,12 +269,8 @@ module mde_recon
       assign loaded = left[index - 1];
     end
 
-    always_ff @(posedge clk) begin
-      if (job_accept) begin
-        side[index] <= loaded;
-      end else if (intra_go) begin
-        side[index] <= side[(index + 2 > 16) ? 16 : index + 2];
-      end
+    always_ff @(posedge side_clk) begin
+      side[index] <= job_accept ? loaded : side[(index + 2 > 16) ? 16 : index + 2];
     end
   end
 
@@ -432,8 +467,7 @@ module mde_recon
     end
   end
 
-  // Copy the row shift for each column of the filtered rows, because it
-  // enables all 416 flops of the row stack
+  // Copy the row shift for the clock gate of each column of filtered rows
   logic [7:0] stack_shift;
 
   for (genvar column = 0; column < 8; column++) begin : g_stack_shift
@@ -483,22 +517,28 @@ module mde_recon
   // Hold the last four filtered rows. Rows 1 and 3 are held inverted, so
   // that each row loads from the one above it without an inverter, because
   // the flops have only an inverted output.
-  logic [12:0] stack_q [4][8];
-
   for (genvar column = 0; column < 8; column++) begin : g_stack
-    always_ff @(posedge clk) begin
-      if (stack_shift[column]) begin
-        stack_q[0][column] <= ~stack_q[1][column];
-        stack_q[1][column] <= ~stack_q[2][column];
-        stack_q[2][column] <= ~stack_q[3][column];
-        stack_q[3][column] <= ~horizontal[column];
-      end
+    logic stack_clk;
+    logic [3:0][12:0] rows_q;
+
+    mde_clock_gate u_stack_gate (
+      .clk         (clk),
+      .enable      (stack_shift[column]),
+      .test_enable (scan_en),
+      .gated_clk   (stack_clk)
+    );
+
+    always_ff @(posedge stack_clk) begin
+      rows_q[0] <= ~rows_q[1];
+      rows_q[1] <= ~rows_q[2];
+      rows_q[2] <= ~rows_q[3];
+      rows_q[3] <= ~horizontal[column];
     end
 
-    assign stack[0][column] = stack_q[0][column];
-    assign stack[1][column] = ~stack_q[1][column];
-    assign stack[2][column] = stack_q[2][column];
-    assign stack[3][column] = ~stack_q[3][column];
+    assign stack[0][column] = rows_q[0];
+    assign stack[1][column] = ~rows_q[1];
+    assign stack[2][column] = rows_q[2];
+    assign stack[3][column] = ~rows_q[3];
   end
 
   always_ff @(posedge clk) begin
@@ -620,24 +660,34 @@ module mde_recon
   // Keep only the bottom row and the right column, the pixels that the
   // inverse columns add back. The units are kept apart in synthesis, so
   // the other rows would stay as flops that nothing reads.
-  always_ff @(posedge clk) begin
-    if (fill_transform[1] && fill_row_select[1][7]) begin
-      prediction_bottom <= fill_pred[1];
-    end
-  end
+  for (genvar row = 0; row < 8; row++) begin : g_prediction
+    logic row_clk;
 
-  for (genvar row = 0; row < 7; row++) begin : g_prediction
-    always_ff @(posedge clk) begin
-      if (fill_transform[row % 2] && fill_row_select[row % 2][row]) begin
-        prediction_right[row] <= fill_pred[row % 2][63:56];
+    mde_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (fill_transform[row % 2] && fill_row_select[row % 2][row]),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    if (row == 7) begin : g_bottom
+      always_ff @(posedge row_clk) begin
+        prediction_bottom <= fill_pred[1];
       end
+    end else begin : g_right
+      logic [7:0] pixel;
+
+      always_ff @(posedge row_clk) begin
+        pixel <= fill_pred[row % 2][63:56];
+      end
+
+      assign prediction_right[row] = pixel;
     end
   end
 
   // Schedule the work array
 
   logic signed [13:0] work [8][8];
-  logic [13:0] work_n [8][8];
   logic forward_columns;
   logic [7:0] forward_column;
   logic [3:0] inverse_row_pair;
@@ -838,6 +888,16 @@ module mde_recon
   logic [5:0] dequant_qp;
   logic [2:0] round_step;
 
+  // Clock the block's factors through one gate
+  logic factor_clk;
+
+  mde_clock_gate u_factor_gate (
+    .clk         (clk),
+    .enable      (fill_done),
+    .test_enable (scan_en),
+    .gated_clk   (factor_clk)
+  );
+
   // Look up the block's factors when it enters the work array. The
   // quantizer factors depend on qp % 8 and the lanes shift the level by
   // qp / 8. DM is shifted by 14 - DS, so that the lanes take the
@@ -853,11 +913,9 @@ module mde_recon
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (fill_done) begin
-        block_scale[pair] <= QUANT_SCALE[pair][step_q];
-        block_triple[pair] <= QUANT_TRIPLE[pair][step_q];
-      end
+    always_ff @(posedge factor_clk) begin
+      block_scale[pair] <= QUANT_SCALE[pair][step_q];
+      block_triple[pair] <= QUANT_TRIPLE[pair][step_q];
     end
   end
 
@@ -869,20 +927,18 @@ module mde_recon
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_done) begin
-      quant_round <= QUANT_ROUND[round_step];
-      quant_round_negative <= QUANT_ROUND_NEGATIVE[round_step];
-    end
+  always_ff @(posedge factor_clk) begin
+    quant_round <= QUANT_ROUND[round_step];
+    quant_round_negative <= QUANT_ROUND_NEGATIVE[round_step];
   end
 
   // Select each row class's scale for the column that enters the lanes
   // next. Rows 1 and 3 and rows 5 and 7 share the odd class, so that every
-  // copy feeds two lanes, as the dequantizer and shift copies do.
+  // copy feeds two lanes, as the shift copies do.
   logic [3:0][11:0] quant_scale_pair;
   logic [3:0][13:0] quant_triple_pair;
-  logic [3:0][22:0] dequant_scale_pair;
-  logic [3:0][24:0] dequant_triple_pair;
+  logic [1:0][22:0] dequant_scale_half;
+  logic [1:0][24:0] dequant_triple_half;
   logic [3:0][2:0] quant_step_pair;
   logic column_class_zero;
   logic column_class_two;
@@ -890,7 +946,7 @@ module mde_recon
   assign column_class_zero = forward_select[0][0] || forward_select[0][4];
   assign column_class_two = forward_select[0][2] || forward_select[0][6];
 
-  // Look up DM once for all copies
+  // Look up DM once for both halves
   logic [22:0] dequant_scale;
   logic [24:0] dequant_triple;
 
@@ -903,34 +959,43 @@ module mde_recon
     localparam int CLASS_ONE_PAIR = ROW_CLASS == 0 ? 1 : ROW_CLASS == 1 ? 3 : 4;
     localparam int CLASS_TWO_PAIR = ROW_CLASS == 0 ? 2 : ROW_CLASS == 1 ? 4 : 5;
 
-    logic [11:0] scale_q;
-    logic [13:0] triple_q;
-    logic [22:0] dequant_q;
-    logic [24:0] dequant_triple_q;
+    logic [11:0] scale_n;
+    logic [13:0] triple_n;
     logic [2:0] step_q;
 
+    // Hold the factors inverted, so that the lanes take the flops'
+    // inverted outputs without an inverter on every bit
     (* keep *)
     always_ff @(posedge clk) begin
-      scale_q <= column_class_zero ? block_scale[CLASS_ZERO_PAIR]
-                 : column_class_two ? block_scale[CLASS_TWO_PAIR] : block_scale[CLASS_ONE_PAIR];
-      triple_q <= column_class_zero ? block_triple[CLASS_ZERO_PAIR]
-                  : column_class_two ? block_triple[CLASS_TWO_PAIR] : block_triple[CLASS_ONE_PAIR];
+      scale_n <= ~(column_class_zero ? block_scale[CLASS_ZERO_PAIR]
+                   : column_class_two ? block_scale[CLASS_TWO_PAIR] : block_scale[CLASS_ONE_PAIR]);
+      triple_n <= ~(column_class_zero ? block_triple[CLASS_ZERO_PAIR]
+                    : column_class_two ? block_triple[CLASS_TWO_PAIR] : block_triple[CLASS_ONE_PAIR]);
     end
 
     (* keep *)
-    always_ff @(posedge clk) begin
-      if (fill_done) begin
-        dequant_q <= dequant_scale;
-        dequant_triple_q <= dequant_triple;
-        step_q <= round_step;
-      end
+    always_ff @(posedge factor_clk) begin
+      step_q <= round_step;
     end
 
-    assign quant_scale_pair[pair] = scale_q;
-    assign quant_triple_pair[pair] = triple_q;
-    assign dequant_scale_pair[pair] = dequant_q;
-    assign dequant_triple_pair[pair] = dequant_triple_q;
+    assign quant_scale_pair[pair] = ~scale_n;
+    assign quant_triple_pair[pair] = ~triple_n;
     assign quant_step_pair[pair] = step_q;
+  end
+
+  // Register DM for each half of the lanes
+  for (genvar half = 0; half < 2; half++) begin : g_dequant
+    logic [22:0] scale_q;
+    logic [24:0] triple_q;
+
+    (* keep *)
+    always_ff @(posedge factor_clk) begin
+      scale_q <= dequant_scale;
+      triple_q <= dequant_triple;
+    end
+
+    assign dequant_scale_half[half] = scale_q;
+    assign dequant_triple_half[half] = triple_q;
   end
 
   always_ff @(posedge clk) begin
@@ -973,14 +1038,14 @@ module mde_recon
       .quant_round    (quant_round),
       .quant_round_negative (quant_round_negative),
       .quant_step     (quant_step_pair[element / 2]),
-      .dequant_scale  (dequant_scale_pair[element / 2]),
-      .dequant_triple (dequant_triple_pair[element / 2]),
+      .dequant_scale  (dequant_scale_half[element / 4]),
+      .dequant_triple (dequant_triple_half[element / 4]),
       .dequantized    (dequantized[element])
     );
   end
 
   // Copy the level write for each row of the work array, where it reaches
-  // the enables and the input multiplexers of 120 flops
+  // the clock gates of eight entries
   logic [7:0] level_row_valid;
 
   for (genvar row = 0; row < 8; row++) begin : g_level_valid
@@ -1047,13 +1112,21 @@ module mde_recon
 
       // Store the entry inverted. The flops have only an inverted output,
       // so the units read the array without an inverter on every bit.
-      always_ff @(posedge clk) begin
-        if (row_write || quant_write || column_write) begin
-          work_n[row][column] <= ~value;
-        end
+      logic entry_clk;
+      logic [13:0] entry_n;
+
+      mde_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (row_write || quant_write || column_write),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_n <= ~value;
       end
 
-      assign work[row][column] = ~work_n[row][column];
+      assign work[row][column] = ~entry_n;
     end
   end
 
@@ -1093,6 +1166,14 @@ module mde_recon
   // the array in the same cycle. A skip block has them in the array.
   logic [63:0] rec_right_n;
   logic [63:0] rec_bottom_n;
+  logic edge_clk;
+
+  mde_clock_gate u_edge_gate (
+    .clk         (clk),
+    .enable      (output_read),
+    .test_enable (scan_en),
+    .gated_clk   (edge_clk)
+  );
 
   for (genvar index = 0; index < 8; index++) begin : g_output
     logic [13:0] right_value;
@@ -1108,21 +1189,17 @@ module mde_recon
 
     // The edge is held inverted, so that the ports come straight from the
     // flops, which have only an inverted output
-    always_ff @(posedge clk) begin
-      if (output_read) begin
-        rec_right_n[8 * index +: 8] <= ~clip_pixel(right_value);
-        rec_bottom_n[8 * index +: 8] <= ~clip_pixel(bottom_value);
-      end
+    always_ff @(posedge edge_clk) begin
+      rec_right_n[8 * index +: 8] <= ~clip_pixel(right_value);
+      rec_bottom_n[8 * index +: 8] <= ~clip_pixel(bottom_value);
     end
   end
 
   assign rec_right = ~rec_right_n;
   assign rec_bottom = ~rec_bottom_n;
 
-  always_ff @(posedge clk) begin
-    if (output_read) begin
-      rec_block <= work_block;
-    end
+  always_ff @(posedge edge_clk) begin
+    rec_block <= work_block;
   end
 
 endmodule

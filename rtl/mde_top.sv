@@ -414,6 +414,7 @@ module mde_top
   mde_recon u_recon (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .orig_wr_valid   (orig_wr_valid),
     .orig_wr_row     (orig_wr_row),
     .orig_wr_mask    (orig_wr_mask),
