@@ -285,3 +285,13 @@ time of CI.
      - not routed
      - 26,799.8 (synthesis report's chip area)
      - ``r24_whole_run.rst``
+   * - r25
+     - ``f1f28a6``
+     - sign-off (SIGNOFF PASS), release 1.0
+     - +17.8 (sign-off)
+     - 0.0
+     - +3.1 (fast, sign-off)
+     - none
+     - 0
+     - 26,799.8 (synthesis report's chip area)
+     - ``r25_whole_run.rst``
