@@ -9,7 +9,7 @@ no record holds.
 RTL after freeze
 ----------------
 
-The RTL was frozen at ``5462e57`` (run r07). Three changes followed, each
+The RTL was frozen at ``5462e57`` (run r07). Four changes followed, each
 called for by a report:
 
 .. list-table::
@@ -29,6 +29,13 @@ called for by a report:
    * - ``f1f28a6``
      - area reductions, merged from branch ``size``
      - the sign-off ceiling of 150,000 synthesized logic cells
+   * - ``a8e31d5``
+     - store writes held through the second load read, the lane window
+       dropped at each macroblock start, the standard's intra predictors,
+       dequantization and inverse transform, then area reductions in
+       ``mde_recon``
+     - three function faults against the interface and the requirements,
+       then the same cell ceiling (``r26_standard_rtl.rst``)
 
 The reductions changed the implementation only: registers held inverted,
 loads through clock gates, and unused taps and flops removed. They took the
