@@ -295,3 +295,13 @@ time of CI.
      - 0
      - 26,799.8 (synthesis report's chip area)
      - ``r25_whole_run.rst``
+   * - r26
+     - ``a8e31d5``
+     - global routing (gate passed, 63.5 ps of skew on the estimate)
+     - +20.0 (global-route estimate)
+     - 0.0
+     - +10.0 (fast, global-route estimate)
+     - none
+     - not routed
+     - 27,244.7 with macros (synthesis report's chip area)
+     - ``r26_standard_rtl.rst``

@@ -137,7 +137,44 @@ Trial to global routing
 
 ``make grt FLOW_THREADS=8`` from a clean build of ``a8e31d5``.
 
-GRT_RESULTS_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - Synthesis
+     - 6 min
+     - 157,678 cells (146,650 logic cells), 27,244.7 um2 with macros
+   * - Floorplan and placement
+     - 16 min
+     - starting utilization 54.7% by ``make floorplan-check`` (55.0% by the
+       outline script, which counts the scan growth), SLVT 10.1% of 150,343
+       cells, setup -0.5 ps at SS and hold +23.5 ps at SS after repair
+   * - Clock tree
+     - 11 min
+     - 7 leaf nets split at a macro, sinks 472.9 to 527.9 ps after four
+       balancing rounds (r25: 452.6 to 507.6), scan hops on one leaf net
+       24,914 of 27,006, setup -1.9 ps at SS and hold -1.4 ps at FF after
+       the repair
+   * - Global routing and repair
+     - 41 min, 5.4 GB peak
+     - no overflow, 1,212,082 um of global routes, before repair setup -92.0
+       ps and hold -27.2 ps, after one round +20.0 ps and +10.0 ps, at the
+       margins. The gate passed with 63.5 ps of ``core_clk`` skew on the
+       fitted estimate (r25: 58.5 ps)
+
+.. image:: r26_global_route.png
+   :width: 100%
+
+The picture is drawn from ``5_1_grt.odb`` with ``scripts/layout_boxes.py``
+and ``scripts/layout_picture.py``, in the colours of the README. The units
+lie as in r25. After the repair the worst setup endpoint lies in a lane's interpolator
+taps and the worst hold endpoint in ``mde_cost``, so the new reconstruction
+arithmetic does not set the slack at this stage. Before the last hold
+repair the worst hold endpoint was a gated original pixel register of
+``mde_recon`` (+1.3 ps), one of the registers that the area work put
+behind clock gates.
 
 Not run: detailed routing, the ECO, the final stage, the sign-off run on a
 layout, ``make checks`` and the views. Run r27 is the whole build.
