@@ -32,8 +32,9 @@ What CI runs
        matches nothing, for example), on an unconstrained endpoint or
        unclocked register, on a macro outside the core, off the grid or
        overlapping another, and on a supply grid that is not in one piece
-       or misses a macro. The supply pins of standard cells are checked only
-       after detailed placement, which CI does not reach.
+       or misses a macro. After the scan stitching the stage connects the
+       supplies of the cells that it added and stops on any supply pin that
+       is not on its net.
    * - 2
      - ``check-bad-inputs``
      - the project's own checks (four-state simulation, scan shift,
@@ -125,3 +126,14 @@ routes gcd first) and the scan order, port slack and wire estimate cases to
 empty environment, beside the tree stage and the global-route repair of run
 r25 on 12 threads, so the machine's 15 cores were oversubscribed for the
 whole job. It passed in 984 s (16.4 min), within the aim of 20 minutes.
+
+CI at ``9c373f6``
+-----------------
+
+The RTL with the standard's arithmetic lengthens the bench (``skip_edges``
+from 31,383 to 254,079 cycles), and with it the mutants, and
+``check-bad-inputs`` adds the supply check's two cases. ``.ci/run`` ran on
+a clean checkout of the commit before ``9c373f6``, which differs from it
+only in run records, with the same empty environment, beside the
+global-route repair of run r26 on 8 threads. It passed in 1,088 s (18.1
+min), within the aim of 20 minutes but with less room than before.
