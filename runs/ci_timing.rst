@@ -127,13 +127,12 @@ empty environment, beside the tree stage and the global-route repair of run
 r25 on 12 threads, so the machine's 15 cores were oversubscribed for the
 whole job. It passed in 984 s (16.4 min), within the aim of 20 minutes.
 
-CI at ``9c373f6``
+CI at ``25a8c2a``
 -----------------
 
 The RTL with the standard's arithmetic lengthens the bench (``skip_edges``
 from 31,383 to 254,079 cycles), and with it the mutants, and
 ``check-bad-inputs`` adds the supply check's two cases. ``.ci/run`` ran on
-a clean checkout of the commit before ``9c373f6``, which differs from it
-only in run records, with the same empty environment, beside the
+a clean checkout of ``25a8c2a``, with the same empty environment, beside the
 global-route repair of run r26 on 8 threads. It passed in 1,088 s (18.1
 min), within the aim of 20 minutes but with less room than before.
