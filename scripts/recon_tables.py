@@ -3,24 +3,15 @@
 
 import argparse
 import pathlib
+import sys
 
-# Dequantization shift and multiplier by qp
-DEQUANT_SHIFT = (
-    14, 14, 14, 14, 14, 14, 14, 14, 13, 13, 13, 13, 13, 13, 13, 13,
-    13, 12, 12, 12, 12, 12, 12, 12, 11, 11, 11, 11, 11, 11, 11, 11,
-    11, 10, 10, 10, 10, 10, 10, 10, 10, 9, 9, 9, 9, 9, 9, 9,
-    9, 8, 8, 8, 8, 8, 8, 8, 7, 7, 7, 7, 7, 7, 7, 7,
-)
-DEQUANT_SCALE = (
-    32768, 36061, 38968, 42495, 46341, 50535, 55437, 60424,
-    32932, 35734, 38968, 42495, 46177, 50535, 55109, 59933,
-    65535, 35734, 38968, 42577, 46341, 50617, 55027, 60097,
-    32809, 35734, 38968, 42454, 46382, 50576, 55109, 60056,
-    65535, 35734, 38968, 42495, 46320, 50515, 55109, 60076,
-    65535, 35744, 38968, 42495, 46341, 50535, 55099, 60087,
-    65535, 35734, 38973, 42500, 46341, 50535, 55109, 60097,
-    32771, 35734, 38965, 42497, 46341, 50535, 55109, 60099,
-)
+# Dequantization shift and multiplier by qp, as the model holds them
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+sys.dont_write_bytecode = True
+
+from model.mde_transform import DM as DEQUANT_SCALE  # noqa: E402
+from model.mde_transform import DS as DEQUANT_SHIFT  # noqa: E402
 
 # Squared norms of the transform rows 0, 1 and 2. Rows 3 to 7 repeat
 # them with a period of four, and the odd rows share one norm.
