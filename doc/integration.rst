@@ -9,13 +9,19 @@ ports, beats and resets are specified in the Cliffrose-MDE interface
 document, and these notes give what you need to place, route, time and feed
 it.
 
-The block is not signed off. The figures below come from run r25, the
-latest whole build of the current outline (flow results from ``0676fae``),
-unless a figure names another run. Run r25's routed database met setup, hold
-and every electrical limit on the flow's extraction after its routed ECO,
-and its ``core_clk`` skew is still over the specification's limit. The
-README gives the sign-off verdict of r25 and what stays open. Every measured
-figure below names its run.
+Release 1.0, the build of run r25 (RTL ``f1f28a6``, flow results from
+``0676fae``), is signed off, and the figures below come from it unless a
+figure names another run. Its ``core_clk`` skew is over the specification's
+limit by the project's own check. The RTL has changed since (the README
+lists the changes), and its next whole build will replace these figures.
+Every measured figure below names its run.
+
+The reconstruction uses the standard's dequantization and inverse
+transform with a forward quantization of the project's own (Cliffrose-MDE
+specification, section Reconstruction). Your transform and entropy stage
+must quantize with the same formula and tables, or the levels that it codes
+differ from those reconstructed here, and the intra neighbors of a decoder
+differ from the block's.
 
 Outline
 -------
