@@ -161,7 +161,7 @@ module mde_recon_inverse #(
   end
 
   // Scale the results of both passes. A row result fits 14 bits and a
-  // reconstructed pixel lies within -1,255 to 1,510 before the clip.
+  // reconstructed pixel lies within -1,311 to 1,566 before the clip.
   for (genvar element = 0; element < 8; element++) begin : g_result
     assign row_result[element] = 15'($signed(y[element][16:3]));
     assign column_result[element] = 15'($signed(y[element][18:7]));
