@@ -5,7 +5,7 @@ import sys
 from dataclasses import dataclass, field
 
 from model import mde_intra
-from model.mde_interp import PatchPlanes, offset_inside
+from model.mde_interp import PatchPlanes, standard_block, standard_inside
 from model.mde_satd import quadrant_sums, satd_8x8
 from model.mde_transform import reconstruct_block
 
@@ -421,7 +421,7 @@ def choose_partition(jobs, lambda_value, log):
 def evaluate_skip(mb, planes, predicted, lambda_value, candidates, log):
     for cand in candidates:
         offset = (predicted[0] - 4 * mb.cand[cand][0], predicted[1] - 4 * mb.cand[cand][1])
-        if offset_inside(*offset):
+        if standard_inside(*offset):
             quadrants = quadrant_sums(mb.pixels, planes[cand].block(*offset))
             cost = saturate(sum(quadrants) + rate(lambda_value, SKIP_BITS))
             if log:
@@ -656,13 +656,13 @@ class Engine:
             for block in (1, 2, 3):
                 top, left_edge = BLOCK_ORIGIN[block]
                 if mb_type == SKIP:
-                    blocks[block] = planes[skip.cand].block(*skip.offset, top, left_edge, 8, 8)
+                    blocks[block] = standard_block(mb.patches[skip.cand], *skip.offset, top, left_edge, 8, 8)
                     continue
                 job = block_jobs[block]
                 if log:
                     log(f"  recon block {block} from job {job.index} c{job.cand} "
                         f"offset {job.offset}")
-                prediction = planes[job.cand].block(*job.offset, top, left_edge, 8, 8)
+                prediction = standard_block(mb.patches[job.cand], *job.offset, top, left_edge, 8, 8)
                 original = [pixels[left_edge:left_edge + 8] for pixels in mb.pixels[top:top + 8]]
                 blocks[block] = reconstruct_block(original, prediction, qp)
         right_column = [pixels[7] for pixels in blocks[1]] + [pixels[7] for pixels in blocks[3]]

@@ -135,6 +135,20 @@ module mde_cost
   logic               skip_in0;
   logic               skip_in1;
 
+  // Keep an offset whose reconstruction reads only the patch. The
+  // standard's quarter-sample taps reach one sample further than the
+  // costing taps, so an edge offset of -11 or 11 is allowed only when the
+  // other component is odd.
+  function automatic logic skip_inside(input logic signed [12:0] dx, input logic signed [12:0] dy);
+    logic edge_x;
+    logic edge_y;
+
+    edge_x = dx == -13'sd11 || dx == 13'sd11;
+    edge_y = dy == -13'sd11 || dy == 13'sd11;
+    return dx >= -13'sd12 && dx <= 13'sd11 && dy >= -13'sd12 && dy <= 13'sd11
+           && !(edge_x && !dy[0]) && !(edge_y && !dx[0]);
+  endfunction
+
   always_comb begin
     vec_a_x = '0;
     vec_a_y = '0;
@@ -169,11 +183,8 @@ module mde_cost
   assign skip_d0_y  = 13'(pred_y) - 13'(quarter(cur.cand0_y));
   assign skip_d1_x  = 13'(pred_x) - 13'(quarter(cur.cand1_x));
   assign skip_d1_y  = 13'(pred_y) - 13'(quarter(cur.cand1_y));
-  assign skip_in0   = (skip_d0_x >= -13'sd12) && (skip_d0_x <= 13'sd11)
-                   && (skip_d0_y >= -13'sd12) && (skip_d0_y <= 13'sd11);
-  assign skip_in1   = (cur.roi != 2'd0)
-                   && (skip_d1_x >= -13'sd12) && (skip_d1_x <= 13'sd11)
-                   && (skip_d1_y >= -13'sd12) && (skip_d1_y <= 13'sd11);
+  assign skip_in0   = skip_inside(skip_d0_x, skip_d0_y);
+  assign skip_in1   = (cur.roi != 2'd0) && skip_inside(skip_d1_x, skip_d1_y);
 
   // Promote the next macroblock once the current one is decided
   assign promote = next_valid && (!cur_valid || cur_done);
