@@ -56,9 +56,9 @@ module mde_recon
 
   // The next block may write a row of the array only after the edge has
   // been taken. Intra pair p lands 5 + p cycles after the pairs start, and
-  // a patch row at least 6 cycles after its request.
+  // a patch row at least 7 cycles after its request.
   localparam logic [4:0] INTRA_START = 5'd30;
-  localparam logic [4:0] REQUEST_START = 5'd20;
+  localparam logic [4:0] REQUEST_START = 5'd18;
 
   logic job_accept;
   logic fill_active;
@@ -131,8 +131,7 @@ module mde_recon
   logic [4:0] fill_mode;
   logic fill_above_avail;
   logic fill_left_avail;
-  logic [1:0] fill_fraction_y;
-  logic [4:0] fill_first_row;
+  logic signed [5:0] fill_first_row;
 
   always_ff @(posedge clk) begin
     if (job_accept) begin
@@ -141,8 +140,7 @@ module mde_recon
       fill_mode <= 5'b00001 << job_mode;
       fill_above_avail <= job_above_avail;
       fill_left_avail <= job_left_avail;
-      fill_fraction_y <= job_dy[1:0];
-      fill_first_row <= {job_block[1], 3'd3} + 5'(job_dy >>> 2);
+      fill_first_row <= 6'({job_block[1], 3'd2}) + 6'(job_dy >>> 2) + 6'(job_dy[1:0] == 2'd3);
     end
   end
 
@@ -345,12 +343,13 @@ module mde_recon
   assign response = patch_rsp_valid;
   assign outstanding_after = outstanding + {1'b0, request_fire} - {1'b0, response};
 
-  // Request patch row m only once array row m - 3 will be free on arrival.
+  // Request patch row m only once array row m - 4 will be free on arrival.
   // A request opens only while none is waiting, so that the grant of the
-  // read port stays out of this decision.
-  assign request_open = fill_active && fill_kind != KIND_INTRA && request_next < 4'd11
+  // read port stays out of this decision, and this also spaces the rows
+  // two cycles apart.
+  assign request_open = fill_active && fill_kind != KIND_INTRA && request_next < 4'd12
                         && !patch_req_valid && outstanding - {1'b0, response} < 2'd2
-                        && (request_next < 4'd3 || work_time >= REQUEST_START + 5'(request_next));
+                        && (request_next < 4'd4 || work_time >= REQUEST_START + 5'(request_next));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -378,232 +377,316 @@ module mde_recon
     end
   end
 
+  // Clamp the rows that only taps of weight zero read into the patch
+  logic signed [5:0] request_row;
+
+  assign request_row = fill_first_row + 6'(request_next);
+
   always_ff @(posedge clk) begin
     if (request_open) begin
-      patch_req_row <= fill_first_row + 5'(request_next);
+      patch_req_row <= request_row < 0 ? 5'd0 : request_row > 6'sd23 ? 5'd23 : 5'(request_row);
     end
   end
 
   // Interpolate inter blocks
 
-  // Give the terms of the vertical taps of one fraction on four filtered
-  // rows. The outer taps are subtracted, so they come complemented, and the
-  // two ones that this takes go with the constant.
-  function automatic logic [5:0][16:0] vertical_terms(input logic [1:0] fraction, input logic signed [12:0] h0,
-                                                      input logic signed [12:0] h1, input logic signed [12:0] h2,
-                                                      input logic signed [12:0] h3);
-    logic signed [16:0] upper;
-    logic signed [16:0] upper_fix;
-    logic signed [16:0] lower;
-    logic signed [16:0] lower_fix;
-    logic signed [16:0] outer_top;
-    logic signed [16:0] outer_bottom;
+  // A patch row comes at most every second cycle, so each row goes through
+  // the filters in two halves of four columns. The row pass takes the full,
+  // half or a quarter filter and the column pass does the same, except
+  // that both take the half filter when both fractions are odd, where the
+  // nearest integer sample is added. Every case is scaled to 1024.
+  logic nearest_next;
+  logic window_first;
+  logic window_second;
+  logic window_step;
 
-    upper = fraction == 2'd2 ? 17'(h1) <<< 2 : fraction == 2'd3 ? 17'(h1) <<< 1 : 17'(h1) <<< 3;
-    upper_fix = fraction == 2'd1 ? ~17'(h1) : fraction[1] ? 17'(h1) : 17'sd0;
-    lower = fraction == 2'd1 ? 17'(h2) <<< 1 : fraction == 2'd2 ? 17'(h2) <<< 2
-          : fraction == 2'd3 ? 17'(h2) <<< 3 : 17'sd0;
-    lower_fix = fraction == 2'd3 ? ~17'(h2) : fraction != 2'd0 ? 17'(h2) : 17'sd0;
-    outer_top = fraction != 2'd0 ? 17'(h0) : 17'sd0;
-    outer_bottom = fraction != 2'd0 ? 17'(h3) : 17'sd0;
-    return {upper, upper_fix, lower, lower_fix, ~outer_top, ~outer_bottom};
-  endfunction
-
-  logic [87:0] patch_span;
-  logic window_valid;
-  logic [7:0] centre [8];
-  logic signed [8:0] step [10];
-  logic signed [12:0] horizontal [8];
-  logic signed [12:0] stack [4][8];
-  logic stack_valid;
-  logic [3:0] stack_rows;
-  logic [10:0] vertical_low [8];
-  logic [8:0] vertical_high [8];
-  logic vertical_sum_valid;
-  logic [2:0] vertical_sum_row;
-  logic signed [16:0] vertical [8];
-  logic vertical_valid;
-  logic [2:0] vertical_row;
-  logic [2:0] vertical_ones;
-  logic [63:0] inter_row;
-
-  // Keep the 11 columns that the taps reach, as centre pixels and the steps
-  // between neighbours that three outputs share. The column offset selects
-  // every bit of the shifter, so each group of three span pixels has its
-  // own copy.
-  for (genvar group = 0; group < 4; group++) begin : g_span
-    logic [3:0]   column_q;
-    logic [191:0] by_eight;
-    logic [191:0] by_four;
-    logic [191:0] by_two;
-    logic [87:0]  shifted;
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (job_accept) begin
-        column_q <= 4'({job_block[0], 3'd3} + 5'(job_dx >>> 2));
-      end
-    end
-
-    // Shift by the large steps first, so that each group's copy of the
-    // shifter narrows towards its own 24 bits
-    assign by_eight = column_q[3] ? patch_rsp_pix >> 64 : patch_rsp_pix;
-    assign by_four = column_q[2] ? by_eight >> 32 : by_eight;
-    assign by_two = column_q[1] ? by_four >> 16 : by_four;
-    assign shifted = 88'(column_q[0] ? by_two >> 8 : by_two);
-
-    if (group < 3) begin : g_three
-      assign patch_span[24 * group +: 24] = shifted[24 * group +: 24];
-    end else begin : g_last
-      assign patch_span[87:72] = shifted[87:72];
+  always_ff @(posedge clk) begin
+    if (job_accept) begin
+      nearest_next <= job_dx[1:0] == 2'd3;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      window_valid <= 1'b0;
+      window_first <= 1'b0;
+      window_second <= 1'b0;
     end else begin
-      window_valid <= response;
+      window_first <= response;
+      window_second <= window_first;
     end
   end
 
-  // Copy the row shift for the clock gate of each column of filtered rows
-  logic [7:0] stack_shift;
+  assign window_step = window_first || window_second;
 
-  for (genvar column = 0; column < 8; column++) begin : g_stack_shift
-    logic shift_q;
+  // Select nine pixels from the column before the first tap. The response
+  // is held until the next one, so the second half reads it again four
+  // pixels further on. Pixels beyond the patch read as zero, and only taps
+  // of offsets that skip leaves out reach them.
+  logic [71:0] patch_span;
 
-    (* keep *)
-    always_ff @(posedge clk) begin
-      shift_q <= response;
-    end
-
-    assign stack_shift[column] = shift_q;
-  end
-
-  // Load the steps and centres every cycle, because the row stack takes
-  // them only in the cycle after a response
-  for (genvar index = 0; index < 10; index++) begin : g_step
-    always_ff @(posedge clk) begin
-      step[index] <= $signed({1'b0, patch_span[8 * index + 8 +: 8]}) - $signed({1'b0, patch_span[8 * index +: 8]});
-    end
-  end
-
-  for (genvar column = 0; column < 8; column++) begin : g_centre
-    always_ff @(posedge clk) begin
-      centre[column] <= patch_span[8 * column + 8 +: 8];
-    end
-  end
-
-  // Filter the row as 8b + (b - a) - (d - c) + 2f (c - b). Each column
-  // has its own copy of the fraction, which selects every tap.
-  for (genvar column = 0; column < 8; column++) begin : g_horizontal
-    logic [1:0] fraction;
+  for (genvar group = 0; group < 3; group++) begin : g_span
+    logic [3:0] base_q;
+    logic [4:0] column_q;
+    logic [207:0] padded;
+    logic [207:0] by_sixteen;
+    logic [207:0] by_eight;
+    logic [207:0] by_four;
+    logic [207:0] by_two;
+    logic [71:0] shifted;
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (job_accept) begin
-        fraction <= job_dx[1:0];
+        base_q <= 4'({job_block[0], 3'd3} + 5'(job_dx >>> 2));
       end
     end
 
-    assign horizontal[column] = $signed({2'b00, centre[column], 3'd0})
-                                + (fraction != 2'd0 ? 13'(step[column]) : 13'sd0)
-                                - (fraction != 2'd0 ? 13'(step[column + 2]) : 13'sd0)
-                                + (fraction[0] ? 13'(step[column + 1]) <<< 1 : 13'sd0)
-                                + (fraction[1] ? 13'(step[column + 1]) <<< 2 : 13'sd0);
+    (* keep *)
+    always_ff @(posedge clk) begin
+      column_q <= {1'b0, base_q} + (response ? 5'd4 : 5'd0);
+    end
+
+    assign padded = {8'd0, patch_rsp_pix, 8'd0};
+    assign by_sixteen = column_q[4] ? padded >> 128 : padded;
+    assign by_eight = column_q[3] ? by_sixteen >> 64 : by_sixteen;
+    assign by_four = column_q[2] ? by_eight >> 32 : by_eight;
+    assign by_two = column_q[1] ? by_four >> 16 : by_four;
+    assign shifted = 72'(column_q[0] ? by_two >> 8 : by_two);
+    assign patch_span[24 * group +: 24] = shifted[24 * group +: 24];
   end
 
-  // Hold the last four filtered rows. Rows 1 and 3 are held inverted, so
-  // that each row loads from the one above it without an inverter, because
-  // the flops have only an inverted output.
-  for (genvar column = 0; column < 8; column++) begin : g_stack
+  // Form the half samples and keep the integer samples of the half row.
+  // Both load every cycle, because each half row is used only in the
+  // cycle after it is formed.
+  logic signed [12:0] half_sample [6];
+  logic [7:0] whole_sample [5];
+
+  for (genvar index = 0; index < 6; index++) begin : g_half_sample
+    logic [8:0] inner;
+    logic [8:0] outer;
+
+    assign inner = {1'b0, patch_span[8 * index + 8 +: 8]} + {1'b0, patch_span[8 * index + 16 +: 8]};
+    assign outer = {1'b0, patch_span[8 * index +: 8]} + {1'b0, patch_span[8 * index + 24 +: 8]};
+
+    always_ff @(posedge clk) begin
+      half_sample[index] <= $signed({2'b00, inner, 2'b00}) + $signed({4'd0, inner}) - $signed({4'd0, outer});
+    end
+  end
+
+  for (genvar index = 0; index < 5; index++) begin : g_whole_sample
+    always_ff @(posedge clk) begin
+      whole_sample[index] <= patch_span[8 * index + 16 +: 8];
+    end
+  end
+
+  // Filter four columns of the row as T + 7B + 8W + 56Z, where the
+  // quarter filters take the half samples around the column for T and B
+  // and the two integer samples for W and Z
+  logic signed [16:0] horizontal [4];
+  logic [7:0] nearest [4];
+
+  for (genvar column = 0; column < 4; column++) begin : g_horizontal
+    logic [3:0] filter;
+    logic signed [16:0] outer_term;
+    logic signed [16:0] inner_term;
+    logic signed [16:0] eight_term;
+    logic signed [16:0] fifty_six_term;
+
+    // Copy the filter for each column, because it selects every term
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (job_accept) begin
+        filter <= job_dx[1:0] == 2'd0 ? 4'b0001
+                : job_dx[1:0] == 2'd2 || job_dy[0] ? 4'b0010
+                : job_dx[1:0] == 2'd1 ? 4'b0100 : 4'b1000;
+      end
+    end
+
+    assign outer_term = filter[2] ? 17'(half_sample[column])
+                      : filter[3] ? 17'(half_sample[column + 2])
+                      : filter[1] ? 17'(half_sample[column + 1]) : 17'sd0;
+    assign inner_term = filter[2] || filter[3] ? 17'(half_sample[column + 1]) : 17'sd0;
+    assign eight_term = filter[2] ? 17'(whole_sample[column + 1])
+                      : filter[3] || filter[0] ? 17'(whole_sample[column]) : 17'sd0;
+    assign fifty_six_term = filter[2] ? 17'(whole_sample[column])
+                          : filter[3] ? 17'(whole_sample[column + 1]) : 17'sd0;
+
+    assign horizontal[column] = outer_term + (inner_term <<< 3) - inner_term + (eight_term <<< 3)
+                                + (fifty_six_term <<< 6) - (fifty_six_term <<< 3);
+    assign nearest[column] = nearest_next ? whole_sample[column + 1] : whole_sample[column];
+  end
+
+  // Hold the last four rows of both halves. A half row enters at every
+  // step, so the rows of one half sit at every second position. The
+  // integer sample nearest to the position follows each row to the
+  // position that the odd fractions read.
+  logic signed [16:0] stack [4][4];
+  logic [7:0] stack_nearest [4];
+
+  for (genvar column = 0; column < 4; column++) begin : g_stack
     logic stack_clk;
-    logic [3:0][12:0] rows_q;
+    logic [7:1][16:0] rows_q;
+    logic [7:3][7:0] nearest_q;
 
     mde_clock_gate u_stack_gate (
       .clk         (clk),
-      .enable      (stack_shift[column]),
+      .enable      (window_step),
       .test_enable (scan_en),
       .gated_clk   (stack_clk)
     );
 
     always_ff @(posedge stack_clk) begin
-      rows_q[0] <= ~rows_q[1];
-      rows_q[1] <= ~rows_q[2];
-      rows_q[2] <= ~rows_q[3];
-      rows_q[3] <= ~horizontal[column];
+      rows_q <= {horizontal[column], rows_q[7:2]};
+      nearest_q <= {nearest[column], nearest_q[7:4]};
     end
 
-    assign stack[0][column] = rows_q[0];
-    assign stack[1][column] = ~rows_q[1];
-    assign stack[2][column] = rows_q[2];
-    assign stack[3][column] = ~rows_q[3];
+    for (genvar row = 0; row < 4; row++) begin : g_row
+      assign stack[row][column] = rows_q[2 * row + 1];
+    end
+
+    assign stack_nearest[column] = nearest_q[3];
   end
+
+  // Track the rows through the column pass
+  logic column_first;
+  logic column_second;
+  logic sum_first;
+  logic sum_second;
+  logic [3:0] stack_rows;
+  logic [3:0] column_row;
+  logic [3:0] sum_row;
+  logic vertical_valid;
+  logic [2:0] vertical_row;
+  logic [63:0] inter_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stack_valid <= 1'b0;
-      vertical_sum_valid <= 1'b0;
+      column_first <= 1'b0;
+      column_second <= 1'b0;
+      sum_first <= 1'b0;
+      sum_second <= 1'b0;
       vertical_valid <= 1'b0;
     end else begin
-      stack_valid <= window_valid;
-      vertical_sum_valid <= stack_valid && stack_rows >= 4'd4;
-      vertical_valid <= vertical_sum_valid;
+      column_first <= window_first;
+      column_second <= window_second;
+      sum_first <= column_first;
+      sum_second <= column_second;
+      vertical_valid <= sum_second && sum_row >= 4'd4;
     end
   end
 
   always_ff @(posedge clk) begin
     if (job_accept) begin
       stack_rows <= 4'd0;
-    end else if (window_valid) begin
+    end else if (window_second) begin
       stack_rows <= stack_rows + 4'd1;
     end
   end
 
-  // Filter the columns. The low eight bits of each sum are added apart from
-  // the rest, and their carry is added in the next cycle, so that no carry
-  // runs through all 17 bits in one cycle.
-  assign vertical_ones = 3'd2 + 3'(fill_fraction_y == 2'd1) + 3'(fill_fraction_y == 2'd3);
+  always_ff @(posedge clk) begin
+    if (window_second) begin
+      column_row <= stack_rows;
+    end
+    if (column_second) begin
+      sum_row <= column_row;
+    end
+    if (sum_second) begin
+      vertical_row <= 3'(sum_row - 4'd4);
+    end
+  end
 
-  for (genvar column = 0; column < 8; column++) begin : g_vertical
-    logic [1:0] fraction;
-    logic [5:0][16:0] term;
+  // Filter the columns in two steps. The first forms the half sample
+  // between the middle rows and the integer rows' own term, and the second
+  // adds the half sample of the previous row, which the quarter filters
+  // also need.
+  logic [31:0] half_row_pixels;
+
+  for (genvar column = 0; column < 4; column++) begin : g_vertical
+    logic column_clk;
+    logic signed [19:0] upper;
+    logic signed [19:0] lower;
+    logic signed [19:0] middle;
+    logic signed [19:0] outer;
+    logic signed [19:0] point_main;
+    logic signed [19:0] point_side;
+    logic signed [19:0] half_now;
+    logic signed [19:0] half_step;
+    logic signed [19:0] half_before;
+    logic signed [19:0] point_sum;
+    logic signed [19:0] alone;
+    logic signed [19:0] sevenfold;
+    logic signed [19:0] total;
     logic signed [10:0] scaled;
+    logic full_q;
+    logic half_q;
+    logic left_q;
+    logic right_q;
+    logic odd_q;
+    logic odd_late_q;
+    logic quarter_q;
 
-    // Copy the fraction for each column, as for the row taps
+    // Copy the column filter for each column, because it selects every term
     (* keep *)
     always_ff @(posedge clk) begin
       if (job_accept) begin
-        fraction <= job_dy[1:0];
+        full_q <= job_dy[1:0] == 2'd0;
+        half_q <= job_dy[1:0] == 2'd2;
+        left_q <= job_dy[1:0] == 2'd1 && !job_dx[0];
+        right_q <= job_dy[1:0] == 2'd3 && !job_dx[0];
+        odd_q <= job_dx[0] && job_dy[0];
+        odd_late_q <= job_dx[0] && job_dy[1:0] == 2'd3;
+        quarter_q <= job_dx[0] && !job_dy[0];
       end
     end
 
-    assign term = vertical_terms(fraction, stack[0][column], stack[1][column], stack[2][column], stack[3][column]);
+    assign upper = 20'(stack[0][column]);
+    assign middle = 20'(stack[1][column]);
+    assign lower = 20'(stack[2][column]);
+    assign outer = 20'(stack[3][column]);
 
-    always_ff @(posedge clk) begin
-      vertical_low[column] <= 11'(term[0][7:0]) + 11'(term[1][7:0]) + 11'(term[2][7:0]) + 11'(term[3][7:0])
-                              + 11'(term[4][7:0]) + 11'(term[5][7:0]) + 11'(vertical_ones);
-      vertical_high[column] <= term[0][16:8] + term[1][16:8] + term[2][16:8] + term[3][16:8] + term[4][16:8]
-                               + term[5][16:8];
+    // Take the integer rows as 56 main + 8 side
+    assign point_main = left_q || right_q ? middle : 20'sd0;
+    assign point_side = left_q ? lower
+                      : right_q ? upper
+                      : full_q ? (quarter_q ? middle : middle <<< 4)
+                      : odd_q ? 20'(stack_nearest[column]) <<< 6 : 20'sd0;
+
+    mde_clock_gate u_column_gate (
+      .clk         (clk),
+      .enable      (column_first || column_second),
+      .test_enable (scan_en),
+      .gated_clk   (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      half_now <= ((20'(middle) + 20'(lower)) <<< 2) + 20'(middle) + 20'(lower) - upper - outer;
+      point_sum <= (point_main <<< 6) - (point_main <<< 3) + (point_side <<< 3);
+      half_step <= half_now;
+      half_before <= half_step;
     end
 
+    assign alone = left_q ? half_before
+                 : right_q ? half_now
+                 : half_q ? (quarter_q ? half_now : half_now <<< 4)
+                 : odd_q ? (odd_late_q ? half_before : half_now) <<< 3 : 20'sd0;
+    assign sevenfold = left_q ? half_now : right_q ? half_before : 20'sd0;
+
     always_ff @(posedge clk) begin
-      vertical[column] <= $signed({vertical_high[column] + 9'(vertical_low[column][10:8]), vertical_low[column][7:0]});
+      total <= alone + (sevenfold <<< 3) - sevenfold + point_sum;
     end
 
-    assign scaled = 11'((vertical[column] + 17'sd32) >>> 6);
-    assign inter_row[8 * column +: 8] = scaled < 0 ? 8'd0 : scaled > 255 ? 8'd255 : 8'(scaled);
+    assign scaled = 11'((total + 20'sd512) >>> 10);
+    assign half_row_pixels[8 * column +: 8] = scaled < 0 ? 8'd0 : scaled > 255 ? 8'd255 : 8'(scaled);
   end
+
+  // Keep the first half of the row until the second is formed
+  logic [31:0] first_half;
 
   always_ff @(posedge clk) begin
-    if (stack_valid) begin
-      vertical_sum_row <= 3'(stack_rows - 4'd4);
-    end
-    if (vertical_sum_valid) begin
-      vertical_row <= vertical_sum_row;
-    end
+    first_half <= half_row_pixels;
   end
+
+  assign inter_row = {half_row_pixels, first_half};
 
   // Hold two predicted rows
 
