@@ -691,10 +691,10 @@ module mde_intra
   assign finish_now     = ((final_state == FINAL_LAST) || (final_state == FINAL_INTRA))
                        && !intra_pending && !job_valid && (jobs_out == 2'd0);
 
-  // Free the bank once the last block has read its eleven patch rows, or
+  // Free the bank once the last block has read its twelve patch rows, or
   // when the macroblock finishes, and the slot after the last block copy
   assign free_bank_now  = !bank_freed && (final_state != FINAL_IDLE)
-                       && ((final_state == FINAL_INTRA) || (rows_read == 6'd33) || finish_now);
+                       && ((final_state == FINAL_INTRA) || (rows_read == 6'd36) || finish_now);
   assign free_slot_now  = ((final_state == FINAL_IDLE) && (queue_count != 2'd0) && (head.mb_type == TYPE_INTRA))
                        || (job_taken && !job_kind_is_intra && (final_block == 2'd3));
 
