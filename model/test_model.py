@@ -11,8 +11,10 @@ from fractions import Fraction
 if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
-from model import mde_intra, mde_transform
-from model.mde_interp import PatchPlanes, interpolate_pixel, offset_inside
+from model import mde_interp, mde_intra, mde_transform
+from model.mde_interp import (STANDARD_ROW_BITS, STANDARD_SUM_BITS, STANDARD_TAPS, PatchPlanes,
+                              check_width, clip_pixel, interpolate_pixel, offset_inside, standard_block,
+                              standard_filters, standard_inside, standard_pixel)
 from model.mde_model import (COST_MAX, DEFAULT_TABLE, INTER, CoreReset, Decision, Engine,
                              ColumnWord, LeftContext, Macroblock, Neighbors, Table, TableLoad,
                              decide_stream, intra_neighbors, macroblock_from_beats, mb_beats,
@@ -365,6 +367,218 @@ def test_patch_inside_rule():
         raise AssertionError(f"offset {offset} was accepted")
 
 
+# The luma interpolation of GB/T 20090.2 written out sample by sample, with
+# P[r][c] relative to the integer sample at or above and left of the position
+def literal_standard_pixel(patch, y, x, dx, dy):
+    big_x = 4 * (x + 4) + dx
+    big_y = 4 * (y + 4) + dy
+    ix, fx = big_x >> 2, big_x & 3
+    iy, fy = big_y >> 2, big_y & 3
+
+    def P(r, c):
+        return patch[iy + r][ix + c]
+
+    def b(r, k):
+        return -P(r, k - 1) + 5 * P(r, k) + 5 * P(r, k + 1) - P(r, k + 2)
+
+    def h(r, k):
+        return -P(r - 1, k) + 5 * P(r, k) + 5 * P(r + 1, k) - P(r + 2, k)
+
+    def j(r, k):
+        return -b(r - 1, k) + 5 * b(r, k) + 5 * b(r + 1, k) - b(r + 2, k)
+
+    # Pick the formula by fraction
+    if fx % 2 == 1 and fy % 2 == 1:
+        return clip_pixel((64 * P(fy // 2, fx // 2) + j(0, 0) + 64) >> 7)
+    formulas = {
+        (0, 0): lambda: P(0, 0),
+        (2, 0): lambda: (b(0, 0) + 4) >> 3,
+        (0, 2): lambda: (h(0, 0) + 4) >> 3,
+        (1, 0): lambda: (b(0, -1) + 56 * P(0, 0) + 7 * b(0, 0) + 8 * P(0, 1) + 64) >> 7,
+        (3, 0): lambda: (8 * P(0, 0) + 7 * b(0, 0) + 56 * P(0, 1) + b(0, 1) + 64) >> 7,
+        (0, 1): lambda: (h(-1, 0) + 56 * P(0, 0) + 7 * h(0, 0) + 8 * P(1, 0) + 64) >> 7,
+        (0, 3): lambda: (8 * P(0, 0) + 7 * h(0, 0) + 56 * P(1, 0) + h(1, 0) + 64) >> 7,
+        (2, 2): lambda: (j(0, 0) + 32) >> 6,
+        (1, 2): lambda: (j(0, -1) + 56 * h(0, 0) + 7 * j(0, 0) + 8 * h(0, 1) + 512) >> 10,
+        (3, 2): lambda: (8 * h(0, 0) + 7 * j(0, 0) + 56 * h(0, 1) + j(0, 1) + 512) >> 10,
+        (2, 1): lambda: (j(-1, 0) + 56 * b(0, 0) + 7 * j(0, 0) + 8 * b(1, 0) + 512) >> 10,
+        (2, 3): lambda: (8 * b(0, 0) + 7 * j(0, 0) + 56 * b(1, 0) + j(1, 0) + 512) >> 10,
+    }
+    return clip_pixel(formulas[(fx, fy)]())
+
+
+class OutsidePatch(Exception):
+    pass
+
+
+# A patch that raises on any index outside 0 to 23. A plain list would
+# silently wrap a negative index.
+class GuardedPatch:
+
+    class Row:
+
+        def __init__(self, pixels):
+            self.pixels = pixels
+
+        def __getitem__(self, index):
+            if not isinstance(index, int) or not 0 <= index < 24:
+                raise OutsidePatch(f"column {index}")
+            return self.pixels[index]
+
+    def __init__(self, patch):
+        self.rows = [self.Row(pixels) for pixels in patch]
+
+    def __getitem__(self, index):
+        if not isinstance(index, int) or not 0 <= index < 24:
+            raise OutsidePatch(f"row {index}")
+        return self.rows[index]
+
+
+# Offsets whose standard prediction reads outside the patch: one component
+# -11 or 11 and the other even
+def standard_outside_offsets():
+    outside = set()
+    for far in (-11, 11):
+        for other in range(-12, 12, 2):
+            outside.add((far, other))
+            outside.add((other, far))
+    return outside
+
+
+# Pixels on and next to every edge of blocks 1 to 3, and a few inside
+EDGE_PIXELS = [(y, x) for y in (0, 1, 7, 8, 14, 15) for x in (0, 1, 7, 8, 14, 15) if y >= 8 or x >= 8]
+
+
+def test_standard_inside_rejects_the_48_offsets():
+    outside = standard_outside_offsets()
+    assert len(outside) == 48
+    for dy in range(-14, 14):
+        for dx in range(-14, 14):
+            expected = -12 <= dx <= 11 and -12 <= dy <= 11 and (dx, dy) not in outside
+            assert standard_inside(dx, dy) == expected, f"offset ({dx}, {dy})"
+
+
+def test_standard_filters_by_fraction():
+    names = {0: "full", 1: "left", 2: "half", 3: "right"}
+    for fy in range(4):
+        for fx in range(4):
+            both_odd = fx % 2 == 1 and fy % 2 == 1
+            expected = ("half", "half", True) if both_odd else (names[fx], names[fy], False)
+            assert standard_filters(fx, fy) == expected, f"fraction ({fx}, {fy})"
+
+
+def test_standard_pixel_matches_literal_formulas():
+    rng = random.Random(29)
+    patch = GuardedPatch(random_patch(rng))
+    fractions = set()
+    checked = 0
+    for dy in range(-12, 12):
+        for dx in range(-12, 12):
+            if not standard_inside(dx, dy):
+                continue
+            fractions.add((dx & 3, dy & 3))
+            for y, x in EDGE_PIXELS:
+                expected = literal_standard_pixel(patch, y, x, dx, dy)
+                assert standard_pixel(patch, y, x, dx, dy) == expected, f"offset ({dx}, {dy}) pixel ({y}, {x})"
+                checked += 1
+    assert len(fractions) == 16
+    print(f"  {checked} pixels at {len(fractions)} fractions match")
+
+
+def test_standard_reads_stay_inside_the_patch():
+    rng = random.Random(31)
+    patch = GuardedPatch(random_patch(rng))
+    outside = standard_outside_offsets()
+
+    # Reconstruct blocks 1 to 3 in full at every allowed offset
+    for dy in range(-12, 12):
+        for dx in range(-12, 12):
+            if (dx, dy) in outside:
+                continue
+            for top, left in ((0, 8), (8, 0), (8, 8)):
+                standard_block(patch, dx, dy, top, left, 8, 8)
+
+    # Each rejected offset really reads outside for some pixel of blocks 1 to 3
+    for dx, dy in sorted(outside):
+        for y, x in EDGE_PIXELS:
+            try:
+                standard_pixel(patch, y, x, dx, dy)
+            except OutsidePatch:
+                break
+        else:
+            raise AssertionError(f"offset ({dx}, {dy}) stays inside the patch")
+        try:
+            standard_block(patch, dx, dy, 8, 8, 8, 8)
+        except ValueError:
+            continue
+        raise AssertionError(f"standard_block accepted offset ({dx}, {dy})")
+
+
+def test_standard_sum_widths():
+    # Largest row and column sums of 8-bit samples, one pass taking the patch
+    # and the other the row sums
+    def extremes(taps, low, high):
+        return (sum(tap * (high if tap < 0 else low) for tap in taps),
+                sum(tap * (low if tap < 0 else high) for tap in taps))
+
+    rows = {name: extremes(taps, 0, 255) for name, (taps, _) in STANDARD_TAPS.items()}
+    largest_row = max(max(-low, high) for low, high in rows.values())
+    largest_sum = 0
+    for fy in range(4):
+        for fx in range(4):
+            row_filter, column_filter, both_odd = standard_filters(fx, fy)
+            low, high = extremes(STANDARD_TAPS[column_filter][0], *rows[row_filter])
+            if both_odd:
+                high += 64 * 255
+            largest_sum = max(largest_sum, -low, high)
+    assert (largest_row, largest_sum) == (35190, 357000)
+    assert 1 << (STANDARD_ROW_BITS - 2) <= largest_row < 1 << (STANDARD_ROW_BITS - 1)
+    assert 1 << (STANDARD_SUM_BITS - 2) <= largest_sum < 1 << (STANDARD_SUM_BITS - 1)
+
+    # Reach the largest column sum in the model at fraction (1, 2), rows 8 to 11
+    # taking the half filter's signs, and record what the model checks
+    taps = STANDARD_TAPS["left"][0]
+    patch = [[0] * 24 for _ in range(24)]
+    for r, sign in ((8, -1), (9, 1), (10, 1), (11, -1)):
+        for i, tap in enumerate(taps):
+            patch[r][8 + i] = 255 if tap * sign > 0 else 0
+    seen = {}
+
+    def recording_check(values, bits, name):
+        seen[name] = max(seen.get(name, 0), max(abs(value) for value in values))
+        check_width(values, bits, name)
+
+    mde_interp.check_width = recording_check
+    try:
+        assert standard_pixel(patch, 5, 6, 1, 2) == 255
+    finally:
+        mde_interp.check_width = check_width
+    assert seen == {"standard row sum": 35190, "standard column sum": 357000}
+
+
+def test_standard_interpolation_example():
+    # Rows alternate 0 and 40 up to column 19, and columns 20 to 23 are 255
+    patch = [[255 if column >= 20 else 40 * (row % 2) for column in range(24)] for row in range(24)]
+    costing = PatchPlanes(patch).block(1, 0)
+    standard = [standard_block(patch, 1, 0, top, 8, 8, 8) for top in (0, 8)]
+    for y in range(16):
+        assert costing[y][15] == (94 if y % 2 else 64)
+        assert standard[y // 8][y % 8][7] == (99 if y % 2 else 70)
+
+    # The two macroblocks of the example, the first predicted at (1, 0) by the costing taps
+    table = Table(lambdas=[4, 4, 4, 4], width_minus_1=1)
+    original = [row[:16] for row in costing]
+    first = Macroblock(tag=0, mb_x=0, mb_y=0, frame_start=1, roi=1, qp=40, cand=[(0, 0), (0, 0)],
+                       pixels=original, patches=[patch, patch])
+    flat = [[0] * 24 for _ in range(24)]
+    second = Macroblock(tag=1, mb_x=1, mb_y=0, frame_start=0, roi=1, qp=40, cand=[(0, 0), (0, 0)],
+                        pixels=[[100] * 16 for _ in range(16)], patches=[flat, flat])
+    left, right = decide_stream([TableLoad(table), first, second])
+    assert (left.mb_type, left.partition, left.mv, left.best_cost) == (INTER, 0, [(1, 0)] * 4, 1)
+    assert left.recon["right_column"] == [99 if y % 2 else 70 for y in range(16)]
+    assert (right.mb_type, right.intra_modes, right.intra_cost) == (2, [2, 2, 0, 0], 1538)
+
+
 def engine_with_neighbors(vector, left=None, words=None, level=100):
     engine = Engine()
     engine.restart = False
@@ -378,13 +592,21 @@ def engine_with_neighbors(vector, left=None, words=None, level=100):
 
 def test_skip_inside_patch_at_model_level():
     # Predicted vector v and candidate c give the skip offset v - 4c
-    cases = [((-1, 0), (3, 0), -13, 0), ((-1, 0), (-3, 0), 11, 1),
-             ((0, 0), (3, 0), -12, 1), ((0, 0), (-3, 0), 12, 0)]
+    cases = [((-1, 0), (3, 0), (-13, 0), 0), ((0, 0), (3, 0), (-12, 0), 1),
+             ((0, 0), (-3, 0), (12, 0), 0), ((0, 0), (-3, 2), (12, -8), 0),
+             ((-1, 0), (-3, 0), (11, 0), 0), ((-1, 2), (-3, 0), (11, 2), 0),
+             ((-1, 1), (-3, 0), (11, 1), 1), ((-1, -3), (-3, 0), (11, -3), 1),
+             ((1, 0), (3, 0), (-11, 0), 0), ((1, -2), (3, 2), (-11, -10), 0),
+             ((1, 1), (3, 0), (-11, 1), 1), ((1, 3), (3, 3), (-11, -9), 1),
+             ((0, -1), (0, -3), (0, 11), 0), ((3, -1), (0, -3), (3, 11), 1),
+             ((2, 1), (0, 3), (2, -11), 0), ((-1, 1), (2, 3), (-9, -11), 1),
+             ((-1, -1), (-3, -3), (11, 11), 1), ((1, 1), (3, 3), (-11, -11), 1)]
     for vector, cand, offset, tested in cases:
         engine = engine_with_neighbors(vector)
         mb = flat_macroblock(mb_x=1, mb_y=1, frame_start=0, cand=[cand, cand])
         decision = engine.push(mb)
         assert decision.recon["predicted_vector"] == vector
+        assert (vector[0] - 4 * cand[0], vector[1] - 4 * cand[1]) == offset
         assert decision.skip_tested == tested, f"offset {offset}"
         if not tested:
             assert decision.skip_cost == COST_MAX
@@ -395,6 +617,15 @@ def test_skip_inside_patch_at_model_level():
     decision = engine.push(mb)
     assert decision.skip_tested == 1
     assert decision.mb_type == 0 and decision.cand == [1] * 4
+
+    # Offset (11, 2) in candidate 0 falls back to (7, 2) in candidate 1 only when foreground
+    for roi, cand1, tested, chosen in ((2, (-2, 0), 1, 1), (2, (5, 5), 0, None), (0, (-2, 0), 0, None)):
+        engine = engine_with_neighbors((-1, 2))
+        mb = flat_macroblock(mb_x=1, mb_y=1, frame_start=0, roi=roi, cand=[(-3, 0), cand1])
+        decision = engine.push(mb)
+        assert decision.skip_tested == tested, f"roi {roi} candidate 1 {cand1}"
+        if chosen is not None:
+            assert decision.mb_type == 0 and decision.cand == [chosen] * 4
 
 
 def test_predicted_vector_median_and_fallback():
