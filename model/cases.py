@@ -11,6 +11,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
+from model import mde_model  # noqa: E402
+from model.mde_interp import PatchPlanes, offset_inside  # noqa: E402
 from model.mde_intra import predict  # noqa: E402
 from model.mde_model import (CoreReset, Macroblock, Table, TableLoad, decide_stream,  # noqa: E402
                              mb_beats, ref_beats)
@@ -486,6 +488,27 @@ def count_types(fields):
             for name, kind in (("skip", SKIP), ("inter", INTER), ("intra", INTRA))}
 
 
+# Decide the events again with blocks 1 to 3 of inter and skip macroblocks
+# reconstructed by the costing taps, which is what a reconstruction without the
+# standard's interpolation gives. Cases use it to show that they tell the two apart.
+def costing_reconstruction(events):
+    def costing_block(patch, dx, dy, top, left, height, width):
+        return PatchPlanes(patch).block(dx, dy, top, left, height, width)
+
+    saved = mde_model.standard_block
+    mde_model.standard_block = costing_block
+    try:
+        return [decode(*decision.beats()) for decision in decide_stream(events)]
+    finally:
+        mde_model.standard_block = saved
+
+
+def differing_decisions(case, first=0):
+    fields = case.decide()
+    other = costing_reconstruction(case.model_events())
+    return [index for index in range(first, len(fields)) if fields[index] != other[index]]
+
+
 # Runs
 
 # Largest workload intervals by lane count (Cliffrose-MDE specification,
@@ -788,7 +811,100 @@ def skip_edges():
 
     above_right_sweep(case, ABOVE_RIGHT_WIDTHS, NEIGHBOR_WRITE_DELAYS, False)
     above_right_sweep(case, ABOVE_RIGHT_WIDTHS, ROW_WRITE_DELAYS, True)
+    standard_reach_frames(case)
     return case
+
+
+# Setup motions whose predicted vector puts a skip offset component at -11 or
+# 11, with the axis and the offset that each tests. The standard's prediction
+# reads outside the patch there exactly when the other component is even.
+REACH_MOTIONS = (
+    ((1, 2), ((0, -11),)),
+    ((3, 2), ((0, 11),)),
+    ((2, 1), ((1, -11),)),
+    ((2, 3), ((1, 11),)),
+    ((1, 1), ((0, -11), (1, -11))),
+    ((3, 3), ((0, 11), (1, 11))),
+)
+REACH_KINDS = ("bg0", "fg0", "fg0 covered", "fg1")
+
+
+# Choose candidates that put the skip offset of candidate 0 or 1 at -11 or 11
+# on one axis. A covered candidate 1 brings that component to -7 or 7.
+def reach_candidates(rng, skip, axis, offset, kind):
+    other = 1 - axis
+    d = [0, 0]
+    d[axis] = offset
+    d[other] = rng.choice([value for value in range(-12, 12) if (value - skip[other]) % 4 == 0])
+    near = [(skip[i] - d[i]) // 4 for i in range(2)]
+    far = list(near)
+    far[other] += 8
+    cover = list(near)
+    cover[axis] += 1 if offset > 0 else -1
+    if kind == "fg1":
+        return [tuple(far), tuple(near)], d
+    if kind == "fg0 covered":
+        return [tuple(near), tuple(cover)], d
+    return [tuple(near), tuple(far)], d
+
+
+# Frames of two rows. Row 0 repeats one macroblock that moves by the setup
+# motion, which keeps the patch sets within the bench arrays, so row 1 predicts it,
+# and row 1 tests skip at -11 or 11 with the other component even or odd.
+# Each test macroblock is built from its own skip prediction, so a tested skip
+# often wins and feeds the intra test of its right neighbor.
+def standard_reach_frames(case):
+    rng = case.rng
+    start = len(case.mbs)
+    tests = []
+    for motion, targets in REACH_MOTIONS:
+        plan = [(axis, offset, kind) for axis, offset in targets for kind in REACH_KINDS]
+        rng.shuffle(plan)
+        width = len(plan)
+        case.load(random_table(rng, width))
+        picture = Picture(rng)
+        cand = [nearest_full_pel(motion), (rng.randint(-3, 3), rng.randint(-3, 3))]
+        setup = make_mb(case, picture, 0, 0, rng.randint(1, 3), "motion", motion, cand, noise=0)
+        for mb_x in range(width):
+            case.add(replace(setup, tag=case.next_tag(), mb_x=mb_x, frame_start=int(mb_x == 0)))
+        for mb_x, (axis, offset, kind) in enumerate(plan):
+            cand, d = reach_candidates(rng, motion, axis, offset, kind)
+            roi = 0 if kind == "bg0" else rng.randint(1, 3)
+            tests.append((len(case.mbs), motion, axis, d, kind))
+            case.add(make_mb(case, picture, mb_x, 1, roi, "motion", motion, cand, noise=2))
+
+    # Check the setup rows, and skip_tested against the rule and the earlier one
+    decisions = decide_stream(case.model_events())
+    fields = [decode(*decision.beats()) for decision in decisions]
+    changed = 0
+    for index, motion, axis, d, kind in tests:
+        item = fields[index]
+        above = fields[index - len([t for t in tests if t[1] == motion])]
+        check(above["mb_type"] == INTER and above["mv"][2] == motion and above["mv"][3] == motion,
+              f"skip_edges: setup macroblock above {index} does not carry {motion}")
+        check(decisions[index].recon["predicted_vector"] == motion,
+              f"skip_edges: macroblock {index} does not predict {motion}")
+        odd = d[1 - axis] % 2 == 1
+        expected = int(odd or kind == "fg0 covered")
+        check(item["skip_tested"] == expected,
+              f"skip_edges: macroblock {index} ({kind}, axis {axis}, d {d}) has skip_tested {item['skip_tested']}")
+        mb = case.mbs[index]
+        order = [0] if kind == "bg0" else [0, 1]
+        offsets = [(motion[0] - 4 * mb.cand[c][0], motion[1] - 4 * mb.cand[c][1]) for c in order]
+        earlier = next((c for c, value in zip(order, offsets) if offset_inside(*value)), None)
+        if earlier is not None and (not item["skip_tested"] or item["mb_type"] == SKIP and item["cand"][0] != earlier):
+            changed += 1
+    check(changed >= 12, f"skip_edges: only {changed} skip tests differ from the -12 to 11 rule")
+
+    # Check that an odd-fraction skip feeds an intra test, and that the
+    # reconstruction's interpolation shows in the decisions
+    feeding = [index for index, _, _, _, _ in tests
+               if fields[index]["mb_type"] == SKIP and index + 1 < len(fields)
+               and fields[index + 1]["mb_x"] > 0 and fields[index + 1]["intra_tested"]]
+    differing = differing_decisions(case, start)
+    check(feeding and differing, "skip_edges: no skip feeds an intra test, or the costing taps give the same decisions")
+    print(f"skip_edges: {len(tests)} reach tests from macroblock {start}, {changed} differ from the "
+          f"-12 to 11 rule, skips {feeding} feed intra, decisions {differing} change with the costing taps")
 
 
 # Release delays of macroblock (0, 1) after the decision of (width - 2, 0), in
@@ -1005,6 +1121,7 @@ def clipping():
 
     boundary_first = len(case.mbs) - len(BOUNDARY_QPS)
     standard_intra(case)
+    interpolation_example(case)
 
     fields = case.decide()
     boundary = fields[boundary_first:boundary_first + len(BOUNDARY_QPS)]
@@ -1149,6 +1266,34 @@ def standard_intra(case):
           f"left pixels) modes {fields[example]['modes']}, "
           f"(1, 1) modes {fields[both]['modes']}, qp 63 reported as {fields[high + 11]['qp']}, "
           f"{'standard' if standard else 'earlier'} intra checks")
+
+
+# A frame of two macroblocks in which (0, 0) is the costing prediction of its
+# patch at (1, 0). Its right column reconstructs as 70 and 99 with the
+# standard's interpolation (64 and 94 with the costing taps), and (1, 0) is
+# intra and reads it.
+def interpolation_example(case):
+    patch = [[255 if column >= 20 else 40 * (row % 2) for column in range(24)] for row in range(24)]
+    flat = [[0] * 24 for _ in range(24)]
+    original = [row[:16] for row in PatchPlanes(patch).block(1, 0)]
+    case.load(Table(lambdas=(4, 4, 4, 4), width_minus_1=1))
+    first = len(case.mbs)
+    case.add(Macroblock(tag=case.next_tag(), mb_x=0, mb_y=0, frame_start=1, roi=1, qp=40,
+                        cand=[(0, 0), (0, 0)], pixels=original, patches=[patch, patch]))
+    case.add(Macroblock(tag=case.next_tag(), mb_x=1, mb_y=0, frame_start=0, roi=1, qp=40,
+                        cand=[(0, 0), (0, 0)], pixels=[[100] * 16 for _ in range(16)], patches=[flat, flat]))
+
+    # Check both macroblocks, and the intra cost that the costing taps would give
+    fields = case.decide()
+    left, right = fields[first], fields[first + 1]
+    check(left["mb_type"] == INTER and left["mv"] == [(1, 0)] * 4 and left["best_cost"] == 1,
+          "clipping: (0, 0) of the interpolation example is not inter at (1, 0) with cost 1")
+    check(right["mb_type"] == INTRA and right["modes"] == [2, 2, 0, 0] and right["intra_cost"] == 1538,
+          "clipping: (1, 0) of the interpolation example is not intra 2, 2, 0, 0 at cost 1538")
+    other = costing_reconstruction(case.model_events())[first + 1]
+    check(other["intra_cost"] == 1922, "clipping: the costing taps no longer give intra cost 1922")
+    print(f"clipping: interpolation example at decisions {first} and {first + 1}, intra cost "
+          f"{right['intra_cost']} ({other['intra_cost']} with the costing taps)")
 
 
 # Background traffic behind a sink that takes one decision at a time. Noise
