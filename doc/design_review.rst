@@ -36,7 +36,9 @@ is the bench's ``+test`` value.
      - The skip vector can need pixels outside both patches.
      - high
      - Skip is evaluated only when its block with the filter taps lies inside
-       a patch (offsets -12 to 11), and otherwise takes the largest cost.
+       a patch, and otherwise takes the largest cost. With the standard's
+       interpolation in the reconstruction, that is offsets -12 to 11 with
+       -11 or 11 only beside an odd other component.
      - ``skip_edges`` run
    * - R4
      - A single stall froze its own causes, the reconstruction and the

@@ -48,8 +48,10 @@ Units
        neighbor set of the current 8x8 block and its broadcast to the lanes.
    * - ``mde_recon``
      - Prediction of the chosen mode, forward 8x8 transform, quantization,
-       dequantization, inverse transform and clipping, with its own
-       interpolator for the final reconstruction of inter macroblocks.
+       dequantization, inverse transform and clipping. Its interpolator
+       applies the standard's luma interpolation (see Reconstruction
+       interpolation) for the final reconstruction of inter and skip
+       macroblocks.
    * - ``mde_cost``
      - Bit estimates, costs, partition minima, pruning and the macroblock
        decision.
@@ -128,10 +130,89 @@ fraction, including 0, so an offset is inside the patch when every tap
 position lies in rows and columns 0 to 23. For every pixel of a 16x16 block
 that holds when ``dx`` and ``dy`` both lie in -12 to 11.
 
-The SVAC standard (GB/T 25724, Technical specifications for surveillance
-video and audio coding) defines its own luma interpolation in its inter
-prediction clause. Its text was not available here, so the taps above are
-the project's definition and could not be checked against it.
+These taps are the project's own costing interpolation. The lanes use them
+for every inter and skip cost, and they are not the standard's. They agree
+with the standard's luma interpolation where both fractions are 0 or 2 and
+differ where a fraction is odd. A decoder predicts inter blocks with the
+standard's interpolation, so the reconstruction of inter and skip blocks uses
+that one instead, as the next section gives.
+
+Reconstruction interpolation
+----------------------------
+
+Blocks 1 to 3 of an inter or skip macroblock are predicted with the luma
+sample interpolation of GB/T 20090.2 (Information technology - Advanced
+coding of audio and video - Part 2: Video), clause Inter prediction, luma
+sample interpolation. GB/T 25724 (Technical specifications for surveillance
+video and audio coding) cites that standard as a normative reference. The
+standard's text was not available here, so the formulas follow its decoding
+process as the public FFmpeg AVS decoder (``cavs``) implements it, as for
+intra prediction.
+
+``X``, ``Y``, ``ix``, ``fx``, ``iy`` and ``fy`` are formed as for the costing
+interpolation. The prediction is separable. A row pass filters each needed
+patch row around column ``ix``, and a column pass filters those row sums
+around row ``iy``. Each pass applies one of four six-tap filters to the
+samples at positions -2 to 3 from the integer position:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Filter
+     - Taps on positions -2 to 3
+     - Scale
+   * - Full
+     - 0, 0, 8, 0, 0, 0
+     - 8
+   * - Half
+     - 0, -1, 5, 5, -1, 0
+     - 8
+   * - Left quarter
+     - -1, -2, 96, 42, -7, 0
+     - 128
+   * - Right quarter
+     - 0, -7, 42, 96, -2, -1
+     - 128
+
+The row pass takes its filter from ``fx`` and the column pass from ``fy``.
+Fraction 0 takes the full filter, 1 the left quarter, 2 the half and 3 the
+right quarter filter. When both fractions are odd, both passes take the half
+filter instead and the integer sample nearest to the position,
+``P[iy + fy/2][ix + fx/2]``, is added 64 times to the column sum.
+
+- ``r[k] = G[0]*P[iy+k][ix-2] + G[1]*P[iy+k][ix-1] + ... + G[5]*P[iy+k][ix+3]``
+  for ``k`` from -2 to 3, with ``G`` the row filter
+- ``s = H[0]*r[-2] + H[1]*r[-1] + ... + H[5]*r[3]``, with ``H`` the column
+  filter, plus ``64*P[iy + fy/2][ix + fx/2]`` when both fractions are odd
+- the prediction is ``clip((s + (1 << (n-1))) >> n)`` into 0 to 255, with
+  ``n`` 6 when both filters are full or half, 10 when one of them is a
+  quarter filter, and 7 when both fractions are odd
+
+The quarter filters are the standard's sample formulas written out. With
+``b[k] = -P[k-1] + 5*P[k] + 5*P[k+1] - P[k+2]`` along a row, the sample a
+quarter to the right of ``P[0]`` is ``clip((b[-1] + 56*P[0] + 7*b[0] +
+8*P[1] + 64) >> 7)``, which is the left quarter filter with the full filter
+in the other pass. The other quarter positions follow by mirroring and by
+exchanging rows and columns. Where the other fraction is 2, the same formula
+takes the other pass's half-sample sums in place of the samples, with 512 in
+place of 64 and a shift of 10.
+
+A row sum fits in 17 signed bits (at most 35,190, from a quarter filter) and
+a column sum in 20 (at most 357,000 in magnitude, where a quarter filter
+meets the half filter). Two quarter filters never meet, because both odd
+fractions take the half filter in both passes.
+
+The taps that are not zero reach two samples before and three after the
+integer position. For the pixels of blocks 1 to 3 (``x`` and ``y`` from 0 to
+15) and offsets with both components in -12 to 11, the prediction reads
+outside the patch exactly when one component is -11 or 11 and the other is
+even. That is 48 of the 576 offsets. At -11 the fraction is 1 and the left
+quarter filter reaches column or row -1, and at 11 the fraction is 3 and the
+right quarter filter reaches 24. An odd other component makes both passes
+take the half filter, which stays inside. Skip is therefore not evaluated in
+a patch at those 48 offsets (see Predicted vector and skip), so every
+reconstructed neighbor equals a decoder's. The offsets of inter jobs lie in
+-3 to 3 and are always inside.
 
 Inter jobs
 ----------
@@ -275,10 +356,11 @@ An unavailable neighbor, or one that is intra, gives the vector (0, 0). A
 skip macroblock's blocks all carry its skip vector.
 
 The skip vector is the predicted vector. Skip is evaluated in the patch of
-candidate ``p`` when ``d = skip - 4*cand_p`` has both components in -12 to 11,
-so that the prediction with its filter taps lies inside the patch. A
-background macroblock tries candidate 0 only. A foreground macroblock tries
-candidate 0 and then candidate 1. Otherwise skip is not evaluated and its
+candidate ``p`` when ``d = skip - 4*cand_p`` has both components in -12 to 11
+and a component of -11 or 11 only beside an odd other component. The
+costing taps and the reconstruction interpolation then both read that patch
+alone. A background macroblock tries candidate 0 only. A foreground
+macroblock tries candidate 0 and then candidate 1. Otherwise skip is not evaluated and its
 cost is all ones. A skip job takes a free slot in the last first-step round
 of its candidate, so it can be issued only after the left macroblock has been
 decided. Every inter cost uses the predicted vector too, so ``mde_cost``
@@ -551,10 +633,16 @@ Which blocks are reconstructed:
 
 - An intra macroblock reconstructs every block in the intra loop, with the
   chosen mode and the same neighbor set that the lanes used.
-- An inter macroblock reconstructs blocks 1, 2 and 3 from the inter
-  prediction of the partition that holds each block (its vector and patch).
+- An inter macroblock reconstructs blocks 1, 2 and 3 from the prediction of
+  the partition that holds each block (its vector and patch), formed with the
+  reconstruction interpolation.
 - A skip macroblock takes the prediction at the skip vector of blocks 1, 2
-  and 3 as its reconstruction, with no residual.
+  and 3, formed with the reconstruction interpolation, as its
+  reconstruction, with no residual.
+
+Note that the costs of these predictions come from the costing taps, so at an
+odd fraction the reconstructed prediction differs from the one that was
+costed.
 
 Blocks 1, 2 and 3 hold the macroblock's right column and bottom row, which
 are all that later macroblocks read. Block 0 of an inter or skip macroblock is
