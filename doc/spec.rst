@@ -740,7 +740,7 @@ Macroblocks 4 to 15 are foreground and 28 to 41 background.
      - 1,000
    * - Background
      - 4
-     - 237
+     - 239
      - 300
    * - Foreground
      - 5
@@ -748,7 +748,7 @@ Macroblocks 4 to 15 are foreground and 28 to 41 background.
      - 800
    * - Background
      - 5
-     - 236
+     - 238
      - 300
 
 The figures at 4 lanes come from the bench's ``workload`` run, and those at 5
@@ -758,9 +758,9 @@ round that takes longer than the schedule above while the limit is still met.
 ``make throughput`` builds the bench at both lane counts and repeats every
 figure of this section. A background macroblock at 5 lanes is paced by the
 release and refill of its patch bank rather than by its rounds, so its
-intervals vary (157 to 236 cycles in the workload). On noise content in frames
-eight macroblocks wide they mostly alternate between 220 and 175, and now and
-then between 236 and 157, a mean of 196.7.
+intervals vary (157 to 238 cycles in the workload). On noise content in frames
+eight macroblocks wide they mostly alternate between 220 and 178, and now and
+then between 238 and 157, a mean of 198.3.
 
 Frames one or two macroblocks wide are slower, because a macroblock cannot
 load its neighbors while the macroblock above it or above and to the right
@@ -776,23 +776,23 @@ macroblock before it. At full input rate the largest intervals are:
      - Foreground
    * - 1
      - 4
-     - 448
-     - 1,118
+     - 451
+     - 1,121
    * - 2
      - 4
-     - 448
-     - 1,091
+     - 451
+     - 1,094
    * - 1
      - 5
-     - 373
-     - 938
+     - 376
+     - 941
    * - 2
      - 5
-     - 396
-     - 908
+     - 402
+     - 911
 
 These intervals miss the limits of 300 and 1,000 or 800 cycles. Frames three
-macroblocks wide meet them (935 and 237 cycles at 4 lanes, 722 and 236 at 5
+macroblocks wide meet them (935 and 239 cycles at 4 lanes, 722 and 238 at 5
 lanes).
 
 Intra loop
@@ -846,8 +846,18 @@ result and a reconstructed pixel before the clip.
        row reduction of the dequantizer, dequantized sum and write
    * - Inverse transform, each pass
      - operand select, butterflies, split output sums, write
-   * - Interpolator
-     - horizontal taps, split vertical sums, vertical taps, prediction
+   * - Interpolator, each half row
+     - half and integer samples, row pass into the row stack, column half
+       sample and integer rows, column sum, prediction
+
+The interpolator reads twelve patch rows for a block through the second read
+register, starting two rows above the block's first integer row (one row
+lower when ``fy`` is 3). A row arrives at most every second cycle, so it is
+filtered in two halves of four columns. The interpolator keeps four rows of
+row sums and, for each half, the column half sample of the previous output
+row, which the quarter filters need. Rows that only taps of weight zero
+read are clamped into the patch, and columns beyond it read as zero. The
+neighbor store releases the patch bank after the 36 rows of blocks 1 to 3.
 
 ``mde_recon`` does not read the block out row by row. When the last inverse
 column pair leaves the units, it registers the block's right column and
@@ -996,7 +1006,7 @@ and current contexts of ``mde_cost``, the words read for a starting
 macroblock, the reconstructed edges and the neighbors of an intra job in
 ``mde_intra``, and in ``mde_recon`` the original pixels and their copy, each
 entry of the work array, both edge lines of the prediction, the columns of
-the interpolator's row stack, the block's quantizer factors, each kept row of
+the interpolator's row stack and its column half samples, the block's quantizer factors, each kept row of
 the prediction and the edge beat. Every such gate takes its enable from flops
 through a few gates.
 

@@ -513,7 +513,7 @@ def differing_decisions(case, first=0):
 
 # Largest workload intervals by lane count (Cliffrose-MDE specification,
 # Schedule). A window refilled where it could be reused adds 5 cycles a round.
-WORKLOAD_INTERVALS = {4: (908, 237), 5: (692, 236)}
+WORKLOAD_INTERVALS = {4: (908, 239), 5: (692, 238)}
 
 
 def workload():
