@@ -1,0 +1,130 @@
+Run r27: the standard's reconstruction interpolation, laid out and signed off
+=============================================================================
+
+Inter and skip blocks 1 to 3 were reconstructed with the costing taps
+(-1, 7, 3, -1) and their mirror, which agree with the luma interpolation of
+GB/T 20090.2 at full and half samples and differ at every odd quarter
+fraction. Those blocks become the intra neighbors of later macroblocks, so
+a decoder's neighbors differed from the block's. Run r27 covers the mend and
+the whole build of the mended RTL.
+
+Reconstruction
+--------------
+
+``mde_recon`` now applies the standard's six-tap filters (full, half and the
+two quarter filters, with the nearest integer sample added when both
+fractions are odd) in a row pass and a column pass. The taps reach one
+sample further on each side than the costing taps, so a block reads twelve
+patch rows instead of eleven, and skip is no longer evaluated in a patch at
+the 48 offsets (a component of -11 or 11 beside an even one) whose
+prediction would need samples outside it.
+
+A patch row reaches the interpolator at most every second cycle, so each row
+is filtered in two halves of four columns. A full-width datapath was sized
+first in a scratch synthesis of the interpolator alone (same ABC settings as
+``make count``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interpolator
+     - Cells
+   * - Costing taps, eight columns a cycle (before)
+     - 7,027
+   * - Standard taps, eight columns a cycle, direct sums
+     - 16,211
+   * - Standard taps, eight columns, previous half sample kept
+     - 12,329
+   * - Standard taps, four columns a cycle
+     - 6,736
+
+The half-rate form keeps the row rate, and the whole design synthesizes to
+145,131 logic cells (``size``), against 146,650 before. The first bench run
+of the new RTL failed in 11 of 12 runs: the neighbor store still released the
+patch bank after 33 rows (three blocks of eleven), before the last rows of
+block 3 were read. It now releases after 36.
+
+The background interval grows by two cycles at both lane counts (the bank
+is released later). The specification's schedule table and the workload
+run's limits follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``make throughput``)
+     - Before (``a8e31d5``)
+     - After (``80ed199``)
+   * - Workload, 4 lanes, foreground and background
+     - 908, 237
+     - 908, 239
+   * - Workload, 5 lanes, foreground and background
+     - 692, 236
+     - 692, 238
+   * - Width 1 and 2, 4 lanes, background
+     - 448, 448
+     - 451, 451
+   * - Width 1 and 2, 4 lanes, foreground
+     - 1,118, 1,091
+     - 1,121, 1,094
+   * - Width 1 and 2, 5 lanes, background
+     - 373, 396
+     - 376, 402
+   * - Width 1 and 2, 5 lanes, foreground
+     - 938, 908
+     - 941, 911
+
+Tests
+-----
+
+The ``clipping`` run ends with two macroblocks of a frame two wide: the
+first is decided inter with the vector (1, 0) and an original equal to its
+costing prediction, and the second is intra. On the RTL before the mend the
+second reports ``intra_cost`` 1922 against the model's 1538, because the
+first one's right column is 64 and 94 instead of 70 and 99. The
+``skip_edges`` run ends with six frames that put the skip offset at -11 and
+11 beside even and odd components. With the new cases, the RTL before the
+mend fails 10 of the 12 bench runs, each at its first inter or skip
+neighbor with an odd fraction that an intra block reads. The model's checks
+compare its sample values with the standard's sample formulas at every
+allowed offset and guard every read to the patch.
+
+``signoff run signoff/mde.toml --only lock,design,bench,mutants,coverage``
+on ``80ed199`` (outside the project's usual place, so lock had nothing to
+compare):
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  bench        16 of 16 items passed, 28 s
+   PASS  coverage     3 of 3 items passed, 36 s
+   PASS  mutants      2 of 2 items passed, 294 s
+   figures: bench_fg_mb_cycles=908 bench_bg_mb_cycles=239 bench_lanes=4
+
+Coverage is 99.90% of lines and 99.32% of branches, and 27 of 30 mutants
+(90.0%) and 16 of 20 in control (80.0%) are caught. ``make check-loop``
+passes 12 of 12 runs and ``make check-bad-inputs`` passes all 35 of its
+lines.
+
+Seven mutants survive. Five are the ones argued in ``r20_function.rst`` and
+``r26_standard_rtl.rst`` under new numbers: 7 (``orig_wr_mask[1]`` stuck at
+1), 8 (a dequantizer digit decode that changes only a zero multiple), 92
+(the dequantizer's ``qp`` register loading every cycle), 94 (``intra_pair``
+counting every cycle) and 105 (``intra_known`` reset to 1). The two new ones
+are:
+
+- 30, bit 5 of the column pass's integer term stuck at 1 where the row pass
+  is a quarter filter and the column pass is full. The prediction is then
+  ``(8*r + 512) >> 10``, that is ``(r + 64) >> 7``, and bits 0 to 5 of
+  ``r`` never carry into bit 7, because 64 adds to bit 6 and above.
+- 109, the patch read port's grant to the reconstruction stuck at 1 while
+  a round reads the same bank. A round read wins the bank's address, so
+  the reconstruction would take the round's row. A probe bound into the
+  bench (not committed) found such collisions only in ``back_to_back``,
+  four times, each on the first row that a skip macroblock's block 1
+  requests right after an early skip, while a round that is discarded is
+  still reading. That row carries tap weight zero at the full-sample skip
+  offsets of that frame, so the wrong row never reached a pixel. This
+  survivor is not equivalent, and it needs a frame with a quarter-sample
+  skip offset in that position.
+
+The arguments for the others rest on reasoning, not on a proof.
