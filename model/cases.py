@@ -1042,7 +1042,94 @@ def back_to_back():
         raise RuntimeError("back_to_back: no seed gave inter, intra and pruning where wanted")
     print(f"back_to_back: seed {seed}, {after_inter} intra after inter, {inter_pairs} inter pairs, "
           f"{early} early skips, {pruned} intra pruned, {ran} intra run")
+    grant_frame(case)
     return case
+
+
+# Pan of the last back_to_back frame. Its skip offset (-2, 1) in candidate 0
+# makes the first patch row of block 1's reconstruction, row 2, carry the tap -1
+# for the block's top row.
+GRANT_PAN = (6, 5)
+GRANT_BAND = 40
+
+
+# A reference with a dark band above picture row GRANT_BAND and a bright one below it
+class BandedPicture(Picture):
+
+    def pixel(self, y, x):
+        level = 80 if y < GRANT_BAND else 220
+        return clip(level + int(0.35 * (super().pixel(y, x) - 128)))
+
+
+# Decide the frame again with row 2 of the skip macroblock's candidate 0 patch
+# replaced by each row of its candidate 1 patch, which is what its
+# reconstruction gets when it is granted the bank beside the discarded round of
+# candidate 1. Only the first row is replaced, because a wrong grant may cost
+# no more than that row.
+def first_row_matters(table, frame, skip):
+    normal = decide_stream([TableLoad(table)] + frame[:skip + 2])
+    for row in range(24):
+        mb = frame[skip]
+        patch = [line[:] for line in mb.patches[0]]
+        patch[2] = mb.patches[1][row][:]
+        faulted = replace(mb, patches=[patch, mb.patches[1]])
+        wrong = decide_stream([TableLoad(table)] + frame[:skip] + [faulted] + frame[skip + 1:skip + 2])
+        if wrong[skip].beats() != normal[skip].beats() or wrong[skip + 1].beats() == normal[skip + 1].beats():
+            return False
+    return True
+
+
+# Frame of two rows, four wide. Row 0 moves by the pan, so row 1 predicts it.
+# Macroblocks (0, 1) and (2, 1) are early skips whose candidate 1 patch lies in
+# the bright band, and each right neighbor continues the skip's right column
+# across, so that block 0 of the neighbor is predicted horizontally from it.
+def grant_frame(case):
+    rng = case.rng
+    width = 4
+    table = random_table(rng, width, skip_threshold=30)
+    near = nearest_full_pel(GRANT_PAN)
+    far = (near[0], near[1] + 28)
+    for attempt in range(20):
+        picture = BandedPicture(rng)
+        frame = []
+        for mb_x in range(width):
+            frame.append(make_mb(case, picture, mb_x, 0, rng.randint(1, 3), "motion", GRANT_PAN,
+                                 [near, (rng.randint(-3, 3), rng.randint(-3, 3))], noise=0,
+                                 frame_start=mb_x == 0))
+        for mb_x in (0, 2):
+            frame.append(make_mb(case, picture, mb_x, 1, rng.randint(1, 3), "motion", GRANT_PAN,
+                                 [near, far], noise=0))
+            column = decide_stream([TableLoad(table)] + frame)[-1].recon["right_column"]
+            neighbor = make_mb(case, picture, mb_x + 1, 1, rng.randint(1, 3), "motion", GRANT_PAN,
+                               noise=0)
+            frame.append(replace(neighbor, pixels=[[column[y]] * 16 for y in range(16)]))
+
+        # Check the pan in row 0, the early skips and the intra tests beside them
+        fields = [decode(*decision.beats()) for decision in decide_stream([TableLoad(table)] + frame)]
+        settled = all(fields[mb_x]["mb_type"] == INTER and fields[mb_x]["mv"][2] == GRANT_PAN
+                      for mb_x in range(width))
+        skips = [width, width + 2]
+        tested = all(fields[skip]["early_skip"] and fields[skip]["mv"][1] == GRANT_PAN
+                     and fields[skip + 1]["intra_tested"] for skip in skips)
+        if not (settled and tested):
+            continue
+        if all(first_row_matters(table, frame, skip) for skip in skips):
+            break
+    else:
+        raise RuntimeError("back_to_back: no banded picture lets a wrong first row change the next decision")
+
+    # Queue the frame with fresh tags
+    start = len(case.mbs)
+    case.load(table)
+    for mb in frame:
+        case.add(replace(mb, tag=case.next_tag()))
+    decided = case.decide()[start:]
+    check([(item["mb_type"], item["best_cost"]) for item in decided]
+          == [(item["mb_type"], item["best_cost"]) for item in fields],
+          "back_to_back: the last frame decides differently in the stream")
+    print(f"back_to_back: macroblocks {start + width} and {start + width + 2} skip at {GRANT_PAN} "
+          f"after {attempt + 1} pictures, and every row of candidate 1 in place of row 2 changes "
+          f"the next decision")
 
 
 def mixed():
