@@ -466,6 +466,11 @@ Where requests meet
      - Never on one bank. A burst is written to the bank that neither the
        rounds nor the final reconstruction still need, and ``ref_ready`` is 0
        until such a bank is free.
+   * - Round reads against final reconstruction reads of one patch bank
+     - A round read wins the bank. A final reconstruction read waits until
+       the bank is free in a cycle, so it never takes a round's row. This
+       happens only after an early skip, while a round of the skipped
+       macroblock that is discarded still reads.
    * - Original store writes, round reads and final reconstruction reads
      - Round reads use at most every second cycle. Final reconstruction reads
        come before writes in the other cycles, and a slot is written only

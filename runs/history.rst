@@ -9,7 +9,7 @@ no record holds.
 RTL after freeze
 ----------------
 
-The RTL was frozen at ``5462e57`` (run r07). Four changes followed, each
+The RTL was frozen at ``5462e57`` (run r07). Five changes followed, each
 called for by a report:
 
 .. list-table::
@@ -36,6 +36,12 @@ called for by a report:
        ``mde_recon``
      - three function faults against the interface and the requirements,
        then the same cell ceiling (``r26_standard_rtl.rst``)
+   * - ``80ed199``
+     - inter and skip blocks reconstructed with the standard's luma
+       interpolation, in two half rows a cycle, and skip left out where
+       that interpolation reads outside the patch
+     - neighbors of later intra blocks differed from a decoder's at odd
+       quarter fractions (``r27_whole_run.rst``)
 
 The reductions changed the implementation only: registers held inverted,
 loads through clock gates, and unused taps and flops removed. They took the

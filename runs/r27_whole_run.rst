@@ -109,8 +109,7 @@ Seven mutants survive. Five are the ones argued in ``r20_function.rst`` and
 ``r26_standard_rtl.rst`` under new numbers: 7 (``orig_wr_mask[1]`` stuck at
 1), 8 (a dequantizer digit decode that changes only a zero multiple), 92
 (the dequantizer's ``qp`` register loading every cycle), 94 (``intra_pair``
-counting every cycle) and 105 (``intra_known`` reset to 1). The two new ones
-are:
+counting every cycle) and 105 (``intra_known`` reset to 1). The two new ones are:
 
 - 30, bit 5 of the column pass's integer term stuck at 1 where the row pass
   is a quarter filter and the column pass is full. The prediction is then
@@ -118,13 +117,13 @@ are:
   ``r`` never carry into bit 7, because 64 adds to bit 6 and above.
 - 109, the patch read port's grant to the reconstruction stuck at 1 while
   a round reads the same bank. A round read wins the bank's address, so
-  the reconstruction would take the round's row. A probe bound into the
+  the reconstruction then takes the round's rows. A probe bound into the
   bench (not committed) found such collisions only in ``back_to_back``,
-  four times, each on the first row that a skip macroblock's block 1
-  requests right after an early skip, while a round that is discarded is
-  still reading. That row carries tap weight zero at the full-sample skip
-  offsets of that frame, so the wrong row never reached a pixel. This
-  survivor is not equivalent, and it needs a frame with a quarter-sample
-  skip offset in that position.
+  right after early skips, but no later decision depended on the skipped
+  macroblocks' right columns. The run now ends with a frame of two early
+  skips at the offset (-2, 1) beside intra neighbors, with candidate 1's
+  patch much brighter than candidate 0's. With the fault the neighbor at
+  (1, 1) is decided with ``intra_cost`` 713 against 41, so the test catches
+  it, and the unchanged RTL passes.
 
-The arguments for the others rest on reasoning, not on a proof.
+The arguments for 7, 8, 30, 92, 94 and 105 rest on reasoning, not on a proof. The mutants check was not run again after the new frame.
