@@ -104,7 +104,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(MDE_ROOT)/flow/grt_pre.tcl
 # Clock nets whose far loads lag their driver by more than this (ps, slow corner, global-route parasitics) get a copy
 # of the driver at those loads (flow/clock_split.tcl).
 export POST_GLOBAL_ROUTE_TCL = $(MDE_ROOT)/flow/grt_post.tcl
-export MDE_CLOCK_SPLIT_LAG = 30
+# In run r27 a lag of 30.9 ps on u_intra's choice clock, read on the global-route estimate, split off 40 sinks that
+# then came 36 ps before every other sink on the fitted estimate, and the gate read 90.7 ps of skew against 55 ps
+# after the tree. The detours that the split is for lagged 80 to 120 ps (run r09).
+export MDE_CLOCK_SPLIT_LAG = 35
 # Margins of the repair at global routing, slew in percent and setup in ps. In run r17 that repair left 2 setup
 # endpoints at -0.8 ps and no slew miss on global-route estimates, and the extraction after detailed routing gave
 # setup -31.5 ps on 50 endpoints and 144 slew misses. In run r19 a 10% slew margin left 16 misses on the extraction,
