@@ -131,3 +131,64 @@ proof. The same checks on ``83b46d2``, with the new frame, pass again
 (bench 16 of 16 in 32 s, coverage unchanged), and the mutants check then
 catches 109: 27 of 30 (90.0%) and 17 of 20 in control (85.0%), with the six
 survivors above.
+
+Layout
+------
+
+Run r27 is ``make signoff SIGNOFF_RUN_FLAGS=--record`` in a clean checkout
+of ``c9db732``, started at 02:09. The checkout was moved forward while the
+flow ran, through commits that change only documents, tests and the run
+records, and then to ``adeb165``, which raises the global-route clock split's
+lag (below), before global routing was run again. Every flow input of the
+results is that of ``adeb165``. The RTL is that of ``80ed199``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - Synthesis
+     - 6 min
+     - 155,950 cells, 27,161.2 um2
+   * - Floorplan and placement
+     - 31 min
+     - starting utilization 54.9% by the outline script, SLVT 9.5% of
+       148,869 cells after placement
+   * - Clock tree
+     - 13 min, 3.3 GB
+     - 9 clock nets split at macros; sinks 458.3 to 513.3 ps after four
+       balancing rounds (placement estimate); 1,083 hold buffers; setup
+       -3.7 ps at SS and hold +6.0 ps at FF after the repair
+   * - Global routing and repair, first try
+     - 52 min, 5.4 GB
+     - no overflow, 1,205,817 um; after repair +13.4 ps and +10.0 ps; gate
+       failed on 90.7 ps of skew
+   * - Global routing and repair, second try
+     - 51 min, 5.3 GB
+     - no overflow, 1,205,817 um; before repair setup -71.6 ps and hold
+       -27.7 ps, after one further round +19.2 ps and +10.0 ps; gate passed
+       with 55.9 ps of skew
+
+.. code-block:: text
+
+   Global route gate: fail, setup WNS 13.4 ps (at least -5), hold WNS 10.0 ps (at least -5), core_clk skew 90.7 ps over 27204 clock pins (at most 70)
+   Global route gate: pass, setup WNS 19.2 ps (at least -5), hold WNS 10.0 ps (at least -5), core_clk skew 55.9 ps over 27204 clock pins (at most 70)
+
+The first gate stopped the run before detailed routing. A probe of the
+gate's database on the fitted placement estimate put the earliest 40 sinks
+at 422.5 ps, all below ``u_intra``'s choice clock gate, against 458.3 ps
+for the earliest sink after the tree. The global-route stage had split that
+clock's buffer, because its far loads lagged by 30.9 ps on the global-route
+estimate:
+
+.. code-block:: text
+
+   Clock split: clkbuf_1_1__f_u_intra\/choice_clk lagged 30.9 ps, 2 of its 5 loads moved to clock_split_0
+
+The global-route estimate keeps the platform's clock wire capacitance, so it
+reads lags that the fitted estimate and the extraction do not. The detours
+that the split is for lagged 80 to 120 ps (r09). The split's lag went from
+30 to 35 ps, and the run went on from the tree's database. The second try
+split no net, and its three candidates, lagging 35.2 to 40.6 ps, were left
+alone because their far sinks were early.
