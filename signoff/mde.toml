@@ -116,6 +116,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by the layout flow, so the RTL and the synthesized netlist have no chains"
 
+# constant registers of the reconstruction, removed by synthesis
+[[retimed]]
+registers = ["u_recon.block_triple[68]", "u_recon.g_scale[0].triple_n[13]", "u_recon.g_scale[2].triple_n[13]", "u_recon.g_quantizer[*].u_quant.product_sum[0]", "u_recon.g_quantizer[*].u_quant.product_sum[1]", "u_recon.g_quantizer[*].u_quant.scaled_sum[0]"]
+reason = "every load of these registers is one constant (a factor bit that is the same for every qp, and low product bits that the shifted factors leave zero), so synthesis replaces each by its value; from free start values the product registers that they feed differ, and those rest on the random runs"
+
 # Clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
