@@ -9,12 +9,12 @@ ports, beats and resets are specified in the Cliffrose-MDE interface
 document, and these notes give what you need to place, route, time and feed
 it.
 
-Release 1.0, the build of run r25 (RTL ``f1f28a6``, flow results from
-``0676fae``), is signed off, and the figures below come from it unless a
-figure names another run. Its ``core_clk`` skew is over the specification's
-limit by the project's own check. The RTL has changed since (the README
-lists the changes), and its next whole build will replace these figures.
-Every measured figure below names its run.
+Release 1.1 is the build of run r27 (RTL ``80ed199``, flow inputs of
+``adeb165``), and the figures below come from it unless a figure names
+another run. It replaces release 1.0 (run r25), whose RTL predates the
+mends that the README lists. Its ``core_clk`` skew is over the
+specification's limit by the project's own check. Every measured figure
+below names its run.
 
 The reconstruction uses the standard's dequantization and inverse
 transform with a forward quantization of the project's own (Cliffrose-MDE
@@ -42,7 +42,7 @@ specification, section Clocking and floorplan.
      - 457.920 x 116.100
      - (1.080, 1.080) to (456.840, 115.020)
      - 53,165
-     - runs r19 and r25
+     - runs r19, r25 and r27
    * - First
      - 468.288 x 118.260
      - (1.080, 1.080) to (467.208, 117.180)
@@ -58,7 +58,7 @@ Pins
 The block has 488 signal pins, 332 on the north edge, 131 on the south edge
 and 25 on the west edge. The east edge has none. The pins are fixed at the
 floorplan and do not move in the later stages. The table gives them group by
-group as they lie in runs r19 and r25, with offsets from the west end of the north and
+group as they lie in runs r19, r25 and r27, with offsets from the west end of the north and
 south edges and from the south end of the west edge.
 
 .. list-table::
@@ -68,7 +68,7 @@ south edges and from the south end of the west edge.
      - Layer
      - Ports
      - Pins
-     - Offset in r19 and r25 (um)
+     - Offset in r19, r25 and r27 (um)
    * - North
      - M5
      - ``ref_data[127:0]``
@@ -121,7 +121,7 @@ of the reference channel. ``core_clk`` and ``core_rst_n`` stand 4 um east of
 ``make views`` writes the pin order of the final database to
 ``build/views/mde_top_pin_order.csv``, as described under Hand-off views.
 The offsets above are those of ``build/views/mde_top_pin_order.csv`` of
-run r25, which equal those of r19's floorplan database.
+run r27, which equal those of r19's floorplan database.
 
 Layers
 ------
@@ -129,7 +129,7 @@ Layers
 Signals are routed on M2 to M7, and the block's supply pins are its M7
 straps. The LEF obstructs M1 to M7 and the threshold implant layers over
 the block. M8 and M9 are empty over the whole block and are left for your
-power grid. In r25's LEF the obstruction ends at x = 456.952 um, just east
+power grid. In r27's LEF the obstruction ends at x = 456.952 um, just east
 of the core's edge (456.840 um), which leaves about 1 um along the die's
 east edge open on M1 to M7. Nothing of the block lies in that strip.
 
@@ -143,7 +143,7 @@ clocks are asynchronous to each other. The only paths between them are the
 ring handshake and the holding register, bounded inside the block by
 ``set_max_delay``, so the block needs no phase relation between them.
 
-The ``core_clk`` tree of r25's final database, measured by the project's
+The ``core_clk`` tree of r27's final database, measured by the project's
 layout check on the flow's extraction with the functional constraints:
 
 .. list-table::
@@ -155,20 +155,21 @@ layout check on the flow's extraction with the functional constraints:
      - Latest sink
      - Skew
    * - SS
-     - 467.4 ps
-     - 433.7 ps
-     - 522.0 ps
-     - 88.3 ps
+     - 468.2 ps
+     - 441.8 ps
+     - 531.7 ps
+     - 89.9 ps
    * - FF
-     - 280.6 ps
-     - 256.7 ps
-     - 309.5 ps
-     - 52.8 ps
+     - 283.6 ps
+     - 262.9 ps
+     - 340.5 ps
+     - 77.7 ps
 
-These are the late arrivals at all 26,012 registers and 5 SRAM clock pins,
+These are the late arrivals at all 27,199 registers and 5 SRAM clock pins,
 from a BUFx4 at the port and with the 5% late derate. The skew at SS is over
-the specification's 80 ps limit and stands open. The latest sinks are the
-row-gated window registers of ``g_lane[2]``. The Liberty views carry the
+the specification's 80 ps limit and stands open. The latest sink is the
+inverse pass select of ``u_recon`` and the earliest are control registers
+of ``g_lane[2]``. The Liberty views carry the
 tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs without the
 port's driver:
 
@@ -179,14 +180,14 @@ port's driver:
      - SS view
      - FF view
    * - ``core_clk``
-     - 385.2 to 484.9 ps
-     - 230.3 to 289.3 ps
+     - 386.3 to 489.8 ps
+     - 236.5 to 317.7 ps
    * - ``ring_clk``
-     - 209.7 to 229.1 ps
-     - 153.2 to 168.5 ps
+     - 192.0 to 208.0 ps
+     - 136.3 to 148.7 ps
 
 Use the views' arcs when you balance the clocks against the neighbours
-(run r25).
+(run r27).
 
 Both resets are active low, asserted asynchronously and released through a
 two-stage synchronizer in their own domain. You can therefore drive them
@@ -234,9 +235,9 @@ Port budgets
 
 Each budget is the input and output delay that the block leaves outside
 itself. The budgets count from the mean clock arrival at the block's
-registers, not from the clock pin. In r25's sign-off that mean was
-437.7 ps at SS and 263.3 ps at FF for ``core_clk``, and 242.5 ps and
-170.1 ps for ``ring_clk``. Every port register of r25 lay within 16.8 ps of
+registers, not from the clock pin. In r27's sign-off that mean was
+438.4 ps at SS and 266.1 ps at FF for ``core_clk``, and 219.8 ps and
+150.5 ps for ``ring_clk``. Every port register of r27 lay within 36.8 ps of
 the mean. Every minimum delay is 0.
 
 .. list-table::
@@ -522,10 +523,11 @@ registers and chain 8 the ``ring_clk`` registers. Each chain shifts from
 and the three flops that drive ``ref_ready``, ``mb_ready`` and ``dec_valid``
 keep their asynchronous clear and are on no chain.
 
-In r25 chain 0 holds 3,250 flops, chains 1 to 7 hold 3,251 each and chain 8
-holds 196. The chains are stitched again in the tree's leaf order after the
-clock tree, so 24,417 of the 26,194 hops join flops on one leaf net. The
-shift simulation of ``make checks`` runs through all nine chains on r25's
+In r27 chains 3 and 7 hold 3,400 flops, the other core chains 3,399 each
+and chain 8 holds 196. The chains are stitched again in the tree's leaf
+order after the clock tree, so 25,349 of the 27,381 hops join flops on one
+leaf net. The shift simulation of ``make checks`` runs through all nine
+chains on r27's
 final netlist. Every scan hop goes from QN to SI, so a
 chain of odd length delivers its input inverted at ``scan_out``. The flow writes the order, length and inversions of every
 chain to ``build/flow/scan_chains.txt``, and your patterns must be generated
@@ -561,7 +563,7 @@ measure the drop again.
 
 The limit is 3% of the supply on each rail, and it is shared between the
 block and your grid because their drops add. Static drop at TT (0.70 V) on
-the ``workload`` activity, run r25's sign-off, with 126 VDD and 86 VSS feed
+the ``workload`` activity, run r27's sign-off, with 126 VDD and 86 VSS feed
 points:
 
 .. list-table::
@@ -572,13 +574,13 @@ points:
      - Share of the 3% limit
      - Left for the chip's grid
    * - VDD
-     - 17.5 mV (2.50%)
-     - 83%
-     - 3.5 mV (0.50%)
+     - 17.7 mV (2.53%)
+     - 84%
+     - 3.3 mV (0.47%)
    * - VSS
-     - 18.4 mV (2.63%)
-     - 88%
-     - 2.6 mV (0.37%)
+     - 18.7 mV (2.67%)
+     - 89%
+     - 2.3 mV (0.33%)
 
 The worst point of each rail lies on ``u_orig`` near the north edge, at
 about (282.5, 104.2) um. The block leaves your grid well under the half of
@@ -733,11 +735,11 @@ the good views and once on each bad copy.
    * - FF view given in place of the SS view
      - Setup slack of the model against the block's
 
-Run r25 wrote the view set of the current outline from its final database,
+Run r27 wrote the view set of the current outline from its final database,
 and ``make views-check`` on it passes the port, direction and size checks
-but fails the setup comparison at 376 of the 483 budgeted ports. The SS
-model reads up to 64.4 ps more setup slack than the block (at ``ref_data``
-and ``mb_data`` inputs, ``dec_data`` outputs and the scan and ring ports),
+but fails the setup comparison at 365 of the 483 budgeted ports. The SS
+model reads up to 58.0 ps more setup slack than the block (at ``cfg_update``,
+and at the ``ref_data``, ``mb_data``, ``dec_data``, scan and ring ports),
 so the model is optimistic there. The constraints derate cells and nets by
 5%, and the differences grow with the length of the paths behind the port,
 so the model most likely lacks the derates, but this is not yet shown. Until
@@ -757,7 +759,7 @@ figures that rest on them are estimates:
   a register.
 - The ``core_clk`` insertion delay and skew, which include the five SRAM
   clock pins with their typical pin loads.
-- The power of 87.2 mW at TT on the ``workload`` run (r25). The macros'
+- The power of 82.0 mW at TT on the ``workload`` run (r27). The macros'
   30.0 mW of it comes only from their typical Liberty and the 3 mW for each
   macro that the IR analysis assumes, so the IR drops above are estimates
   too.

@@ -305,3 +305,14 @@ time of CI.
      - not routed
      - 27,244.7 with macros (synthesis report's chip area)
      - ``r26_standard_rtl.rst``
+   * - r27
+     - ``80ed199``
+     - whole build and sign-off, release 1.1 (flow inputs of ``adeb165``;
+       ``rtl`` passes with the retimed registers of ``7f0e70d``)
+     - +10.2 (sign-off)
+     - 0.0
+     - +3.2 (fast, sign-off)
+     - none
+     - 0
+     - 27,161.2 (synthesis report's chip area)
+     - ``r27_whole_run.rst``

@@ -192,3 +192,86 @@ that the split is for lagged 80 to 120 ps (r09). The split's lag went from
 30 to 35 ps, and the run went on from the tree's database. The second try
 split no net, and its three candidates, lagging 35.2 to 40.6 ps, were left
 alone because their far sinks were early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - Detailed routing (14 threads, jemalloc)
+     - 123 min, 47.4 GB peak
+     - 0 violations after the fifth pass (49,671, 6,585, 4,186, 102, 2,
+       0); 918,812 um of wire, 1,696,478 vias
+   * - Routed ECO (swaps only)
+     - 10 min with its extraction
+     - 32 cells swapped (30 for hold), no wire changed
+   * - Final stage, GDS and views
+     - 20 min
+     - views of mde written to ``build/views``
+
+.. code-block:: text
+
+   ECO before, slow corner: setup WNS 10.2 ps TNS 0.0 ps, hold WNS 2.8 ps TNS 0.0 ps
+   ECO before, fast corner: setup WNS 217.1 ps TNS 0.0 ps, hold WNS -3.7 ps TNS -11.2 ps
+   ECO after, fast corner: setup WNS 217.1 ps TNS 0.0 ps, hold WNS 3.2 ps TNS 0.0 ps
+   ECO swaps: 32 cells (30 L to R, 1 SL to L, 1 L to SL)
+
+The picture ``r27_final.png`` is drawn from ``6_final.odb`` with
+``scripts/layout_boxes.py`` and ``scripts/layout_picture.py``, in the
+colours of the README.
+
+Sign-off
+--------
+
+The sign-off run of ``make signoff`` ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mde (not signed off): 27 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+           fail registers: 83 of 27860 registers' next states differ from the RTL: u_recon.g_quantizer[0].u_quant.product_carry[14], ...
+           note: 27 registers of the RTL have no partner: u_recon.block_triple[68], u_recon.g_quantizer[0].u_quant.scaled_sum[0], ...
+
+The 27 registers are bit 12 of one quantizer factor triple (the same for
+every ``qp``), bit 13 of two class triples, and the two low product bits
+and the low scaled bit of each quantizer lane, which the shifted factors
+leave zero. Each always loads one constant, so synthesis replaces it by its
+value, and the products that they feed then differ from free start values.
+They are now listed as retimed in ``signoff/mde.toml`` with that reason
+(``7f0e70d``), and ``signoff run signoff/mde.toml --only rtl`` on the same
+build passes, 7 of 7 items, with 950 of 83,789 compare points resting on
+the random cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r25
+     - r27
+   * - Setup at SS, TT, FF (ps)
+     - +17.8, +142.3, +200.8
+     - +10.2, +162.6, +216.7
+   * - Hold at FF (ps)
+     - +3.1
+     - +3.2
+   * - ``core_clk`` skew, project's check at SS (ps)
+     - 88.3
+     - 89.9
+   * - Static IR drop, VDD and VSS
+     - 2.50%, 2.63%
+     - 2.53%, 2.67%
+   * - Power at TT, ``workload`` (mW)
+     - 87.2
+     - 82.0
+   * - Wire (um)
+     - 904,037
+     - 918,812
+
+``make checks`` passes the four-state simulation, the shift through all
+nine chains, the floorplan utilization (54.6%) and the SLVT share (9.7%),
+and misses the skew (89.9 ps at SS, 77.7 ps at FF; latest sink
+``u_recon/inverse_row_pair[2]``). ``make views-check`` misses the setup
+comparison at 365 of 483 ports, by up to 58.0 ps at ``cfg_update``, against
+r25's 376 ports and 64.4 ps. Both stay in ``signoff/pending``.
+``make port-slack PORT_SLACK_RUN=r27`` wrote the table of the integration
+notes.
