@@ -136,3 +136,12 @@ from 31,383 to 254,079 cycles), and with it the mutants, and
 a clean checkout of ``25a8c2a``, with the same empty environment, beside the
 global-route repair of run r26 on 8 threads. It passed in 1,088 s (18.1
 min), within the aim of 20 minutes but with less room than before.
+
+CI at ``80ed199``
+-----------------
+
+The standard's reconstruction interpolation adds frames to ``clipping`` and
+``skip_edges``. ``.ci/run`` ran on a clean clone of ``80ed199`` with an
+empty environment (``env -i`` with the tool paths), at ``nice`` 10, beside
+placement and the clock tree of run r27 on 12 threads. It passed in 1,015 s
+(16.9 min). The later ``back_to_back`` frame adds about 2 s to the bench.
