@@ -240,7 +240,18 @@ value, and the products that they feed then differ from free start values.
 They are now listed as retimed in ``signoff/mde.toml`` with that reason
 (``7f0e70d``), and ``signoff run signoff/mde.toml --only rtl`` on the same
 build passes, 7 of 7 items, with 950 of 83,789 compare points resting on
-the random cycles.
+the random cycles. A whole sign-off run on the same build with that configuration
+(``signoff run signoff/mde.toml --out build/signoff-final --record``, 49.5
+min) then ended:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 2048 s
+   PASS  routing      6 of 6 items passed, 2965 s
+   SIGNOFF PASS mde: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are those of the first run and are in ``signoff.csv``. The
+release check (``--release``) was not run.
 
 .. list-table::
    :header-rows: 1
