@@ -781,7 +781,7 @@ macroblock before it. At full input rate the largest intervals are:
    * - 2
      - 4
      - 451
-     - 1,094
+     - 1,121
    * - 1
      - 5
      - 376
@@ -789,7 +789,7 @@ macroblock before it. At full input rate the largest intervals are:
    * - 2
      - 5
      - 402
-     - 911
+     - 941
 
 These intervals miss the limits of 300 and 1,000 or 800 cycles. Frames three
 macroblocks wide meet them (935 and 239 cycles at 4 lanes, 722 and 238 at 5

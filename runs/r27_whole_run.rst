@@ -73,6 +73,14 @@ run's limits follow.
      - 938, 908
      - 941, 911
 
+The width-2 foreground figures are the largest that ``make throughput``'s
+frames reached. They are not the largest interval of such frames: a
+macroblock that starts a row waits for the store write of its above-right
+neighbor, which is the macroblock just before it, as in a frame one wide, so
+frames two wide can reach the width-1 figures (1,121 and 941). The
+specification's schedule table, the README and the ``throughput`` pending
+row give those.
+
 Tests
 -----
 
