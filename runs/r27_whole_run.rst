@@ -1,5 +1,5 @@
-Run r27: the standard's reconstruction interpolation, laid out and signed off
-=============================================================================
+Run r27: the standard's reconstruction interpolation, laid out and run through sign-off
+=======================================================================================
 
 Inter and skip blocks 1 to 3 were reconstructed with the costing taps
 (-1, 7, 3, -1) and their mirror, which agree with the luma interpolation of
@@ -291,6 +291,7 @@ nine chains, the floorplan utilization (54.6%) and the SLVT share (9.7%),
 and misses the skew (89.9 ps at SS, 77.7 ps at FF; latest sink
 ``u_recon/inverse_row_pair[2]``). ``make views-check`` misses the setup
 comparison at 365 of 483 ports, by up to 58.0 ps at ``cfg_update``, against
-r25's 376 ports and 64.4 ps. Both stay in ``signoff/pending``.
+r25's 376 ports and 64.4 ps. Both stay in ``signoff/pending``, and with
+them release 1.1 is not signed off.
 ``make port-slack PORT_SLACK_RUN=r27`` wrote the table of the integration
 notes.
