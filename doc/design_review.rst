@@ -47,7 +47,9 @@ is the bench's ``+test`` value.
      - Two stall terms that never freeze ``mde_recon``, ``mde_intra``,
        ``mde_in`` or ``mde_out``. ``dec_valid`` and the FIFO read side never
        stop.
-     - ``backpressure`` run under the watchdog
+     - ``backpressure`` run under the watchdog, which first holds
+       ``dec_ready`` low at full input rate until the block stops taking
+       bursts, and fails if it takes every burst of the frame
    * - R5
      - A core reset during a burst let the registered ready retire a beat
        into logic in reset, and framing was lost.

@@ -163,6 +163,9 @@ check-bad-inputs: $(CHECKS_TINY)/floorplan_30.odb $(CHECKS_VIEWS)/bad/wrong_dire
 	$(call checks_case,core_release,at edge 3 after core reset,$(CHECKS_PYTHON) scripts/checks/bench_case.py \
 		--patch $(CHECKS_CASES)/core_release.patch --test core_reset --bench --work $(CHECKS_CASE_WORK)/core_release \
 		--pending $(CHECKS_CASE_WORK)/core_release.pending)
+	$(call checks_case,out_free_reset,full output FIFO,$(CHECKS_PYTHON) scripts/checks/bench_case.py \
+		--patch $(CHECKS_CASES)/out_free_reset.patch --test backpressure --bench --work $(CHECKS_CASE_WORK)/out_free_reset \
+		--pending $(CHECKS_CASE_WORK)/out_free_reset.pending)
 
 # Misses of the last runs, as rows for signoff/pending
 check-summary:

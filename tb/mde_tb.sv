@@ -27,6 +27,12 @@ module mde_tb;
   localparam int  CORE_IGNORED    = 3;
   localparam int  DRAIN_CYCLES    = 3000;
 
+  // Input stop under a held sink
+  // The streams count as stopped after 3,000 cycles without a taken beat,
+  // because a burst can wait a whole foreground macroblock interval (about
+  // 1,100 cycles in narrow frames) for its store.
+  localparam int  HOLD_QUIET      = 3000;
+
   // Sink behaviour
   localparam int SINK_READY       = 0;
   localparam int SINK_HOLD        = 1;
@@ -130,6 +136,7 @@ module mde_tb;
   int mb_held   = -1;
   logic ref_moved = 1'b1;
   logic mb_moved  = 1'b1;
+  longint last_beat_cycle = 0;
 
   // Patch bursts with no macroblock
   logic orphan_active = 1'b0;
@@ -540,6 +547,9 @@ module mde_tb;
           mb_beat++;
         end
         mb_moved = 1'b1;
+      end
+      if ((ref_valid && ref_ready) || (mb_valid && mb_ready)) begin
+        last_beat_cycle = cycle;
       end
       if (dec_valid && dec_ready) begin
         take_decision_beat();
@@ -1021,9 +1031,38 @@ module mde_tb;
   task automatic run_backpressure();
     start_up();
     junk_inputs = 1'b1;
+
+    // Hold dec_ready low with the first frame offered at full rate
+    // The second frame stays back because its table load waits for
+    // decision 0, which the held sink never takes.
+    sink_mode = SINK_HOLD;
+    mb_limit = param(0);
+    play(param(0));
+    $display("[%0d] dec_ready held low, macroblocks 0 to %0d offered at full rate", cycle, param(0) - 1);
+
+    // Wait for both streams to stop
+    while (cycle - last_beat_cycle < HOLD_QUIET) begin
+      if (mb_mb == mb_limit) begin
+        fail($sformatf("all %0d macroblock bursts and %0d patch bursts taken while dec_ready was held low, so decisions went into a full output FIFO",
+                       mb_limit, ref_mb));
+      end
+      @(posedge core_clk);
+    end
+    $display("[%0d] block stopped with dec_ready low after %0d macroblock and %0d patch bursts, dec_valid %0d",
+             cycle, mb_mb, ref_mb, dec_valid);
+    if (!dec_valid) begin
+      fail("dec_valid is 0 while decided macroblocks wait for dec_ready");
+    end
+
+    // Release the sink, with gaps in both streams
+    // The long sink toggles sink_high before its first stretch, so clearing it
+    // here starts that sink with dec_ready high.
     ref_gap = 20;
     mb_gap = 20;
+    mb_limit = mb_count;
+    sink_high = 1'b0;
     sink_mode = SINK_LONG;
+    $display("[%0d] sink released, now long stretches of dec_ready high and low", cycle);
     play(param(0));
     wait_decided(param(0) - 1);
     $display("[%0d] sink now waits for dec_valid before dec_ready", cycle);
